@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of the block
+# ------------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD       := build
+CONFIG      := signoff/trofa_fsync.toml
+PYTHON      ?= python3
+
+.PHONY: all ci model-test cases cases-check bench signoff clean
+
+all: bench
+
+# ------------------------------------------------------------------------------
+# Tool-specific targets (synthesis, layout, simulation, equivalence)
+# ------------------------------------------------------------------------------
+include tools/tools.mk
+-include tools/checks.mk
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Reference model and test cases
+# ------------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+# ------------------------------------------------------------------------------
+# Testbench through the sign-off command
+# ------------------------------------------------------------------------------
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+clean:
+	rm -rf $(BUILD)/*
