@@ -98,11 +98,13 @@ module fsync_clkrst (
   // Divider
   // ----------------------------------------------------------------------------
 
-  // The divider clear has no scan bypass. It stays asserted through scan
-  // shift and releases two clk_core edges after rst_n or scan_mode, the same
-  // edge as core_rst_n, so the divided clocks restart in one fixed phase.
-  // Its two flops and the counter are held in shift and stay off the chains.
-  assign div_clear_raw_n = rst_n & ~scan_mode;
+  // The divider clear follows the synchronized core reset, not rst_n, so a
+  // second synchronizer of the same pin can never resolve a cycle apart from
+  // it. It has no scan bypass and stays asserted through scan shift. The
+  // first clk_div2 edge is the fourth clk_core edge after core_rst_n rises,
+  // the first clk_div4 edge the sixth. Its two flops and the counter are
+  // held in shift and stay off the chains.
+  assign div_clear_raw_n = core_rst_n & ~scan_mode;
 
   fsync_sync u_sync_div_clear (
     .clk   (clk_core_gated),

@@ -1,0 +1,219 @@
+=========================
+TROFA-FSYNC Design Review
+=========================
+
+The plan (TROFA-FSYNC Architecture) was checked against the statement of
+work before design work began, by reviewers who had no part in writing it.
+They worked concrete cases through the plan and recomputed its budgets.
+Findings R1 to R19 come from that review. Cases S1 to S5 came from a later
+reading of the plan. The table below gives each failing case, its severity,
+the fix as it now stands in TROFA-FSYNC Specification (or the reason for no
+change), and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Draining one carrier's whole frame before the next sends frame F+1's
+       first beat about 368 cycles after its UW at L = 256. At L = 1,024
+       every buffer must also hold an extra frame.
+     - Critical
+     - Frames drain in rounds, one word of each carrier in the set in
+       carrier order, then the next word of each.
+     - Bench run workload, bench run short_frames
+   * - R2
+     - Payload words cut from the packer's free-running words close up to
+       12 cycles late when the UW ends in byte 3, giving 43 cycles of
+       latency.
+     - Critical
+     - The write stage builds frame-aligned words from single symbols and
+       publishes frames on the prediction. Latency is 33 or 34 cycles at
+       every UW offset.
+     - Bench run latency
+   * - R3
+     - An output stage acting on the previous cycle's ``m_axis_tready``
+       skips a beat that was not taken or sends a taken beat twice.
+     - Critical
+     - ``m_axis_tready`` drives the output register and the buffer pop
+       directly (4.33 ns), and the loop's credit comes from the registered
+       pop.
+     - Bench run backpressure
+   * - R4
+     - With ready low for 70 µs at L = 1,000, a buffer receives 516 words,
+       a 9-bit occupancy wraps and overwritten data leaves unflagged. A
+       pointer published before the write edge lets a read meet that edge.
+     - Critical
+     - 10-bit pointers, the read pointer timed into the write stage, room
+       checked before every word with drops counted, and a published
+       pointer that counts only written words.
+     - Bench run overflow
+   * - R5
+     - One symbol error in FN makes a carrier look 64 frames ahead. A
+       carrier whose valid stops never misses and holds release. A disable
+       during a drain stalls a round.
+     - Major
+     - Lock needs three hits with numbers stepping by one, numbers are
+       predicted while locked, one frame without symbols ends lock, the
+       carrier set is fixed at release, published frames are finished, and
+       enables are sampled at frame starts.
+     - Bench run errors, bench run enable
+   * - R6
+     - After ``rst_n`` alone the core runs on defaults while APB reads the
+       programmed values. ``presetn`` in mid-handshake can load a mix of old
+       and default bits, and a toggle handshake loses its parity.
+     - Major
+     - Four-phase handshake from a holding register that ``presetn`` does
+       not clear, a reload after ``rst_n`` with carriers disabled until it
+       lands, and one handshake of defaults after ``presetn``.
+     - Bench run reset_apb, bench run reset_core, bench run registers
+   * - R7
+     - The divider counter keeps the last bits shifted into it, so the first
+       clk_div4 edge after a shift comes 0 to 3 clk_core edges late.
+     - Major
+     - The counter is off the chains and held cleared while the core is in
+       reset or scan_mode is high, released through a clk_core synchronizer.
+     - Divided-clock phase simulation, bench run phase
+   * - R8
+     - Per-frame records for 68 µs of skew at L = 18 need about 16,000
+       flops. At L of 33 or less, 8-bit frame numbers alias. An L written
+       during traffic splits buffered frames with the wrong W.
+     - Major
+     - L is 64 to 4,095, frames are contiguous with a four-entry record
+       queue per lane, FRAME_LEN is refused while ENABLE is not 0, and the
+       core applies a new L only when idle.
+     - Bench run short_frames, bench run registers, synthesis cell count
+   * - R9
+     - A one-cycle clk_core strobe is seen by clk_div4 on one phase in four,
+       and a held level up to four times, so one UW can count as four hits.
+     - Medium
+     - Each item crossing into a divided clock is held for a whole receiving
+       period with its sequence count and taken when the count changes.
+       Signals back are levels or toggles.
+     - Bench run phase
+   * - R10
+     - The core's centre and the south edge below it fall on SRAMs, and the
+       farthest sink is about 2.6 mm of wire from the pin, leaving a few
+       hundred picoseconds of the 2.7 ns limit.
+     - Minor
+     - The tree splits at the east end of the middle gap with the pin below
+       it, the insertion budget is derived from that root, and the
+       floorplan is reworked if the first tree exceeds 2.4 ns.
+     - Floorplan check (CI), clock tree report (scripts/clock_report)
+   * - R11
+     - A two-entry output buffer against about five cycles of reads in
+       flight drains 0.4 beat per cycle, below the 0.47 that L = 256 needs.
+     - Minor
+     - The output buffer has eight entries, and the credit counts reads in
+       flight.
+     - Bench run workload
+   * - R12
+     - Round-by-round draining puts partial keep on every beat of the last
+       round, and the stream carries only (L-17)/L of the input rate. The
+       plan stated neither.
+     - Minor
+     - Both are stated in TROFA-FSYNC Interface, and the absorbed carrier
+       rate is measured.
+     - Bench run workload
+   * - R13
+     - An asynchronous clear 7 ns into a cycle changes ``m_axis_tvalid`` and
+       ``m_axis_tdata`` inside the sink's window and cuts a packet without
+       ``m_axis_tlast``.
+     - Medium
+     - The outputs' behaviour on ``rst_n`` in mid-frame is specified, and
+       the first beat after the reset starts a frame.
+     - Bench run reset_core
+   * - R14
+     - Choosing the carrier count nearest 31,000 cells could give seven
+       carriers and 1.68 Gb/s.
+     - Major as raised
+     - Not changed. The statement of work accepts 6 to 8 carriers after
+       trial synthesis and sets the throughput per carrier.
+     - None needed
+   * - R15
+     - On a stand-in floorplan a stock tree gave 2.70 to 3.45 ns of
+       insertion and 0.75 ns between clk_core and clk_div2 sinks of one
+       lane. The mux and a weak gate on long nets cost 0.48 ns and 0.68 ns.
+     - Critical
+     - Hand-built root with strong buffers from the pin to the split point,
+       each gate driving a strong buffer, branches of fanout 8 or less with
+       bounded skew, and balanced branches.
+     - Clock tree report (scripts/clock_report)
+   * - R16
+     - Chains stitched by location hop between clock branches with no
+       logic between flops. On the trial tree 1,894 of 4,040 hops failed
+       hold at the fast corner, and repair in func never sees them.
+     - Major
+     - Flops ordered by clock branch in each chain, a lockup latch at each
+       change of branch, and hold repair with the shift constraints too.
+     - Sign-off timing, mode shift, scan shift simulation
+   * - R17
+     - Sizing to 53% before the scan swap gives 55.5% after it. The channels
+       reach about 70% with clock, hold and tie cells, and one tie cell per
+       tied macro pin would add about 2,000 cells.
+     - Medium
+     - Utilization counts every flop as its scan flop, the channel budget
+       stays below 70%, and tied macro pins share tie cells.
+     - Floorplan check (CI), synthesis cell count
+   * - R18
+     - Port A of the SRAM needs about 1.0 ns of hold at the slow corner, so
+       each driven input beside the macro needs about two delay cells, and
+       no budget carried them.
+     - Minor
+     - Up to 700 delay cells are carried in the cell, area and channel
+       budgets.
+     - Sign-off timing (hold)
+   * - R19
+     - Generated clocks sourced at the clock gate's CLK pin kept the timer
+       busy for over five minutes on five cells and stalled the tree
+       builder for over 25 minutes.
+     - Minor
+     - The generated clocks are sourced at the root buffer's output.
+     - Constraints in sign-off --early
+   * - S1
+     - A whole-frame room check drops every frame once W exceeds 512 words
+       (L of 2,066 or more). At L = 1,041 with one carrier 1,500 symbols
+       ahead it drops frames that would fit, so 68 µs of skew is not met.
+     - Critical
+     - Room is checked word by word. A frame that fills the buffer is cut
+       with a CUT record, and its missing words go out as null beats.
+     - Bench run overflow
+   * - S2
+     - A carrier that stops in mid-frame after its frame is released holds
+       the round forever, and a disable cannot act without a frame start,
+       so the stream hangs for every carrier.
+     - Critical
+     - After one frame time without symbols the write stage cuts the frame
+       and the flywheel drops lock. The frame ends with null beats and
+       later frames leave the carrier out, flagged degraded.
+     - Bench run errors
+   * - S3
+     - A carrier that loses exactly one frame of symbols hits every later
+       UW at the expected count. With mismatches only counted, it stays
+       bonded one frame off with no flag.
+     - Major
+     - A frame-number mismatch is a miss, so four in succession drop lock
+       and the numbering is acquired again. At most four frames are bonded
+       off, each counted as a slip.
+     - Bench run errors
+   * - S4
+     - With one base per lane, a second drop or relock overwrites a base
+       that the aligner has not yet taken. Frames are then renumbered and
+       bonded with another lane's frame of a different number.
+     - Major
+     - Each lane has a queue of four records, taken in order. A frame starts
+       only with room in the queue and is dropped otherwise.
+     - Bench run short_frames
+   * - S5
+     - ``presetn`` alone, or clearing ENABLE and writing FRAME_LEN at once,
+       changes L under a frame being sent, and the aligner waits for words
+       that never come.
+     - Major
+     - A new L waits in the core until every effective enable is 0 and the
+       aligner is idle, with carriers held disabled meanwhile.
+     - Bench run enable, bench run reset_apb

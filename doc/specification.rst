@@ -1,0 +1,1160 @@
+=========================
+TROFA-FSYNC Specification
+=========================
+
+--------
+1 Design
+--------
+
+TROFA-FSYNC is the frame synchronizer and deskew buffer of a microwave
+backhaul modem receiver. It bonds up to eight 40 MHz radio channels
+(carriers) into one payload stream. Each carrier's demodulator delivers
+8-bit symbols at up to 30 Msym/s. The block finds the unique word (UW) and
+the frame number on every carrier, stores each carrier's payload in its own
+two-port SRAM, and sends the frames that carry one frame number on every
+active carrier as one bonded frame on a 32-bit AXI4-Stream master. An APB
+slave holds the configuration, the lock status and per-carrier counters.
+
+The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
+eight SRAM macros and about 31,000 placed cells at 120 MHz. A partition
+boundary would add a second clock root inside the insertion budget of
+section 13, and one level of this size places and routes in minutes.
+
+The carrier count is the RTL parameter ``NUM_CARRIERS``. It is planned at 8
+and is set once, within 6 to 8, to the value whose placed cell count after
+the first synthesis is nearest 31,000. Every lane, SRAM, pin group and
+register scales with it. The figures in this document are for eight
+carriers.
+
+The units are listed below in data-flow order, from the carrier pins on the
+west edge to the stream pins on the east edge. One lane (packer, correlator,
+flywheel, write stage and SRAM) exists per carrier ``c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Unit
+     - Instance and module
+     - Clock
+     - Function
+   * - Clock and reset
+     - ``u_clkrst`` (``fsync_clkrst``)
+     - clk_core, pclk, scan_clk
+     - Scan clock muxes, root buffer, three clock gates, divider, reset
+       synchronizers
+   * - Packer
+     - ``g_lane[c].u_packer`` (``fsync_packer``)
+     - clk_core
+     - Input register, symbol sequence count, four-symbol words
+   * - Correlator
+     - ``g_lane[c].u_correlator`` (``fsync_correlator``)
+     - clk_div4
+     - UW match count at four offsets per word
+   * - Flywheel
+     - ``g_lane[c].u_flywheel`` (``fsync_flywheel``)
+     - clk_div4
+     - Lock, frame position and number, slips
+   * - Write stage
+     - ``g_lane[c].u_writer`` (``fsync_writer``)
+     - clk_div2
+     - Frame-aligned payload words, SRAM port A, frame records, drops
+   * - SRAM
+     - ``g_lane[c].u_sram`` (``fsync_sram``)
+     - A clk_div2, B clk_core
+     - One ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (512 words of 32 bits)
+   * - Aligner
+     - ``u_aligner`` (``fsync_aligner``)
+     - clk_core
+     - Frame release, read-steering loop, read capture, select, output
+       buffer, stream master
+   * - Shadow
+     - ``u_shadow`` (``fsync_shadow``)
+     - clk_core
+     - Core copy of the configuration, frame-length rule
+   * - Register file
+     - ``u_regs`` (``fsync_regs``)
+     - pclk
+     - APB slave, counters, configuration handshake
+
+A symbol is sampled by the packer's input register, passed to the write
+stage one symbol at a time, and written into the lane's SRAM as part of a
+frame-aligned payload word. In parallel the packer's four-symbol words feed
+the correlator, whose hits let the flywheel lock and predict where each
+frame starts and which number it carries. The write stage labels each frame
+from that prediction. The aligner reads the SRAMs in clk_core and drains
+each released frame word by word across its carriers. The ports and
+registers are specified in TROFA-FSYNC Interface.
+
+--------------
+2 Frame Format
+--------------
+
+A frame has L symbols: the 16 UW symbols, one frame-number symbol (FN) and
+L-17 payload symbols. L is programmable from 64 to 4,095 and is common to
+all carriers. FN counts up by one per frame, modulo 256. A carrier may start
+at any point of a frame.
+
+The UW is fixed. Its symbols are given below in the order in which they
+arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - Value
+     - 1A
+     - CF
+     - FC
+     - 1D
+     - 35
+     - 2E
+     - F8
+     - 53
+     - 0B
+     - 6D
+     - A4
+     - 97
+     - 21
+     - C6
+     - 5E
+     - 88
+
+The 16 values are distinct, so the UW shifted by one to three symbols
+matches itself in no position.
+
+Only the payload is stored. Payload word j of a frame holds payload symbols
+4j to 4j+3, with symbol 4j+k in bits 8k+7 to 8k. A frame occupies
+W = ceil((L-17)/4) words per carrier. Its last word holds
+r = (L-17) mod 4 valid bytes, or 4 when the remainder is 0, and its unused
+bytes are zero. Four frame lengths show the range in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (symbols)
+     - W (words)
+     - r (bytes)
+     - Whole frames in 512 words
+   * - 64
+     - 12
+     - 3
+     - 42
+   * - 256
+     - 60
+     - 3
+     - 8
+   * - 1,041
+     - 256
+     - 4
+     - 2
+   * - 4,095
+     - 1,020
+     - 2
+     - 0
+
+Because L is at least 64, one buffer never holds more than 43 frames, in
+part or whole.
+
+------------
+3 Lane Units
+------------
+
+3.1 Packer
+~~~~~~~~~~
+
+The packer registers ``car_data`` and ``car_valid`` of its carrier with no
+logic ahead of the flops (``car_data_q``, ``car_valid_q``). Each valid
+symbol advances a 13-bit sequence count ``seq``, which starts at 0 after
+reset and wraps. One edge after the input register, the packer presents the
+symbol on ``sym_data`` with its count on ``sym_seq``.
+
+The packer also builds four-symbol words. The symbol whose count is 4m+k
+goes into byte k of word m, so word boundaries follow the count and run
+free of the frame. Each completed word is presented on ``word_data`` with
+``word_seq``, the count of its byte 0. Symbols arrive at least four clk_core
+cycles apart, so ``sym_data`` is stable for at least two clk_div2 periods and
+``word_data`` for at least four clk_div4 periods.
+
+3.2 Correlator
+~~~~~~~~~~~~~~
+
+The correlator runs on clk_div4 and takes a word when ``word_seq`` changes.
+It keeps the last 15 symbols of the previous words. For each offset k from 0
+to 3 it counts the exact symbol matches between the UW and the 16-symbol
+window that ends at byte k of the new word. ``hit[k]`` is set when the count
+is at least the carrier's threshold. The registered outputs are ``hit``,
+``hit_word``, ``hit_seq`` and ``hit_new``, which is high for one clk_div4
+cycle per word. A new threshold applies from the next word.
+
+3.3 Flywheel
+~~~~~~~~~~~~
+
+The flywheel runs on clk_div4 and counts symbols, not cycles. A UW position
+p is the count of the UW's last symbol, and the frame number is the symbol
+at p+1. The flywheel has three states, given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Rule
+   * - SEARCH
+     - Entered after reset, on lock loss and on a frame-length change. A hit
+       at p followed by its FN moves to CHECK with one hit, an expected end
+       of p+L and an expected number of FN+1.
+   * - CHECK
+     - At the expected end, a hit whose FN equals the expected number adds
+       a hit, and the third hit moves to LOCK. Anything else returns to
+       SEARCH, and a hit in the same word may start a new search.
+   * - LOCK
+     - Each frame's end is predicted as the previous end plus L and its
+       number as the previous number plus 1. At each predicted end, a hit
+       whose FN equals the prediction clears the miss count. No hit, or an
+       FN that differs from the prediction, is a miss. Each miss counts one
+       slip, and the fourth miss in succession returns to SEARCH.
+
+A carrier whose symbols stop must not hold lock. When no symbol arrives for
+L clk_div4 cycles (one frame time at 30 Msym/s) in CHECK or LOCK, the
+flywheel returns to SEARCH at once, and a lock ended this way counts one
+slip.
+
+Because a frame-number mismatch is a miss, a carrier that loses or gains a
+whole frame of symbols drops lock after four frames and acquires the
+received numbering again. Those four frames are still labelled by the
+prediction, so they are bonded one frame off, and each of them is counted as
+a slip.
+
+The outputs to the write stage are levels. ``locked`` is high in LOCK.
+``lock_count`` (2 bits) advances at each lock acquisition. ``start_seq`` is
+the count of the first payload symbol of the first frame after lock
+(p+L+2 for the third hit) and ``start_fn`` is that frame's number.
+``slip_toggle`` changes once per slip.
+
+3.4 Write Stage
+~~~~~~~~~~~~~~~
+
+The write stage runs on clk_div2 and takes a symbol from ``sym_data`` when
+``sym_seq`` changes. It keeps its own frame count. When ``lock_count``
+changes while ``locked`` is high, the next frame starts at ``start_seq``
+with number ``start_fn``. After each frame start s, the next start is s+L
+with the number plus one. The write stage looks for a start only after its
+current frame has ended.
+
+At a frame start, the frame is skipped without a count unless the carrier's
+effective enable and ``locked`` are both high. Enable and lock are sampled
+only at frame starts. A started frame is published at once: ``wr_fn``
+takes its number and ``busy`` goes high. Publishing happens at the first
+payload symbol, on the prediction, so the FN check stays off the latency
+path.
+
+The write stage and the aligner share a queue of four frame records per
+lane. A record holds a kind, a frame number and a 10-bit value, as below.
+The write pointer ``rec_wr_ptr`` and the aligner's read pointer
+``rec_rd_ptr`` count modulo 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Kind
+     - Value
+     - Pushed when
+   * - START (0)
+     - First word address
+     - A frame starts that does not follow the previous frame without a gap
+       in the SRAM (first frame, or after a drop, cut, skip or idle time)
+   * - CUT (1)
+     - Words written
+     - A frame ends before its W words are written
+
+The room rule works word by word. The write pointer ``wr_ptr`` (10 bits)
+counts words whose SRAM write edge has passed, and the aligner's read
+pointer ``rd_ptr`` reaches the write stage as a timed path. The free room is
+512 - (wr_ptr_next - rd_ptr), where ``wr_ptr_next`` also counts the word in
+the port A registers. A frame starts only if at least one word is free and
+the queue has two free entries when a START record is needed, or one when it
+is not. Otherwise the whole frame is dropped and one drop is counted.
+
+The write stage builds words from single symbols, beginning at the
+predicted first payload symbol, so payload words are frame-aligned whatever
+the packer's word boundary. It writes each completed word if a word is
+free. The last word is written zero-padded after the frame's last payload
+symbol. If no word is free when a word completes, the frame is cut. The
+write stage pushes CUT with the number of words written, counts one drop
+and ignores the rest of the frame. The queue entry reserved at the start
+always has room for that record.
+
+A published frame is always finished. Lock loss and a disable during the
+frame do not stop it. When no symbol arrives for 2L clk_div2 cycles while
+``busy`` is high, the frame is cut with a CUT record and one drop is
+counted, as for a cut for room.
+
+The port A registers (``a_addr``, ``a_din``, ``a_wen``, ``a_men``) sit
+beside the macro. ``drop_toggle`` changes once per drop.
+
+---------
+4 Aligner
+---------
+
+4.1 Lane State
+~~~~~~~~~~~~~~
+
+The aligner runs on clk_core. It registers each lane's ``wr_ptr``,
+``wr_fn``, ``busy``, ``rec_wr_ptr`` and record entries at its own edge
+before any use. Per lane it keeps ``rd_ptr``, ``rec_rd_ptr``, the frame
+number ``rd_fn`` at the read pointer, the word index ``rd_word`` within
+that frame, a flag ``rd_known`` and the frame's word count (the value of a
+CUT record for ``rd_fn`` at the head of the queue, else W).
+
+A START record at the head of the queue is taken when ``rd_known`` is low,
+or when ``rd_word`` is 0 and the record's address equals ``rd_ptr``. It sets
+``rd_fn`` to the record's number and ``rd_known`` high. At the end of a
+frame ``rd_fn`` advances by one, ``rd_word`` returns to 0 and a CUT record
+for that frame is popped. Frames of a lane are contiguous between START
+records, so one record per gap is enough to keep the numbering right.
+
+A carrier is active when its effective enable and its flywheel's
+``locked`` are both high. An inactive lane that is not in the frame being
+drained is flushed: ``rd_ptr`` follows ``wr_ptr``, its records are popped
+and ``rd_known`` goes low.
+
+4.2 Release
+~~~~~~~~~~~
+
+The aligner works on one candidate frame number F at a time. After a
+release, F is the released number plus one. When there has been no release
+since every lane was inactive, F is the newest head frame (largest
+``rd_fn``) among the active lanes with ``rd_known`` high. If every active
+known lane has passed F, F becomes the oldest head frame among them. Frame
+numbers compare as signed 8-bit differences, which orders frames correctly
+while lanes are less than 128 frames apart.
+
+A lane whose ``rd_fn`` is older than F discards its frames word by word.
+Its ``rd_ptr`` advances by one per cycle while a written word is there, and
+no SRAM read is made. Frames older than the oldest frame that every active
+carrier still holds are removed this way.
+
+F is released when every active lane has ``rd_known`` high and either holds
+F at its read pointer with ``wr_fn`` at or past F (F is published) or has
+passed F (F was dropped, cut before its start, or the lane started later).
+The carrier set S of the frame is the set of active lanes whose ``rd_fn``
+equals F at the release. S is fixed until the frame ends, even if a member
+loses lock or is disabled. A lane that becomes active holds the release
+until its write stage publishes its first frame, which takes up to one
+frame. At L above about 2,050 symbols, or less when the lanes are skewed,
+the other lanes' buffers can fill during that wait, so a carrier joining the
+stream can make the others cut or drop frames.
+
+4.3 Rounds and Beats
+~~~~~~~~~~~~~~~~~~~~
+
+A released frame is drained in rounds. Round j takes word j of every lane
+in S in carrier order, carrier 0 first, for j from 0 to W-1. A beat goes
+out for a lane's word when the word is written (``wr_ptr`` past
+``rd_ptr``) and the output buffer has credit. A round therefore waits for
+the slowest carrier's word, and each buffer holds only that carrier's lead.
+
+The beat fields are set as follows.
+
+- ``tdata`` is the word.
+- ``tkeep`` is 4'b1111, or the low r bits set on every beat of the last
+  round (j = W-1), or 0 for a cut word.
+- ``tuser[0]`` is high on the first beat (j = 0, first lane of S).
+- ``tuser[1]`` is high on every beat of a frame whose set S has fewer lanes
+  than there are effective enables at the release (degraded bonding).
+- ``tuser[3:2]`` are 0.
+- ``tlast`` is high on the last beat (j = W-1, last lane of S).
+
+When a lane's frame was cut after n words and its CUT record is at the head
+of the queue, its words n to W-1 go out as beats with ``tkeep`` and
+``tdata`` zero, without an SRAM read. A bonded frame therefore always has
+exactly W beats per lane of S. A carrier that stops in mid-frame holds the
+stream for up to one frame time (4L clk_core cycles) until the write stage's
+timeout cuts its frame, and the frame then finishes with empty beats for
+that carrier. Its flywheel has lost lock by then, so the next frames are
+released without it and flagged degraded while it stays enabled.
+
+4.4 Read-Steering Loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sustaining one beat per cycle fixes the read-steering loop at one clk_core
+cycle. The loop runs from the cursor lane through the occupancy compare of
+that lane (registered ``wr_ptr`` against ``rd_ptr``) and the credit check
+to the shared SRAM address register ``b_addr``, the lane's ``b_ren`` and
+``b_men``, and ``rd_ptr`` plus one, and on to the next lane in S from a
+table fixed at the release. The frame-number arbitration of section 4.2
+works on registered values and feeds the loop only through that table.
+
+The address registers drive the SRAMs' B pins up to about 1.9 mm away,
+about 1.55 ns of wire at the slow corner. That path is register to macro
+and outside the loop, and the pointer registers drive it through buffers
+so that its load stays off the loop.
+
+4.5 Capture, Select and Output Buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``B_DOUT`` of lane c is captured in ``capture_data[c]`` at the clk_core
+edge after the SRAM's read edge. These registers are placed at the macro's
+pins because the macro's clock-to-output leaves no room for wire or logic.
+The eight-way select follows in the next cycle into the select register,
+which also carries the beat's keep, last and user bits.
+
+The output buffer holds eight beats. A beat passes from the select register
+to the output register at the next edge when the buffer is empty and the
+output register is free, and waits in the buffer otherwise. Reads are
+issued only while the credit, which counts buffer entries plus reads and cut
+beats in flight, leaves room for them. The credit is returned from the
+registered pop, so ``m_axis_tready`` stays out of the loop and the SRAM
+enables. Eight entries exceed the read round trip of about five cycles, so
+a ready sink is sent one beat per cycle and a falling ``m_axis_tready``
+loses nothing.
+
+``m_axis_tready`` drives the output register's load enable and the buffer's
+pop directly. A registered ready would repeat or lose a beat. It leaves
+8.333 - 3.75 - 0.25 = 4.33 ns for that logic.
+
+---------
+5 Latency
+---------
+
+The specification's limit is 36 clk_core cycles. Latency is counted from
+the clk_core edge that samples the last UW symbol of the last carrier at
+``car_data`` to the edge at which that frame's first beat (``tuser[0]``)
+transfers, with symbols exactly four cycles apart and ``m_axis_tready``
+high.
+
+The worst case is carrier 0 arriving last, because its payload word 0 heads
+the first round and only exists once payload symbol 3 has arrived 20 cycles
+after the UW. A later carrier arriving last is faster, since the words of
+carrier 0 are already stored and only its publication, at the first payload
+symbol, gates the release. The budget below counts edges from the UW's last
+symbol (edge 0). The write stage takes the symbol at the first clk_div2
+edge after ``sym_data`` changes, one or two clk_core cycles later depending
+on the divider's phase, and the table shows both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Stage
+     - Unit
+     - Edge, early phase
+     - Edge, late phase
+   * - Last UW symbol in the input register
+     - Packer
+     - 0
+     - 0
+   * - FN in the input register
+     - Packer
+     - +4
+     - +4
+   * - Payload symbols 0 to 3 in the input register
+     - Packer
+     - +8 to +20
+     - +8 to +20
+   * - Payload symbol 3 on ``sym_data``
+     - Packer
+     - +21
+     - +21
+   * - Symbol taken, word 0 complete
+     - Write stage
+     - +22
+     - +23
+   * - Word 0 in the port A registers
+     - Write stage
+     - +24
+     - +25
+   * - SRAM write edge, ``wr_ptr`` advances
+     - SRAM
+     - +26
+     - +27
+   * - ``wr_ptr`` registered in clk_core
+     - Aligner
+     - +27
+     - +28
+   * - Loop issues ``b_addr`` and ``b_ren``
+     - Aligner
+     - +28
+     - +29
+   * - SRAM read edge
+     - SRAM
+     - +29
+     - +30
+   * - Read data captured at the macro
+     - Aligner
+     - +30
+     - +31
+   * - Select register
+     - Aligner
+     - +31
+     - +32
+   * - Output register, ``m_axis_tvalid`` high
+     - Aligner
+     - +32
+     - +33
+   * - First beat transfers
+     - Stream
+     - +33
+     - +34
+
+The latency is 33 or 34 cycles, which leaves 3 or 2 cycles of margin.
+
+The UW may end in any byte of a packer word. The write stage builds its
+words from single symbols, and frames are published from the prediction, so
+the offset changes nothing on this path. Had payload words been taken from
+the packer's words, the word holding payload symbol 3 would close up to 12
+cycles later. The table below gives both for each offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Byte of the UW's last symbol in its packer word
+     - Packer word holding payload symbol 3 closes (not used)
+     - First beat transfers
+   * - 0
+     - +28
+     - +33 or +34
+   * - 1
+     - +24
+     - +33 or +34
+   * - 2
+     - +20
+     - +33 or +34
+   * - 3
+     - +32
+     - +33 or +34
+
+With L = 257 the offset steps by one every frame, so one run covers all
+four offsets.
+
+-------------------------
+6 Capacity and Throughput
+-------------------------
+
+6.1 Differential Delay
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM holds 512 words, which is 2,048 symbols or 68.3 µs at 30 Msym/s.
+With the stream drained at full rate, the buffer of the leading carrier
+holds that carrier's lead over the slowest one, plus up to four words: the
+word in the port A registers, the word waiting for its round, and one word
+of rounding at frame ends. Only the payload is stored, and a frame of L
+symbols takes W words, so the largest differential delay is
+
+.. math::
+
+   D_{max} = (512 - 4) \cdot \frac{L}{W} \ \text{symbols}
+
+This is 2,039 symbols (68.0 µs) at L = 4,094, the worst case, 2,167
+symbols (72.2 µs) at L = 256 and 2,709 symbols (90.3 µs) at L = 64. A
+larger delay fills the leading buffer, which then cuts and drops frames as
+section 3.4 states.
+
+6.2 Backpressure
+~~~~~~~~~~~~~~~~
+
+While ``m_axis_tready`` is low, the output buffer fills and reads stop,
+and every write stage goes on writing one word per four payload symbols.
+The leading buffer holds D symbols of lead and up to four words besides.
+The longest time that ``m_axis_tready`` may stay low before a frame is cut
+is therefore at least
+
+.. math::
+
+   T_{max} = \frac{2048 - 16 - D}{30\ \text{Msym/s}}
+
+which is 67.7 µs with no skew and 17.7 µs with 1,500 symbols of skew. The
+bound holds for every L, because the UW and FN take no room. When it is
+passed, the leading lane cuts its frame in progress and drops whole frames
+until a word is free at a frame start. Those frames are then released
+without that carrier, so they are flagged degraded.
+
+6.3 Throughput
+~~~~~~~~~~~~~~
+
+Each carrier is absorbed at its full rate of 240 Mb/s (30 Msym/s of 8
+bits) with no symbol lost or reordered, or 1.92 Gb/s for eight carriers.
+The stream carries the payload share (L-17)/L of that rate. Eight carriers
+need 8W beats per frame time of 4L cycles, at most 0.5 beat per cycle,
+and the stream drains one beat per cycle while ``m_axis_tready`` is high.
+
+--------
+7 Clocks
+--------
+
+7.1 Clock Definitions
+~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are listed below. Their names are used unchanged in the RTL, the
+constraints and the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 18 30
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_core
+     - Port, from the chip clock generator
+     - 8.333 ns (120 MHz)
+     - Packers, aligner, shadow, SRAM port B
+   * - clk_div2
+     - Clock gate on clk_core, open every second cycle
+     - 16.667 ns (60 MHz)
+     - Write stages, SRAM port A
+   * - clk_div4
+     - Clock gate on clk_core, open every fourth cycle
+     - 33.333 ns (30 MHz)
+     - Correlators, flywheels
+   * - pclk
+     - Port, asynchronous to all other clocks
+     - 20 ns (50 MHz)
+     - Register file
+   * - scan_clk
+     - Port, mode shift only
+     - 40 ns (25 MHz)
+     - Every flop in mode shift
+
+The setup uncertainty is 250 ps and the hold uncertainty 50 ps on every
+clock.
+
+7.2 Dividers
+~~~~~~~~~~~~
+
+The scan clock mux ``u_clkrst.u_core_mux`` selects clk_core (or scan_clk
+in mode shift) and drives the root buffer ``u_clkrst.u_core_root``. The
+root buffer feeds three integrated clock gates (``sg13g2_slgcp_1`` behind
+``fsync_icg``) that are placed together at the split point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Gate
+     - Enable
+     - Output
+   * - ``u_icg_core``
+     - Always 1
+     - clk_core branch (``clk_core_gated``)
+   * - ``u_icg_div2``
+     - ``div2_enable``
+     - clk_div2
+   * - ``u_icg_div4``
+     - ``div4_enable``
+     - clk_div4
+
+All three gates take scan_mode on their test enable. The clk_core branch
+passes through its own gate so that every crossing register sees the same
+tree structure. Each divided rising edge is a clk_core rising edge delayed
+by one gate, and each divided high phase equals clk_core's (4.17 ns).
+
+The divider is a two-bit counter ``div_count`` on the clk_core branch, made
+of two plain flops that are not on a scan chain. It is
+cleared asynchronously by ``div_clear_n``. The enables are
+``div2_enable = div_count[0] & div_clear_n`` and
+``div4_enable = (div_count == 3) & div_clear_n``. The gate's latch follows
+its enable while the clock is low, so clk_div2 rises on the clk_core edges
+at which the count goes from 1 to 2 and from 3 to 0, and clk_div4 on the
+edge at which it goes from 3 to 0. The constraints define clk_div2 with
+edges {1 2 5} and clk_div4 with edges {1 2 9}, both sourced at the root
+buffer's output ``u_clkrst/u_core_root/u_cell/X``. A generated clock sourced
+at a gate's own CLK pin was seen to stall the timer and the tree builder.
+
+7.3 Phase After Reset and Scan Shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``div_clear_n`` comes from a two-flop synchronizer on clk_core whose
+asynchronous clear is ``core_rst_n & !scan_mode``. It has no scan bypass,
+so it is held low through a scan shift. It takes the synchronized core
+reset rather than ``rst_n``, because two synchronizers of one asynchronous
+input can release one cycle apart. The divided clocks stop within one
+clk_core cycle of ``div_clear_n`` falling and stay low, without a glitch,
+until it rises.
+
+Counting the clk_core edge at which ``div_clear_n`` rises as edge 0, the
+counter leaves 0 at edge 1, clk_div2 rises at edges 2, 4, 6 and so on, and
+clk_div4 rises at edges 4, 8 and so on. After ``rst_n``, ``div_clear_n``
+rises two edges after ``core_rst_n``, so the first clk_div2 edge is the
+fourth and the first clk_div4 edge the sixth clk_core edge after
+``core_rst_n`` rises. After a scan shift, ``div_clear_n`` rises at the
+second clk_core edge at which scan_mode is low and ``core_rst_n`` is high.
+The divided clocks therefore start in the same phase to clk_core after every
+reset and every scan shift, whatever value was shifted into the counter.
+
+7.4 Handoff Between clk_core and the Divided Clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core, clk_div2 and clk_div4 are one synchronous family, and every path
+between them is a timed single-cycle path at the clk_core period. There is
+no multicycle path and no false path inside the family. Two rules keep each
+item crossing exactly once.
+
+- A value that passes from clk_core into a divided clock is a register that
+  holds each symbol or word, with its sequence count, for at least one whole
+  period of the receiving clock. The receiver takes a new item when the
+  count changes (``sym_seq``, ``word_seq``).
+- A value that passes from a divided clock into clk_core is a level (a
+  pointer, a frame number, a lock status) or a toggle. Pointers are sampled
+  whole, because the path is timed.
+
+A one-cycle strobe from clk_core would be seen by clk_div4 on one phase in
+four, and a held level several times, which is why neither is used.
+
+7.5 Crossings to pclk
+~~~~~~~~~~~~~~~~~~~~~
+
+pclk is asynchronous to the clk_core family. Single signals cross through
+two-flop synchronizers (``fsync_sync``, instances ``u_sync_<signal>``): the
+configuration request and acknowledge, ``reload_request``,
+``config_busy``, each ``locked`` level, each ``slip_toggle`` and
+``drop_toggle``, and ``core_rst_n``. Toggles are turned into events by an
+edge detector after the synchronizer. Multi-bit configuration crosses only
+through the handshake of section 8, from a holding register that is stable
+while the core samples it.
+
+------------------------
+8 Configuration Crossing
+------------------------
+
+An accepted write to ENABLE, FRAME_LEN or a THRESHOLD register schedules a
+configuration update, as do the end of ``presetn`` and a
+``reload_request`` from the core. For an update the register file copies
+ENABLE, FRAME_LEN and all thresholds into the holding register and runs a
+four-phase handshake. The request is a pclk register, synchronized into
+clk_core, and the acknowledge is a clk_core register, synchronized back.
+The holding register is stable from the rise of the request to the rise of
+the acknowledge, and the register file raises a request only while the
+synchronized acknowledge is low. The holding register is not cleared by
+``presetn``, so a reset in mid-handshake cannot change it under the core.
+A write during an update leaves one more update pending, which carries the
+newest values. The shadow raises ``config_busy`` within one clk_core cycle of
+its acknowledge while it holds a new L, so the register file's update flag
+stays high until the length is applied.
+
+The shadow ``u_shadow`` loads thresholds and enables as soon as a request
+arrives. A new L is held pending and applied only when the effective
+enables are all 0 and the aligner is idle. Idle means that no frame is
+released or being drained, the output buffer is empty, and every lane is
+flushed (``rd_ptr`` equal to ``wr_ptr``, no record queued, write stage not
+busy). The shadow then recomputes W and the last-round keep and sends every
+flywheel to SEARCH.
+
+The effective enable of a carrier is its shadow enable, gated by the
+configuration being valid (after ``rst_n``, only once the reload has
+landed) and by no L being pending. A pending L therefore stops every lane
+at its next frame start, the released frame finishes, the buffers empty, and
+only then does the new length apply.
+
+--------
+9 Resets
+--------
+
+Both resets are asserted asynchronously and released synchronously through
+``fsync_rstsync``, two flops whose output is the raw reset pin in mode shift.
+``rst_n`` gives ``core_rst_n`` on clk_core, and ``presetn`` gives
+``preset_n_sync`` on pclk. No port accepts a transfer while the logic behind
+it is in reset. The input registers are cleared and ``car_valid`` is ignored
+while ``core_rst_n`` is low, ``m_axis_tvalid`` is 0 while ``core_rst_n`` is
+low, and ``pready`` is 0 while ``preset_n_sync`` is low.
+
+The effect of each reset alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Reset
+     - Clears
+     - Afterwards
+   * - ``rst_n``
+     - Every clk_core, clk_div2 and clk_div4 flop, including the shadow and
+       the stream outputs, and the divider
+     - The shadow holds defaults with every carrier disabled and raises
+       ``reload_request``. The register file runs one handshake with its
+       current values, and carriers stay disabled until it lands. The
+       flywheels search for lock at once. Register values and counts are
+       unchanged.
+   * - ``presetn``
+     - The register file, its counters and synchronizers, and the pclk side
+       of the handshake, but not the holding register
+     - Registers hold their defaults, and one handshake carries them to the
+       core. Traffic continues until the enables reach the core as 0, and
+       each lane then stops at its next frame start. A default L that
+       differs from the current one is applied once the lanes have stopped.
+
+A reset of one side never changes a count. The register file ignores toggle
+changes while its synchronized copy of ``core_rst_n`` is low and for two
+pclk cycles after, and for the first four pclk cycles after ``presetn`` is
+released. In those cycles it takes the toggles' current levels as its new
+reference.
+
+The minimum lengths below are long enough for every clock, pipeline and
+handshake that each reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Reset
+     - Minimum
+     - Cycles of each clock
+   * - ``rst_n``
+     - 66.7 ns
+     - 8 clk_core cycles. clk_div2 and clk_div4 stop within one clk_core
+       cycle and their flops clear asynchronously, so they need no edge.
+       The length also covers 3 pclk cycles, so the register file's
+       synchronizer sees the core reset and the acknowledge falling.
+   * - ``presetn``
+     - 60 ns
+     - 3 pclk cycles. The core sees the request fall and lowers its
+       acknowledge within 4 clk_core cycles (33.3 ns), so the four-phase
+       handshake starts clean when the register file leaves reset.
+
+When ``rst_n`` asserts in mid-frame, every stream output clears
+asynchronously, at any point of the clk_core cycle. ``m_axis_tvalid``
+falls, and the packet in flight ends without ``m_axis_tlast``. The first
+beat after the reset is the first beat of a frame (``tuser[0]`` high).
+
+--------
+10 Modes
+--------
+
+The block has two modes, given below. ``scan_mode`` and ``scan_en`` are
+static within a mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - func
+     - shift
+   * - scan_mode, scan_en
+     - 0, 0
+     - 1, 1
+   * - clk_core and pclk roots
+     - clk_core and pclk
+     - scan_clk, through ``u_core_mux`` and ``u_pclk_mux``
+   * - Divided branches
+     - Gated by the divider
+     - Held open by the gates' test enable
+   * - Reset synchronizers
+     - In use
+     - Bypassed (raw ``rst_n`` and ``presetn``)
+   * - ``div_clear_n``
+     - Follows ``core_rst_n``
+     - Held low
+   * - SRAM ``A_MEN``, ``B_MEN``
+     - From the write stage and the aligner
+     - Held low
+
+-----------
+11 Memories
+-----------
+
+Each lane has one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 µm by
+219.77 µm), behind ``fsync_sram`` as ``u_macro``. Its signal pins lie on one
+long edge on Metal2 and its supply pins on Metal4. Port A writes on
+clk_div2 and port B reads on clk_core. The tied pins are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Pins
+     - Tied to
+     - Count
+   * - Every BIST pin of both ports
+     - 0
+     - 158
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``, ``B_BM``
+     - 0
+     - 66
+   * - ``A_BM``, ``A_DLY``, ``B_DLY``
+     - 1
+     - 34
+
+``A_DLY`` and ``B_DLY`` must be 1, as the macro's datasheet requires. The
+258 tied pins of each macro share a few tie cells rather than one cell per
+pin, which would cost about 2,000 cells. ``A_MEN`` and ``B_MEN`` are the
+write stage's and the aligner's enables gated with ``!scan_mode``.
+
+The macro has no conflict handling, and a read of a word on its write edge
+returns old data. This case cannot arise, because the published write
+pointer counts only words whose write edge has passed, and the aligner
+registers it at its own edge before the loop uses it. The room rule keeps
+unread words from being overwritten.
+
+The read path binds setup. Clock to output is 6.56 to 6.70 ns at the slow
+corner, or about 7.0 ns with the 5% derate, against the 8.083 ns left of
+the period after uncertainty. ``B_DOUT`` is therefore captured by clk_core
+registers at the macro's pins, and the select follows a cycle later. The
+macro's ``B_CLK`` must not arrive later than its capture registers' clocks,
+and the path fails at 0.65 ns later.
+
+Hold binds at port A. The macro asks for about 1.0 ns of hold on ``A_DIN``
+and 0.85 to 0.97 ns on the address pins at the slow corner (about 0.35 ns
+at the fast corner), and its port A registers sit beside it on the same
+clock. Each of the 43 driven port A inputs per macro (``A_DIN``,
+``A_ADDR``, ``A_WEN``, ``A_MEN``) takes one or two delay cells, up to 700
+cells in all, which the cell and area budgets carry.
+
+------------
+12 Floorplan
+------------
+
+12.1 Core Size
+~~~~~~~~~~~~~~
+
+The core is a 3:2 rectangle sized so that the standard-cell area and the
+macro area are 53% of it at the floorplan. The standard-cell area is that of
+the synthesized netlist with every flop counted as its scan flop
+(``sg13g2_sdfrbp_1``, 68.95 µm²), so the swap after the floorplan does not
+move the figure.
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + 8 \cdot 685.49 \cdot 219.77\ \mu m^2}{0.53},
+   \quad W_{core} = \sqrt{1.5 \cdot A_{core}},
+   \quad H_{core} = W_{core} / 1.5
+
+With the planning estimate of 0.70 mm² of cells and 1.205 mm² of SRAM,
+A_core is 3.59 mm² and the core is about 2,320 µm by 1,545 µm, with the
+height rounded to whole 3.78 µm rows. The outline is recomputed from the
+first synthesized netlist and frozen at RTL freeze.
+
+12.2 Macro Placement
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs form two columns of four in the western two thirds. Rows are
+paired so that two rows face each other across one horizontal channel. The
+upper row of a pair is placed R0 with its pins down and the lower row MX
+with its pins up. Carriers 0 to 3 use the upper channel and carriers 4 to 7
+the lower one. Within a channel the western column holds the two lower
+carriers, and the upper row holds the even carrier. Each lane's packer,
+correlator, flywheel, write stage and read-capture registers are placed in
+its channel beside its SRAM's pins.
+
+The outer rows touch the north and south core edges. Every macro has a halo
+of 20 µm. The two middle rows stand back to back, 60 µm apart, which leaves
+a 20 µm strip between their halos for the clock and power straps. Two
+columns with their halos take 2 x (685.49 + 40) = 1,451 µm, so they fit in
+the western two thirds only while the cell area is at least about
+0.47 mm². The aligner and output buffer are placed in the eastern third,
+between the channels' east ends and the stream pins, and the register file
+in the north-east corner under the APB pins.
+
+12.3 Pins
+~~~~~~~~~
+
+The pin sides are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Ports
+     - Edge
+     - Placement
+   * - ``car_data``, ``car_valid``
+     - West
+     - In carrier order from the north, at their channel's height
+   * - ``m_axis_*``
+     - East
+     - Beside the output register
+   * - APB ports, ``pclk``, ``presetn``
+     - North
+     - Eastern third, above the register file
+   * - ``clk_core``
+     - South
+     - Below the split point, east of the macro array (x about 1,460 µm)
+   * - ``rst_n``, ``scan_*``
+     - South
+     - Eastern third
+
+12.4 Channel Density
+~~~~~~~~~~~~~~~~~~~~
+
+The lanes hold most of the cells, so the channels are far denser than 53%.
+The budget keeps each channel below 70%, counting its clock, hold and tie
+cells. With the core of section 12.1, each channel is 303 µm between
+macros, 263 µm between halos, and runs 1,451 µm along the array, or
+0.382 mm². The budget for one channel of four lanes is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Area (mm²)
+     - Share
+   * - Lane cells, scan flops counted, including read-capture registers
+     - 0.2537
+     - 66.5%
+   * - Clock buffers, one per seven sinks for about 2,700 sinks
+     - 0.0077
+     - 2.0%
+   * - Hold delay cells at port A, 4 x 43 inputs x 2 cells
+     - 0.0056
+     - 1.5%
+   * - Shared tie cells
+     - 0.0001
+     - 0.0%
+   * - Total
+     - 0.2671
+     - 70.0%
+
+Each lane may thus take 0.063 mm² in its channel. Lane cells beyond that
+are placed past the array's east end, where the channel opens onto the
+eastern third. The floorplan check holds the channels below 70%.
+
+-------------
+13 Power Grid
+-------------
+
+The grid uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
+and is not used. The planned straps are given below. The flow scripts hold
+the values in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Role
+   * - Metal1
+     - Horizontal
+     - Row rail
+     - 3.78 µm
+     - Followpins on every row
+   * - Metal5
+     - Horizontal
+     - 2.2 µm
+     - 75.6 µm
+     - Stripes across the whole core, through the SRAMs' Metal4 supply pins
+   * - Metal5
+     - Horizontal
+     - 47 µm band
+     - One per SRAM row
+     - VDD stripe over the pin-edge band, where 32 of the 40 VDD! pin
+       shapes of each SRAM lie
+   * - TopMetal1
+     - Vertical
+     - 10 µm
+     - 150 µm
+     - Straps, which are the block's VDD and VSS pins
+
+``VDD!`` and ``VDDARRAY!`` of each SRAM join VDD, and ``VSS!`` joins VSS.
+The static IR drop limit is 3% per rail. It is analysed at the typical
+supply of 1.2 V, so the limit is 36 mV on VDD and 36 mV on VSS, measured
+from the TopMetal1 pins.
+
+-------------
+14 Clock Tree
+-------------
+
+The middle of the core lies between SRAM rows, so the clk_core tree splits
+just east of the array, at the east end of the gap between the middle rows
+(x about 1,460 µm, y about 773 µm). The clk_core pin is on the south edge
+below it. The root is built by hand. The scan clock mux at the pin drives
+the strong root buffer, and a short chain of strong buffers climbs the
+strip east of the array to the split point. There the three clock gates each
+drive a strong buffer (``sg13g2_buf_16``) beside them. The tree builder
+builds each branch below the split point with a fanout of at most 8 and a
+bound on skew, and the three branches are balanced against each other.
+
+The farthest sinks lie at the west ends of the channels, about 2.6 mm of
+clock wire from the pin (0.77 mm to the split point, 0.4 mm to a channel's
+east end and 1.45 mm along it). The specification's insertion limit is
+2.7 ns from the clk_core pin to every flop and SRAM clock pin, divided
+clocks included, judged at the slow corner with the 5% derate. The budget
+below is derived from this root. The cell delays in the basis column are
+read from the slow liberty at the loads given, and the budgets include the
+derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Segment
+     - Basis
+     - Budget (ns)
+   * - Scan clock mux and root buffer at the pin
+     - ``sg13g2_mux2_2`` into 30 fF, 0.26 ns, and ``sg13g2_buf_16`` into
+       0.1 pF, 0.17 ns
+     - 0.45
+   * - Trunk up the east strip to the split point
+     - 0.77 mm, one more ``sg13g2_buf_16``, 0.18 ns with wire
+     - 0.30
+   * - Clock gate and its strong buffer
+     - ``sg13g2_slgcp_1`` into 30 fF, 0.27 ns, and ``sg13g2_buf_16``,
+       0.18 ns
+     - 0.50
+   * - Branch to the farthest sink
+     - 1.85 mm, about six levels of fanout 8
+     - 1.15
+   * - Planned insertion at the first tree
+     -
+     - 2.40
+   * - Reserve for routing and imbalance
+     -
+     - 0.30
+   * - Limit
+     -
+     - 2.70
+
+The floorplan is reworked if the first tree exceeds 2.4 ns. A stock tree on
+a stand-in of this floorplan gave 2.7 to 3.45 ns, with 0.48 ns spent in the
+mux driving a long trunk and 0.68 ns in a weak gate driving a long net. Skew
+must stay within 0.6 ns inside each domain and between clk_core and each
+divided clock at the crossing registers. The three branches share the root
+and have the same gate and buffer, so the crossing skew comes only from the
+branches below the split point.
+
+The pclk and scan_clk roots are balanced only within their own trees.
+Insertion per domain, skew and the crossing skew are measured on the final
+layout at each corner and mode (scripts/clock_report), because the sign-off
+command does not report them.
+
+-------
+15 Scan
+-------
+
+Every flop except the two divider bits becomes ``sg13g2_sdfrbp_1`` after
+the floorplan, and eight chains are stitched by location after the first
+global placement. The scan ports are declared in the RTL, with ``scan_out``
+tied low until stitching, and ``scan_en`` gets a buffer tree.
+
+Within each chain the flops are ordered by clock branch (clk_core,
+clk_div2, clk_div4, pclk), and a lockup latch (``sg13g2_dllrq_1``) is
+placed wherever the chain changes branch. In mode shift every branch runs
+on scan_clk, and a direct hop between branches was seen to fail hold by up
+to 0.67 ns. Hold is repaired with the shift constraints as well as the func
+ones, because ``scan_en`` is 0 in func and hides these paths there. No chain
+ends on a synchronizer's first stage. The divider bits stay off the chains,
+so the divided clocks' phase after a shift does not depend on the shifted
+data (section 7.3).
