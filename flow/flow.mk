@@ -1,0 +1,126 @@
+# ------------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan and placement of trofa_fsync
+# ------------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+FLOW_BUILD    ?= build/flow
+FLOW_RESULTS   = $(FLOW_BUILD)/results
+FLOW_STAMPS    = $(FLOW_BUILD)/stamps
+FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
+FLOW_THREADS   = 8
+NUM_CARRIERS  ?= 8
+RTL_FILES      = $(sort $(wildcard rtl/*.sv))
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(SRAM_REF_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=base WORK_HOME=$(FLOW_BUILD) \
+       RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs REPORTS_DIR=$(FLOW_BUILD)/reports \
+       OBJECTS_DIR=$(FLOW_BUILD)/objects FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+       NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
+
+FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
+                   flow/place_pins.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/resize.tcl
+
+.PHONY: synth floorplan place place-timing ci-flow flow-check equivalence-placed flow-picture FORCE
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so make redoes a stage on new content, never on a new date.
+define content_stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_STAMPS)/synth.hash: $(RTL_FILES) constraints/func.sdc tools/synth.tcl $(FLOW_SETTINGS) FORCE
+	$(call content_stamp,NUM_CARRIERS=$(NUM_CARRIERS))
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS) FORCE
+	$(call content_stamp)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/logs
+	$(call SYNTHESIZE,$(FLOW_BUILD)/synth,$(NUM_CARRIERS),$(FLOW_THREADS),$(RTL_FILES)) \
+	    > $(FLOW_BUILD)/logs/1_1_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/1_1_synth.log; exit 1; }
+	cp $(FLOW_BUILD)/synth/1_synth.v $(FLOW_RESULTS)/1_synth.v
+	cp $(FLOW_BUILD)/synth/1_synth.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.hash $(FLOW_RESULTS)/1_synth.odb
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_RESULTS)/1_synth.v --lef $(FLOW_LEFS) \
+	    --config flow/config.mk --out $(FLOORPLAN_DIR)
+	set -a && . $(FLOORPLAN_DIR)/floorplan.env && set +a && $(ORFS) do-floorplan
+	$(call SAVE_DEF,2_floorplan)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Global placement alone, for the checks of every landing
+$(FLOW_RESULTS)/3_3_place_gp.def: $(FLOW_STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.def
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call SAVE_DEF,3_3_place_gp)
+
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call SAVE_DEF,3_place)
+
+place-timing: $(FLOW_BUILD)/reports/3_place_timing.rpt
+
+$(FLOW_BUILD)/reports/3_place_timing.rpt: $(FLOW_RESULTS)/3_place.def flow/report_timing.tcl constraints/func.sdc
+	$(call REPORT_TIMING,$(FLOW_RESULTS)/3_place.odb,$@)
+	@sed -n '/^clock /,/^$$/p' $@
+
+flow-picture: $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/place.png: $(FLOW_RESULTS)/3_place.def flow/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/layout_picture.tcl > $(FLOW_BUILD)/logs/place_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks of every landing
+# ------------------------------------------------------------------------------
+
+flow-check: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(call RUN_PNR_SCRIPT,flow/check_placed.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,$(FLOW_BUILD)/logs/check_placed.log)
+	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
+	    --placed-def $< --global-placement --config flow/config.mk --lef $(FLOW_LEFS)
+
+# The last netlist of the checked flow against the RTL
+equivalence-placed: $(FLOW_RESULTS)/3_3_place_gp.def
+	$(call SAVE_NETLIST,3_3_place_gp)
+	$(call EQUIVALENCE,$(FLOW_RESULTS)/3_3_place_gp.v)
+	@tail -5 $(EQUIV_DIR)/run.log
+
+ci-flow: flow-check equivalence-placed
