@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------------------
+# tools.mk  Tool commands of the flow
+# ------------------------------------------------------------------------------
+
+SYNTH_EXE  = gatesyn
+PNR_EXE    = /usr/local/bin/laypnr
+EQUIV_EXE  = eqcheck
+PYTHON    ?= python3
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call SYNTHESIZE,OUT_DIR,CARRIERS,THREADS,RTL_FILES)
+SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+    $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# $(call RUN_PNR_SCRIPT,SCRIPT,ODB,LOG)
+RUN_PNR_SCRIPT = FLOW_ODB=$(2) FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { grep FAULT $(3) || tail -30 $(3); exit 1; }
+
+# $(call SAVE_DEF,STAGE)
+SAVE_DEF = FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_DEF=$(FLOW_RESULTS)/$(1).def \
+    $(PNR_EXE) -exit -no_splash flow/save_def.tcl > $(FLOW_BUILD)/logs/$(1)_def.log 2>&1
+
+# $(call REPORT_TIMING,ODB,REPORT)
+REPORT_TIMING = FLOW_ODB=$(1) FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(PNR_EXE) -exit -no_splash flow/report_timing.tcl > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+# $(call SAVE_NETLIST,STAGE)
+SAVE_NETLIST = FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_NETLIST=$(FLOW_RESULTS)/$(1).v \
+    $(PNR_EXE) -exit -no_splash flow/save_netlist.tcl > $(FLOW_BUILD)/logs/$(1)_netlist.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level down.
+EQUIV_DIR  = $(FLOW_BUILD)/eqcheck
+
+# $(call EQUIVALENCE,NETLIST)
+EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
+    && cp $(FLOW_BUILD)/synth/reference.v $(FLOW_BUILD)/synth/reference.v.boxes $(1) $(EQUIV_DIR)/in/ \
+    && cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages \
+    && sed -e 's|@NETLIST@|$(notdir $(1))|' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
+        tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml \
+    && cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+    || { tail -30 $$(realpath $(EQUIV_DIR))/run.log; exit 1; }
+comma := ,
+space := $(subst ,, )
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(strip $(FLOW_SLOW_LIBS)))
+
