@@ -43,9 +43,9 @@ foreach entry $tie_nets {
     dict for {owner loads} $groups {
         set loads [lsort -command {apply {{a b} {expr {[pin_x $a] - [pin_x $b]}}}} $loads]
         for {set first 0} {$first < [llength $loads]} {incr first $tie_group} {
-            set name "tie_[incr tie_count]"
-            set tie  [odb::dbInst_create $block $master $name]
-            set wire [odb::dbNet_create $block $name]
+            incr tie_count
+            set tie  [odb::dbInst_create $block $master "tie_cell_$tie_count"]
+            set wire [odb::dbNet_create $block "tie_net_$tie_count"]
             [$tie findITerm $output] connect $wire
             foreach iterm [lrange $loads $first [expr {$first + $tie_group - 1}]] {
                 $iterm disconnect

@@ -135,10 +135,10 @@ module fsync_writer (
   assign frame_end   = write_word & last_symbol;
 
   // Bytes above the incoming one are still zero, which pads the last word
-  always_comb begin
-    word_in = {8'h00, partial};
-    word_in[8*byte_index +: 8] = sym_data;
-  end
+  assign word_in[7:0]   = (byte_index == 2'd0) ? sym_data : partial[7:0];
+  assign word_in[15:8]  = (byte_index == 2'd1) ? sym_data : partial[15:8];
+  assign word_in[23:16] = (byte_index == 2'd2) ? sym_data : partial[23:16];
+  assign word_in[31:24] = (byte_index == 2'd3) ? sym_data : 8'h00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

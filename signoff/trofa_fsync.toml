@@ -4,9 +4,12 @@
 include = "signoff/trofa_fsync.limits.toml"
 design  = "design.json"
 
+[vars]
+layout = "build/flow/results/6_final.def"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-def   = "build/flow/results/6_final.def"
+def   = "$layout"
 gds   = "build/flow/results/6_final.gds"
 
 # ------------------------------------------------------------------------------
