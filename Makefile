@@ -7,7 +7,7 @@ BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 PYTHON      ?= python3
 
-.PHONY: all ci model-test cases cases-check bench signoff clean
+.PHONY: all ci model-test cases cases-check bench bench-ci early signoff clean
 
 all: bench
 
@@ -15,7 +15,8 @@ all: bench
 # Tool-specific targets (synthesis, layout, simulation, equivalence)
 # ------------------------------------------------------------------------------
 include tools/tools.mk
--include tools/checks.mk
+include tools/checks.mk
+include scripts/checks.mk
 include flow/flow.mk
 
 # ------------------------------------------------------------------------------
@@ -35,6 +36,20 @@ cases-check:
 # ------------------------------------------------------------------------------
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Bench, coverage and mutants through the sign-off command
+bench-ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+
+# Constraints and taps on the globally placed design
+early: ci-flow
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
+
+ci: model-test cases-check bench-ci ci-flow early
 
 clean:
 	rm -rf $(BUILD)/*
