@@ -1,0 +1,67 @@
+# ------------------------------------------------------------------------------
+# checks.mk  Simulator runs of the project's own checks
+# ------------------------------------------------------------------------------
+# Each run writes build/checks/<target>.log, and a run that ends without its
+# PASS line fails even where the simulator exits 0.
+
+CHECKS_DIR      := build/checks
+CHECKS_THREADS  := 4
+KIT_REF         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS     := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS     := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECKS_RTL      ?= $(sort $(wildcard rtl/*.sv))
+CHECKS_NETLIST  ?= $(firstword $(wildcard build/flow/results/6_final.v build/flow/results/1_synth.v))
+SCAN_NETLIST    ?= build/flow/results/6_final.v
+CHECKS_SEED     ?= 1
+
+SIMULATE        := poppy sim --threads $(CHECKS_THREADS) -nospecify +define+FUNCTIONAL \
+                   --seed $(CHECKS_SEED)
+
+# Runs a bench and keeps its log. Arguments: log name, top, sources and options.
+define checks_run
+	@mkdir -p $(CHECKS_DIR)
+	$(SIMULATE) --top $(2) $(3) > $(CHECKS_DIR)/$(1).log 2>&1 || { tail -n 40 $(CHECKS_DIR)/$(1).log; exit 1; }
+	@tail -n 40 $(CHECKS_DIR)/$(1).log
+	@grep -q " PASS$$" $(CHECKS_DIR)/$(1).log
+endef
+
+.PHONY: sim-phase sim-phase-netlist sim-xstate sim-xstate-netlist sim-scan sim-checks
+
+# ------------------------------------------------------------------------------
+# Divided clock phase after reset and scan shift
+# ------------------------------------------------------------------------------
+sim-phase:
+	$(call checks_run,sim_phase,divider_phase_tb,sim/divider_phase_tb.sv $(CHECKS_RTL) $(CELL_MODELS) $(SRAM_MODELS))
+
+sim-phase-netlist:
+	@test -f "$(CHECKS_NETLIST)" || { echo "sim-phase-netlist: no netlist"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/probes
+	$(PYTHON) scripts/netlist_probes.py $(CHECKS_NETLIST) -o $(CHECKS_DIR)/probes/divider_probes.svh
+	$(call checks_run,sim_phase_netlist,divider_phase_tb,+define+DIVIDER_PROBES +incdir+$(CHECKS_DIR)/probes \
+	    sim/divider_phase_tb.sv $(CHECKS_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+sim-xstate:
+	$(call checks_run,sim_xstate,reset_xstate_tb,sim/reset_xstate_tb.sv $(CHECKS_RTL) $(CELL_MODELS) $(SRAM_MODELS))
+
+sim-xstate-netlist:
+	@test -f "$(CHECKS_NETLIST)" || { echo "sim-xstate-netlist: no netlist"; exit 1; }
+	$(call checks_run,sim_xstate_netlist,reset_xstate_tb,+known_data \
+	    sim/reset_xstate_tb.sv $(CHECKS_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+# Every scan flop must sit on a chain, so the flops on the chains are summed
+# and compared with the scan flops in the netlist, which also bound the search.
+sim-scan:
+	@test -f "$(SCAN_NETLIST)" || { echo "sim-scan: no stitched netlist at $(SCAN_NETLIST)"; exit 1; }
+	$(eval SCAN_CELLS := $(shell grep -c -E '^\s*sg13g2_sdfrbp' $(SCAN_NETLIST)))
+	$(call checks_run,sim_scan,scan_shift_tb,+max_length=$(SCAN_CELLS) +scan_cells=$(SCAN_CELLS) \
+	    sim/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+
+sim-checks: sim-phase sim-xstate
