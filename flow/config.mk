@@ -7,7 +7,7 @@ export DESIGN_NICKNAME  = trofa_fsync
 export PLATFORM         = ihp-sg13g2
 
 PROJECT_DIR            ?= $(CURDIR)
-FLOW_SCRIPTS            = $(PROJECT_DIR)/flow
+export FLOW_SCRIPTS     = $(PROJECT_DIR)/flow
 export FLOORPLAN_DIR   ?= build/flow/floorplan
 
 # ------------------------------------------------------------------------------
@@ -40,10 +40,12 @@ export SCAN_EXCLUDE     = u_clkrst/u_div_count* u_clkrst/u_sync_div_clear/*
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MAKE_TRACKS          = $(FLOW_SCRIPTS)/tracks.tcl
 export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/place_pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 20 20
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
+export POST_TAPCELL_TCL     = $(FLOW_SCRIPTS)/clock_root.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 
 # Timing-driven placement replaces the synthesis buffers later on. Tie cells
@@ -55,6 +57,7 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # Placement
 # ------------------------------------------------------------------------------
 
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/resize.tcl
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
@@ -63,9 +66,28 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Repair runs in the hook behind the tree, with the constraints read again.
+export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC              = $(PROJECT_DIR)/constraints/shift.sdc
+export CTS_MAX_SKEW           = 0.15
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # TopMetal2 belongs to the chip, so signals and supplies stop at TopMetal1.
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells break the kit's rule M1.b once routed, so rows get fill alone.
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -137,8 +137,8 @@ def sram_slots(core, sram):
 
     Four rows of two. Rows pair across a channel: the upper row of a pair is R0
     with its pins down, the lower one MX with its pins up. Lanes 0 to 3 face
-    the upper channel and 4 to 7 the lower one, west before east and north
-    before south.
+    the upper channel and 4 to 7 the lower one. In each channel the western
+    column holds the two lower lanes, and the upper row the even lane.
     """
     x0, y0, x1, y1 = core
     width, height = sram
@@ -157,9 +157,10 @@ def sram_slots(core, sram):
     ]
     columns = [x0, snap(x0 + width + COLUMN_GAP, 0.48)]
     slots = []
-    for row_y, orient in rows:
-        for column_x in columns:
-            slots.append((column_x, snap(row_y, MANUFACTURING_GRID), orient))
+    for lane in range(2 * LANES_PER_CHANNEL):
+        channel, place = divmod(lane, LANES_PER_CHANNEL)
+        row_y, orient = rows[2 * channel + place % 2]
+        slots.append((columns[place // 2], snap(row_y, MANUFACTURING_GRID), orient))
     channels = [(rows[1][0] + height, rows[0][0]), (rows[3][0] + height, rows[2][0])]
     return slots, channels, array_east
 
@@ -282,6 +283,8 @@ def main():
         raise SystemExit("floorplan: no SRAM found in the netlist")
     sram_master = instances[next(iter(srams))]
     slots, channels, array_east = sram_slots(core, sizes[sram_master])
+    # With seven lanes the last slot, at the south edge beside the clock pin,
+    # stays empty, so the lower channel opens onto the clock trunk's strip.
     macros = {name: slots[lane] for name, lane in srams.items()}
 
     places = pin_places(ports, die, core, channels, array_east, len(srams))

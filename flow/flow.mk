@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement of trofa_fsync
+# flow.mk  Implementation of trofa_fsync from RTL to GDS
 # ------------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -11,7 +11,7 @@ FLOW_RESULTS   = $(FLOW_BUILD)/results
 FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 FLOW_THREADS   = 8
-NUM_CARRIERS  ?= 8
+NUM_CARRIERS  ?= 7
 RTL_FILES      = $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,10 +28,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
-                   flow/place_pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_SETTINGS) flow/resize.tcl
+                   flow/tracks.tcl flow/place_pins.tcl flow/tapcell.tcl flow/clock_root.tcl flow/pdn.tcl
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/resize.tcl
+CTS_INPUTS   = $(FLOW_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/modes.tcl \
+               constraints/func.sdc constraints/shift.sdc
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py
+FINAL_INPUTS = $(FLOW_SETTINGS)
 
-.PHONY: synth floorplan place place-timing ci-flow flow-check equivalence-placed flow-picture FORCE
+.PHONY: synth floorplan place place-timing cts global-route route final gds layout \
+        ci-flow flow-check equivalence-placed flow-picture FORCE
+
+# $(call LAYOUT_PICTURE,DEF,PNG)
+LAYOUT_PICTURE = LAYOUT_DEF=$(1) LAYOUT_PNG=$(2) LAYOUT_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
+    openroad -exit -no_splash flow/layout_picture.tcl > $(FLOW_BUILD)/logs/$(basename $(notdir $(2)))_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Stage stamps
@@ -52,6 +61,15 @@ $(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash $(FLOORPLAN_INPUTS) FOR
 	$(call content_stamp)
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash $(CTS_INPUTS) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/cts.hash $(ROUTE_INPUTS) FORCE
+	$(call content_stamp)
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash $(FINAL_INPUTS) FORCE
 	$(call content_stamp)
 
 # ------------------------------------------------------------------------------
@@ -105,8 +123,58 @@ $(FLOW_BUILD)/reports/3_place_timing.rpt: $(FLOW_RESULTS)/3_place.def flow/repor
 flow-picture: $(FLOW_BUILD)/place.png
 
 $(FLOW_BUILD)/place.png: $(FLOW_RESULTS)/3_place.def flow/layout_picture.tcl
-	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_LEFS="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash flow/layout_picture.tcl > $(FLOW_BUILD)/logs/place_picture.log 2>&1
+	$(call LAYOUT_PICTURE,$<,$@)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_STAMPS)/cts.hash $(FLOW_RESULTS)/3_place.def
+	$(ORFS) do-cts
+	$(call SAVE_DEF,4_cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow and with
+# setup nearly met, since its run is most of the flow's time.
+global-route: $(FLOW_RESULTS)/5_1_grt.def
+
+$(FLOW_RESULTS)/5_1_grt.def: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.def
+	$(ORFS) do-5_1_grt
+	$(PYTHON) flow/stage_gate.py --metrics $(FLOW_BUILD)/logs/5_1_grt.json \
+	    --log $(FLOW_BUILD)/logs/5_1_grt.log
+	$(call SAVE_DEF,5_1_grt)
+
+route: $(FLOW_RESULTS)/5_route.def
+
+$(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call SAVE_DEF,5_route)
+	$(call SAVE_NETLIST,5_route)
+
+# ------------------------------------------------------------------------------
+# Final layout and GDS
+# ------------------------------------------------------------------------------
+
+final: $(FLOW_RESULTS)/6_final.def
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.hash $(FLOW_RESULTS)/5_route.def
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(FLOW_BUILD)/final.png: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
+	$(call LAYOUT_PICTURE,$<,$@)
+
+# From a clean checkout to GDS and both pictures
+layout: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
 
 # ------------------------------------------------------------------------------
 # Checks of every landing

@@ -22,6 +22,21 @@ FORBIDDEN_LAYER = "TopMetal2"
 FLOP = re.compile(r"^sg13g2_s?df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp_\d$")
 ROW_HEIGHT = 3.78
+CHAINS = 8
+CHAIN_SPREAD = 2            # registers between the longest and shortest chain
+BRANCHES = ["pclk", "clk_div4", "clk_div2", "clk_core"]
+BRANCH_ROOTS = {
+    "u_clkrst/u_icg_core/u_cell": "clk_core",
+    "u_clkrst/u_icg_div2/u_cell": "clk_div2",
+    "u_clkrst/u_icg_div4/u_cell": "clk_div4",
+    "u_clkrst/u_pclk_mux/u_cell": "pclk",
+}
+LOCKUP = re.compile(r"^sg13g2_dllrq_\d$")
+PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf)\w*$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+SYNCHRONIZER = re.compile(r"/u_(sync|rstsync)_[^/]*/u_stage\d$")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
 PIN_SIDES = [
     (re.compile(r"^car_(data|valid)\["), "west"),
@@ -89,6 +104,15 @@ class Def:
                 self.pins[name] = (layers, int(place.group(1)) / self.scale, int(place.group(2)) / self.scale)
             else:
                 self.pins[name] = (layers, None, None)
+        self.nets = {}
+        self.pin_net = {}
+        for statement in self.section(text, "NETS"):
+            name = unescape(statement.split()[1])
+            connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+            self.nets[name] = terms
+            for term in terms:
+                self.pin_net[term] = name
         self.text = text
 
     @staticmethod
@@ -224,7 +248,9 @@ def check_layers(placed, config, faults):
         faults.append(f"routing layers {low}..{high} are not within {LAYERS[0]}..{LAYERS[-1]}")
     if high != LAYERS[-1]:
         faults.append(f"top routing layer {high}, not {LAYERS[-1]}")
+    # Track grids and the rules that the tree may use name every layer.
     body = re.sub(r"^TRACKS .*$", "", placed.text, flags=re.M)
+    body = re.sub(r"^NONDEFAULTRULES .*?^END NONDEFAULTRULES", "", body, flags=re.M | re.S)
     if re.search(rf"\b{FORBIDDEN_LAYER}\b", body):
         faults.append(f"{FORBIDDEN_LAYER} is used in the placed design")
 
@@ -238,6 +264,117 @@ def check_scan(placed, config, faults):
     if plain:
         faults.append(f"{len(plain)} flops are not scan flops ({scan_cell} or its sizes), such as {plain[0]}")
     return sum(1 for c in placed.components.values() if SCAN_FLOP.match(c[0]))
+
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+def driver(placed, net):
+    for inst, pin in placed.nets.get(net, []):
+        if inst != "PIN" and pin in OUTPUT_PINS:
+            return inst, pin
+    return None
+
+
+def clock_branch(placed, inst):
+    """Branch of a register or latch, from its clock pin back through the tree."""
+    pin = "GATE_N" if LOCKUP.match(placed.components[inst][0]) else "CLK"
+    net = placed.pin_net.get((inst, pin))
+    for _ in range(64):
+        source = driver(placed, net) if net else None
+        if source is None:
+            return None
+        if source[0] in BRANCH_ROOTS:
+            return BRANCH_ROOTS[source[0]]
+        if not CLOCK_CELL.match(placed.components[source[0]][0]):
+            return None
+        net = placed.pin_net.get((source[0], "A"))
+    return None
+
+
+def scan_sinks(placed, net):
+    """Scan data pins, lockup latches and scan outputs that a net reaches through
+    buffers and inverters, each with the number of inversions on the way."""
+    sinks, todo, seen = [], [(net, 0)], set()
+    while todo:
+        net, inversions = todo.pop()
+        if (net, inversions % 2) in seen or net is None:
+            continue
+        seen.add((net, inversions % 2))
+        for inst, pin in placed.nets.get(net, []):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    sinks.append((inst, pin, inversions))
+                continue
+            master = placed.components[inst][0]
+            if (SCAN_FLOP.match(master) and pin == "SCD") or (LOCKUP.match(master) and pin == "D"):
+                sinks.append((inst, pin, inversions))
+            elif PASS_CELL.match(master) and pin == "A":
+                todo.append((placed.pin_net.get((inst, "X")), inversions))
+            elif INVERTER.match(master) and pin == "A":
+                todo.append((placed.pin_net.get((inst, "Y")), inversions + 1))
+    return sinks
+
+
+def check_chains(placed, faults):
+    """Each chain from scan_in[i] to scan_out[i], ordered by branch with a lockup at each change."""
+    flops = {name for name, c in placed.components.items() if SCAN_FLOP.match(c[0])}
+    on_chains, lengths, lockups = set(), [], 0
+    for chain in range(CHAINS):
+        net = placed.pin_net.get(("PIN", f"scan_in[{chain}]"))
+        elements, end = [], None
+        while net is not None and len(elements) <= len(flops) + 64:
+            sinks = scan_sinks(placed, net)
+            if len(sinks) != 1:
+                faults.append(f"chain {chain}: {len(sinks)} scan loads after {elements[-1] if elements else 'scan_in'}")
+                break
+            inst, pin, inversions = sinks[0]
+            if inversions % 2:
+                faults.append(f"chain {chain}: the data is inverted on its way to {inst}/{pin}")
+            if inst == "PIN":
+                end = pin
+                break
+            elements.append(inst)
+            net = placed.pin_net.get((inst, "Q"))
+        if end != f"scan_out[{chain}]":
+            faults.append(f"chain {chain}: ends at {end or 'no scan output'}, not scan_out[{chain}]")
+            continue
+
+        registers = [e for e in elements if e in flops]
+        on_chains.update(registers)
+        lengths.append(len(registers))
+        if registers and SYNCHRONIZER.search(registers[-1]):
+            faults.append(f"chain {chain}: ends on the synchronizer flop {registers[-1]}")
+
+        order, previous, latch = [], None, None
+        for inst in elements:
+            branch = clock_branch(placed, inst)
+            if branch is None:
+                faults.append(f"chain {chain}: no clock branch for {inst}")
+                break
+            if inst not in flops:
+                lockups += 1
+                if branch != previous:
+                    faults.append(f"chain {chain}: lockup {inst} on {branch}, after a {previous} register")
+                latch = inst
+                continue
+            if previous is not None and branch != previous:
+                if latch is None:
+                    faults.append(f"chain {chain}: {previous} to {branch} at {inst} without a lockup latch")
+                if BRANCHES.index(branch) < BRANCHES.index(previous):
+                    faults.append(f"chain {chain}: {branch} follows {previous} at {inst}")
+            elif latch is not None:
+                faults.append(f"chain {chain}: lockup {latch} where the branch does not change")
+            previous, latch = branch, None
+            order.append(branch)
+
+    missing = flops - on_chains
+    if missing:
+        faults.append(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+    if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD:
+        faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by over {CHAIN_SPREAD}")
+    return lengths, lockups
 
 
 def main():
@@ -265,12 +402,14 @@ def main():
     check_pins(placed, boxes, faults)
     check_layers(placed, config, faults)
     scan = check_scan(placed, config, faults)
+    lengths, lockups = check_chains(placed, faults)
 
     # One line a fault; any fault fails the check
     for fault in faults:
         print(f"FAULT {fault}")
     print(f"check_floorplan: core {core_box[2] - core_box[0]:.2f} x {core_box[3] - core_box[1]:.2f} um, "
-          f"utilization {utilization:.2f}%, {len(boxes)} SRAMs, {scan} scan flops, {len(faults)} faults")
+          f"utilization {utilization:.2f}%, {len(boxes)} SRAMs, {scan} scan flops in {len(lengths)} chains "
+          f"of {min(lengths, default=0)} to {max(lengths, default=0)} with {lockups} lockup latches, {len(faults)} faults")
     sys.exit(1 if faults else 0)
 
 
