@@ -54,7 +54,6 @@ set_dont_touch [get_cells u_clkrst/u_icg_core/u_cell]
 
 synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/1_synth.v
-write_reference $out_dir/reference.v
 
 report_results
 report_design_area

@@ -11,9 +11,13 @@ PYTHON    ?= python3
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The equivalence reference leaves out the scan outputs, which the RTL ties
+# low and the chains stitched after placement drive.
 # $(call SYNTHESIZE,OUT_DIR,CARRIERS,THREADS,RTL_FILES)
-SYNTHESIZE = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
-    $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
+SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+    $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) \
+    && $(SYNTH_EXE) ref --top trofa_fsync -G NUM_CARRIERS=$(2) $(addprefix --lib ,$(FLOW_SLOW_LIBS)) \
+        --remove-port scan_out -o $(1)/reference.v $(4) )
 
 # ------------------------------------------------------------------------------
 # Place and route
@@ -43,9 +47,13 @@ SAVE_NETLIST = FLOW_ODB=$(FLOW_RESULTS)/$(1).odb FLOW_NETLIST=$(FLOW_RESULTS)/$(
 # so it runs in the real folder with its inputs one level down.
 EQUIV_DIR  = $(FLOW_BUILD)/eqcheck
 
+# The netlist's copy loses its scan outputs, as the reference does, and the
+# nets that drove them stay as wires.
 # $(call EQUIVALENCE,NETLIST)
 EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
     && cp $(FLOW_BUILD)/synth/reference.v $(FLOW_BUILD)/synth/reference.v.boxes $(1) $(EQUIV_DIR)/in/ \
+    && perl -0pi -e 's/,(\s*)scan_out\);/);/; s/^\s*scan_out,\n//m; s/^(\s*)output (\[\d+:\d+\] )?scan_out;/$$1wire $$2scan_out;/m' \
+        $(EQUIV_DIR)/in/$(notdir $(1)) \
     && cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages \
     && sed -e 's|@NETLIST@|$(notdir $(1))|' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
         tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml \
