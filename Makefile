@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -50,6 +51,29 @@ early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
 
 ci: model-test cases-check bench-ci ci-flow early
+
+# ------------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------------------
+
+# Every step after the layout runs even when an earlier one fails, so that one
+# run lists all that is still missing, and the target fails at the end.
+SIGNOFF_STEPS = layout-checks check-utilization-selftest check-tm2-selftest sim-scan \
+                sim-phase-netlist sim-xstate sim-xstate-netlist divided-clocks handoff
+
+SIGNOFF_FAILED = $(BUILD)/checks/signoff_failed.txt
+
+signoff:
+	$(MAKE) --no-print-directory layout
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j 8 | tee $(BUILD)/checks/signoff.log || true
+	@grep -q '^SIGNOFF PASS' $(BUILD)/checks/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff: PASS"
 
 clean:
 	rm -rf $(BUILD)/*

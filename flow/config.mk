@@ -30,9 +30,11 @@ export CORNERS          = slow fast
 export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
 
 # Every flop but these becomes a scan flop. The divider counter and the
-# synchronizer that releases it are held cleared through scan shift.
+# synchronizer that releases it are held cleared through scan shift. The
+# reset synchronizers are bypassed in shift and load ones from their tied
+# inputs, so the divider restarts in one phase whatever was shifted.
 export SCAN_CELL        = sg13g2_sdfrbp_1
-export SCAN_EXCLUDE     = u_clkrst/u_div_count* u_clkrst/u_sync_div_clear/*
+export SCAN_EXCLUDE     = u_clkrst/u_div_count* u_clkrst/u_sync_div_clear/* u_clkrst/u_rstsync_core/* u_clkrst/u_rstsync_preset/*
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -167,13 +167,15 @@ foreach branch $branches {
     set reverse [expr {!$reverse}]
 }
 
-# No chain may end on a synchronizer, whose stages must feed only each other:
-# the last plain register of the chain's last piece moves to its end.
+# No chain may end on a synchronizer, whose stages must feed only each other,
+# nor on a capture register, which loads unknown SRAM data after reset: the
+# last other register of the chain's last piece moves to its end.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pieces [lindex $chains $chain]
     lassign [lindex $pieces end] branch flops
     for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-        if {![regexp {/u_(sync|rstsync)_[^/]*/u_stage[12]$} [plain_name [lindex $flops $index]]]} break
+        set name [plain_name [lindex $flops $index]]
+        if {![regexp {/u_(sync|rstsync)_[^/]*/u_stage[12]$|/capture_data} $name]} break
     }
     if {$index < 0} {
         error "scan_stitch: chain $chain ends in synchronizers only"

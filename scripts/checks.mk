@@ -8,8 +8,8 @@ KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 CHECK_PYTHON    ?= python3
 
 CLOCK_LAYOUT    ?= $(LAYOUT_RESULTS)/6_final.def
-CLOCK_SPEF_slow ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final_slow.spef) $(LAYOUT_RESULTS)/6_final.spef)
-CLOCK_SPEF_fast ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final_fast.spef) $(LAYOUT_RESULTS)/6_final.spef)
+CLOCK_SPEF_slow ?= build/handoff/trofa_fsync_slow_1p08V_125C.spef
+CLOCK_SPEF_fast ?= build/handoff/trofa_fsync_fast_1p32V_m40C.spef
 CLOCK_MODES     ?= func shift
 CLOCK_CORNERS   ?= slow fast
 CLOCK_SDC_DIR   ?= constraints
@@ -18,29 +18,38 @@ FLOORPLAN_DEF   ?= $(LAYOUT_RESULTS)/2_floorplan.def
 SYNTH_NETLIST   ?= $(LAYOUT_RESULTS)/1_synth.v
 SLOW_LIBERTY    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: check-clock check-tm2 check-tm2-selftest check-utilization check-utilization-selftest layout-checks
+.PHONY: check-clock check-tm2 check-tm2-selftest check-utilization check-utilization-selftest layout-checks \
+        divided-clocks
 
 # ------------------------------------------------------------------------------
 # Clock insertion, skew and slew
 # ------------------------------------------------------------------------------
-# Every mode and corner runs even after a failure, and the target fails at the end.
-check-clock:
+CLOCK_REPORTS   = $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),\
+                    $(CHECKS_DIR)/clock_report_$(mode)_$(corner).txt))
+
+# The script exits 1 on a missed limit, once its report is written, and with
+# another code when it can't run. Only the latter stops a report's rule, so
+# every mode and corner is reported and check-clock judges them together.
+$(CHECKS_DIR)/clock_report_%.txt: scripts/clock_report.tcl $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast) \
+        $(CLOCK_SDC_DIR)/func.sdc $(CLOCK_SDC_DIR)/shift.sdc
 	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@ $(@:.txt=.tsv)
+	@stem=$*; mode=$${stem%_*}; corner=$${stem#*_}; \
+	spef=$(CLOCK_SPEF_slow); if [ $$corner = fast ]; then spef=$(CLOCK_SPEF_fast); fi; \
+	status=0; \
+	CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) \
+	CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_SPEF=$$spef CLOCK_OUT=$(CHECKS_DIR) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	  > $(CHECKS_DIR)/clock_report_$*.log 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ] || [ ! -f $@ ]; then \
+	  tail -n 20 $(CHECKS_DIR)/clock_report_$*.log; rm -f $@; exit 1; \
+	fi
+
+check-clock: $(CLOCK_REPORTS)
 	@status=0; \
-	for mode in $(CLOCK_MODES); do \
-	  for corner in $(CLOCK_CORNERS); do \
-	    spef=$(CLOCK_SPEF_slow); [ $$corner = fast ] && spef=$(CLOCK_SPEF_fast); \
-	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(CLOCK_LAYOUT) \
-	    CLOCK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CLOCK_SPEF=$$spef CLOCK_OUT=$(CHECKS_DIR) \
-	      openroad -no_init -no_splash -exit scripts/clock_report.tcl \
-	      > $(CHECKS_DIR)/clock_report_$${mode}_$${corner}.log 2>&1 || status=1; \
-	    if [ -f $(CHECKS_DIR)/clock_report_$${mode}_$${corner}.txt ]; then \
-	      cat $(CHECKS_DIR)/clock_report_$${mode}_$${corner}.txt; \
-	    else \
-	      tail -n 20 $(CHECKS_DIR)/clock_report_$${mode}_$${corner}.log; status=1; \
-	    fi; \
-	    echo; \
-	  done; \
+	for report in $(CLOCK_REPORTS); do \
+	  cat $$report; echo; \
+	  grep -q "^CLOCK REPORT PASS" $$report || status=1; \
 	done; \
 	exit $$status
 
@@ -81,3 +90,16 @@ check-utilization-selftest:
 	@echo "check_utilization self-test passed"
 
 layout-checks: check-utilization check-clock check-tm2
+
+# ------------------------------------------------------------------------------
+# Divided clocks: phase after reset and shift, crossing skew per corner
+# ------------------------------------------------------------------------------
+# The simulation's old log goes first, so a run that can't start is not
+# judged by an earlier one.
+DIVIDED_REPORTS = $(CHECKS_DIR)/clock_report_func_slow.txt $(CHECKS_DIR)/clock_report_func_fast.txt
+
+divided-clocks: $(DIVIDED_REPORTS)
+	@rm -f $(CHECKS_DIR)/sim_phase_netlist.log
+	@$(MAKE) --no-print-directory sim-phase-netlist > $(CHECKS_DIR)/divided_clocks_sim.log 2>&1 || true
+	$(CHECK_PYTHON) scripts/divided_clocks.py --phase-log $(CHECKS_DIR)/sim_phase_netlist.log \
+	  --reports $(DIVIDED_REPORTS) --output $(CHECKS_DIR)/divided_clocks.txt

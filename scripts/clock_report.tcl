@@ -149,6 +149,7 @@ foreach pin $sinks {
 # ------------------------------------------------------------------------------
 set failures 0
 set lines [list]
+set rows  [list]
 set parasitics [expr {$estimate ? "placement estimate" : [file tail $::env(CLOCK_SPEF)]}]
 lappend lines "mode $mode  corner $corner  parasitics $parasitics"
 lappend lines "sinks [llength $sinks], of which $macro_pins SRAM clock pins"
@@ -174,19 +175,18 @@ foreach clock [lsort [dict keys $domain_pins]] {
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   set skew [expr {$high - $low}]
   set result pass
-  if {$mode eq "func" && $skew > $skew_limit} {
+  if {$skew > $skew_limit} {
     set result "FAIL skew"
   }
   if {$corner eq "slow" && $clock in $divided_from_core && $high > $insertion_limit} {
     set result "FAIL insertion"
   }
-  if {$mode ne "func"} {
-    set result info
-  }
   if {[string match FAIL* $result]} {
     incr failures
   }
   lappend lines [format "%-10s %7d %8.3f %8.3f %8.3f %8.3f  %s" $clock [llength $values] $low $high $mean $skew $result]
+  lappend rows [join [list domain $clock [llength $values] [format %.3f $low] [format %.3f $high] \
+                        [format %.3f $mean] [format %.3f $skew] [string map {" " _} $result]] "\t"]
 }
 
 # ------------------------------------------------------------------------------
@@ -252,8 +252,12 @@ if {$mode eq "func"} {
       set result FAIL
       incr failures
     }
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
     lappend lines [format "%-22s %7d %9.3f %9.3f  %s  %s" "$from -> $to" [dict size $skews] \
-                     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst_pair $result]
+                     $low $high $worst_pair $result]
+    lappend rows [join [list crossing "$from->$to" [dict size $skews] [format %.3f $low] [format %.3f $high] \
+                          [format %.3f $worst] $result] "\t"]
   }
 }
 
@@ -309,5 +313,8 @@ puts $text
 file mkdir $out_dir
 set handle [open $out_dir/clock_report_${mode}_${corner}.txt w]
 puts $handle $text
+close $handle
+set handle [open $out_dir/clock_report_${mode}_${corner}.tsv w]
+puts $handle [join $rows "\n"]
 close $handle
 exit [expr {$failures ? 1 : 0}]

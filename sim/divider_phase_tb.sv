@@ -125,6 +125,7 @@ module divider_phase_tb;
   // ---------------------------------------------------------------------------
   typedef struct {
     string      kind;
+    string      fill;
     int         count;
     logic [1:0] counter;
     real        assert_phase;
@@ -138,6 +139,8 @@ module divider_phase_tb;
   trial_t trials       [$];
   real    reset_phases [4] = '{0.7, 2.9, 5.1, 7.3};
   real    scan_phases  [4] = '{4.6, 5.5, 6.4, 7.3};
+  string  scan_fills   [4] = '{"zeros", "ones", "random", "random"};
+  int     shift_cycles;
 
   task automatic wait_for_divider();
     fork
@@ -174,7 +177,7 @@ module divider_phase_tb;
 
   // Reset at a given divider count, asserted and released at given phases
   task automatic reset_trial(int count, real assert_phase, real release_phase);
-    trial_t trial = '{kind: "reset", count: count, assert_phase: assert_phase,
+    trial_t trial = '{kind: "reset", fill: "-", count: count, assert_phase: assert_phase,
                       release_phase: release_phase, default: 0};
     wait_for_divider();
     repeat (count) @(posedge clk_core);
@@ -187,9 +190,11 @@ module divider_phase_tb;
     trials.push_back(trial);
   endtask
 
-  // Scan shift entered at a given divider count, left at a given phase
-  task automatic scan_trial(int count, real assert_phase, real release_phase);
-    trial_t trial = '{kind: "scan", count: count, assert_phase: assert_phase,
+  // Scan shift entered at a given divider count, left at a given phase. On a
+  // stitched netlist the shift is as long as a chain, so every chain register
+  // leaves shift holding the fill, the reset synchronizers' included.
+  task automatic scan_trial(int count, real assert_phase, real release_phase, string fill);
+    trial_t trial = '{kind: "scan", fill: fill, count: count, assert_phase: assert_phase,
                       release_phase: release_phase, default: 0};
     wait_for_divider();
     repeat (count) @(posedge clk_core);
@@ -198,8 +203,12 @@ module divider_phase_tb;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     #(SCAN_PERIOD);
-    repeat (12) begin
-      scan_in = $urandom;
+    repeat (shift_cycles) begin
+      case (fill)
+        "zeros": scan_in = '0;
+        "ones":  scan_in = '1;
+        default: scan_in = $urandom;
+      endcase
       #(SCAN_PERIOD / 2) scan_clk = 1'b1;
       #(SCAN_PERIOD / 2) scan_clk = 1'b0;
     end
@@ -220,6 +229,8 @@ module divider_phase_tb;
     div4_expect = -1;
     void'($value$plusargs("div2_first=%d", div2_expect));
     void'($value$plusargs("div4_first=%d", div4_expect));
+    if (!$value$plusargs("shift_cycles=%d", shift_cycles))
+      shift_cycles = 12;
 
     // Resets fall after time 0, so that every flop sees the clearing edge
     #1;
@@ -238,7 +249,7 @@ module divider_phase_tb;
     // makes a rising edge on every branch that no clk_core edge caused.
     for (int count = 0; count < 4; count++)
       for (int phase = 0; phase < 4; phase++)
-        scan_trial(count, reset_phases[(phase + count) % 4], scan_phases[phase]);
+        scan_trial(count, reset_phases[(phase + count) % 4], scan_phases[phase], scan_fills[phase]);
 
     report(div2_expect, div4_expect);
     $finish;
@@ -248,10 +259,11 @@ module divider_phase_tb;
   // with the first edges after shift moving with the counter value.
   task automatic report(int div2_expect, int div4_expect);
     int failures = 0;
-    $display("event  count  counter  assert_ns  release_ns  div2_first  div4_first  steady  unaligned");
+    $display("event  fill    count  counter  assert_ns  release_ns  div2_first  div4_first  steady  unaligned");
     foreach (trials[i])
-      $display("%5s  %5d  %7d  %9.1f  %10.1f  %10d  %10d  %6s  %9d",
-               trials[i].kind, trials[i].count, trials[i].counter, trials[i].assert_phase, trials[i].release_phase,
+      $display("%5s  %-6s  %5d  %7d  %9.1f  %10.1f  %10d  %10d  %6s  %9d",
+               trials[i].kind, trials[i].fill, trials[i].count, trials[i].counter, trials[i].assert_phase,
+               trials[i].release_phase,
                trials[i].div2_first, trials[i].div4_first, trials[i].steady ? "yes" : "no",
                trials[i].unaligned);
 
