@@ -35,12 +35,15 @@ endef
 sim-phase:
 	$(call checks_run,sim_phase,divider_phase_tb,sim/divider_phase_tb.sv $(CHECKS_RTL) $(CELL_MODELS) $(SRAM_MODELS))
 
+# Each shift fills a whole chain, so the longest chain (the scan flops over
+# the chains, plus a margin for uneven lengths) sets its length.
 sim-phase-netlist:
 	@test -f "$(CHECKS_NETLIST)" || { echo "sim-phase-netlist: no netlist"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/probes
 	$(PYTHON) scripts/netlist_probes.py $(CHECKS_NETLIST) -o $(CHECKS_DIR)/probes/divider_probes.svh
+	$(eval PHASE_SHIFT := $(shell echo $$(( $$(grep -c -E '^\s*sg13g2_sdfrbp' $(CHECKS_NETLIST)) / 8 + 16 ))))
 	$(call checks_run,sim_phase_netlist,divider_phase_tb,+define+DIVIDER_PROBES +incdir+$(CHECKS_DIR)/probes \
-	    sim/divider_phase_tb.sv $(CHECKS_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+	    +shift_cycles=$(PHASE_SHIFT) sim/divider_phase_tb.sv $(CHECKS_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
 
 # ------------------------------------------------------------------------------
 # Four-state reset
