@@ -5,8 +5,8 @@ TROFA-FSYNC Design Review
 The plan (TROFA-FSYNC Architecture) was checked against the statement of
 work before design work began, by reviewers who had no part in writing it.
 They worked concrete cases through the plan and recomputed its budgets.
-Findings R1 to R19 come from that review. Cases S1 to S5 came from a later
-reading of the plan. The table below gives each failing case, its severity,
+Findings R1 to R19 come from that review. Cases S1 to S6 came from later
+readings of the plan. The table below gives each failing case, its severity,
 the fix as it now stands in TROFA-FSYNC Specification (or the reason for no
 change), and the test or run that covers it.
 
@@ -133,8 +133,9 @@ change), and the test or run that covers it.
        carriers and 1.68 Gb/s.
      - Major as raised
      - Not changed. The statement of work accepts 6 to 8 carriers after
-       trial synthesis and sets the throughput per carrier.
-     - None needed
+       trial synthesis and sets the throughput per carrier. The first
+       synthesis did set seven carriers (1,680 Mb/s).
+     - Synthesis cell count, bench run workload
    * - R15
      - On a stand-in floorplan a stock tree gave 2.70 to 3.45 ns of
        insertion and 0.75 ns between clk_core and clk_div2 sinks of one
@@ -217,3 +218,19 @@ change), and the test or run that covers it.
      - A new L waits in the core until every effective enable is 0 and the
        aligner is idle, with carriers held disabled meanwhile.
      - Bench run enable, bench run reset_apb
+   * - S6
+     - At L = 64 the stream stalls in the drain of a frame when carriers 0 to
+       3 have read five of its words and carriers 4 to 6 four. The latter
+       have no word free at the start of the 43rd frame after it and drop
+       it whole, while carriers 0 to 3 start it. After about 180 frames of
+       stall every carrier has dropped over 128 frames, so the next frames
+       stored look older than the candidate by 8-bit compare. Frames 256
+       apart can then be bonded, and the RTL as first written stopped the
+       stream two frames after the stall, because each carrier's newest
+       published number looked 180 frames old.
+     - Major
+     - Each write stage counts drops in succession and raises ``overrun`` at
+       the 64th. The aligner then raises ``resync``, finishes the frame in
+       drain and flushes every lane, while the write stages start no frame.
+       The lanes restart with START records, as after a full stop.
+     - Bench run short_frames

@@ -6,12 +6,12 @@ TROFA-FSYNC Interface
 1 Ports
 -------
 
-TROFA-FSYNC takes up to eight carriers of demodulated symbols on
-clk_core, sends bonded frames on a 32-bit AXI4-Stream master on clk_core,
-and is configured through an APB slave on pclk. N is ``NUM_CARRIERS``
-(6 to 8). Every port is listed below. Budgets are input and output delays
-outside the block, counted from the mean clock arrival at the port
-registers.
+TROFA-FSYNC takes N carriers of demodulated symbols on clk_core, sends
+bonded frames on a 32-bit AXI4-Stream master on clk_core, and is
+configured through an APB slave on pclk. N is ``NUM_CARRIERS``, which is 7
+in this build and may be set from 6 to 8. Every port is listed below.
+Budgets are input and output delays outside the block, counted from the
+mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +245,9 @@ Specification) with the rules below, which are complete for this block.
 - While ``m_axis_tready`` is high and words are stored, one beat transfers
   per cycle. ``m_axis_tready`` may fall at any edge without a beat being
   lost or repeated.
-- Frames follow each other in frame-number order. A frame that no active
-  carrier holds is not sent.
+- Frames follow each other in frame-number order, except across a
+  resynchronization (section 3.5). A frame that no active carrier holds is
+  not sent.
 
 The data rates, the latency limit of 36 clk_core cycles and the longest
 time that ``m_axis_tready`` may stay low before frames are lost are given in
@@ -355,6 +356,25 @@ This happens when an enabled carrier is not locked, has dropped the frame,
 or joined after the frame. Every beat of a degraded frame has
 ``m_axis_tuser[1]`` high.
 
+3.5 Resynchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+A stall of ``m_axis_tready`` that makes a carrier drop 64 frames in
+succession resynchronizes the block. This is a stall 64 frame times longer
+than the bound of TROFA-FSYNC Specification, section 6.2, or about 204 µs
+at L = 64 with no skew. The bonded frame being
+sent when it starts is completed. Every frame that is stored and not yet
+sent is discarded, and frames that arrive until the buffers are empty are
+dropped. The stream then resumes with the frames stored afterwards. The
+first beat of each carries ``m_axis_tuser[0]`` as usual, but the number of
+the first one does not follow the last frame sent before the stall and can
+have any value. A sink must not count lost frames from the numbers across
+this gap.
+
+Each frame dropped at a carrier's write stage adds one to the DROPS of its
+COUNT_c register, including the frames that arrive while the buffers are
+emptied. The frames discarded from the buffers change no count.
+
 ---------------
 4 Register File
 ---------------
@@ -378,7 +398,7 @@ whose two low bits are not 0 is an unmapped address.
 4.2 Register Map
 ~~~~~~~~~~~~~~~~
 
-The registers are listed below. Reset values are for N = 8.
+The registers are listed below. Reset values are for N = 7.
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +427,7 @@ The registers are listed below. Reset values are for N = 8.
    * - 0x00C
      - THRESHOLD1
      - Read, write
-     - 0x0E0E0E0E
+     - 0x000E0E0E
      - UW thresholds of carriers 4 to 7
    * - 0x010
      - STATUS
@@ -418,7 +438,7 @@ The registers are listed below. Reset values are for N = 8.
      - COUNT_c
      - Read, write clears
      - 0x00000000
-     - Slip and drop counts of carrier c (0x020 to 0x03C)
+     - Slip and drop counts of carrier c (0x020 to 0x038)
 
 The fields are given below. Bits that are not listed read 0 and are ignored
 on a write.
@@ -476,7 +496,9 @@ on a write.
 
 With N below 8, the fields, ENABLE bits, LOCKED bits and COUNT_c registers
 of carriers N to 7 do not exist. Their fields read 0 and are not checked on
-a write, and their COUNT_c addresses are unmapped.
+a write, and their COUNT_c addresses are unmapped. With N = 7 this is
+carrier 7: THRESHOLD1 bits 28:24 and ENABLE bit 7 read 0, and 0x03C is
+unmapped.
 
 4.3 Access Outcomes
 ~~~~~~~~~~~~~~~~~~~
@@ -536,12 +558,14 @@ no UW hit, or with a frame number other than the predicted one) or a loss
 of lock because the carrier's symbols stopped for one frame time. A drop is
 a frame that the carrier's write stage drops whole at its start for lack of
 room, or cuts in mid-frame because its buffer is full or its symbols
-stopped for one frame time. A carrier that stops while locked therefore
+stopped for one frame time, or does not start because the block is being
+resynchronized (section 3.5). A carrier that stops while locked therefore
 counts one slip and, if a frame was being written, one drop. Frames skipped
-because the carrier was disabled or unlocked at their start, and resets,
-change no count. An event appears in its
-counter at most four pclk cycles after it occurs in the core. A counter
-stops at 0xFFFF until it is cleared.
+because the carrier was disabled or unlocked at their start change no
+count, and neither do resets or the frames that a resynchronization
+discards from the buffers. An event appears in its counter at most four
+pclk cycles after it occurs in the core. A counter stops at 0xFFFF until it
+is cleared.
 
 4.5 Configuration Updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ TROFA-FSYNC Specification
 --------
 
 TROFA-FSYNC is the frame synchronizer and deskew buffer of a microwave
-backhaul modem receiver. It bonds up to eight 40 MHz radio channels
+backhaul modem receiver. It bonds up to seven 40 MHz radio channels
 (carriers) into one payload stream. Each carrier's demodulator delivers
 8-bit symbols at up to 30 Msym/s. The block finds the unique word (UW) and
 the frame number on every carrier, stores each carrier's payload in its own
@@ -16,15 +16,17 @@ active carrier as one bonded frame on a 32-bit AXI4-Stream master. An APB
 slave holds the configuration, the lock status and per-carrier counters.
 
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
-eight SRAM macros and about 31,000 placed cells at 120 MHz. A partition
+seven SRAM macros and about 35,000 placed cells at 120 MHz. A partition
 boundary would add a second clock root inside the insertion budget of
 section 13, and one level of this size places and routes in minutes.
 
-The carrier count is the RTL parameter ``NUM_CARRIERS``. It is planned at 8
-and is set once, within 6 to 8, to the value whose placed cell count after
-the first synthesis is nearest 31,000. Every lane, SRAM, pin group and
-register scales with it. The figures in this document are for eight
-carriers.
+The carrier count is the RTL parameter ``NUM_CARRIERS``. It was planned at
+8 and is set once, within 6 to 8, to the value whose placed cell count
+after the first synthesis is nearest 31,000. Eight carriers gave about
+39,000 placed cells and seven about 35,000, and six did not fit the
+floorplan, so ``NUM_CARRIERS`` is 7. Every lane, SRAM, pin group and
+register scales with it, and the design still builds for 6 to 8 carriers.
+The figures in this document are for seven carriers.
 
 The units are listed below in data-flow order, from the carrier pins on the
 west edge to the stream pins on the east edge. One lane (packer, correlator,
@@ -310,6 +312,16 @@ counted, as for a cut for room.
 The port A registers (``a_addr``, ``a_din``, ``a_wen``, ``a_men``) sit
 beside the macro. ``drop_toggle`` changes once per drop.
 
+The write stage also counts the frames that it drops in succession, whole
+or cut, and a frame written in full clears that count. At the 64th drop in
+succession it raises ``overrun``, a level to the aligner, which answers
+with ``resync`` (section 4.6). While ``resync`` is high the write stage
+starts no frame. A frame that would start is dropped and counted as a
+drop, but it is not added to the drops in succession, because ``resync``
+holds that count and ``overrun`` cleared. The first frame after
+``resync`` falls needs a START record. A frame that was already published
+when ``resync`` rose is finished as usual.
+
 ---------
 4 Aligner
 ---------
@@ -345,7 +357,7 @@ since every lane was inactive, F is the newest head frame (largest
 ``rd_fn``) among the active lanes with ``rd_known`` high. If every active
 known lane has passed F, F becomes the oldest head frame among them. Frame
 numbers compare as signed 8-bit differences, which orders frames correctly
-while lanes are less than 128 frames apart.
+while lanes are less than 128 frames apart (section 4.6 keeps them so).
 
 A lane whose ``rd_fn`` is older than F discards its frames word by word.
 Its ``rd_ptr`` advances by one per cycle while a written word is there, and
@@ -414,7 +426,7 @@ so that its load stays off the loop.
 ``B_DOUT`` of lane c is captured in ``capture_data[c]`` at the clk_core
 edge after the SRAM's read edge. These registers are placed at the macro's
 pins because the macro's clock-to-output leaves no room for wire or logic.
-The eight-way select follows in the next cycle into the select register,
+The seven-way select follows in the next cycle into the select register,
 which also carries the beat's keep, last and user bits.
 
 The output buffer holds eight beats. A beat passes from the select register
@@ -430,6 +442,37 @@ loses nothing.
 ``m_axis_tready`` drives the output register's load enable and the buffer's
 pop directly. A registered ready would repeat or lose a beat. It leaves
 8.333 - 3.75 - 0.25 = 4.33 ns for that logic.
+
+4.6 Resynchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+Frame numbers are 8 bits, and the compares of section 4.2 order them only
+while the lanes are less than 128 frames apart. A stall of
+``m_axis_tready`` longer than the bound of section 6.2 fills the buffers,
+and each write stage then drops frames until reads make room again. After
+about 128 such drops, the number of the next frame stored looks older than
+the candidate. The aligner would discard new frames as stale, bond frames
+256 apart, or wait for a number that looks unpublished, and the stream
+could stop. A buffer holds at most 43 frames, so a lane that has dropped
+fewer than 64 frames in succession stays within 43 + 64 = 107 frames of
+the candidate. At the 64th drop the lanes are therefore resynchronized.
+
+The aligner registers every lane's ``overrun`` and raises ``resync`` at the
+next clk_core edge after any of them is seen high. ``resync`` is a level to
+every write stage. While it is high, the aligner acts as follows:
+
+- No frame is released.
+- The frame being drained, if any, is finished with its carrier set.
+- Every other lane is flushed as an inactive lane is (section 4.1), and the
+  lanes of the drained frame are flushed once it ends.
+- The candidate follows the rule for no earlier release.
+
+``resync`` falls after four successive cycles in which no frame is being
+drained, no ``overrun`` is seen high, and every lane is flushed
+(``rd_ptr`` equal to ``wr_ptr``, no record queued and the write stage not
+busy). Each lane then starts again with a START record, and the first
+release follows the rule for a new start. Frames that were stored before
+the resynchronization and not released are discarded without a count.
 
 ---------
 5 Latency
@@ -588,14 +631,19 @@ passed, the leading lane cuts its frame in progress and drops whole frames
 until a word is free at a frame start. Those frames are then released
 without that carrier, so they are flagged degraded.
 
+A lane that drops 64 frames in succession starts a resynchronization
+(section 4.6). With no skew this takes a stall of T_max plus 64 frame
+times, which is 204 µs at L = 64.
+
 6.3 Throughput
 ~~~~~~~~~~~~~~
 
 Each carrier is absorbed at its full rate of 240 Mb/s (30 Msym/s of 8
-bits) with no symbol lost or reordered, or 1.92 Gb/s for eight carriers.
-The stream carries the payload share (L-17)/L of that rate. Eight carriers
-need 8W beats per frame time of 4L cycles, at most 0.5 beat per cycle,
-and the stream drains one beat per cycle while ``m_axis_tready`` is high.
+bits) with no symbol lost or reordered, or 7 x 240 = 1,680 Mb/s for seven
+carriers. The stream carries the payload share (L-17)/L of that rate.
+Seven carriers need 7W beats per frame time of 4L cycles, at most 0.44
+beat per cycle, and the stream drains one beat per cycle while
+``m_axis_tready`` is high.
 
 --------
 7 Clocks
@@ -935,33 +983,37 @@ move the figure.
 
 .. math::
 
-   A_{core} = \frac{A_{cells} + 8 \cdot 685.49 \cdot 219.77\ \mu m^2}{0.53},
+   A_{core} = \frac{A_{cells} + N \cdot 685.49 \cdot 219.77\ \mu m^2}{0.53},
    \quad W_{core} = \sqrt{1.5 \cdot A_{core}},
    \quad H_{core} = W_{core} / 1.5
 
-With the planning estimate of 0.70 mm² of cells and 1.205 mm² of SRAM,
-A_core is 3.59 mm² and the core is about 2,320 µm by 1,545 µm, with the
-height rounded to whole 3.78 µm rows. The outline is recomputed from the
-first synthesized netlist and frozen at RTL freeze.
+N is the carrier count. The first synthesized netlist at seven carriers
+holds 0.653 mm² of cells with scan flops counted, and the seven SRAMs take
+1.055 mm², so the core is 2,199.84 µm by 1,466.64 µm (388 rows of
+3.78 µm). The outline is recomputed from the synthesized netlist and frozen
+at RTL freeze.
 
 12.2 Macro Placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs form two columns of four in the western two thirds. Rows are
-paired so that two rows face each other across one horizontal channel. The
-upper row of a pair is placed R0 with its pins down and the lower row MX
-with its pins up. Carriers 0 to 3 use the upper channel and carriers 4 to 7
-the lower one. Within a channel the western column holds the two lower
-carriers, and the upper row holds the even carrier. Each lane's packer,
+The SRAMs are placed in two columns of four slots in the western two
+thirds. Rows are paired so that two rows face each other across one
+horizontal channel. The upper row of a pair is placed R0 with its pins down
+and the lower row MX with its pins up. Carriers 0 to 3 use the upper
+channel and carriers 4 to 6 the lower one. Within a channel the western
+column holds the two lower carriers, and the upper row holds the even
+carrier. With seven carriers the slot of carrier 7, in the eastern column
+on the south edge, stays empty, so the lower channel opens onto the strip
+of the clock trunk. Each lane's packer,
 correlator, flywheel, write stage and read-capture registers are placed in
 its channel beside its SRAM's pins.
 
 The outer rows touch the north and south core edges. Every macro has a halo
 of 20 µm. The two middle rows stand back to back, 60 µm apart, which leaves
 a 20 µm strip between their halos for the clock and power straps. Two
-columns with their halos take 2 x (685.49 + 40) = 1,451 µm, so they fit in
-the western two thirds only while the cell area is at least about
-0.47 mm². The aligner and output buffer are placed in the eastern third,
+columns with their halos take 2 x (685.49 + 40) = 1,451 µm, so with seven
+SRAMs they fit in the western two thirds only while the cell area is at
+least about 0.62 mm². The aligner and output buffer are placed in the eastern third,
 between the channels' east ends and the stream pins, and the register file
 in the north-east corner under the APB pins.
 
@@ -998,9 +1050,10 @@ The pin sides are given below.
 
 The lanes hold most of the cells, so the channels are far denser than 53%.
 The budget keeps each channel below 70%, counting its clock, hold and tie
-cells. With the core of section 12.1, each channel is 303 µm between
-macros, 263 µm between halos, and runs 1,451 µm along the array, or
-0.382 mm². The budget for one channel of four lanes is given below.
+cells. With the core of section 12.1, each channel is 264 µm between
+macros, 224 µm between halos, and runs 1,451 µm along the array, or
+0.325 mm². The upper channel holds four lanes and binds. Its budget is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -1010,22 +1063,22 @@ macros, 263 µm between halos, and runs 1,451 µm along the array, or
      - Area (mm²)
      - Share
    * - Lane cells, scan flops counted, including read-capture registers
-     - 0.2537
-     - 66.5%
+     - 0.2139
+     - 65.9%
    * - Clock buffers, one per seven sinks for about 2,700 sinks
      - 0.0077
-     - 2.0%
+     - 2.4%
    * - Hold delay cells at port A, 4 x 43 inputs x 2 cells
      - 0.0056
-     - 1.5%
+     - 1.7%
    * - Shared tie cells
      - 0.0001
      - 0.0%
    * - Total
-     - 0.2671
+     - 0.2273
      - 70.0%
 
-Each lane may thus take 0.063 mm² in its channel. Lane cells beyond that
+Each lane may thus take 0.053 mm² in its channel. Lane cells beyond that
 are placed past the array's east end, where the channel opens onto the
 eastern third. The floorplan check holds the channels below 70%.
 
@@ -1079,7 +1132,7 @@ from the TopMetal1 pins.
 
 The middle of the core lies between SRAM rows, so the clk_core tree splits
 just east of the array, at the east end of the gap between the middle rows
-(x about 1,460 µm, y about 773 µm). The clk_core pin is on the south edge
+(x about 1,460 µm, y about 733 µm). The clk_core pin is on the south edge
 below it. The root is built by hand. The scan clock mux at the pin drives
 the strong root buffer, and a short chain of strong buffers climbs the
 strip east of the array to the split point. There the three clock gates each

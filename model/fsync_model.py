@@ -17,6 +17,7 @@ OUTPUT_ENTRIES = 8
 SYMBOL_PERIOD = 4
 LOCK_MISSES = 4
 LOCK_HITS = 3
+OVERRUN_DROPS = 64
 
 # Pipeline delays in clk_core cycles after the edge that samples a symbol.
 # They place the published values where the latency chain puts them (word
@@ -55,12 +56,12 @@ def last_keep(frame_length):
 
 
 def payload_symbol(carrier, frame, index):
-    frame &= 0xFF
+    # frames 256 apart carry one number, and their payload differs
     if index == 0:
-        return frame
+        return frame & 0xFF
     if index == 1:
         return 0xC0 | carrier
-    return (carrier * 29 + frame * 71 + index * 17 + (index >> 8) * 3) & 0xFF
+    return (carrier * 29 + frame * 71 + index * 17 + (index >> 8) * 3 + (frame >> 8) * 101) & 0xFF
 
 
 def frame_symbols(carrier, frame, frame_length):
@@ -290,6 +291,8 @@ class Writer:
         self.words_written = 0
         self.last_symbol_time = None
         self.drops = 0
+        self.drop_run = 0
+        self.overrun = False
         self.written_frames = []
         self.dropped_frames = []
         self.cut_frames = []
@@ -305,7 +308,7 @@ class Writer:
             count += 1
         return count
 
-    def receive(self, time, seq, symbol, lock, enable, read_pointer, records_popped):
+    def receive(self, time, seq, symbol, lock, enable, read_pointer, records_popped, resync=False):
         locked, lock_count, start_seq, start_fn = lock
         self.last_symbol_time = time
 
@@ -317,12 +320,24 @@ class Writer:
             self.contiguous = False
 
         if self.frame_start is None and seq == self.next_start:
-            self.start_frame(time, enable and locked, read_pointer, records_popped)
+            self.start_frame(time, enable and locked, read_pointer, records_popped, resync)
 
         if self.frame_start is not None:
             self.take_payload(time, seq, symbol, read_pointer)
 
-    def start_frame(self, time, active, read_pointer, records_popped):
+    def count_drop(self):
+        self.drops += 1
+        self.drop_run += 1
+        if self.drop_run == OVERRUN_DROPS:
+            self.overrun = True
+
+    def resynchronize(self):
+        # frames that start now are dropped by start_frame
+        self.drop_run = 0
+        self.overrun = False
+        self.contiguous = False
+
+    def start_frame(self, time, active, read_pointer, records_popped, resync=False):
         start = self.next_start
         fn = self.next_fn
         self.next_start += self.frame_length
@@ -335,8 +350,13 @@ class Writer:
         need_start = not self.contiguous
         free_words = SRAM_WORDS - (len(self.words) - read_pointer)
         free_entries = RECORD_ENTRIES - (len(self.records) - records_popped)
-        if free_words < 1 or free_entries < (2 if need_start else 1):
+        if resync:
             self.drops += 1
+            self.dropped_frames.append(fn)
+            self.contiguous = False
+            return
+        if free_words < 1 or free_entries < (2 if need_start else 1):
+            self.count_drop()
             self.dropped_frames.append(fn)
             self.contiguous = False
             return
@@ -360,6 +380,7 @@ class Writer:
         if index == self.payload - 1:
             if self.writing:
                 self.contiguous = True
+                self.drop_run = 0
                 self.written_frames.append(self.frame_fn)
             self.frame_start = None
             self.writing = False
@@ -375,7 +396,7 @@ class Writer:
 
     def cut(self, time):
         self.records.append(Record(time + PUBLISH_DELAY, CUT, self.frame_fn, self.words_written))
-        self.drops += 1
+        self.count_drop()
         self.cut_frames.append((self.frame_fn, self.words_written))
         self.writing = False
         self.contiguous = False
@@ -405,7 +426,7 @@ class Lane:
         if self.flywheel.locked != before:
             self.lock_history.append((time + LOCK_DELAY, self.flywheel.locked))
 
-    def receive(self, time, symbol, enable, read_pointer, records_popped):
+    def receive(self, time, symbol, enable, read_pointer, records_popped, resync=False):
         seq = self.seq
         self.seq += 1
         self.last_symbol_time = time
@@ -414,7 +435,7 @@ class Lane:
         self.publish(time)
 
         self.writer.receive(time, seq, symbol, self.lock_view.get(time), enable,
-                            read_pointer, records_popped)
+                            read_pointer, records_popped, resync)
 
     def check_timeout(self, time):
         if self.last_symbol_time is None:
@@ -449,6 +470,8 @@ class Aligner:
         self.round = 0
         self.cursor = 0
         self.degraded = False
+        self.resync = False
+        self.resyncs = []
         self.pipeline = []
         self.beats = []
         self.releases = []
@@ -474,9 +497,19 @@ class Aligner:
         if not any(active) and not self.draining:
             self.has_release = False
 
-        # flush inactive lanes
+        # resynchronization after 64 drops in succession on any lane
+        if any(lane.writer.overrun for lane in self.lanes):
+            if not self.resync:
+                self.resyncs.append(time)
+            self.resync = True
+        if self.resync:
+            self.has_release = False
+            for lane in self.lanes:
+                lane.writer.resynchronize()
+
+        # flush inactive lanes, or every lane in a resynchronization
         for lane in range(count):
-            if active[lane] or lane in self.members:
+            if (active[lane] and not self.resync) or lane in self.members:
                 continue
             self.read_pointer[lane] = visible[lane]
             self.records_popped[lane] = self.lanes[lane].writer.records_visible(time)
@@ -484,9 +517,18 @@ class Aligner:
             self.word[lane] = 0
             self.cut_words[lane] = None
 
+        # the frame in drain ends before the resynchronization does
+        if self.resync and not self.draining:
+            flushed = all(self.read_pointer[lane] == len(self.lanes[lane].writer.words)
+                          and self.records_popped[lane] == len(self.lanes[lane].writer.records)
+                          and not self.lanes[lane].writer.writing
+                          for lane in range(count))
+            if flushed:
+                self.resync = False
+
         # record heads
         for lane in range(count):
-            if not (active[lane] or lane in self.members):
+            if not ((active[lane] and not self.resync) or lane in self.members):
                 continue
             record = self.head(lane, time)
             if record is None:
@@ -502,7 +544,8 @@ class Aligner:
                 self.cut_words[lane] = record.value
 
         # candidate frame
-        known_active = [lane for lane in range(count) if active[lane] and self.known[lane]]
+        known_active = [lane for lane in range(count)
+                        if active[lane] and self.known[lane] and not self.resync]
         if not self.draining:
             if not self.has_release:
                 frames = [self.frame[lane] for lane in known_active]
@@ -762,7 +805,8 @@ def simulate(scenario, cycles=None):
             symbol = scenario.symbol_at(carrier, time)
             if symbol is not None:
                 lane.receive(time, symbol, enables[carrier],
-                             aligner.read_pointer[carrier], aligner.records_popped[carrier])
+                             aligner.read_pointer[carrier], aligner.records_popped[carrier],
+                             aligner.resync)
             lane.check_timeout(time)
         locks = [lane.lock_view.get(time)[0] for lane in lanes]
         aligner.step(time, enables, locks, scenario.ready_at(time))

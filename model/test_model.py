@@ -9,6 +9,7 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import fsync_model
 from fsync_model import (CHECK, LOCK, LOCK_DELAY, SEARCH, UNIQUE_WORD, Beat, Flywheel, Scenario,
                          bonded_beats, decode_beat, encode_beat, frame_symbols,
                          frame_words, last_keep, simulate, word_hits)
@@ -229,28 +230,31 @@ def test_not_degraded_when_missing_carrier_is_disabled():
         assert carriers_of(frame, 64) == [0, 1, 2, 4, 5]
 
 
-def test_cut_frame_gives_zero_keep_words():
+@pytest.mark.parametrize("carriers", [6, 7, 8])
+def test_cut_frame_gives_zero_keep_words(carriers):
     frame_length = 64
-    skew = [20, 20, 0, 20, 20, 20, 20, 20]
+    skew = [20] * carriers
+    skew[2] = 0
     silent_index = 10 * frame_length + 17 + 20
     silent_slot = silent_index - 20
-    scenario = Scenario(8, frame_length, skew, slots=30 * frame_length,
+    scenario = Scenario(carriers, frame_length, skew, slots=30 * frame_length,
                         silence={2: [(silent_slot, silent_slot + 300)]})
     result = simulate(scenario)
     assert result.lanes[2].writer.cut_frames[0] == (10, 5)
 
     frame = next(beats for beats in result.frames() if beats[0][1].user & 1 and (beats[0][1].data & 0xFF) == 10)
     beats = [beat for _, beat in frame]
-    assert beats == bonded_beats(10, list(range(8)), frame_length, cut_words={2: 5})
-    lane_beats = beats[2::8]
+    assert beats == bonded_beats(10, list(range(carriers)), frame_length, cut_words={2: 5})
+    lane_beats = beats[2::carriers]
     assert [beat.keep for beat in lane_beats] == [0xF] * 5 + [0] * 7
     assert all(beat.data == 0 for beat in lane_beats[5:])
 
 
-def test_dropped_frame_leaves_carrier_out_of_set():
+@pytest.mark.parametrize("carriers", [6, 7, 8])
+def test_dropped_frame_leaves_carrier_out_of_set(carriers):
     frame_length = 64
-    skew = [0] + [200] * 7
-    scenario = Scenario(8, frame_length, skew, slots=90 * frame_length,
+    skew = [0] + [200] * (carriers - 1)
+    scenario = Scenario(carriers, frame_length, skew, slots=90 * frame_length,
                         ready_low=[(3000, 16000)])
     result = simulate(scenario)
     dropped = set(result.lanes[0].writer.dropped_frames)
@@ -265,7 +269,8 @@ def test_dropped_frame_leaves_carrier_out_of_set():
         assert degraded
         beats = next(beats for beats in result.frames()
                      if beats[0][1].user & 1 and (beats[0][1].data & 0xFF) == frame)
-        assert [beat for _, beat in beats] == bonded_beats(frame, list(range(1, 8)), frame_length, degraded=True)
+        assert [beat for _, beat in beats] == bonded_beats(frame, list(range(1, carriers)), frame_length,
+                                                           degraded=True)
         checked += 1
     assert checked == len(written_elsewhere)
 
@@ -288,5 +293,40 @@ def test_latency_case_first_beat_within_limit():
     result = simulate(scenario)
     for frame in range(scenario.first_frame, scenario.first_frame + scenario.frames):
         assert result.latency(frame) <= 36
-    assert len(result.expected_beats()) == scenario.frames * 8 * frame_words(257)
+    assert len(result.expected_beats()) == scenario.frames * scenario.carriers * frame_words(257)
     assert last_keep(257) == 0xF
+
+
+# ----------------------------------------------------------------------------
+# Resynchronization after a long stall
+# ----------------------------------------------------------------------------
+
+def long_stall(frame_length=64, carriers=7, stall_frames=180):
+    # the stall starts in the drain of a frame at zero skew, as in the bench
+    start = 12 * 4 * frame_length + 40
+    scenario = Scenario(carriers, frame_length, [0] * carriers, slots=(stall_frames + 50) * frame_length,
+                        ready_low=[(start, start + stall_frames * 4 * frame_length)])
+    return scenario, simulate(scenario), start + stall_frames * 4 * frame_length
+
+
+def test_long_stall_resynchronizes():
+    frame_length = 64
+    scenario, result, stall_end = long_stall(frame_length)
+    assert len(result.aligner.resyncs) == 1
+    assert all(lane.writer.drops >= 64 for lane in result.lanes)
+
+    later = [frame for frame in result.frames() if frame[0][0] > stall_end]
+    assert len(later) >= 30
+    for frame in result.frames():
+        beats = [beat for _, beat in frame]
+        members = carriers_of(frame, frame_length)
+        number = beats[0].data & 0xFF
+        assert any(beats == bonded_beats(number + 256 * epoch, members, frame_length)
+                   for epoch in range(2))
+
+
+def test_long_stall_stops_the_stream_without_resynchronization(monkeypatch):
+    monkeypatch.setattr(fsync_model, "OVERRUN_DROPS", 1 << 30)
+    scenario, result, stall_end = long_stall()
+    later = [frame for frame in result.frames() if frame[0][0] > stall_end]
+    assert len(later) < 5

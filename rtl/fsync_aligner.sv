@@ -16,10 +16,12 @@ module fsync_aligner #(
   input  logic [NUM_CARRIERS-1:0]      busy,
   input  logic [3*NUM_CARRIERS-1:0]    rec_wr_ptr,
   input  logic [76*NUM_CARRIERS-1:0]   rec_entries,
+  input  logic [NUM_CARRIERS-1:0]      overrun,
   input  logic [32*NUM_CARRIERS-1:0]   b_dout,
   input  logic                         m_axis_tready,
   output logic [10*NUM_CARRIERS-1:0]   rd_ptr,
   output logic [3*NUM_CARRIERS-1:0]    rec_rd_ptr,
+  output logic                         resync,
   output logic [NUM_CARRIERS-1:0]      b_men,
   output logic [NUM_CARRIERS-1:0]      b_ren,
   output logic [8:0]                   b_addr,
@@ -51,6 +53,7 @@ module fsync_aligner #(
   logic [N-1:0]     busy_q;
   logic [N-1:0]     busy_last_q;
   logic [N-1:0]     locked_q;
+  logic [N-1:0]     overrun_q;
 
   // Lane read state
   logic [9:0]       rd_ptr_q      [N];
@@ -183,6 +186,10 @@ module fsync_aligner #(
   logic             lanes_settled;
   logic [1:0]       quiet_q;
 
+  // Resynchronization
+  logic             lanes_flushed;
+  logic [1:0]       flushed_q;
+
   // ==========================================================================
   // Lane inputs
   // ==========================================================================
@@ -198,6 +205,7 @@ module fsync_aligner #(
       busy_q      <= '0;
       busy_last_q <= '0;
       locked_q    <= '0;
+      overrun_q   <= '0;
     end else begin
       for (int c = 0; c < N; c++) begin
         wr_ptr_q[c]      <= wr_ptr[10*c +: 10];
@@ -208,6 +216,7 @@ module fsync_aligner #(
       busy_q      <= busy;
       busy_last_q <= busy_q;
       locked_q    <= locked;
+      overrun_q   <= overrun;
     end
   end
 
@@ -219,7 +228,7 @@ module fsync_aligner #(
 
   // Lanes qualify one cycle ahead of the release, and a joining lane holds its records at the release edge
   always_comb begin
-    release_frame = ~(|set_q) & ~cand_moved_q & (&(~active | qualify_q)) & (|(active & joins_q));
+    release_frame = ~(|set_q) & ~resync & ~cand_moved_q & (&(~active | qualify_q)) & (|(active & joins_q));
     hold          = {N{release_frame}} & joins_q;
   end
 
@@ -244,8 +253,8 @@ module fsync_aligner #(
       past_cut_next[c] = cut_here[c] & (rd_word_inc[c] >= head[c][9:0]);
 
       // lanes outside the drained set
-      lane_free[c]     = active[c] & ~set_q[c];
-      flush[c]         = ~active[c] & ~set_q[c];
+      lane_free[c]     = active[c] & ~set_q[c] & ~resync;
+      flush[c]         = ~set_q[c] & (~active[c] | resync);
       take_start[c]    = lane_free[c] & ~hold[c] & head_start[c] & (~rd_known_q[c] | (word_zero[c] & (head[c][9:0] == rd_ptr_q[c])));
       drop_stale[c]    = lane_free[c] & ~rd_known_q[c] & head_cut[c];
       follow[c]        = lane_free[c] & ~rd_known_q[c] & ~head_valid[c];
@@ -439,7 +448,7 @@ module fsync_aligner #(
       cand_q <= cand_d;
       if (release_frame) begin
         have_release_q <= 1'b1;
-      end else if (~(|active) & ~(|set_q)) begin
+      end else if ((~(|active) & ~(|set_q)) | resync) begin
         have_release_q <= 1'b0;
       end
     end
@@ -710,6 +719,33 @@ module fsync_aligner #(
         quiet_q <= quiet_q + 2'd1;
       end
       idle <= lanes_settled & (quiet_q == 2'd3);
+    end
+  end
+
+  // ==========================================================================
+  // Resynchronization
+  // ==========================================================================
+
+  // The frame in drain is finished and every other lane is flushed. Like
+  // idle, the flush waits for the last word of a frame to show in wr_ptr.
+  assign lanes_flushed = ~(|set_q) & ~(|overrun_q) & (&(~word_ready & ~head_valid & ~busy_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync    <= 1'b0;
+      flushed_q <= '0;
+    end else begin
+      if (~resync | ~lanes_flushed) begin
+        flushed_q <= '0;
+      end else begin
+        flushed_q <= flushed_q + 2'd1;
+      end
+
+      if (|overrun_q) begin
+        resync <= 1'b1;
+      end else if (flushed_q == 2'd3) begin
+        resync <= 1'b0;
+      end
     end
   end
 

@@ -15,12 +15,14 @@ module fsync_writer (
   input  logic [11:0] frame_len,
   input  logic [9:0]  rd_ptr,
   input  logic [2:0]  rec_rd_ptr,
+  input  logic        resync,
   output logic [9:0]  wr_ptr,
   output logic [7:0]  wr_fn,
   output logic        busy,
   output logic [2:0]  rec_wr_ptr,
   output logic [75:0] rec_entries,
   output logic        drop_toggle,
+  output logic        overrun,
   output logic        a_men,
   output logic        a_wen,
   output logic [8:0]  a_addr,
@@ -38,6 +40,7 @@ module fsync_writer (
   logic [11:0] payload_count;
   logic [23:0] partial;
   logic [12:0] idle_count;
+  logic [5:0]  drop_run;
 
   logic        symbol_new;
   logic        new_lock;
@@ -119,8 +122,8 @@ module fsync_writer (
   // ----------------------------------------------------------------------------
 
   assign frame_open  = at_start & ~busy & enable & locked;
-  assign begin_frame = frame_open & room & queue_ok;
-  assign drop_frame  = frame_open & ~(room & queue_ok);
+  assign begin_frame = frame_open & room & queue_ok & ~resync;
+  assign drop_frame  = frame_open & ~(room & queue_ok & ~resync);
 
   // ----------------------------------------------------------------------------
   // Payload words
@@ -193,7 +196,7 @@ module fsync_writer (
         busy <= 1'b0;
       end
 
-      if (new_lock || (at_start && !begin_frame) || cut) begin
+      if (new_lock || (at_start && !begin_frame) || cut || resync) begin
         chained <= 1'b0;
       end else if (frame_end) begin
         chained <= 1'b1;
@@ -201,6 +204,29 @@ module fsync_writer (
 
       if (drop_frame || cut) begin
         drop_toggle <= ~drop_toggle;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Drops in succession
+  // ----------------------------------------------------------------------------
+
+  // After 64 drops in a row the frame numbers of this lane may have passed
+  // the aligner's by 128 or more, so the lane asks for a resynchronization
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_run <= '0;
+      overrun  <= 1'b0;
+    end else if (resync) begin
+      drop_run <= '0;
+      overrun  <= 1'b0;
+    end else if (frame_end) begin
+      drop_run <= '0;
+    end else if (drop_frame || cut) begin
+      drop_run <= drop_run + 6'd1;
+      if (drop_run == 6'd63) begin
+        overrun <= 1'b1;
       end
     end
   end

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module trofa_fsync #(
-  parameter int NUM_CARRIERS = 8
+  parameter int NUM_CARRIERS = 7
 ) (
   input  logic                      clk_core,
   input  logic                      rst_n,
@@ -69,6 +69,8 @@ module trofa_fsync #(
   logic [N-1:0]    locked;
   logic [N-1:0]    slip_toggle;
   logic [N-1:0]    drop_toggle;
+  logic [N-1:0]    overrun;
+  logic            resync;
   logic [10*N-1:0] wr_ptr;
   logic [8*N-1:0]  wr_fn;
   logic [N-1:0]    busy;
@@ -179,12 +181,14 @@ module trofa_fsync #(
       .frame_len   (frame_len),
       .rd_ptr      (rd_ptr[10*c +: 10]),
       .rec_rd_ptr  (rec_rd_ptr[3*c +: 3]),
+      .resync      (resync),
       .wr_ptr      (wr_ptr[10*c +: 10]),
       .wr_fn       (wr_fn[8*c +: 8]),
       .busy        (busy[c]),
       .rec_wr_ptr  (rec_wr_ptr[3*c +: 3]),
       .rec_entries (rec_entries[76*c +: 76]),
       .drop_toggle (drop_toggle[c]),
+      .overrun     (overrun[c]),
       .a_men       (a_men),
       .a_wen       (a_wen),
       .a_addr      (a_addr),
@@ -228,10 +232,12 @@ module trofa_fsync #(
     .busy          (busy),
     .rec_wr_ptr    (rec_wr_ptr),
     .rec_entries   (rec_entries),
+    .overrun       (overrun),
     .b_dout        (b_dout),
     .m_axis_tready (m_axis_tready),
     .rd_ptr        (rd_ptr),
     .rec_rd_ptr    (rec_rd_ptr),
+    .resync        (resync),
     .b_men         (b_men),
     .b_ren         (b_ren),
     .b_addr        (b_addr),

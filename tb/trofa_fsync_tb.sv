@@ -8,7 +8,7 @@ module trofa_fsync_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam int  CARRIERS          = 8;
+  localparam int  CARRIERS          = 7;
   localparam real PCLK_NS           = 20.0;
   localparam real SCAN_CLK_NS       = 40.0;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -26,7 +26,8 @@ module trofa_fsync_tb;
   localparam logic [11:0] ADDR_COUNT      = 12'h020;
 
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0E0E0E0E;
-  localparam logic [7:0]  ALL_CARRIERS      = 8'hFF;
+  localparam logic [31:0] UPPER_FIELDS      = 32'h1F1F1F1F >> (8 * (8 - CARRIERS));
+  localparam logic [CARRIERS-1:0] ALL_CARRIERS = '1;
 
   // ready patterns
   localparam int READY_HIGH     = 0;
@@ -159,10 +160,11 @@ module trofa_fsync_tb;
     endcase
   endfunction
 
+  // Frames 256 apart carry one number, and their payload differs
   function automatic logic [7:0] payload_byte(int carrier, int frame, int index);
     if (index == 0) return frame[7:0];
     if (index == 1) return 8'hC0 | carrier[7:0];
-    return 8'((carrier * 29 + frame * 71 + index * 17 + (index >> 8) * 3) & 255);
+    return 8'((carrier * 29 + frame * 71 + index * 17 + (index >> 8) * 3 + (frame >> 8) * 101) & 255);
   endfunction
 
   function automatic logic [7:0] frame_symbol(int carrier, int frame, int position);
@@ -218,6 +220,15 @@ module trofa_fsync_tb;
 
   function automatic int stream_offset(int carrier);
     return int'(gen_position[carrier] % gen_length);
+  endfunction
+
+  // The newest frame that a carrier has begun to send is the reference for
+  // the 8-bit numbers on the stream.
+  function automatic int real_frame(int number);
+    int newest = 0;
+    for (int c = 0; c < CARRIERS; c++)
+      if (stream_frame(c) > newest) newest = stream_frame(c);
+    return newest - ((newest - number) & 255);
   endfunction
 
   always @(negedge clk_core) begin
@@ -396,10 +407,10 @@ module trofa_fsync_tb;
   // ==========================================================================
   int      sb_length      = DEFAULT_LENGTH;
   int      sb_length_alt  = 0;
-  logic [7:0] enable_reg  = 8'h00;
+  logic [CARRIERS-1:0] enable_reg = '0;
   longint  settle_edge    = 0;
   bit      cuts_allowed   = 1'b0;
-  logic [7:0] cut_carriers = 8'hFF;
+  logic [CARRIERS-1:0] cut_carriers = '1;
   longint  lenient_edge [CARRIERS];
   bit      strict_stream  = 1'b0;
 
@@ -415,13 +426,15 @@ module trofa_fsync_tb;
   longint  reset_cut_frames = 0;
   bit      have_previous  = 1'b0;
   int      previous_frame = 0;
-  logic [7:0] previous_mask = 8'h00;
+  int      previous_real  = 0;
+  logic [CARRIERS-1:0] previous_mask = '0;
   bit      previous_full  = 1'b0;
   bit      previous_degraded = 1'b0;
   bit      chain_armed    = 1'b0;
   int      last_frame     = 0;
-  logic [7:0] last_mask   = 8'h00;
-  logic [7:0] last_cut    = 8'h00;
+  int      last_real      = 0;
+  logic [CARRIERS-1:0] last_mask = '0;
+  logic [CARRIERS-1:0] last_cut = '0;
   int      last_cut_at  [CARRIERS];
   bit      last_degraded  = 1'b0;
   bit      last_full      = 1'b0;
@@ -456,9 +469,9 @@ module trofa_fsync_tb;
   bit      expected_open  = 1'b0;
   bit      expected_done  = 1'b0;
 
-  function automatic int popcount8(logic [7:0] value);
+  function automatic int popcount(logic [CARRIERS-1:0] value);
     int count = 0;
-    for (int i = 0; i < 8; i++) count += value[i];
+    for (int i = 0; i < CARRIERS; i++) count += value[i];
     return count;
   endfunction
 
@@ -507,8 +520,8 @@ module trofa_fsync_tb;
       finish_frame();
       frame_beats.delete();
       frame_open = 1'b0;
-    end else if (frame_beats.size() > 8 * 1024)
-      fail("frame longer than eight carriers of 1,020 words");
+    end else if (frame_beats.size() > CARRIERS * 1024)
+      fail("frame longer than every carrier's 1,020 words");
   endfunction
 
   // Checks the beats against one frame length. Round 0 holds word 0 of every
@@ -519,20 +532,21 @@ module trofa_fsync_tb;
     int      count     = frame_beats.size();
     int      lanes;
     int      frame     = -1;
-    int      carrier  [8];
-    int      cut_at   [8];
+    int      carrier  [CARRIERS];
+    int      cut_at   [CARRIERS];
     int      previous  = -1;
     int      unknown   = 0;
+    int      number;
     bit      good      = 1'b1;
-    logic [7:0] mask   = '0;
-    logic [7:0] cut    = '0;
+    logic [CARRIERS-1:0] mask = '0;
+    logic [CARRIERS-1:0] cut  = '0;
     longint  at        = frame_beats[0].edge_index;
     bit      degraded  = frame_beats[0].user[1];
     logic [3:0] last_keep = last_keep_of(length);
 
     if (partial) begin
       lanes = 0;
-      for (int s = 0; s < 8 && s < count; s++) begin
+      for (int s = 0; s < CARRIERS && s < count; s++) begin
         beat_t beat = frame_beats[s];
         if (beat.data[15:11] != 5'b11000 || int'(beat.data[10:8]) <= previous) break;
         if (frame >= 0 && beat.data[7:0] != frame[7:0]) break;
@@ -541,11 +555,11 @@ module trofa_fsync_tb;
         lanes++;
       end
       if (lanes == 0) return 1'b1;
-      if (lanes < 8 && count > lanes && frame_beats[lanes].keep == 4'h0) return 1'b1;
+      if (lanes < CARRIERS && count > lanes && frame_beats[lanes].keep == 4'h0) return 1'b1;
       frame = -1;
       previous = -1;
     end else begin
-      if (count % words != 0 || count / words < 1 || count / words > 8) begin
+      if (count % words != 0 || count / words < 1 || count / words > CARRIERS) begin
         if (report)
           fail($sformatf("frame of %0d beats is not whole rounds of %0d words (L = %0d)", count, words, length));
         return 1'b0;
@@ -571,6 +585,7 @@ module trofa_fsync_tb;
         unknown++;
     end
     if (frame < 0) frame = 0;
+    number = real_frame(frame);
 
     // carriers that could not be named
     for (int s = 0; s < lanes; s++) begin
@@ -627,7 +642,7 @@ module trofa_fsync_tb;
             fail($sformatf("frame %0d carrier %0d word %0d: tkeep %b, expected %b", frame, carrier[s], j, beat.keep, keep));
         end
         if (carrier[s] >= 0 && !lenient(carrier[s], at)) begin
-          logic [31:0] want = expected_word(carrier[s], frame, j, length);
+          logic [31:0] want = expected_word(carrier[s], number, j, length);
           if (beat.data != want) begin
             good = 1'b0;
             if (report)
@@ -650,6 +665,7 @@ module trofa_fsync_tb;
 
     if (report && !partial) begin
       last_frame      = frame;
+      last_real       = number;
       last_mask       = mask;
       last_cut        = cut;
       last_degraded   = degraded;
@@ -659,7 +675,7 @@ module trofa_fsync_tb;
         if (carrier[s] >= 0) last_cut_at[carrier[s]] = cut_at[s];
       last_full = unknown == 0 && cut == 0 && !degraded && mask == enable_reg;
       if (at >= settle_edge && unknown == 0) begin
-        if (degraded !== (popcount8(mask) < popcount8(enable_reg)))
+        if (degraded !== (popcount(mask) < popcount(enable_reg)))
           fail($sformatf("frame %0d: m_axis_tuser[1] is %b with carriers %b of enabled %b",
                          frame, degraded, mask, enable_reg));
         if ((mask & ~enable_reg) != 0)
@@ -685,7 +701,7 @@ module trofa_fsync_tb;
 
     // order
     if (have_previous) begin
-      int step = frame_difference(last_frame, previous_frame);
+      int step = last_real - previous_real;
       if (step <= 0)
         fail($sformatf("frame %0d follows frame %0d", last_frame, previous_frame));
       if (step > 0)
@@ -714,6 +730,7 @@ module trofa_fsync_tb;
     compare_expected();
 
     previous_frame = last_frame;
+    previous_real  = last_real;
     previous_mask  = last_mask;
     previous_full  = last_full;
     previous_degraded = last_degraded;
@@ -824,7 +841,7 @@ module trofa_fsync_tb;
   endtask
 
   // Starts every running carrier at its skew, with frame 0 at position 0.
-  task automatic restart_streams(int length, logic [7:0] running);
+  task automatic restart_streams(int length, logic [CARRIERS-1:0] running);
     gen_length    = length;
     have_previous = 1'b0;
     chain_armed   = 1'b0;
@@ -906,8 +923,10 @@ module trofa_fsync_tb;
         if (at < 0) break;
       end
     end
+    if (json_number(text, "carriers") != CARRIERS)
+      fail($sformatf("%s is not written for %0d carriers", path, CARRIERS));
     if (case_length < 64 || case_first_frame < 0 || case_frames < 1 || at < 0 || json_number(text, "start_frame") != 0) begin
-      fail($sformatf("%s does not give frame_length, first_frame, frames, start_frame 0 and eight skews", path));
+      fail($sformatf("%s does not give frame_length, first_frame, frames, start_frame 0 and a skew per carrier", path));
       case_length = DEFAULT_LENGTH;
       for (int c = 0; c < CARRIERS; c++) case_skew[c] = 0;
     end
@@ -993,7 +1012,7 @@ module trofa_fsync_tb;
     if (error !== expect_error)
       fail($sformatf("write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
     if (!error) begin
-      if (address == ADDR_ENABLE) enable_reg = data[7:0];
+      if (address == ADDR_ENABLE) enable_reg = data[CARRIERS-1:0];
       if (address == ADDR_ENABLE || address == ADDR_FRAME_LEN) settle_edge = cycle + 400;
     end
   endtask
@@ -1074,20 +1093,18 @@ module trofa_fsync_tb;
     wait_cycles(4);
   endtask
 
-  task automatic configure(int length, logic [7:0] enable);
+  task automatic configure(int length, logic [CARRIERS-1:0] enable);
     if (length != DEFAULT_LENGTH) apb_write(ADDR_FRAME_LEN, 32'(length));
     apb_write(ADDR_ENABLE, {24'h0, enable});
     sb_length = length;
   endtask
 
-  task automatic set_skews(int s0, int s1, int s2, int s3, int s4, int s5, int s6, int s7);
-    gen_skew[0] = s0; gen_skew[1] = s1; gen_skew[2] = s2; gen_skew[3] = s3;
-    gen_skew[4] = s4; gen_skew[5] = s5; gen_skew[6] = s6; gen_skew[7] = s7;
+  task automatic set_skews(int skews[CARRIERS]);
+    gen_skew = skews;
   endtask
 
-  task automatic set_phases(int p0, int p1, int p2, int p3, int p4, int p5, int p6, int p7);
-    gen_phase[0] = p0; gen_phase[1] = p1; gen_phase[2] = p2; gen_phase[3] = p3;
-    gen_phase[4] = p4; gen_phase[5] = p5; gen_phase[6] = p6; gen_phase[7] = p7;
+  task automatic set_phases(int phases[CARRIERS]);
+    gen_phase = phases;
   endtask
 
   // Waits for count new fully bonded frames in a row.
@@ -1127,14 +1144,14 @@ module trofa_fsync_tb;
     do @(negedge clk_core); while (!(m_axis_tvalid === 1'b1 && m_axis_tuser[0] === 1'b1));
   endtask
 
-  task automatic wait_lock(logic [7:0] want, longint timeout, string what);
+  task automatic wait_lock(logic [CARRIERS-1:0] want, longint timeout, string what);
     longint deadline = cycle + timeout;
     logic [31:0] status;
     forever begin
       apb_read(ADDR_STATUS, status);
-      if (status[7:0] == want) return;
+      if (status[CARRIERS-1:0] == want) return;
       if (cycle > deadline) begin
-        fail($sformatf("%s: STATUS lock bits %b, expected %b", what, status[7:0], want));
+        fail($sformatf("%s: STATUS lock bits %b, expected %b", what, status[CARRIERS-1:0], want));
         return;
       end
       wait_cycles(64);
@@ -1254,8 +1271,8 @@ module trofa_fsync_tb;
       fail($sformatf("carrier 0's UW took only the offsets %b in its packer words", latency_offsets));
 
     // longer frames, carrier 0 still last
-    set_skews(0, 9, 3, 14, 27, 5, 40, 18);
-    set_phases(0, 0, 2, 1, 3, 2, 1, 3);
+    set_skews('{0, 9, 3, 14, 27, 5, 40});
+    set_phases('{0, 0, 2, 1, 3, 2, 1});
     apb_write(ADDR_ENABLE, 32'h0);
     wait_cycles(2000);
     apb_write(ADDR_FRAME_LEN, 32'd1024);
@@ -1274,8 +1291,8 @@ module trofa_fsync_tb;
   // ------------------------------------------------------------ backpressure
   task automatic test_backpressure();
     power_up();
-    set_skews(0, 60, 12, 95, 31, 77, 5, 44);
-    set_phases(1, 2, 3, 0, 0, 1, 2, 3);
+    set_skews('{0, 60, 12, 95, 31, 77, 5});
+    set_phases('{1, 2, 3, 0, 0, 1, 2});
     configure(256, ALL_CARRIERS);
     restart_streams(256, ALL_CARRIERS);
     strict_stream = 1'b1;
@@ -1311,7 +1328,7 @@ module trofa_fsync_tb;
   // Every frame that a carrier misses in the window, whether no carrier sent
   // it or the carrier was left out, and every frame cut short, is one drop.
   task automatic overflow_stall(string label, int pattern = READY_LOW, int stall_cycles = 12000,
-                                logic [7:0] must_drop = ALL_CARRIERS);
+                                logic [CARRIERS-1:0] must_drop = ALL_CARRIERS);
     int slips[CARRIERS];
     int drops[CARRIERS];
     longint absent_before[CARRIERS];
@@ -1359,8 +1376,11 @@ module trofa_fsync_tb;
       if (slips[c] != 0)
         fail($sformatf("%s: carrier %0d counts %0d slips", label, c, slips[c]));
     end
-    note($sformatf("%s: drops %0d %0d %0d %0d %0d %0d %0d %0d", label,
-                   drops[0], drops[1], drops[2], drops[3], drops[4], drops[5], drops[6], drops[7]));
+    begin
+      string list = "";
+      for (int c = 0; c < CARRIERS; c++) list = {list, $sformatf(" %0d", drops[c])};
+      note($sformatf("%s: drops%s", label, list));
+    end
     strict_stream = 1'b1;
   endtask
 
@@ -1369,8 +1389,8 @@ module trofa_fsync_tb;
     cuts_allowed = 1'b1;
 
     // zero skew; the aligner chases every carrier's newest word
-    set_skews(0, 0, 0, 0, 0, 0, 0, 0);
-    set_phases(0, 0, 0, 0, 0, 0, 0, 0);
+    set_skews('{0, 0, 0, 0, 0, 0, 0});
+    set_phases('{0, 0, 0, 0, 0, 0, 0});
     configure(256, ALL_CARRIERS);
     restart_streams(256, ALL_CARRIERS);
     strict_stream = 1'b1;
@@ -1382,8 +1402,8 @@ module trofa_fsync_tb;
     wait_cycles(2000);
     apb_write(ADDR_FRAME_LEN, 32'd1041);
     sb_length = 1041;
-    set_skews(0, 4, 9, 2, 11, 6, 1500, 3);
-    set_phases(0, 1, 2, 3, 0, 1, 2, 3);
+    set_skews('{0, 4, 9, 2, 11, 6, 1500});
+    set_phases('{0, 1, 2, 3, 0, 1, 2});
     restart_streams(1041, ALL_CARRIERS);
     apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
     wait_full(1, 7 * frame_cycles(1041), "1,500 symbols of skew");
@@ -1405,8 +1425,8 @@ module trofa_fsync_tb;
     logic [31:0] count;
     int frame;
     power_up();
-    set_skews(0, 7, 21, 13, 30, 2, 17, 25);
-    set_phases(0, 1, 2, 3, 1, 2, 3, 0);
+    set_skews('{0, 7, 21, 13, 30, 2, 17});
+    set_phases('{0, 1, 2, 3, 1, 2, 3});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on    = 1'b1;
@@ -1476,7 +1496,7 @@ module trofa_fsync_tb;
 
     // carrier 3 silent from payload symbol 20 for several frames
     cuts_allowed = 1'b1;
-    cut_carriers = 8'b0000_1000;
+    cut_carriers = CARRIERS'(1 << 3);
     frame = stream_frame(3) + (stream_offset(3) < 17 + 20 ? 0 : 1);
     gen_mute_at[3] = 17 + 20;
     while (!gen_mute[3]) @(posedge clk_core);
@@ -1485,8 +1505,8 @@ module trofa_fsync_tb;
     if (count[31:16] != 1)
       fail($sformatf("carrier 3 counts %0d drops after its frame was cut by the symbol timeout, expected one", count[31:16]));
     apb_read(ADDR_STATUS, status);
-    if (status[7:0] != 8'hF7)
-      fail($sformatf("STATUS lock bits %b while carrier 3 is silent", status[7:0]));
+    if (status[CARRIERS-1:0] != (ALL_CARRIERS & ~CARRIERS'(1 << 3)))
+      fail($sformatf("STATUS lock bits %b while carrier 3 is silent", status[CARRIERS-1:0]));
     if (degraded_frames < 2)
       fail("the stream did not go on degraded while carrier 3 was silent");
     if (!carrier3_cut_at_5)
@@ -1495,7 +1515,19 @@ module trofa_fsync_tb;
     wait_full(3, 16 * frame_cycles(64), "after carrier 3 returns");
     slips_min[3] = 1;
     slips_max[3] = 1;
+    drops_min[3] = 1;
+    drops_max[3] = 1;
     expect_counts(slips_min, slips_max, drops_min, drops_max);
+
+    // a clear reaches its own counter only
+    for (int c = 0; c < CARRIERS; c++) begin
+      apb_write(ADDR_COUNT + 12'(4 * c), 32'h0);
+      slips_min[c] = 0;
+      slips_max[c] = 0;
+      drops_min[c] = 0;
+      drops_max[c] = 0;
+      expect_counts(slips_min, slips_max, drops_min, drops_max);
+    end
     print_summary();
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -1506,8 +1538,8 @@ module trofa_fsync_tb;
                        23, 37, 52, 68, 85, 103, 122, 142, 163, 185};
     logic [31:0] data;
     power_up();
-    set_skews(0, 5, 11, 3, 17, 8, 2, 14);
-    set_phases(0, 1, 2, 3, 0, 1, 2, 3);
+    set_skews('{0, 5, 11, 3, 17, 8, 2});
+    set_phases('{0, 1, 2, 3, 0, 1, 2});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on = 1'b1;
@@ -1521,12 +1553,22 @@ module trofa_fsync_tb;
     foreach (offsets[i]) begin
       wait_frame_start();
       wait_cycles(offsets[i]);
-      apb_write(ADDR_ENABLE, 32'hDF);
+      apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'(1 << 5)));
       wait_frames(2, 6 * frame_cycles(64), "carrier 5 disabled");
       wait_full(1, 8 * frame_cycles(64), "carrier 5 disabled");
       if (last_mask[5]) fail("carrier 5 is still bonded after it was disabled");
       apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
       wait_full(1, 8 * frame_cycles(64), "carrier 5 enabled again");
+    end
+
+    // Carrier 6 disabled for a few cycles between the end of a drain and its
+    // next frame start. Its lane is flushed, but its write stage never sees
+    // the change, so the next frame follows without a START record.
+    for (int position = 5; position < 12; position += 2) begin
+      while (stream_offset(6) != position) @(posedge clk_core);
+      apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'(1 << 6)));
+      apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
+      wait_full(2, 8 * frame_cycles(64), "carrier 6 disabled for a few cycles");
     end
     expect_no_counts();
 
@@ -1534,7 +1576,7 @@ module trofa_fsync_tb;
     wait_frame_start();
     wait_cycles(40);
     pulse_apb_reset();
-    enable_reg  = 8'h00;
+    enable_reg  = '0;
     settle_edge = cycle + 3000;
     expect_frame_end(8 * frame_cycles(64), "presetn during a frame");
     wait_config_idle();
@@ -1559,21 +1601,32 @@ module trofa_fsync_tb;
     wait_cycles(2 * frame_cycles(64));
     sb_length = 80;
     sb_length_alt = 64;
+    set_skews('{0, 0, 0, 0, 40, 40, 40});
     restart_streams(80, ALL_CARRIERS);
     apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
     wait_full(3, 20 * frame_cycles(80), "at the new length");
     apb_read(ADDR_FRAME_LEN, data);
     if (data != 80) fail($sformatf("FRAME_LEN reads %0d, expected 80", data));
+
+    // Carriers 4 to 6, 40 symbols ahead, replace carriers 0 to 3 while a
+    // frame of carriers 0 to 3 is sent. They publish the next frame before
+    // that frame ends, and its release must wait for the end.
+    apb_write(ADDR_ENABLE, 32'h0F);
+    wait_full(2, 8 * frame_cycles(80), "carriers 0 to 3");
+    wait_frame_start();
+    apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'('h0F)));
+    expect_frame_end(2 * frame_cycles(80), "carriers 4 to 6 enabled during a frame");
+    wait_full(2, 8 * frame_cycles(80), "carriers 4 to 6");
     print_summary();
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
   // -------------------------------------------------------------- reset_core
   task automatic check_registers_kept();
-    apb_expect(ADDR_ENABLE, 32'hFF);
+    apb_expect(ADDR_ENABLE, 32'(ALL_CARRIERS));
     apb_expect(ADDR_FRAME_LEN, 32'd100);
     apb_expect(ADDR_THRESHOLD0, 32'h0C0D0C0D);
-    apb_expect(ADDR_THRESHOLD1, 32'h0D0C0D0C);
+    apb_expect(ADDR_THRESHOLD1, 32'h0D0C0D0C & UPPER_FIELDS);
   endtask
 
   task automatic core_reset_case(string label, int where, real delay_ns);
@@ -1601,9 +1654,9 @@ module trofa_fsync_tb;
 
     // APB access in the first pclk cycle after rst_n ends
     apb_read(ADDR_ENABLE, data);
-    if (data != 32'hFF) fail($sformatf("%s: ENABLE reads %h after rst_n", label, data));
+    if (data != 32'(ALL_CARRIERS)) fail($sformatf("%s: ENABLE reads %h after rst_n", label, data));
     wait_cycles(200);
-    apb_expect(ADDR_STATUS, 32'h0, 32'h0000_00FF);
+    apb_expect(ADDR_STATUS, 32'h0, 32'(ALL_CARRIERS));
     check_registers_kept();
     wait_full(2, 16 * frame_cycles(100), label);
     expect_no_counts();
@@ -1611,8 +1664,8 @@ module trofa_fsync_tb;
 
   task automatic test_reset_core();
     power_up();
-    set_skews(0, 33, 8, 50, 19, 41, 4, 27);
-    set_phases(0, 1, 2, 3, 2, 3, 0, 1);
+    set_skews('{0, 33, 8, 50, 19, 41, 4});
+    set_phases('{0, 1, 2, 3, 2, 3, 0});
     apb_write(ADDR_THRESHOLD0, 32'h0C0D0C0D);
     apb_write(ADDR_THRESHOLD1, 32'h0D0C0D0C);
     configure(100, ALL_CARRIERS);
@@ -1634,8 +1687,8 @@ module trofa_fsync_tb;
     int slips[CARRIERS];
     int drops[CARRIERS];
     power_up();
-    set_skews(0, 6, 19, 2, 25, 11, 14, 8);
-    set_phases(0, 1, 2, 3, 3, 2, 1, 0);
+    set_skews('{0, 6, 19, 2, 25, 11, 14});
+    set_phases('{0, 1, 2, 3, 3, 2, 1});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on = 1'b1;
@@ -1648,14 +1701,14 @@ module trofa_fsync_tb;
         0: apb_write(ADDR_THRESHOLD0, {4{value}});
         1: apb_write(ADDR_THRESHOLD1, {4{value}});
         2: apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
-        3: apb_write(ADDR_COUNT + 12'(4 * (i % 8)), 32'h0);
+        3: apb_write(ADDR_COUNT + 12'(4 * (i % CARRIERS)), 32'h0);
       endcase
     end
     apb_write(ADDR_THRESHOLD0, 32'h0E0D0C0B);
     apb_write(ADDR_THRESHOLD1, 32'h0B0C0D0E);
     wait_config_idle();
     apb_expect(ADDR_THRESHOLD0, 32'h0E0D0C0B);
-    apb_expect(ADDR_THRESHOLD1, 32'h0B0C0D0E);
+    apb_expect(ADDR_THRESHOLD1, 32'h0B0C0D0E & UPPER_FIELDS);
     wait_full(3, 8 * frame_cycles(64), "after back-to-back writes");
 
     // a slip to be cleared by presetn
@@ -1669,13 +1722,13 @@ module trofa_fsync_tb;
       apb_write(ADDR_THRESHOLD0, (k % 2) ? 32'h0D0D0D0D : 32'h0C0C0C0C);
       #(k * PCLK_NS);
       pulse_apb_reset();
-      enable_reg  = 8'h00;
+      enable_reg  = '0;
       settle_edge = cycle + 3000;
       // first access right after reset: the length must be accepted
       apb_write(ADDR_FRAME_LEN, 32'd64);
       apb_expect(ADDR_ENABLE, 32'h0);
       apb_expect(ADDR_THRESHOLD0, THRESHOLD_DEFAULT);
-      apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
+      apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
       expect_frame_end(8 * frame_cycles(64), "presetn in a handshake");
       wait_config_idle();
       begin
@@ -1700,14 +1753,14 @@ module trofa_fsync_tb;
       pulse_core_reset(0.0);
       pulse_apb_reset();
     join
-    enable_reg  = 8'h00;
+    enable_reg  = '0;
     settle_edge = cycle + 3000;
   endtask
 
   task automatic test_reset_both();
     power_up(CORE_RESET_CYCLES, APB_RESET_CYCLES);
-    set_skews(0, 12, 3, 28, 9, 16, 22, 5);
-    set_phases(3, 2, 1, 0, 0, 1, 2, 3);
+    set_skews('{0, 12, 3, 28, 9, 16, 22});
+    set_phases('{3, 2, 1, 0, 0, 1, 2});
     configure(67, ALL_CARRIERS);
     restart_streams(67, ALL_CARRIERS);
     latency_on = 1'b1;
@@ -1719,8 +1772,8 @@ module trofa_fsync_tb;
       both_resets();
       apb_write(ADDR_FRAME_LEN, 32'd67);
       apb_expect(ADDR_ENABLE, 32'h0);
-      apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
-      apb_expect(ADDR_STATUS, 32'h0, 32'h0000_00FF);
+      apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
+      apb_expect(ADDR_STATUS, 32'h0, 32'(ALL_CARRIERS));
       wait_config_idle();
       apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
       wait_full(2, 20 * frame_cycles(67), $sformatf("both resets %0d ns after a write", k * 19));
@@ -1735,8 +1788,8 @@ module trofa_fsync_tb;
     int first_latency[int];
     int common = 0;
     power_up();
-    set_skews(0, 3, 6, 9, 12, 15, 18, 21);
-    set_phases(0, 1, 2, 3, 0, 1, 2, 3);
+    set_skews('{0, 3, 6, 9, 12, 15, 18});
+    set_phases('{0, 1, 2, 3, 0, 1, 2});
     configure(70, ALL_CARRIERS);
     latency_on = 1'b1;
 
@@ -1805,9 +1858,104 @@ module trofa_fsync_tb;
     // ready one cycle in four: the leading carrier drops frames between
     // stored ones, and no frame may carry another's number on any carrier
     cuts_allowed = 1'b1;
-    overflow_stall("ready one cycle in four", READY_ONE_IN_4, 14000, 8'(1 << leader));
+    overflow_stall("ready one cycle in four", READY_ONE_IN_4, 14000, CARRIERS'(1 << leader));
     wait_full(6, 40 * frame_cycles(64), "recovery");
+
+    group_stall_setup();
+    group_stall(70);
+    group_stall(180);
     print_summary();
+  endtask
+
+  // Carriers 0 to 3 are aligned and carriers 4 to 6 lead them by 100
+  // symbols, so the drain chases the newest words of carriers 0 to 3. Ready
+  // falls when carriers 0 to 3 have read five words of the frame in drain and
+  // the others four, so the others have no word free at the start of the
+  // 43rd frame after it and drop it whole, while carriers 0 to 3 start it.
+  // After the stall carriers 4 to 6 store their first frame one or two
+  // numbers after carriers 0 to 3.
+  task automatic group_stall_setup();
+    // carriers lose lock in a pause, so they lock again on the new streams
+    apb_write(ADDR_ENABLE, 32'h0);
+    restart_streams(64, '0);
+    wait_lock('0, 8 * frame_cycles(64), "streams paused");
+    set_skews('{0, 0, 0, 0, 100, 100, 100});
+    set_phases('{default: 0});
+    restart_streams(64, ALL_CARRIERS);
+    wait_lock(ALL_CARRIERS, 12 * frame_cycles(64), "streams in two groups");
+    apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS));
+    strict_stream = 1'b1;
+    wait_full(4, 24 * frame_cycles(64), "streams in two groups");
+  endtask
+
+  // Up to 106 frames of stall no carrier drops 64 frames in succession, and
+  // every missing frame is a drop. A longer stall resynchronizes the lanes.
+  // The frames still buffered then are lost without a count, at most 43 per
+  // carrier, and so are the frames that a lagging carrier stores after it
+  // ahead of the others' first frame, at most one more than the skew spans.
+  task automatic group_stall(int stall_frames);
+    int      slips[CARRIERS];
+    int      drops[CARRIERS];
+    longint  absent_before[CARRIERS];
+    longint  cuts_before[CARRIERS];
+    longint  missed[CARRIERS];
+    string   label = $sformatf("stall of %0d frames", stall_frames);
+    string   list  = "";
+    bit      resync = stall_frames > 106;
+    int      spread = 0;
+    int      uncounted;
+    for (int c = 0; c < CARRIERS; c++)
+      for (int d = 0; d < CARRIERS; d++)
+        if (gen_skew[c] - gen_skew[d] > spread) spread = gen_skew[c] - gen_skew[d];
+    uncounted = resync ? 43 + 1 + (spread + gen_length - 1) / gen_length : 0;
+    clear_counts();
+    for (int c = 0; c < CARRIERS; c++) begin
+      absent_before[c] = absent[c];
+      cuts_before[c]   = cut_count[c];
+    end
+    strict_stream = 1'b0;
+
+    // the output pipeline takes the reads of one more round after ready falls
+    wait_frame_start();
+    repeat (50) @(negedge clk_core);
+    ready_mode = READY_LOW;
+    wait_cycles(stall_frames * frame_cycles(64));
+    ready_mode = READY_HIGH;
+    wait_full(3, 300 * frame_cycles(64), {label, ", recovery"});
+
+    // counts settle once the stream has passed every frame held at the stall
+    read_counts(slips, drops);
+    for (int round = 0; round < 4; round++) begin
+      int     settled[CARRIERS];
+      int     target = 0;
+      longint deadline = cycle + 80 * frame_cycles(64);
+      for (int c = 0; c < CARRIERS; c++)
+        if (stream_frame(c) > target) target = stream_frame(c);
+      while (!(last_real > target && last_full)) begin
+        @(posedge clk_core);
+        if (cycle > deadline) begin
+          fail($sformatf("%s: the stream did not pass frame %0d in full", label, target));
+          break;
+        end
+      end
+      settled = drops;
+      read_counts(slips, drops);
+      if (settled == drops) break;
+    end
+    strict_stream = 1'b1;
+    wait_full(3, 8 * frame_cycles(64), {label, ", after the counts"});
+    for (int c = 0; c < CARRIERS; c++) begin
+      missed[c] = absent[c] - absent_before[c] + cut_count[c] - cuts_before[c];
+      list = {list, $sformatf(" %0d/%0d", drops[c], missed[c])};
+      if (resync && drops[c] < 64)
+        fail($sformatf("%s: carrier %0d counts %0d drops, fewer than 64", label, c, drops[c]));
+      if (drops[c] > missed[c] || drops[c] < missed[c] - uncounted)
+        fail($sformatf("%s: carrier %0d counts %0d drops, but %0d of its frames were missing or cut",
+                       label, c, drops[c], missed[c]));
+      if (slips[c] != 0)
+        fail($sformatf("%s: carrier %0d counts %0d slips", label, c, slips[c]));
+    end
+    note($sformatf("%s: drops/missing%s", label, list));
   endtask
 
   // --------------------------------------------------------------- registers
@@ -1824,11 +1972,12 @@ module trofa_fsync_tb;
     apb_expect(ADDR_ENABLE, 32'h0);
     apb_expect(ADDR_FRAME_LEN, 32'd256);
     apb_expect(ADDR_THRESHOLD0, THRESHOLD_DEFAULT);
-    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
+    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
     apb_expect(ADDR_STATUS, 32'h0);
     for (int c = 0; c < CARRIERS; c++) apb_expect(ADDR_COUNT + 12'(4 * c), 32'h0);
 
     // addresses that hold no register
+    for (int c = CARRIERS; c < 8; c++) unused_addresses.push_back(ADDR_COUNT + 12'(4 * c));
     foreach (unused_addresses[i]) begin
       apb_read(unused_addresses[i], data, 1'b1);
       if (data != 0) fail($sformatf("address %h reads %h", unused_addresses[i], data));
@@ -1837,13 +1986,13 @@ module trofa_fsync_tb;
     apb_expect(ADDR_ENABLE, 32'h0);
     apb_expect(ADDR_FRAME_LEN, 32'd256);
     apb_expect(ADDR_THRESHOLD0, THRESHOLD_DEFAULT);
-    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
+    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
 
     // ENABLE
     apb_write(ADDR_ENABLE, 32'hFFFF_FFFF);
-    apb_expect(ADDR_ENABLE, 32'h0000_00FF);
+    apb_expect(ADDR_ENABLE, 32'(ALL_CARRIERS));
     apb_write(ADDR_ENABLE, 32'h0000_00A5);
-    apb_expect(ADDR_ENABLE, 32'h0000_00A5);
+    apb_expect(ADDR_ENABLE, 32'h0000_00A5 & 32'(ALL_CARRIERS));
 
     // FRAME_LEN
     apb_write(ADDR_FRAME_LEN, 32'd80, 1'b1);
@@ -1865,12 +2014,18 @@ module trofa_fsync_tb;
     apb_write(ADDR_THRESHOLD0, 32'h0E0E1F0E, 1'b1);
     apb_expect(ADDR_THRESHOLD0, 32'h100F0801);
     apb_write(ADDR_THRESHOLD1, 32'h01020304);
-    apb_expect(ADDR_THRESHOLD1, 32'h01020304);
-    apb_write(ADDR_THRESHOLD1, 32'h00020304, 1'b1);
+    apb_expect(ADDR_THRESHOLD1, 32'h01020304 & UPPER_FIELDS);
+    apb_write(ADDR_THRESHOLD1, 32'h01020300, 1'b1);
     apb_write(ADDR_THRESHOLD1, 32'h01021404, 1'b1);
-    apb_expect(ADDR_THRESHOLD1, 32'h01020304);
+    apb_expect(ADDR_THRESHOLD1, 32'h01020304 & UPPER_FIELDS);
+
+    // fields of carriers that do not exist are not checked
+    if (CARRIERS < 8) begin
+      apb_write(ADDR_THRESHOLD1, 32'h00040506);
+      apb_expect(ADDR_THRESHOLD1, 32'h00040506 & UPPER_FIELDS);
+    end
     apb_write(ADDR_THRESHOLD1, 32'hEEEEEEEE);
-    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
+    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
     apb_write(ADDR_THRESHOLD0, THRESHOLD_DEFAULT);
 
     // STATUS is read-only; an accepted write raises its update bit
@@ -1892,11 +2047,11 @@ module trofa_fsync_tb;
     apb_write(ADDR_FRAME_LEN, 32'd64);
     apb_write(ADDR_ENABLE, 32'h25);
     sb_length = 64;
-    set_skews(0, 0, 9, 0, 0, 4, 0, 0);
-    set_phases(0, 1, 2, 3, 0, 1, 2, 3);
-    restart_streams(64, 8'h25);
+    set_skews('{0, 0, 9, 0, 0, 4, 0});
+    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    restart_streams(64, CARRIERS'('h25));
     latency_on = 1'b1;
-    wait_lock(8'h25, 12 * frame_cycles(64), "three carriers");
+    wait_lock(CARRIERS'('h25), 12 * frame_cycles(64), "three carriers");
     wait_full(2, 12 * frame_cycles(64), "three carriers");
 
     // slips count and clear
@@ -1934,7 +2089,7 @@ module trofa_fsync_tb;
     // lock bit falls when a carrier goes silent
     cuts_allowed = 1'b1;
     gen_mute[0] = 1'b1;
-    wait_lock(8'h24, 4 * frame_cycles(64), "carrier 0 silent");
+    wait_lock(CARRIERS'('h24), 4 * frame_cycles(64), "carrier 0 silent");
     print_summary();
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
