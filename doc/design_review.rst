@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
 =========================
 TROFA-FSYNC Design Review
 =========================
@@ -78,7 +82,12 @@ change), and the test or run that covers it.
      - Major
      - The counter is off the chains and held cleared while the core is in
        reset or scan_mode is high, released through a clk_core synchronizer.
-     - Divided-clock phase simulation, bench run phase
+       The reset synchronizers are off the chains too and load ones in
+       shift. The netlist phase simulation found that, while they were on
+       the chains, the first divided edges after a shift moved by up to two
+       clk_core edges.
+     - ``make divided-clocks`` (divided-clock phase simulation and
+       crossing skew), bench run phase
    * - R8
      - Per-frame records for 68 µs of skew at L = 18 need about 16,000
        flops. At L of 33 or less, 8-bit frame numbers alias. An L written
@@ -88,6 +97,7 @@ change), and the test or run that covers it.
        queue per lane, FRAME_LEN is refused while ENABLE is not 0, and the
        core applies a new L only when idle.
      - Bench run short_frames, bench run registers, synthesis cell count
+       (run r02)
    * - R9
      - A one-cycle clk_core strobe is seen by clk_div4 on one phase in four,
        and a held level up to four times, so one UW can count as four hits.
@@ -103,8 +113,10 @@ change), and the test or run that covers it.
      - Minor
      - The tree splits at the east end of the middle gap with the pin below
        it, the insertion budget is derived from that root, and the
-       floorplan is reworked if the first tree exceeds 2.4 ns.
-     - Floorplan check (CI), clock tree report (scripts/clock_report)
+       floorplan is reworked if the first tree exceeds 2.4 ns. Run r03
+       measured at most 1.906 ns, so the floorplan stood.
+     - ``scripts/check_floorplan.py`` (CI floorplan check),
+       ``make check-clock`` (clock report), run r03
    * - R11
      - A two-entry output buffer against about five cycles of reads in
        flight drains 0.4 beat per cycle, below the 0.47 that L = 256 needs.
@@ -135,24 +147,26 @@ change), and the test or run that covers it.
      - Not changed. The statement of work accepts 6 to 8 carriers after
        trial synthesis and sets the throughput per carrier. The first
        synthesis did set seven carriers (1,680 Mb/s).
-     - Synthesis cell count, bench run workload
+     - Synthesis cell count (run r02), bench run workload
    * - R15
      - On a stand-in floorplan a stock tree gave 2.70 to 3.45 ns of
        insertion and 0.75 ns between clk_core and clk_div2 sinks of one
        lane. The mux and a weak gate on long nets cost 0.48 ns and 0.68 ns.
      - Critical
-     - Hand-built root with strong buffers from the pin to the split point,
-       each gate driving a strong buffer, branches of fanout 8 or less with
-       bounded skew, and balanced branches.
-     - Clock tree report (scripts/clock_report)
+     - Hand-built root with a strong buffer at the pin driving the trunk to
+       the split point, each gate driving a strong buffer, and branches of
+       fanout 8 or less with a skew bound of 0.15 ns.
+     - ``make check-clock`` (clock report), run r03
    * - R16
      - Chains stitched by location hop between clock branches with no
        logic between flops. On the trial tree 1,894 of 4,040 hops failed
        hold at the fast corner, and repair in func never sees them.
      - Major
-     - Flops ordered by clock branch in each chain, a lockup latch at each
-       change of branch, and hold repair with the shift constraints too.
-     - Sign-off timing, mode shift, scan shift simulation
+     - Flops ordered by clock branch in each chain, from pclk to clk_core,
+       a lockup latch at each change of branch (24 in all), and hold repair
+       with the shift constraints too.
+     - Sign-off timing in mode shift, ``make sim-scan`` (scan shift
+       simulation)
    * - R17
      - Sizing to 53% before the scan swap gives 55.5% after it. The channels
        reach about 70% with clock, hold and tie cells, and one tie cell per
@@ -160,22 +174,24 @@ change), and the test or run that covers it.
      - Medium
      - Utilization counts every flop as its scan flop, the channel budget
        stays below 70%, and tied macro pins share tie cells.
-     - Floorplan check (CI), synthesis cell count
+     - ``scripts/check_floorplan.py`` (CI floorplan check),
+       ``make check-utilization``, synthesis cell count (run r02)
    * - R18
      - Port A of the SRAM needs about 1.0 ns of hold at the slow corner, so
        each driven input beside the macro needs about two delay cells, and
        no budget carried them.
      - Minor
-     - Up to 700 delay cells are carried in the cell, area and channel
-       budgets.
-     - Sign-off timing (hold)
+     - Up to about 600 delay cells for seven SRAMs are carried in the cell,
+       area and channel budgets.
+     - Sign-off timing in modes func and shift (hold)
    * - R19
      - Generated clocks sourced at the clock gate's CLK pin kept the timer
        busy for over five minutes on five cells and stalled the tree
        builder for over 25 minutes.
      - Minor
      - The generated clocks are sourced at the root buffer's output.
-     - Constraints in sign-off --early
+     - ``make early`` (constraints in sign-off --early), sign-off timing
+       in modes func and shift
    * - S1
      - A whole-frame room check drops every frame once W exceeds 512 words
        (L of 2,066 or more). At L = 1,041 with one carrier 1,500 symbols

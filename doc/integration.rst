@@ -12,29 +12,51 @@ TROFA-FSYNC Integration Notes
 
 The block is delivered as the hard macro ``trofa_fsync``, built flat with
 seven carriers (``NUM_CARRIERS`` = 7). ``make handoff`` writes every view
-from the committed sources into ``build/handoff/``. The views are listed
-below.
+into ``build/handoff/`` from the final layout database as it stands, and
+fails when there is none rather than starting a layout. The views are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 38 62
 
    * - View
      - Content
    * - ``trofa_fsync.gds``
-     - Layout with fill cells, SRAMs as the kit's cells
+     - Final layout with filler cells, the SRAMs and standard cells merged
    * - ``trofa_fsync.lef``
-     - Abstract with pins on their edges and obstructions up to TopMetal1
-   * - ``trofa_fsync_<corner>.lib``
-     - Timing view per corner (slow, typical, fast), each written alone
+     - Abstract with the pins, and obstructions over every layer that the
+       block uses
+   * - ``trofa_fsync_slow_1p08V_125C.lib``,
+       ``trofa_fsync_typ_1p20V_25C.lib``,
+       ``trofa_fsync_fast_1p32V_m40C.lib``
+     - Timing view of each corner
    * - ``trofa_fsync.v``
-     - Final netlist with scan chains
+     - Final netlist with the scan chains
    * - ``trofa_fsync_<corner>.spef``
-     - Parasitics per corner
-   * - ``func.sdc``, ``shift.sdc``
+     - Parasitics of each of the three corners
+   * - ``trofa_fsync_func.sdc``, ``trofa_fsync_shift.sdc``
      - Constraints of the two modes
    * - ``insertion_delay.txt``
-     - Clock insertion delay per domain at the slow and fast corners
+     - Clock insertion delay per domain at the slow and fast corners, from
+       the clock reports of the same layout
+
+Each timing view is written in a session of its own with only its corner's
+libraries loaded, because a session with several corners gave the fast view
+the slow clock-to-output. It is written from the func constraints with
+``set_driving_cell`` removed, since a driving cell would be counted into
+every arc. The fast view uses the SRAM's fast model, which is characterized
+at -55 °C.
+
+The parasitics are extracted once with the platform's rules. The slow and
+fast files scale that capacitance by 1.12 and 0.88, the same spread that the
+sign-off extraction applies, and the typical file keeps it unchanged.
+
+Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which counts the port delays from the mean clock
+arrival at the port registers. The helper is not part of the hand-off. The
+chip owner replaces that line, and the ``at_mean_arrival`` calls that use
+it, with the port delays that it gives the block.
 
 ---------
 2 Clocks
@@ -48,9 +70,11 @@ pclk (50 MHz, asynchronous) and, for scan shift, scan_clk (25 MHz).
 The chip's clock tree must balance the block's clk_core pin against the
 neighbours' trees with the insertion delays of ``insertion_delay.txt``.
 The specification allows at most 2.7 ns from the clk_core pin to every
-flop and SRAM clock pin, divided clocks included. The values measured on
-the layout of run r03 are given below (slow corner with 5% derate, fast
-corner, extracted parasitics).
+flop and SRAM clock pin, divided clocks included. The table below gives
+the values of run r03, measured on its routed layout with extracted
+parasitics, at the slow corner with the 5% derate and at the fast corner.
+The ``insertion_delay.txt`` of a hand-off holds the figures of the layout
+that it was taken from.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +106,7 @@ VDD and VSS are vertical TopMetal1 straps, which are the block's supply
 pins. The block uses no TopMetal2, which belongs to the chip. The chip's
 TopMetal2 grid connects to the TopMetal1 straps by vias only. The static
 IR drop limit of 3% per rail is the block's share, measured from its
-TopMetal1 pins; the chip's own drop adds to it.
+TopMetal1 pins. The chip's own drop adds to it.
 
 ----------------------
 4 Resets and Start-Up
@@ -101,11 +125,14 @@ on resets gives the full behaviour of each reset alone.
 5 Scan
 --------
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-stitched after placement. In mode ``shift`` (scan_mode and scan_en high)
-scan_clk clocks every flop, the clock gates are open, the reset
-synchronizers are bypassed and the SRAMs are disabled. The two divider
-counter flops and the synchronizer that clears them stay off the chains,
-so the divided clocks restart in a fixed phase after every shift. scan_mode
-must fall while clk_core is low, because the root clock multiplexer
-switches from scan_clk to clk_core without a glitch filter.
+The block has eight scan chains of about 775 flops, from ``scan_in[i]``
+to ``scan_out[i]``, stitched after placement. Each chain runs through the
+pclk, clk_div4, clk_div2 and clk_core registers in that order, with a
+lockup latch at each change, and ends on a clk_core register. In mode
+``shift`` (scan_mode and scan_en high) scan_clk clocks every flop, the
+clock gates are open, the reset synchronizers are bypassed and the SRAMs
+are disabled. The two divider counter flops, the synchronizer that clears
+them and both reset synchronizers stay off the chains, so the divided
+clocks restart in a fixed phase after every shift. scan_mode must fall
+while clk_core is low, because the root clock multiplexer switches from
+scan_clk to clk_core without a glitch filter.

@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, stream, registers and resets of the block
+.. ----------------------------------------------------------------------------
+
 =====================
 TROFA-FSYNC Interface
 =====================
@@ -160,7 +164,9 @@ mean clock arrival at the port registers.
      - 8
      - scan_clk
      - Output 10 ns in shift
-     - Chain outputs, low until the chains are stitched
+     - Chain outputs; in func each carries its chain's last register and
+       its value is not specified (the RTL ties them low, the stitched
+       netlist drives them from the chains)
 
 Every input except ``m_axis_tready`` goes into a register before any logic,
 and every stream output comes from a register. ``m_axis_tready`` drives the

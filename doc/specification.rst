@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Function, clocking and layout of the block
+.. ----------------------------------------------------------------------------
+
 =========================
 TROFA-FSYNC Specification
 =========================
@@ -16,17 +20,17 @@ active carrier as one bonded frame on a 32-bit AXI4-Stream master. An APB
 slave holds the configuration, the lock status and per-carrier counters.
 
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
-seven SRAM macros and about 35,000 placed cells at 120 MHz. A partition
-boundary would add a second clock root inside the insertion budget of
-section 13, and one level of this size places and routes in minutes.
+seven SRAM macros and about 36,000 placed cells at 120 MHz (run r03). A
+partition boundary would add a second clock root inside the insertion budget
+of section 14, and one level of this size places and routes in minutes.
 
 The carrier count is the RTL parameter ``NUM_CARRIERS``. It was planned at
 8 and is set once, within 6 to 8, to the value whose placed cell count
-after the first synthesis is nearest 31,000. Eight carriers gave about
-39,000 placed cells and seven about 35,000, and six did not fit the
-floorplan, so ``NUM_CARRIERS`` is 7. Every lane, SRAM, pin group and
-register scales with it, and the design still builds for 6 to 8 carriers.
-The figures in this document are for seven carriers.
+after the first synthesis is nearest 31,000. Eight carriers gave 38,964
+placed cells and seven 35,211, and six did not fit the floorplan (run r02),
+so ``NUM_CARRIERS`` is 7. Every lane, SRAM, pin group and register
+scales with it, and the RTL still builds for 6 to 8 carriers. The figures
+in this document are for seven carriers.
 
 The units are listed below in data-flow order, from the carrier pins on the
 west edge to the stream pins on the east edge. One lane (packer, correlator,
@@ -747,8 +751,13 @@ rises two edges after ``core_rst_n``, so the first clk_div2 edge is the
 fourth and the first clk_div4 edge the sixth clk_core edge after
 ``core_rst_n`` rises. After a scan shift, ``div_clear_n`` rises at the
 second clk_core edge at which scan_mode is low and ``core_rst_n`` is high.
-The divided clocks therefore start in the same phase to clk_core after every
-reset and every scan shift, whatever value was shifted into the counter.
+The reset synchronizers are off the chains as well. They are bypassed in
+shift and load ones from their tied inputs, so ``core_rst_n`` stays high
+when scan_mode falls. While they were on the chains they held shifted data,
+and the netlist phase simulation saw the first divided edges after a shift
+move by up to two clk_core edges. The divided clocks therefore start in the
+same phase to clk_core after every reset and every scan shift, whatever was
+shifted in.
 
 7.4 Handoff Between clk_core and the Divided Clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -917,6 +926,9 @@ static within a mode.
      - From the write stage and the aligner
      - Held low
 
+scan_mode must fall while clk_core is low, because the root clock mux
+``u_core_mux`` switches from scan_clk to clk_core without a glitch filter.
+
 -----------
 11 Memories
 -----------
@@ -943,10 +955,11 @@ clk_div2 and port B reads on clk_core. The tied pins are given below.
      - 1
      - 34
 
-``A_DLY`` and ``B_DLY`` must be 1, as the macro's datasheet requires. The
-258 tied pins of each macro share a few tie cells rather than one cell per
-pin, which would cost about 2,000 cells. ``A_MEN`` and ``B_MEN`` are the
-write stage's and the aligner's enables gated with ``!scan_mode``.
+``A_DLY`` and ``B_DLY`` must be 1, as the macro's datasheet requires.
+Neighbouring tied pins of a macro share one tie cell, eight pins at most,
+because one cell for each of the 258 tied pins would cost about 1,800 cells
+for seven macros. ``A_MEN`` and ``B_MEN`` are the write stage's and the
+aligner's enables gated with ``!scan_mode``.
 
 The macro has no conflict handling, and a read of a word on its write edge
 returns old data. This case cannot arise, because the published write
@@ -965,8 +978,8 @@ Hold binds at port A. The macro asks for about 1.0 ns of hold on ``A_DIN``
 and 0.85 to 0.97 ns on the address pins at the slow corner (about 0.35 ns
 at the fast corner), and its port A registers sit beside it on the same
 clock. Each of the 43 driven port A inputs per macro (``A_DIN``,
-``A_ADDR``, ``A_WEN``, ``A_MEN``) takes one or two delay cells, up to 700
-cells in all, which the cell and area budgets carry.
+``A_ADDR``, ``A_WEN``, ``A_MEN``) takes one or two delay cells, up to about
+600 cells for seven macros, which the cell and area budgets carry.
 
 ------------
 12 Floorplan
@@ -987,73 +1000,135 @@ move the figure.
    \quad W_{core} = \sqrt{1.5 \cdot A_{core}},
    \quad H_{core} = W_{core} / 1.5
 
-N is the carrier count. The first synthesized netlist at seven carriers
-holds 0.653 mm² of cells with scan flops counted, and the seven SRAMs take
-1.055 mm², so the core is 2,199.84 µm by 1,466.64 µm (388 rows of
-3.78 µm). The outline is recomputed from the synthesized netlist and frozen
-at RTL freeze.
+N is the carrier count. The synthesized netlist at seven carriers holds
+0.659 mm² of cells with scan flops counted, and the seven SRAMs take
+1.055 mm². The resulting sizes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 2,199.84 µm x 1,466.64 µm, 388 rows of 3.78 µm
+   * - Die
+     - 2,220.00 µm x 1,481.76 µm (3.29 mm²)
+   * - Core inset from the die edge
+     - 10.08 µm west and east, 7.56 µm south and north
+   * - Utilization at the floorplan, flops as scan flops
+     - 53.1%
+
+The utilization is measured by ``scripts/check_utilization.py``
+(``make check-utilization``) from the synthesized netlist and the
+floorplan's core. The outline is recomputed from the synthesized netlist
+and frozen at RTL freeze.
 
 12.2 Macro Placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs are placed in two columns of four slots in the western two
-thirds. Rows are paired so that two rows face each other across one
+The SRAMs are placed in two columns of four slots in the western two thirds
+of the core. Rows are paired so that two rows face each other across one
 horizontal channel. The upper row of a pair is placed R0 with its pins down
-and the lower row MX with its pins up. Carriers 0 to 3 use the upper
-channel and carriers 4 to 6 the lower one. Within a channel the western
-column holds the two lower carriers, and the upper row holds the even
-carrier. With seven carriers the slot of carrier 7, in the eastern column
-on the south edge, stays empty, so the lower channel opens onto the strip
-of the clock trunk. Each lane's packer,
-correlator, flywheel, write stage and read-capture registers are placed in
-its channel beside its SRAM's pins.
+and the lower row MX with its pins up, so carriers 0 to 3 face the upper
+channel and carriers 4 to 6 the lower one. The slots are given below from
+the north, with the lower edge of each row in die coordinates.
 
-The outer rows touch the north and south core edges. Every macro has a halo
-of 20 µm. The two middle rows stand back to back, 60 µm apart, which leaves
-a 20 µm strip between their halos for the clock and power straps. Two
-columns with their halos take 2 x (685.49 + 40) = 1,451 µm, so with seven
-SRAMs they fit in the western two thirds only while the cell area is at
-least about 0.62 mm². The aligner and output buffer are placed in the eastern third,
-between the channels' east ends and the stream pins, and the register file
-in the north-east corner under the APB pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 22 19 19
+
+   * - Row
+     - Orientation
+     - Lower edge (µm)
+     - Faces
+     - West column (x = 10.08 µm)
+     - East column (x = 755.52 µm)
+   * - 1
+     - R0
+     - 1,254.43
+     - Upper channel, from above
+     - Lane 0
+     - Lane 2
+   * - 2
+     - MX
+     - 770.88
+     - Upper channel, from below
+     - Lane 1
+     - Lane 3
+   * - 3
+     - R0
+     - 491.11
+     - Lower channel, from above
+     - Lane 4
+     - Lane 6
+   * - 4
+     - MX
+     - 7.56
+     - Lower channel, from below
+     - Lane 5
+     - Empty
+
+The eighth slot, in the south-east, holds lane 7 when ``NUM_CARRIERS`` is 8
+and stays empty with seven carriers. The lower channel then opens there onto
+the strip of the clock trunk.
+
+Rows 1 and 4 touch the north and south core edges, and the west column
+touches the west core edge. Every macro has a halo of 20 µm. The two columns
+stand 60 µm apart, and the two middle rows stand back to back with the same
+60 µm gap, which leaves a 20 µm strip between the halos for the clock and
+power straps. Each channel is 263.8 µm high between macros and 223.8 µm
+between halos. The array ends 1,430.9 µm east of the west core edge, at
+x = 1,441.0 µm. The floorplan script stops when a channel would be under
+120 µm or the array would reach past the western two thirds, which with
+seven SRAMs happens below about 0.57 mm² of cells.
+
+No placement region is set for the logic. Each lane's cells gather in its
+channel beside its SRAM's pins, and the aligner, output buffer and register
+file lie in the eastern third, between the array and the stream and APB
+pins.
 
 12.3 Pins
 ~~~~~~~~~
 
-The pin sides are given below.
+The pins are placed as given below. Side pins are on Metal3 and pins on the
+north and south edges on Metal2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 46
+   :widths: 34 10 56
 
    * - Ports
      - Edge
      - Placement
    * - ``car_data``, ``car_valid``
      - West
-     - In carrier order from the north, at their channel's height
+     - In carrier order from the north. The nine pins of a carrier lie
+       2.4 µm apart, centred in one quarter of its channel's height
    * - ``m_axis_*``
      - East
-     - Beside the output register
+     - 4.8 µm apart, centred on the edge
    * - APB ports, ``pclk``, ``presetn``
      - North
-     - Eastern third, above the register file
+     - 4.8 µm apart from x = 1,497 µm eastwards, 20 µm inside the eastern
+       third
    * - ``clk_core``
      - South
-     - Below the split point, east of the macro array (x about 1,460 µm)
-   * - ``rst_n``, ``scan_*``
+     - x = 1,481 µm, 40 µm east of the array, below the split point
+   * - ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
      - South
-     - Eastern third
+     - In that order, 4.8 µm apart east of ``clk_core``, up to
+       x = 1,577 µm
 
 12.4 Channel Density
 ~~~~~~~~~~~~~~~~~~~~
 
 The lanes hold most of the cells, so the channels are far denser than 53%.
 The budget keeps each channel below 70%, counting its clock, hold and tie
-cells. With the core of section 12.1, each channel is 264 µm between
-macros, 224 µm between halos, and runs 1,451 µm along the array, or
-0.325 mm². The upper channel holds four lanes and binds. Its budget is
-given below.
+cells. Each channel is 224 µm high between halos and runs 1,451 µm to the
+east end of the array's halo, or 0.325 mm². The upper channel holds four
+lanes and binds. Its budget is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1079,70 +1154,159 @@ given below.
      - 70.0%
 
 Each lane may thus take 0.053 mm² in its channel. Lane cells beyond that
-are placed past the array's east end, where the channel opens onto the
-eastern third. The floorplan check holds the channels below 70%.
+must lie past the array's east end, where the channel opens onto the
+eastern third. No script measures the channel density. In run r03, global
+routing overflowed only at the mouth of the lower channel, beside the pin
+column of lane 6's SRAM, until the routing capacity of Metal2 to Metal5
+was adjusted.
 
 -------------
 13 Power Grid
 -------------
 
 The grid uses Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to the chip
-and is not used. The planned straps are given below. The flow scripts hold
-the values in use.
+and carries nothing. The core grid is given below, as the flow builds it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 16 36
+   :widths: 14 14 12 14 46
 
    * - Layer
      - Direction
-     - Width
-     - Pitch
+     - Width (µm)
+     - Pitch (µm)
      - Role
    * - Metal1
      - Horizontal
-     - Row rail
-     - 3.78 µm
+     - 0.44
+     - 3.78
      - Followpins on every row
+   * - Metal4
+     - Vertical
+     - 2.00
+     - 50
+     - Straps that carry the rails up to Metal5
    * - Metal5
      - Horizontal
-     - 2.2 µm
-     - 75.6 µm
-     - Stripes across the whole core, through the SRAMs' Metal4 supply pins
-   * - Metal5
-     - Horizontal
-     - 47 µm band
-     - One per SRAM row
-     - VDD stripe over the pin-edge band, where 32 of the 40 VDD! pin
-       shapes of each SRAM lie
+     - 4.00
+     - 40
+     - Stripes across the core outside the SRAMs
    * - TopMetal1
      - Vertical
-     - 10 µm
-     - 150 µm
+     - 10.00
+     - 100
      - Straps, which are the block's VDD and VSS pins
+
+Metal5 runs parallel to the Metal1 rails and cannot connect to them
+directly, and the grid generator connects only crossing layers. The
+vertical Metal4 straps were added for that reason. Vias join Metal1 to
+Metal4, Metal4 to Metal5 and Metal5 to TopMetal1.
+
+Over each SRAM the core stripes stop, and the macro gets its own Metal5
+stripes, given below. They cross its Metal4 supply pins and join the
+TopMetal1 straps above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Layer
+     - Direction
+     - Width (µm)
+     - Pitch (µm)
+     - Role
+   * - Metal5
+     - Horizontal
+     - 30.00
+     - One per SRAM
+     - VDD stripe 8 µm from the pin edge, over the 47 µm band at that
+       edge where 32 of the 40 ``VDD!`` pin shapes lie
+   * - Metal5
+     - Horizontal
+     - 4.00
+     - 40
+     - Four stripes over the body of the macro
 
 ``VDD!`` and ``VDDARRAY!`` of each SRAM join VDD, and ``VSS!`` joins VSS.
 The static IR drop limit is 3% per rail. It is analysed at the typical
 supply of 1.2 V, so the limit is 36 mV on VDD and 36 mV on VSS, measured
-from the TopMetal1 pins.
+from the TopMetal1 pins. The measured drop is the figure of the sign-off
+run's IR check on the routed layout. Run r03 did not include that check.
 
 -------------
 14 Clock Tree
 -------------
 
+14.1 Root
+~~~~~~~~~
+
 The middle of the core lies between SRAM rows, so the clk_core tree splits
-just east of the array, at the east end of the gap between the middle rows
-(x about 1,460 µm, y about 733 µm). The clk_core pin is on the south edge
-below it. The root is built by hand. The scan clock mux at the pin drives
-the strong root buffer, and a short chain of strong buffers climbs the
-strip east of the array to the split point. There the three clock gates each
-drive a strong buffer (``sg13g2_buf_16``) beside them. The tree builder
-builds each branch below the split point with a fanout of at most 8 and a
-bound on skew, and the three branches are balanced against each other.
+just east of the array, at the height of the gap between the middle rows.
+The split point is at (1,462.9 µm, 740.9 µm), past the array's halo. The
+clk_core pin is on the south edge at x = 1,481 µm, 40 µm east of the array.
+The root is built by hand from the cells below, which are placed and fixed
+before the tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 22 28
+
+   * - Cell
+     - Instance
+     - Place
+     - Drives
+   * - ``sg13g2_mux2_2``
+     - ``u_clkrst/u_core_mux``
+     - First row, at the clk_core pin
+     - Root buffer
+   * - ``sg13g2_buf_16``
+     - ``u_clkrst/u_core_root``
+     - First row, at the clk_core pin
+     - The 734 µm trunk to the three clock gates
+   * - ``sg13g2_slgcp_1``
+     - ``u_clkrst/u_icg_core``, ``u_icg_div2``, ``u_icg_div4``
+     - At the split point, one row apart
+     - One branch buffer each
+   * - ``sg13g2_buf_16``
+     - ``clock_branch_core``, ``clock_branch_div2``,
+       ``clock_branch_div4``
+     - Beside their gates
+     - The branch below
+   * - ``sg13g2_mux2_2``
+     - ``u_clkrst/u_pclk_mux``
+     - At the pclk pin
+     - The pclk branch
+   * - ``sg13g2_buf_8``
+     - ``clock_scan_buffer``
+     - At the scan_clk pin
+     - Both clock muxes
+   * - ``sg13g2_dlygate4sd3_1``
+     - ``clock_scan_delay``
+     - Beside the pclk mux
+     - The pclk mux's scan_clk input
+
+The root buffer drives the trunk to the split point directly, because a
+repeater on the trunk was 0.13 ns slower in run r03. The tree builder builds
+each of the three branches below its branch buffer, and the pclk branch
+below its mux, with a fanout of at most 8 and a skew bound of 0.15 ns.
+
+Each SRAM's ``B_CLK`` is then taken two levels higher in its branch, so
+that it arrives 0.16 to 0.25 ns before the clock of its capture registers
+(run r03). Without this it arrived up to 35 ps after them, against the rule
+of section 11. The early ``B_CLK`` pins are the reason for clk_core's skew
+of 0.31 ns in the table of section 14.2.
+
+In mode shift, scan_clk reaches the pclk mux through one delay cell,
+because the pclk branch is about 0.6 ns shorter than the core branches and
+every register shares the shift clock. The delay cell took the shift-mode
+skew from 0.85 to 0.17 ns (run r03).
+
+14.2 Insertion Delay
+~~~~~~~~~~~~~~~~~~~~
 
 The farthest sinks lie at the west ends of the channels, about 2.6 mm of
-clock wire from the pin (0.77 mm to the split point, 0.4 mm to a channel's
-east end and 1.45 mm along it). The specification's insertion limit is
+clock wire from the pin (0.73 mm to the split point, 0.4 mm to a channel's
+east end and 1.43 mm along it). The specification's insertion limit is
 2.7 ns from the clk_core pin to every flop and SRAM clock pin, divided
 clocks included, judged at the slow corner with the 5% derate. The budget
 below is derived from this root. The cell delays in the basis column are
@@ -1156,14 +1320,14 @@ derate.
    * - Segment
      - Basis
      - Budget (ns)
-   * - Scan clock mux and root buffer at the pin
+   * - Clock mux and root buffer at the pin
      - ``sg13g2_mux2_2`` into 30 fF, 0.26 ns, and ``sg13g2_buf_16`` into
        0.1 pF, 0.17 ns
      - 0.45
    * - Trunk up the east strip to the split point
-     - 0.77 mm, one more ``sg13g2_buf_16``, 0.18 ns with wire
+     - 0.73 mm of wire behind the root buffer, no repeater
      - 0.30
-   * - Clock gate and its strong buffer
+   * - Clock gate and its branch buffer
      - ``sg13g2_slgcp_1`` into 30 fF, 0.27 ns, and ``sg13g2_buf_16``,
        0.18 ns
      - 0.50
@@ -1182,32 +1346,70 @@ derate.
 
 The floorplan is reworked if the first tree exceeds 2.4 ns. A stock tree on
 a stand-in of this floorplan gave 2.7 to 3.45 ns, with 0.48 ns spent in the
-mux driving a long trunk and 0.68 ns in a weak gate driving a long net. Skew
-must stay within 0.6 ns inside each domain and between clk_core and each
-divided clock at the crossing registers. The three branches share the root
-and have the same gate and buffer, so the crossing skew comes only from the
-branches below the split point.
+mux driving a long trunk and 0.68 ns in a weak gate driving a long net.
 
-The pclk and scan_clk roots are balanced only within their own trees.
-Insertion per domain, skew and the crossing skew are measured on the final
-layout at each corner and mode (scripts/clock_report), because the sign-off
-command does not report them.
+The insertion delays measured on the routed layout of run r03 are given
+below, with extracted parasitics at the slow corner and the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion (ns)
+     - Skew (ns)
+   * - clk_core
+     - 1.596 to 1.906
+     - 0.310
+   * - clk_div2
+     - 1.732 to 1.840
+     - 0.108
+   * - clk_div4
+     - 1.754 to 1.850
+     - 0.096
+
+The largest delay, 1.906 ns, is below the 2.4 ns at which the floorplan
+would be reworked, so the floorplan stood.
+
+Skew must stay within 0.6 ns inside each domain and between clk_core and
+each divided clock at the crossing registers. The three branches share the
+root and have the same gate and buffer, so the crossing skew comes only
+from the branches below the split point. The pclk and scan_clk trees are
+balanced only within themselves. Insertion per domain, skew, crossing skew
+and clock-pin slew are measured on the final layout at both corners and in
+both modes by ``make check-clock``, because the sign-off command does not
+report them.
 
 -------
 15 Scan
 -------
 
-Every flop except the two divider bits becomes ``sg13g2_sdfrbp_1`` after
-the floorplan, and eight chains are stitched by location after the first
-global placement. The scan ports are declared in the RTL, with ``scan_out``
-tied low until stitching, and ``scan_en`` gets a buffer tree.
+Every flop becomes ``sg13g2_sdfrbp_1`` after the floorplan except eight,
+which stay plain flops off the chains: the two divider counter flops, the
+two flops of the divider-clear synchronizer and the two flops of each reset
+synchronizer. The divider and its clear are held cleared through a shift.
+The reset synchronizers are bypassed in shift and load ones from their tied
+inputs, so the divided clocks restart in one phase after every shift
+(section 7.3).
 
-Within each chain the flops are ordered by clock branch (clk_core,
-clk_div2, clk_div4, pclk), and a lockup latch (``sg13g2_dllrq_1``) is
-placed wherever the chain changes branch. In mode shift every branch runs
-on scan_clk, and a direct hop between branches was seen to fail hold by up
-to 0.67 ns. Hold is repaired with the shift constraints as well as the func
-ones, because ``scan_en`` is 0 in func and hides these paths there. No chain
-ends on a synchronizer's first stage. The divider bits stay off the chains,
-so the divided clocks' phase after a shift does not depend on the shifted
-data (section 7.3).
+Eight chains of about 775 flops, from ``scan_in[i]`` to ``scan_out[i]``,
+are stitched by location after global placement. Within each chain the
+flops run by clock branch in the order pclk, clk_div4, clk_div2 and
+clk_core. Every chain thus ends on a clk_core register, as ``scan_out`` is
+timed on clk_core in mode func. Each branch is ordered along bands that
+run east and west in turn, and each chain takes one piece of every branch,
+so chain lengths differ by one or two flops. The two stages of a
+synchronizer stay next to each other in their chain, first stage first.
+
+A lockup latch (``sg13g2_dllrq_1``) sits at each change of branch, three
+per chain and 24 in all. It is open while the launching branch's clock is
+low. In mode shift every branch runs on scan_clk, and a direct hop between
+branches was seen to fail hold by up to 0.67 ns. Hold is repaired with the
+shift constraints as well as the func ones, because ``scan_en`` is 0 in
+func and hides these paths there.
+
+No chain ends on a synchronizer stage or on an SRAM capture register
+(``capture_data``), which loads unknown data after reset. ``scan_in`` and
+``scan_out`` pass through port buffers at their pins, and ``scan_en`` has a
+buffer tree to every scan flop. The scan ports are declared in the RTL,
+with ``scan_out`` tied low until stitching. scan_mode must fall while
+clk_core is low (section 10).
