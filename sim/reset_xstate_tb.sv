@@ -5,6 +5,7 @@
 
 module reset_xstate_tb;
 
+  localparam int  CARRIERS    = 7;
   localparam real CORE_PERIOD = 8.333;
   localparam real PCLK_PERIOD = 20.0;
 
@@ -15,31 +16,31 @@ module reset_xstate_tb;
   // control output that follows them shows up here. A stitched netlist ends
   // its chains on data registers, so its runs set +known_data, which drives
   // the data inputs to 0 from reset on.
-  logic        clk_core;
-  logic        rst_n;
-  logic        pclk;
-  logic        presetn;
-  logic [63:0] car_data;
-  logic [7:0]  car_valid;
-  logic        m_axis_tready;
-  logic        psel;
-  logic        penable;
-  logic        pwrite;
-  logic [11:0] paddr;
-  logic [31:0] pwdata;
-  logic        scan_clk;
-  logic        scan_mode;
-  logic        scan_en;
-  logic [7:0]  scan_in;
-  wire  [7:0]  scan_out;
-  wire  [31:0] m_axis_tdata;
-  wire  [3:0]  m_axis_tkeep;
-  wire         m_axis_tlast;
-  wire  [3:0]  m_axis_tuser;
-  wire         m_axis_tvalid;
-  wire  [31:0] prdata;
-  wire         pready;
-  wire         pslverr;
+  logic                  clk_core;
+  logic                  rst_n;
+  logic                  pclk;
+  logic                  presetn;
+  logic [8*CARRIERS-1:0] car_data;
+  logic [CARRIERS-1:0]   car_valid;
+  logic                  m_axis_tready;
+  logic                  psel;
+  logic                  penable;
+  logic                  pwrite;
+  logic [11:0]           paddr;
+  logic [31:0]           pwdata;
+  logic                  scan_clk;
+  logic                  scan_mode;
+  logic                  scan_en;
+  logic [7:0]            scan_in;
+  wire  [7:0]            scan_out;
+  wire  [31:0]           m_axis_tdata;
+  wire  [3:0]            m_axis_tkeep;
+  wire                   m_axis_tlast;
+  wire  [3:0]            m_axis_tuser;
+  wire                   m_axis_tvalid;
+  wire  [31:0]           prdata;
+  wire                   pready;
+  wire                   pslverr;
 
   trofa_fsync dut (
     .clk_core      (clk_core),

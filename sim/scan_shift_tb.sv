@@ -5,6 +5,7 @@
 
 module scan_shift_tb;
 
+  localparam int    CARRIERS  = 7;
   localparam int    CHAINS    = 8;
   localparam int    MARGIN    = 96;
   localparam real   SCAN_HALF = 20.0;
@@ -12,31 +13,31 @@ module scan_shift_tb;
   // ---------------------------------------------------------------------------
   // Device
   // ---------------------------------------------------------------------------
-  logic              clk_core      = 1'b0;
-  logic              rst_n         = 1'b1;
-  logic              pclk          = 1'b0;
-  logic              presetn       = 1'b1;
-  logic [63:0]       car_data      = '0;
-  logic [7:0]        car_valid     = '0;
-  logic              m_axis_tready = 1'b0;
-  logic              psel          = 1'b0;
-  logic              penable       = 1'b0;
-  logic              pwrite        = 1'b0;
-  logic [11:0]       paddr         = '0;
-  logic [31:0]       pwdata        = '0;
-  logic              scan_clk      = 1'b0;
-  logic              scan_mode     = 1'b1;
-  logic              scan_en       = 1'b1;
-  logic [CHAINS-1:0] scan_in       = '0;
-  wire  [CHAINS-1:0] scan_out;
-  wire  [31:0]       m_axis_tdata;
-  wire  [3:0]        m_axis_tkeep;
-  wire               m_axis_tlast;
-  wire  [3:0]        m_axis_tuser;
-  wire               m_axis_tvalid;
-  wire  [31:0]       prdata;
-  wire               pready;
-  wire               pslverr;
+  logic                  clk_core      = 1'b0;
+  logic                  rst_n         = 1'b1;
+  logic                  pclk          = 1'b0;
+  logic                  presetn       = 1'b1;
+  logic [8*CARRIERS-1:0] car_data      = '0;
+  logic [CARRIERS-1:0]   car_valid     = '0;
+  logic                  m_axis_tready = 1'b0;
+  logic                  psel          = 1'b0;
+  logic                  penable       = 1'b0;
+  logic                  pwrite        = 1'b0;
+  logic [11:0]           paddr         = '0;
+  logic [31:0]           pwdata        = '0;
+  logic                  scan_clk      = 1'b0;
+  logic                  scan_mode     = 1'b1;
+  logic                  scan_en       = 1'b1;
+  logic [CHAINS-1:0]     scan_in       = '0;
+  wire  [CHAINS-1:0]     scan_out;
+  wire  [31:0]           m_axis_tdata;
+  wire  [3:0]            m_axis_tkeep;
+  wire                   m_axis_tlast;
+  wire  [3:0]            m_axis_tuser;
+  wire                   m_axis_tvalid;
+  wire  [31:0]           prdata;
+  wire                   pready;
+  wire                   pslverr;
 
   trofa_fsync dut (
     .clk_core      (clk_core),

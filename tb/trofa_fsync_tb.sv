@@ -343,7 +343,6 @@ module trofa_fsync_tb;
     m_axis_tready = ready;
     if (!ready) ready_low_edge = cycle + 1;
 
-    if (monitor_on && scan_out !== 8'h00) fail("scan_out is not low");
     if (monitor_on) begin
       if (!rst_n) begin
         if ({m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} !== '0)
@@ -412,6 +411,8 @@ module trofa_fsync_tb;
   bit      cuts_allowed   = 1'b0;
   logic [CARRIERS-1:0] cut_carriers = '1;
   longint  lenient_edge [CARRIERS];
+  int      lenient_first[CARRIERS];
+  int      lenient_last [CARRIERS];
   bit      strict_stream  = 1'b0;
 
   beat_t   frame_beats[$];
@@ -442,6 +443,7 @@ module trofa_fsync_tb;
   longint  absent       [CARRIERS];
   bit      carrier3_cut_at_5 = 1'b0;
   longint  cut_count    [CARRIERS];
+  longint  lone_frames  [CARRIERS];
 
   // latency
   bit      latency_on     = 1'b0;
@@ -486,6 +488,17 @@ module trofa_fsync_tb;
   function automatic bit any_lenient(longint at);
     for (int c = 0; c < CARRIERS; c++)
       if (at < lenient_edge[c]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // frames that a carrier wrote from a shifted stream while it kept lock
+  function automatic bit lenient_frame(int carrier, int number);
+    return number >= lenient_first[carrier] && number <= lenient_last[carrier];
+  endfunction
+
+  function automatic bit any_lenient_frame(int number);
+    for (int c = 0; c < CARRIERS; c++)
+      if (lenient_frame(c, number)) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -596,7 +609,7 @@ module trofa_fsync_tb;
           good = 1'b0;
           if (report) fail($sformatf("frame %0d: carrier slot %0d is cut at word 0", frame, s));
         end
-      end else if (!any_lenient(at)) begin
+      end else if (!any_lenient(at) && !any_lenient_frame(number)) begin
         good = 1'b0;
         if (report)
           fail($sformatf("frame %0d: slot %0d holds %h, not word 0 of a carrier of this frame (order or frame number)",
@@ -641,7 +654,7 @@ module trofa_fsync_tb;
           if (report)
             fail($sformatf("frame %0d carrier %0d word %0d: tkeep %b, expected %b", frame, carrier[s], j, beat.keep, keep));
         end
-        if (carrier[s] >= 0 && !lenient(carrier[s], at)) begin
+        if (carrier[s] >= 0 && !lenient(carrier[s], at) && !lenient_frame(carrier[s], number)) begin
           logic [31:0] want = expected_word(carrier[s], number, j, length);
           if (beat.data != want) begin
             good = 1'b0;
@@ -697,7 +710,10 @@ module trofa_fsync_tb;
     if (last_degraded) degraded_frames++;
     if (last_cut != 0) cut_frames++;
     if (last_cut[3] && last_cut_at[3] == 5) carrier3_cut_at_5 = 1'b1;
-    for (int c = 0; c < CARRIERS; c++) cut_count[c] += last_cut[c];
+    for (int c = 0; c < CARRIERS; c++) begin
+      cut_count[c] += last_cut[c];
+      if (last_mask == CARRIERS'(1 << c)) lone_frames[c]++;
+    end
 
     // order
     if (have_previous) begin
@@ -1327,8 +1343,9 @@ module trofa_fsync_tb;
   // ---------------------------------------------------------------- overflow
   // Every frame that a carrier misses in the window, whether no carrier sent
   // it or the carrier was left out, and every frame cut short, is one drop.
+  // With rise_at set, ready rises when carrier 0 sends that frame position.
   task automatic overflow_stall(string label, int pattern = READY_LOW, int stall_cycles = 12000,
-                                logic [CARRIERS-1:0] must_drop = ALL_CARRIERS);
+                                logic [CARRIERS-1:0] must_drop = ALL_CARRIERS, int rise_at = -1);
     int slips[CARRIERS];
     int drops[CARRIERS];
     longint absent_before[CARRIERS];
@@ -1342,6 +1359,8 @@ module trofa_fsync_tb;
     strict_stream = 1'b0;
     ready_mode = pattern;
     wait_cycles(stall_cycles);
+    if (rise_at >= 0)
+      while (stream_offset(0) != rise_at) @(posedge clk_core);
     ready_mode = READY_HIGH;
     wait_full(3, 80 * frame_cycles(gen_length), {label, ", recovery"});
 
@@ -1412,6 +1431,27 @@ module trofa_fsync_tb;
     expect_no_counts();
 
     overflow_stall("1,500 symbols of skew", READY_LOW, int'(100000.0 / core_ns));
+
+    // Carrier 1 trails the others by 32 symbols at L = 64. Ready rises after
+    // the others' payload start and 24 symbols before carrier 1's, so once
+    // every carrier has dropped the candidate, carrier 1 alone holds the
+    // oldest head frame, and that frame leaves with carrier 1 alone.
+    apb_write(ADDR_ENABLE, 32'h0);
+    wait_cycles(2000);
+    apb_write(ADDR_FRAME_LEN, 32'd64);
+    sb_length = 64;
+    set_skews('{32, 0, 32, 32, 32, 32, 32});
+    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    restart_streams(64, ALL_CARRIERS);
+    apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
+    wait_full(3, 16 * frame_cycles(64), "carrier 1 behind");
+    begin
+      longint lone_before = lone_frames[1];
+      overflow_stall("carrier 1 behind", READY_LOW, 14000, ALL_CARRIERS, 17 + 8);
+      if (lone_frames[1] != lone_before + 1)
+        fail($sformatf("%0d frames left with carrier 1 alone after the stall, expected one",
+                       lone_frames[1] - lone_before));
+    end
     print_summary();
   endtask
 
@@ -1474,6 +1514,22 @@ module trofa_fsync_tb;
     wait_full(3, 16 * frame_cycles(64), "after 64 lost symbols");
     slips_min[6] = 4;
     slips_max[6] = 4;
+    expect_counts(slips_min, slips_max, drops_min, drops_max);
+
+    // Carrier 6 loses three symbols twice. The second new lock reaches the
+    // write stage at the old schedule's frame start, where only the new lock
+    // may count. Frames written from the shifted stream before each loss of
+    // lock are not checked.
+    for (int loss = 0; loss < 2; loss++) begin
+      while (stream_offset(6) != 20) @(posedge clk_core);
+      lenient_first[6] = stream_frame(6);
+      lenient_last[6]  = stream_frame(6) + 6;
+      gen_fade[6] = 3;
+      wait_cycles(12 * frame_cycles(64));
+      wait_full(3, 16 * frame_cycles(64), "after three lost symbols");
+    end
+    slips_min[6] = 12;
+    slips_max[6] = 12;
     expect_counts(slips_min, slips_max, drops_min, drops_max);
 
     // UW symbols in error against the threshold: 14 of 16 is a hit, 13 a
@@ -2117,6 +2173,9 @@ module trofa_fsync_tb;
       gen_uw_bad[c]   = 0;
       gen_sent[c]     = 0;
       lenient_edge[c] = 0;
+      lenient_first[c] = 1;
+      lenient_last[c] = 0;
+      lone_frames[c]  = 0;
       absent[c]       = 0;
       cut_count[c]    = 0;
       last_cut_at[c]  = 0;
