@@ -7,7 +7,7 @@ BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 PYTHON      ?= python3
 
-.PHONY: all ci model-test cases cases-check bench bench-ci early signoff clean
+.PHONY: all ci model-test cases cases-check bench bench-ci early signoff readme-picture clean
 
 all: bench
 
@@ -74,6 +74,13 @@ signoff:
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: PASS"
+
+# ------------------------------------------------------------------------------
+# Layout picture of the README
+# ------------------------------------------------------------------------------
+
+readme-picture: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FLOW_RESULTS)/6_final.def,doc/layout.png)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,7 +9,11 @@ read_def $::env(LAYOUT_DEF)
 
 # The supply straps cover the whole core, so they are left out of the picture
 # to show the cells, macros and signal wiring beneath.
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+    set width $::env(LAYOUT_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/Fill\ cell false} \
