@@ -7,7 +7,7 @@ BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 PYTHON      ?= python3
 
-.PHONY: all ci model-test cases cases-check bench bench-ci early signoff readme-picture clean
+.PHONY: all ci ci-channels model-test cases cases-check bench bench-ci early signoff readme-picture clean
 
 all: bench
 
@@ -50,7 +50,11 @@ bench-ci:
 early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
 
-ci: model-test cases-check bench-ci ci-flow early
+# Channel density of the globally placed design
+ci-channels: ci-flow
+	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
+
+ci: model-test cases-check bench-ci ci-flow early ci-channels
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -58,7 +62,7 @@ ci: model-test cases-check bench-ci ci-flow early
 
 # Every step after the layout runs even when an earlier one fails, so that one
 # run lists all that is still missing, and the target fails at the end.
-SIGNOFF_STEPS = layout-checks check-utilization-selftest check-tm2-selftest sim-scan \
+SIGNOFF_STEPS = layout-checks check-utilization-selftest check-tm2-selftest check-channels-selftest sim-scan \
                 sim-phase-netlist sim-xstate sim-xstate-netlist divided-clocks handoff
 
 SIGNOFF_FAILED = $(BUILD)/checks/signoff_failed.txt

@@ -1155,7 +1155,10 @@ lanes and binds. Its budget is given below.
 
 Each lane may thus take 0.053 mm² in its channel. Lane cells beyond that
 must lie past the array's east end, where the channel opens onto the
-eastern third. No script measures the channel density. In run r03, global
+eastern third. ``scripts/channel_density.py`` measures each channel's cell
+area, fill and decap cells aside, and fails above 70%; CI runs it on the
+globally placed design. On the layout of run r04 it read 43.7% in the
+upper channel and 50.0% in the lower one. In run r03, global
 routing overflowed only at the mouth of the lower channel, beside the pin
 column of lane 6's SRAM, until the routing capacity of Metal2 to Metal5
 was adjusted.

@@ -3,3 +3,4 @@ r01,2026-12-25,2e0b3e5,8,detailed placement,0.518,0.000,,,,,38964,r01_first_plac
 r02,2026-12-25,2e0b3e5,7,detailed placement,,,,,,653215,35211,r02_carrier_count.rst
 r03,2026-12-25,c9f933e,7,GDS,0.955,0.000,0.046,0,0,713342,37794,r03_first_route.rst
 r04,2026-12-25,1dc04b0,7,sign-off,0.932,0.000,0.017,0,0,715935,37920,r04_signoff.rst
+r05,2026-12-25,1dc04b0,7,CI (global placement),,,,,,,,r05_ci.rst

@@ -19,6 +19,7 @@ SYNTH_NETLIST   ?= $(LAYOUT_RESULTS)/1_synth.v
 SLOW_LIBERTY    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: check-clock check-tm2 check-tm2-selftest check-utilization check-utilization-selftest layout-checks \
+        check-channels check-channels-selftest \
         divided-clocks
 
 # ------------------------------------------------------------------------------
@@ -89,7 +90,27 @@ check-utilization-selftest:
 	  || { cat $(CHECKS_DIR)/selftest/utilization_low.txt; exit 1; }
 	@echo "check_utilization self-test passed"
 
-layout-checks: check-utilization check-clock check-tm2
+# ------------------------------------------------------------------------------
+# Channel density
+# ------------------------------------------------------------------------------
+# The lane channels between the paired SRAM rows, clock, hold and tie cells
+# included, against the specification's 70% budget.
+CHANNEL_DEF  ?= $(FLOW_RESULTS)/6_final.def
+CHANNEL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+check-channels:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) --lef $(CHANNEL_LEFS) \
+	  | tee $(CHECKS_DIR)/channel_density_$(notdir $(basename $(CHANNEL_DEF))).txt
+
+check-channels-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@if $(CHECK_PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) --lef $(CHANNEL_LEFS) --limit 30 \
+	      > $(CHECKS_DIR)/selftest/channel_density_tight.txt; then \
+	  echo "channel_density passed channels against a 30 percent limit"; exit 1; fi
+	@echo "channel_density self-test passed"
+
+layout-checks: check-utilization check-clock check-tm2 check-channels
 
 # ------------------------------------------------------------------------------
 # Divided clocks: phase after reset and shift, crossing skew per corner

@@ -39,6 +39,7 @@ another run. [runs/](runs/) holds the run table and the records.
 | Outline | 3:2 rectangle | core 2,199.84 x 1,466.64 um, die 2,220.00 x 1,481.76 um | r04 |
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 shape | sign-off routing, `make check-tm2` |
 | Pin sides | carriers west, stream east, APB north | as specified | `scripts/check_floorplan.py` |
+| Channel density, clock, hold and tie cells included | below 70% | 43.7% upper, 50.0% lower | `make check-channels` |
 | DRC and LVS | no violation | 0 and clean | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | sign-off mutants |
@@ -63,15 +64,13 @@ Closed:
 - Own checks: clock insertion, skew and crossing skew at both corners in
   both modes, the divided-clock phase after reset and after scan shift,
   the four-state reset simulation, the scan shift through all eight
-  chains, utilization and TopMetal2.
+  chains, utilization, channel density and TopMetal2.
 
 Open:
 - Mutants: 25 of 30 caught against 26. The five survivors change no port
   in mode `func`; the pending row gives the reason for each.
 - The placed cell count (37,920) is above the planned 31,000, mostly
   fanout buffers; seven carriers came nearest the plan (run r02).
-- Channel density is budgeted in the specification but no script measures
-  it.
 - The S6 resynchronization covers a lane that drops 64 frames in
   succession. A long stall in which ready only trickles could let one
   buffer hold frame numbers more than 128 apart without such a run of
