@@ -71,7 +71,7 @@ The chip's clock tree must balance the block's clk_core pin against the
 neighbours' trees with the insertion delays of ``insertion_delay.txt``.
 The specification allows at most 2.7 ns from the clk_core pin to every
 flop and SRAM clock pin, divided clocks included. The table below gives
-the values of run r03, measured on its routed layout with extracted
+the values of run r04, measured on its routed layout with extracted
 parasitics, at the slow corner with the 5% derate and at the fast corner.
 The ``insertion_delay.txt`` of a hand-off holds the figures of the layout
 that it was taken from.
@@ -80,17 +80,35 @@ that it was taken from.
    :header-rows: 1
 
    * - Domain
+     - Clock pin
+     - Sinks
      - Slow (ns)
      - Fast (ns)
    * - clk_core
-     - 1.596 to 1.906
-     - 0.690 to 0.828
+     - clk_core
+     - 2,570
+     - 1.404 to 1.658
+     - 0.578 to 0.683
    * - clk_div2
-     - 1.732 to 1.840
-     - 0.763 to 0.816
+     - clk_core
+     - 1,569
+     - 1.644 to 1.784
+     - 0.673 to 0.740
    * - clk_div4
-     - 1.754 to 1.850
-     - 0.763 to 0.817
+     - clk_core
+     - 1,639
+     - 1.770 to 1.873
+     - 0.715 to 0.752
+   * - pclk
+     - pclk
+     - 465
+     - 0.973 to 1.004
+     - 0.401 to 0.414
+   * - scan_clk (shift)
+     - scan_clk
+     - 6,243
+     - 1.715 to 2.184
+     - 0.667 to 0.862
 
 The carrier inputs and ``m_axis_tready`` are budgeted at 3.75 ns of input
 delay and the stream outputs at 4.2 ns of output delay, counted from the
