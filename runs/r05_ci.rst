@@ -8,22 +8,20 @@ passed in about nine minutes. The sign-off command's bench, coverage and
 mutant checks took six and a half minutes of that (mutants OPEN at 25 of
 30, as listed in signoff/pending), the flow through global placement with
 its checks about one minute, equivalence of the placed netlist well under
-a minute, and the early sign-off 38 s::
+a minute (equivalent, with scan_en held low), and the early sign-off
+38 s::
 
     PASS  bench        17 of 17 items passed, 136 s
     PASS  coverage     3 of 3 items passed, 148 s
     OPEN  mutants      1 of 2 items passed, 389 s
-    Verdict: EQUIVALENT (exit 0)
     PASS  exceptions   3 of 3 items passed, 38 s
     PASS  constrained  19 of 19 items passed, 38 s
     PASS  sdc          22 of 22 items passed, 38 s
 
 The placed-design check (``flow/check_placed.tcl``) was then run once in
 that clone with a constraint naming a pin that does not exist appended to
-``constraints/func.sdc``. It failed as it should::
-
-    FAULT sdc: [WARNING STA-0363] pin 'no_such_instance/D' not found.
-    FAULT sdc: [WARNING STA-0473] set_false_path does nothing: one of its lists is empty.
+``constraints/func.sdc``. It failed as it should, with two faults: the pin
+was not found, and the false path therefore covered nothing.
 
 The channel-density check joined CI after this run. On the globally placed
 design of r04 it reads 39.7% and 46.1%, and on the final layout 43.7% and
