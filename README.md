@@ -7,7 +7,7 @@ and sends the frames that carry one frame number on every active carrier as
 one bonded 32-bit AXI4-Stream, with an APB register file for thresholds,
 frame length and per-carrier counters. This repository takes the block from
 SystemVerilog RTL to GDS in IHP SG13G2 at 120 MHz, built flat as the level
-`trofa_fsync` with seven carriers, seven SRAM macros and about 37,800 placed
+`trofa_fsync` with seven carriers, seven SRAM macros and about 37,900 placed
 cells, signed off in modes `func` and `shift` at the slow and fast corners.
 
 ![Routed layout](doc/layout.png)
@@ -71,12 +71,15 @@ Open:
   in mode `func`; the pending row gives the reason for each.
 - The placed cell count (37,920) is above the planned 31,000, mostly
   fanout buffers; seven carriers came nearest the plan (run r02).
-- The S6 resynchronization covers a lane that drops 64 frames in
+- The resynchronization of design-review case S6 covers a lane that drops 64 frames in
   succession. A long stall in which ready only trickles could let one
   buffer hold frame numbers more than 128 apart without such a run of
   drops; this case is not handled.
 - The specification does not state what a reset applied while a clock is
   stopped does; no test covers it.
+
+No ECO was needed: the routed layout met every timing and layout check, so
+the hand-off views come from the layout that `make layout` builds.
 
 RTL freeze is declared at commit 5481be9. A later RTL change needs a
 reason from a report, a review or a failing test. The outline that 53%
@@ -92,8 +95,8 @@ The test command, which `.ci/run` calls, is
 It runs the reference model's tests, checks the generated test cases, runs
 the testbench with coverage and mutants through the sign-off command, takes
 the layout through global placement with its floorplan and scan checks,
-proves the placed netlist equal to the RTL and runs the early sign-off on
-the placed design. `make layout` builds the GDS from a clean checkout,
+proves the placed netlist equal to the RTL, runs the early sign-off on
+the placed design and measures the channel density. `make layout` builds the GDS from a clean checkout,
 `make signoff` rebuilds the layout and runs the full sign-off and the
 project's own checks, and `make handoff` writes the views for chip
 integration (GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the clock
