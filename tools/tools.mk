@@ -23,6 +23,10 @@ SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
 # Place and route
 # ------------------------------------------------------------------------------
 
+# The tree builder's skew bound is an option of this layout tool alone; the
+# flow's clock-tree hook appends these words to its own options.
+export CTS_TOOL_ARGS = -max_skew 0.15
+
 # $(call RUN_PNR_SCRIPT,SCRIPT,ODB,LOG)
 RUN_PNR_SCRIPT = FLOW_ODB=$(2) FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
     $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { grep FAULT $(3) || tail -30 $(3); exit 1; }
