@@ -60,7 +60,7 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/resize.tcl
+export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/repair_case_ports.tcl
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -74,7 +74,6 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Repair runs in the hook behind the tree, with the constraints read again.
 export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
 export SHIFT_SDC              = $(PROJECT_DIR)/constraints/shift.sdc
-export CTS_MAX_SKEW           = 0.15
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl

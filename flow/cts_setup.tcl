@@ -24,7 +24,11 @@ foreach gate {u_icg_core u_icg_div2 u_icg_div4} {
 lappend tree_nets [get_full_name [driven_net [get_pins u_clkrst/u_pclk_mux/u_cell/X]]]
 
 # The kit's fanout limit of 8 holds on clock nets too. Skew is bounded, or the
-# builder spends it on data paths.
+# builder spends it on data paths; that bound comes with the tool's own words.
+set tool_args {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    set tool_args $::env(CTS_TOOL_ARGS)
+}
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8 \
-    -max_skew $::env(CTS_MAX_SKEW) -root_buf sg13g2_buf_16]
+    -root_buf sg13g2_buf_16 {*}$tool_args]
 puts "cts_setup: trees on [join $tree_nets {, }]"

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/tracks.tcl flow/place_pins.tcl flow/tapcell.tcl flow/clock_root.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/resize.tcl
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl tools/repair_case_ports.tcl
 CTS_INPUTS   = $(FLOW_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/modes.tcl \
                constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py

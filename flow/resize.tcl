@@ -1,7 +1,0 @@
-# ------------------------------------------------------------------------------
-# resize.tcl  Buffer tree for scan_en before repair
-# ------------------------------------------------------------------------------
-
-# scan_en is held by case analysis in the functional constraints, and repair
-# leaves such port nets whole unless told. It reaches every scan flop.
-repair_design -case_ports
