@@ -37,7 +37,7 @@ change), and the test or run that covers it.
        latency.
      - Critical
      - The write stage builds frame-aligned words from single symbols and
-       publishes frames on the prediction. Latency is 33 or 34 cycles at
+       publishes frames on the prediction. Latency is 31 or 32 cycles at
        every UW offset.
      - Bench run latency
    * - R3
@@ -129,8 +129,8 @@ change), and the test or run that covers it.
        round, and the stream carries only (L-17)/L of the input rate. The
        plan stated neither.
      - Minor
-     - Both are stated in TROFA-FSYNC Interface, and the absorbed carrier
-       rate is measured.
+     - The keep is stated in TROFA-FSYNC Interface and the payload share in
+       TROFA-FSYNC Specification, and the absorbed carrier rate is measured.
      - Bench run workload
    * - R13
      - An asynchronous clear 7 ns into a cycle changes ``m_axis_tvalid`` and

@@ -113,8 +113,10 @@ that it was taken from.
 The carrier inputs and ``m_axis_tready`` are budgeted at 3.75 ns of input
 delay and the stream outputs at 4.2 ns of output delay, counted from the
 mean clock arrival at the block's port registers. APB ports are budgeted at
-8 ns against pclk. The chip's clock latency to these neighbours must follow
-the same reference.
+8 ns against pclk. ``scan_in`` and ``scan_out`` are budgeted at 4 ns against
+clk_core in func, because the chain ends are functional registers, and at
+10 ns against scan_clk in shift. The chip's clock latency to these
+neighbours must follow the same reference.
 
 -----------------
 3 Power and Metal

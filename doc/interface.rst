@@ -157,13 +157,13 @@ mean clock arrival at the port registers.
      - in
      - 8
      - scan_clk
-     - Input 10 ns in shift
+     - Input 10 ns in shift, 4 ns on clk_core in func
      - Chain inputs
    * - ``scan_out``
      - out
      - 8
      - scan_clk
-     - Output 10 ns in shift
+     - Output 10 ns in shift, 4 ns on clk_core in func
      - Chain outputs; in func each carries its chain's last register and
        its value is not specified (the RTL ties them low, the stitched
        netlist drives them from the chains)
@@ -404,7 +404,9 @@ whose two low bits are not 0 is an unmapped address.
 4.2 Register Map
 ~~~~~~~~~~~~~~~~
 
-The registers are listed below. Reset values are for N = 7.
+The registers are listed below. Reset values are for N = 7. STATUS resets
+with UPDATING high, because a reset schedules an update that carries the
+reset values to the core.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +440,7 @@ The registers are listed below. Reset values are for N = 7.
    * - 0x010
      - STATUS
      - Read only
-     - 0x00000000
+     - 0x00010000
      - Lock and update status
    * - 0x020 + 4c
      - COUNT_c
@@ -482,7 +484,7 @@ on a write.
      - N-1:0
      - LOCKED[c]
      -
-     - Carrier c's flywheel holds lock, two to three pclk cycles late
+     - Carrier c's flywheel holds lock, up to three pclk cycles late
    * - STATUS
      - 16
      - UPDATING
@@ -536,7 +538,7 @@ register and schedules no update.
      - Refused
    * - Write to THRESHOLDx with every existing field from 1 to 16
      - 0
-     - All four fields stored, update scheduled
+     - Every existing field stored, update scheduled
    * - Write to THRESHOLDx with any existing field 0 or above 16
      - 1
      - Refused, no field changes
@@ -569,7 +571,7 @@ resynchronized (section 3.5). A carrier that stops while locked therefore
 counts one slip and, if a frame was being written, one drop. Frames skipped
 because the carrier was disabled or unlocked at their start change no
 count, and neither do resets or the frames that a resynchronization
-discards from the buffers. An event appears in its counter at most four
+discards from the buffers. An event appears in its counter at most five
 pclk cycles after it occurs in the core. A counter stops at 0xFFFF until it
 is cleared.
 
@@ -628,7 +630,8 @@ ports is given below.
      - 0, no count from the reset
    * - STATUS.LOCKED
      - 0 within three pclk cycles, then set as carriers lock again
-     - Reads the core's lock state again within three pclk cycles
+     - 0 until the fourth pclk edge after ``presetn`` rises, then the
+       core's lock state
    * - STATUS.UPDATING
      - 1 until the core has reloaded the registers
      - 1 until the reset values have reached the core

@@ -20,9 +20,10 @@ active carrier as one bonded frame on a 32-bit AXI4-Stream master. An APB
 slave holds the configuration, the lock status and per-carrier counters.
 
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
-seven SRAM macros and about 36,000 placed cells at 120 MHz (run r03). A
-partition boundary would add a second clock root inside the insertion budget
-of section 14, and one level of this size places and routes in minutes.
+seven SRAM macros and about 38,000 placed cells at 120 MHz (37,920 in run
+r04). A partition boundary would add a second clock root inside the
+insertion budget of section 14, and one level of this size places and routes
+in minutes.
 
 The carrier count is the RTL parameter ``NUM_CARRIERS``. It was planned at
 8 and is set once, within 6 to 8, to the value whose placed cell count
@@ -188,8 +189,9 @@ part or whole.
 The packer registers ``car_data`` and ``car_valid`` of its carrier with no
 logic ahead of the flops (``car_data_q``, ``car_valid_q``). Each valid
 symbol advances a 13-bit sequence count ``seq``, which starts at 0 after
-reset and wraps. One edge after the input register, the packer presents the
-symbol on ``sym_data`` with its count on ``sym_seq``.
+reset and wraps, so the first symbol after reset has count 1. One edge after
+the input register, the packer presents the symbol on ``sym_data`` with its
+count on ``sym_seq``.
 
 The packer also builds four-symbol words. The symbol whose count is 4m+k
 goes into byte k of word m, so word boundaries follow the count and run
@@ -235,7 +237,8 @@ at p+1. The flywheel has three states, given below.
        number as the previous number plus 1. At each predicted end, a hit
        whose FN equals the prediction clears the miss count. No hit, or an
        FN that differs from the prediction, is a miss. Each miss counts one
-       slip, and the fourth miss in succession returns to SEARCH.
+       slip, and the fourth miss in succession returns to SEARCH. As in
+       CHECK, a hit in the same word may start a new search.
 
 A carrier whose symbols stop must not hold lock. When no symbol arrives for
 L clk_div4 cycles (one frame time at 30 Msym/s) in CHECK or LOCK, the
@@ -334,18 +337,24 @@ when ``resync`` rose is finished as usual.
 ~~~~~~~~~~~~~~
 
 The aligner runs on clk_core. It registers each lane's ``wr_ptr``,
-``wr_fn``, ``busy``, ``rec_wr_ptr`` and record entries at its own edge
-before any use. Per lane it keeps ``rd_ptr``, ``rec_rd_ptr``, the frame
-number ``rd_fn`` at the read pointer, the word index ``rd_word`` within
-that frame, a flag ``rd_known`` and the frame's word count (the value of a
-CUT record for ``rd_fn`` at the head of the queue, else W).
+``wr_fn``, ``busy``, ``rec_wr_ptr``, record entries, ``locked`` and
+``overrun`` at its own edge before any use. Per lane it keeps ``rd_ptr``,
+``rec_rd_ptr``, the frame number ``rd_fn`` at the read pointer, the word
+index ``rd_word`` within that frame, a flag ``rd_known`` and the frame's
+word count (the value of a CUT record for ``rd_fn`` at the head of the
+queue, else W).
 
 A START record at the head of the queue is taken when ``rd_known`` is low,
 or when ``rd_word`` is 0 and the record's address equals ``rd_ptr``. It sets
 ``rd_fn`` to the record's number and ``rd_known`` high. At the end of a
 frame ``rd_fn`` advances by one, ``rd_word`` returns to 0 and a CUT record
 for that frame is popped. Frames of a lane are contiguous between START
-records, so one record per gap is enough to keep the numbering right.
+records, so one record per gap is enough to keep the numbering right. An
+active lane with ``rd_known`` low and no record queued follows ``wr_ptr``.
+When its write stage then publishes a frame without a START record (``busy``
+rising), the frame is taken to start at the write pointer with number
+``wr_fn``. This happens when a lane goes inactive and active again between
+two frame starts, so that its write stage chains the frames.
 
 A carrier is active when its effective enable and its flywheel's
 ``locked`` are both high. An inactive lane that is not in the frame being
@@ -371,13 +380,15 @@ carrier still holds are removed this way.
 F is released when every active lane has ``rd_known`` high and either holds
 F at its read pointer with ``wr_fn`` at or past F (F is published) or has
 passed F (F was dropped, cut before its start, or the lane started later).
-The carrier set S of the frame is the set of active lanes whose ``rd_fn``
-equals F at the release. S is fixed until the frame ends, even if a member
-loses lock or is disabled. A lane that becomes active holds the release
-until its write stage publishes its first frame, which takes up to one
-frame. At L above about 2,050 symbols, or less when the lanes are skewed,
-the other lanes' buffers can fill during that wait, so a carrier joining the
-stream can make the others cut or drop frames.
+At least one active lane must hold F, and no release is made while a frame
+is being drained or during a resynchronization. The carrier set S of the
+frame is the set of active lanes whose ``rd_fn`` equals F at the release. S
+is fixed until the frame ends, even if a member loses lock or is disabled. A
+lane that becomes active holds the release until its write stage publishes
+its first frame, which takes up to one frame. At L above about 2,050
+symbols, or less when the lanes are skewed, the other lanes' buffers can
+fill during that wait, so a carrier joining the stream can make the others
+cut or drop frames.
 
 4.3 Rounds and Beats
 ~~~~~~~~~~~~~~~~~~~~
@@ -471,12 +482,13 @@ every write stage. While it is high, the aligner acts as follows:
   lanes of the drained frame are flushed once it ends.
 - The candidate follows the rule for no earlier release.
 
-``resync`` falls after four successive cycles in which no frame is being
-drained, no ``overrun`` is seen high, and every lane is flushed
-(``rd_ptr`` equal to ``wr_ptr``, no record queued and the write stage not
-busy). Each lane then starts again with a START record, and the first
-release follows the rule for a new start. Frames that were stored before
-the resynchronization and not released are discarded without a count.
+``resync`` falls after three successive cycles in which no frame is being
+drained, no ``overrun`` is seen high, and every lane is flushed (``rd_ptr``
+equal to ``wr_ptr``, no record queued and the write stage not busy). It
+falls at the end of the cycle after them, unless an ``overrun`` is seen high
+in that cycle. Each lane then starts again with a START record, and the
+first release follows the rule for a new start. Frames that were stored
+before the resynchronization and not released are discarded without a count.
 
 ---------
 5 Latency
@@ -521,48 +533,47 @@ on the divider's phase, and the table shows both.
      - Packer
      - +21
      - +21
-   * - Symbol taken, word 0 complete
+   * - Symbol taken, word 0 in the port A registers
      - Write stage
      - +22
      - +23
-   * - Word 0 in the port A registers
-     - Write stage
-     - +24
-     - +25
    * - SRAM write edge, ``wr_ptr`` advances
      - SRAM
-     - +26
-     - +27
+     - +24
+     - +25
    * - ``wr_ptr`` registered in clk_core
      - Aligner
-     - +27
-     - +28
+     - +25
+     - +26
    * - Loop issues ``b_addr`` and ``b_ren``
      - Aligner
-     - +28
-     - +29
+     - +26
+     - +27
    * - SRAM read edge
      - SRAM
-     - +29
-     - +30
+     - +27
+     - +28
    * - Read data captured at the macro
      - Aligner
-     - +30
-     - +31
+     - +28
+     - +29
    * - Select register
      - Aligner
-     - +31
-     - +32
+     - +29
+     - +30
    * - Output register, ``m_axis_tvalid`` high
      - Aligner
-     - +32
-     - +33
+     - +30
+     - +31
    * - First beat transfers
      - Stream
-     - +33
-     - +34
+     - +31
+     - +32
 
-The latency is 33 or 34 cycles, which leaves 3 or 2 cycles of margin.
+The latency is 31 or 32 cycles, which leaves 5 or 4 cycles of margin. The
+write stage loads a completed word into its port A registers at the edge
+that takes its last symbol. The testbench measured 31 and 32 cycles in
+sign-off run r04.
 
 The UW may end in any byte of a packer word. The write stage builds its
 words from single symbols, and frames are published from the prediction, so
@@ -579,16 +590,16 @@ cycles later. The table below gives both for each offset.
      - First beat transfers
    * - 0
      - +28
-     - +33 or +34
+     - +31 or +32
    * - 1
      - +24
-     - +33 or +34
+     - +31 or +32
    * - 2
      - +20
-     - +33 or +34
+     - +31 or +32
    * - 3
      - +32
-     - +33 or +34
+     - +31 or +32
 
 With L = 257 the offset steps by one every frame, so one run covers all
 four offsets.
@@ -811,17 +822,22 @@ stays high until the length is applied.
 
 The shadow ``u_shadow`` loads thresholds and enables as soon as a request
 arrives. A new L is held pending and applied only when the effective
-enables are all 0 and the aligner is idle. Idle means that no frame is
-released or being drained, the output buffer is empty, and every lane is
-flushed (``rd_ptr`` equal to ``wr_ptr``, no record queued, write stage not
-busy). The shadow then recomputes W and the last-round keep and sends every
+enables are all 0 and the aligner is idle, both for eight clk_core cycles in
+succession. This hold covers the clk_core edges that a write stage's last
+start decision takes to reach the aligner. Idle means that for four cycles
+in succession no frame is released or being drained, no read is in flight,
+the output buffer and output register are empty, and every lane is flushed
+(``rd_ptr`` equal to ``wr_ptr``, no record queued, write stage not busy).
+The shadow then recomputes W and the last-round keep and sends every
 flywheel to SEARCH.
 
 The effective enable of a carrier is its shadow enable, gated by the
 configuration being valid (after ``rst_n``, only once the reload has
-landed) and by no L being pending. A pending L therefore stops every lane
-at its next frame start, the released frame finishes, the buffers empty, and
-only then does the new length apply.
+landed) and by no L being pending or being applied. The enables return
+five clk_core edges after a new L is applied, once every flywheel has taken
+the restart. A pending L therefore stops every lane at its next frame
+start, the released frame finishes, the buffers empty, and only then does
+the new length apply.
 
 --------
 9 Resets
@@ -862,9 +878,9 @@ The effect of each reset alone is given below.
 
 A reset of one side never changes a count. The register file ignores toggle
 changes while its synchronized copy of ``core_rst_n`` is low and for two
-pclk cycles after, and for the first four pclk cycles after ``presetn`` is
-released. In those cycles it takes the toggles' current levels as its new
-reference.
+pclk cycles after, and for the first four pclk cycles after its own reset
+ends (through the sixth pclk edge after ``presetn`` rises). In those cycles
+it takes the toggles' current levels as its new reference.
 
 The minimum lengths below are long enough for every clock, pipeline and
 handshake that each reset must clear.
@@ -947,7 +963,7 @@ clk_div2 and port B reads on clk_core. The tied pins are given below.
      - Count
    * - Every BIST pin of both ports
      - 0
-     - 158
+     - 156
    * - ``A_REN``, ``B_WEN``, ``B_DIN``, ``B_BM``
      - 0
      - 66
@@ -957,7 +973,7 @@ clk_div2 and port B reads on clk_core. The tied pins are given below.
 
 ``A_DLY`` and ``B_DLY`` must be 1, as the macro's datasheet requires.
 Neighbouring tied pins of a macro share one tie cell, eight pins at most,
-because one cell for each of the 258 tied pins would cost about 1,800 cells
+because one cell for each of the 256 tied pins would cost about 1,800 cells
 for seven macros. ``A_MEN`` and ``B_MEN`` are the write stage's and the
 aligner's enables gated with ``!scan_mode``.
 
@@ -1234,7 +1250,8 @@ TopMetal1 straps above.
 The static IR drop limit is 3% per rail. It is analysed at the typical
 supply of 1.2 V, so the limit is 36 mV on VDD and 36 mV on VSS, measured
 from the TopMetal1 pins. The measured drop is the figure of the sign-off
-run's IR check on the routed layout. Run r03 did not include that check.
+run's IR check on the routed layout, which read 0.04% on each rail in run
+r04.
 
 -------------
 14 Clock Tree
