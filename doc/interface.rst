@@ -659,6 +659,15 @@ An APB access may start in the first cycle after either reset. After
 When both resets are applied, in any order and with any overlap, the block
 starts as from power-up. The carriers stay disabled until ENABLE is written.
 
+Either reset may be asserted and released while its clock is stopped, as at
+power-up. The stream outputs and ``pready`` clear when the reset is
+asserted, with no clock edge. The block leaves reset only at the clock edges
+after the release. ``m_axis_tvalid`` stays low, and ``pready`` rises at
+the third pclk rising edge after ``presetn`` rises, however late pclk
+starts. The minimum lengths count only cycles in which both clocks run.
+``rst_n`` and ``presetn`` applied together may both be released before
+either clock starts.
+
 --------------------
 6 Requests That Meet
 --------------------

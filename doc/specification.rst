@@ -904,6 +904,26 @@ handshake that each reset must clear.
        acknowledge within 4 clk_core cycles (33.3 ns), so the four-phase
        handshake starts clean when the register file leaves reset.
 
+Either reset can be asserted and released while its clock is stopped, as at
+power-up when the clock generator starts clk_core or pclk only after the
+resets. The clears are asynchronous and need no clock edge, so the stream
+outputs are 0 and ``pready`` is low from the moment the reset is asserted.
+The release waits for the clock. ``core_rst_n`` rises at the second clk_core
+rising edge at which ``rst_n`` is high, and ``preset_n_sync`` at the second
+such pclk edge, however long the clock was stopped before it. The block
+therefore leaves reset as after a release with the clocks running, with
+``pready`` high at the third pclk edge and the divided clocks in their usual
+phase.
+
+The minimum lengths count cycles in which the clocks run, and time with a
+clock stopped does not count. A reset applied alone must last until both
+clocks have run for its minimum length, because the other side must see it.
+The register file sees the core reset through pclk, and the core sees the
+request fall through clk_core. When ``rst_n`` and ``presetn`` are applied
+together, each side is cleared by its own reset and needs nothing from the
+other clock, so both may be released before either clock starts, and the
+clocks may then start in either order.
+
 When ``rst_n`` asserts in mid-frame, every stream output clears
 asynchronously, at any point of the clk_core cycle. ``m_axis_tvalid``
 falls, and the packet in flight ends without ``m_axis_tlast``. The first

@@ -122,14 +122,22 @@ module trofa_fsync_tb;
   // ==========================================================================
   // Stimulus is driven and outputs are sampled on falling edges, so the
   // design's gated clock branches never race the bench.
+
+  // A stopped clock rests at its held level, as from a clock generator that
+  // has not started yet. Toggles stay on the same time grid.
+  bit   core_clock_on   = 1'b1;
+  bit   apb_clock_on    = 1'b1;
+  logic core_clock_held = 1'b0;
+  logic apb_clock_held  = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_ns));
-    forever #(core_ns / 2.0) clk_core = ~clk_core;
+    forever #(core_ns / 2.0) clk_core = core_clock_on ? ~clk_core : core_clock_held;
   end
 
   initial begin
     #3.7;
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+    forever #(PCLK_NS / 2.0) pclk = apb_clock_on ? ~pclk : apb_clock_held;
   end
 
   initial forever #(SCAN_CLK_NS / 2.0) scan_clk = ~scan_clk;
@@ -968,7 +976,7 @@ module trofa_fsync_tb;
   // and rises at the third pclk edge after presetn
   int apb_edges_after_reset = 100;
 
-  always @(posedge pclk) begin
+  always @(posedge pclk or negedge presetn) begin
     if (!presetn) apb_edges_after_reset = 0;
     else if (apb_edges_after_reset < 100) apb_edges_after_reset++;
   end
@@ -1813,14 +1821,102 @@ module trofa_fsync_tb;
     settle_edge = cycle + 3000;
   endtask
 
+  // Stream outputs and pready with the clocks stopped, where no monitor runs
+  task automatic expect_held_outputs(string what);
+    if ({m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} !== '0)
+      fail($sformatf("%s: stream outputs are not 0", what));
+    if (pready !== 1'b0)
+      fail($sformatf("%s: pready is not low", what));
+  endtask
+
+  task automatic expect_defaults(string what);
+    logic [31:0] status;
+    apb_expect(ADDR_ENABLE, 32'h0);
+    apb_expect(ADDR_FRAME_LEN, 32'(DEFAULT_LENGTH));
+    apb_expect(ADDR_THRESHOLD0, THRESHOLD_DEFAULT);
+    apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
+    apb_read(ADDR_STATUS, status);
+    if (status[CARRIERS-1:0] != '0)
+      fail($sformatf("%s: STATUS lock bits %b straight after reset", what, status[CARRIERS-1:0]));
+    expect_no_counts();
+  endtask
+
+  task automatic bring_up(string what);
+    wait_config_idle();
+    configure(67, ALL_CARRIERS);
+    wait_lock(ALL_CARRIERS, 16 * frame_cycles(67), what);
+    wait_full(3, 16 * frame_cycles(67), what);
+    expect_no_counts();
+  endtask
+
+  // Power-up: both resets asserted and released before either clock starts
+  task automatic power_up_stopped();
+    core_clock_on = 1'b0;
+    apb_clock_on  = 1'b0;
+    // A synchronizer that powers up cleared gives its flops no falling reset
+    // edge, so their simulated clear waits for the first clock edge. Outputs
+    // are judged from then on, by the monitors.
+    #1.0;
+    rst_n      = 1'b0;
+    presetn    = 1'b0;
+    monitor_on = 1'b1;
+    #(CORE_RESET_CYCLES * core_ns);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #(5 * PCLK_NS);
+
+    // clk_core first, pclk still stopped
+    core_clock_on = 1'b1;
+    wait_cycles(24);
+
+    // first access in the first pclk cycle
+    apb_clock_on  = 1'b1;
+    apb_reset_end = $realtime;
+    expect_defaults("power-up with stopped clocks");
+  endtask
+
+  // Both clocks stop high in traffic, both resets are applied, and each is
+  // held for its minimum length of running clock edges. pclk starts first.
+  task automatic resets_across_stopped_clocks();
+    core_clock_held = 1'b1;
+    apb_clock_held  = 1'b1;
+    core_clock_on   = 1'b0;
+    apb_clock_on    = 1'b0;
+    #(2 * PCLK_NS);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #0.01;
+    expect_held_outputs("resets asserted with both clocks stopped");
+    #(100.0);
+    expect_held_outputs("resets held with both clocks stopped");
+
+    apb_clock_on = 1'b1;
+    #(2 * PCLK_NS);
+    core_clock_on = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #(core_ns / 4.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        #(PCLK_NS / 4.0);
+        presetn = 1'b1;
+      end
+    join
+    enable_reg  = '0;
+    settle_edge = cycle + 3000;
+    expect_defaults("resets held across stopped clocks");
+  endtask
+
   task automatic test_reset_both();
-    power_up(CORE_RESET_CYCLES, APB_RESET_CYCLES);
+    power_up_stopped();
     set_skews('{0, 12, 3, 28, 9, 16, 22});
     set_phases('{3, 2, 1, 0, 0, 1, 2});
-    configure(67, ALL_CARRIERS);
     restart_streams(67, ALL_CARRIERS);
     latency_on = 1'b1;
-    wait_full(3, 16 * frame_cycles(67), "start-up");
+    bring_up("start-up after power-up with stopped clocks");
 
     for (int k = 0; k < 12; k++) begin
       apb_write(ADDR_THRESHOLD1, (k % 2) ? 32'h0D0D0D0D : 32'h0C0C0C0C);
@@ -1835,6 +1931,9 @@ module trofa_fsync_tb;
       wait_full(2, 20 * frame_cycles(67), $sformatf("both resets %0d ns after a write", k * 19));
       expect_no_counts();
     end
+
+    resets_across_stopped_clocks();
+    bring_up("after resets across stopped clocks");
     print_summary();
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask

@@ -75,8 +75,15 @@ Open:
   succession. A long stall in which ready only trickles could let one
   buffer hold frame numbers more than 128 apart without such a run of
   drops; this case is not handled.
-- The specification does not state what a reset applied while a clock is
-  stopped does; no test covers it.
+- The bench passes from the simulator's default start state, and the
+  gate-level runs pass from random and all-ones states, but the RTL bench
+  fails from some fully random start states (4 of 11 seeds tried). Three
+  fail on an aligner assertion that has no reset qualifier and fires
+  before reset has acted. In the fourth, flops on the divided clocks keep
+  their random state, because their clocks do not run during reset and the
+  RTL's clears are modelled on the reset's falling edge, which a reset that
+  starts low never has. A level-sensitive clear in silicon has neither
+  problem; the RTL is frozen and was not changed for it.
 
 No ECO was needed: the routed layout met every timing and layout check, so
 the hand-off views come from the layout that `make layout` builds.
