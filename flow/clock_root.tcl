@@ -44,25 +44,25 @@ proc place_fixed {inst x y} {
 # Split point
 # ------------------------------------------------------------------------------
 
-# The split point lies just east of the SRAM array, at the height of the gap
-# between the two middle macro rows.
+# The split point lies just east of the SRAM array, level with the middle
+# macro row, which stands between the two channels.
 set array_east [$core xMin]
-set middle     [expr {([$core yMin] + [$core yMax]) / 2}]
-set gap_low    [$core yMin]
-set gap_high   [$core yMax]
+set row_bottoms {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set array_east [expr {max($array_east, [$box xMax])}]
-    if {[$box yMax] <= $middle} {
-        set gap_low [expr {max($gap_low, [$box yMax])}]
-    } elseif {[$box yMin] >= $middle} {
-        set gap_high [expr {min($gap_high, [$box yMin])}]
-    }
+    dict set row_bottoms [$box yMin] [$box yMax]
 }
+set bottoms [lsort -integer [dict keys $row_bottoms]]
+if {[llength $bottoms] != 3} {
+    error "clock_root: [llength $bottoms] SRAM rows, 3 expected"
+}
+set middle_low  [lindex $bottoms 1]
+set middle_high [dict get $row_bottoms $middle_low]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set split_x [expr {$array_east + [ord::microns_to_dbu $halo_x] + 4 * $site_width}]
-set split_y [expr {($gap_low + $gap_high) / 2}]
+set split_y [expr {($middle_low + $middle_high) / 2}]
 
 # ------------------------------------------------------------------------------
 # Root at the clk_core pin

@@ -49,6 +49,7 @@ export MACRO_PLACE_HALO     = 20 20
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export POST_TAPCELL_TCL     = $(FLOW_SCRIPTS)/clock_root.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/regions.tcl
 
 # Timing-driven placement replaces the synthesis buffers later on. Tie cells
 # are shared out by floorplan.tcl, which the stock tie repair would undo.
@@ -59,7 +60,7 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # Placement
 # ------------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(PROJECT_DIR)/tools/repair_case_ports.tcl
 export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1

@@ -16,12 +16,20 @@ UTILIZATION = 0.53          # cells as scan flops plus SRAMs, over the core
 ASPECT = 1.5                # core width over height
 HALO = 20.0                 # um kept free of cells round each SRAM (config.mk)
 COLUMN_GAP = 60.0           # um between the two SRAM columns
-MIDDLE_GAP = 60.0           # um between the back-to-back middle rows
 MIN_CHANNEL = 120.0         # um, least height of a lane channel
+MIN_EAST = 400.0            # um between the array and the east core edge
 DIE_MARGIN = (10.08, 7.56)  # um from die to core, x and y
 FLOP = re.compile(r"^sg13g2_s?df")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
-LANES_PER_CHANNEL = 4
+
+# SRAM rows from the north: orientation and channel faced. R0 has its pins on
+# the lower edge, MX on the upper one.
+ROWS = [("R0", 0), ("MX", 0), ("MX", 1)]
+
+# Lane slots as (row, column). The upper channel serves lanes 0 to 3, with
+# the even lane above it, and the lower channel lanes 4 and 5.
+LANE_SLOTS = {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (2, 1)}
+CHANNEL_LANES = [[0, 1, 2, 3], [4, 5]]
 
 PIN_PITCH = 4.8             # um between pins of one group
 CARRIER_PITCH = 2.4         # um between carrier pins, which share a channel
@@ -132,36 +140,34 @@ def core_size(totals, site):
 # SRAM array
 # ------------------------------------------------------------------------------
 
-def sram_slots(core, sram):
+def sram_slots(core, sram, lanes):
     """Lower-left corner and orientation of each lane's SRAM, in die coordinates.
 
-    Four rows of two. Rows pair across a channel: the upper row of a pair is R0
-    with its pins down, the lower one MX with its pins up. Lanes 0 to 3 face
-    the upper channel and 4 to 7 the lower one. In each channel the western
-    column holds the two lower lanes, and the upper row the even lane.
+    Three rows of two. The upper two rows face each other across the upper
+    channel, and the bottom row, on the core's south edge, faces the lower
+    channel above it. The channels share the free height in proportion to
+    their lanes, so every lane gets the same channel area beside its pins.
     """
+    if sorted(lanes) != sorted(LANE_SLOTS):
+        raise SystemExit(f"floorplan: lanes {sorted(lanes)}, the array has slots for {sorted(LANE_SLOTS)}")
     x0, y0, x1, y1 = core
     width, height = sram
-    channel = (y1 - y0 - 4 * height - MIDDLE_GAP) / 2
-    if channel < MIN_CHANNEL:
-        raise SystemExit(f"floorplan: channels of {channel:.1f} um are under {MIN_CHANNEL} um")
+    free = y1 - y0 - len(ROWS) * height
+    upper = snap(free * len(CHANNEL_LANES[0]) / len(LANE_SLOTS), MANUFACTURING_GRID)
+    lower = free - upper
+    if min(upper, lower) < MIN_CHANNEL:
+        raise SystemExit(f"floorplan: channels of {upper:.1f} and {lower:.1f} um, least {MIN_CHANNEL} um")
     array_east = x0 + 2 * width + COLUMN_GAP
-    if array_east > x0 + (x1 - x0) * 2 / 3:
-        raise SystemExit("floorplan: the SRAM columns do not fit in the western two thirds")
+    if x1 - array_east < MIN_EAST:
+        raise SystemExit(f"floorplan: {x1 - array_east:.1f} um east of the array, least {MIN_EAST} um")
 
-    rows = [
-        (y1 - height, "R0"),                                   # upper channel, north side
-        (y1 - 2 * height - channel, "MX"),                     # upper channel, south side
-        (y0 + height + channel, "R0"),                         # lower channel, north side
-        (y0, "MX"),                                            # lower channel, south side
-    ]
+    row_y = [y1 - height, y1 - 2 * height - upper, y0]
     columns = [x0, snap(x0 + width + COLUMN_GAP, 0.48)]
-    slots = []
-    for lane in range(2 * LANES_PER_CHANNEL):
-        channel, place = divmod(lane, LANES_PER_CHANNEL)
-        row_y, orient = rows[2 * channel + place % 2]
-        slots.append((columns[place // 2], snap(row_y, MANUFACTURING_GRID), orient))
-    channels = [(rows[1][0] + height, rows[0][0]), (rows[3][0] + height, rows[2][0])]
+    slots = {}
+    for lane in lanes:
+        row, column = LANE_SLOTS[lane]
+        slots[lane] = (columns[column], snap(row_y[row], MANUFACTURING_GRID), ROWS[row][0])
+    channels = [(row_y[1] + height, row_y[0]), (row_y[2] + height, row_y[1])]
     return slots, channels, array_east
 
 
@@ -181,9 +187,11 @@ def pin_places(ports, die, core, channels, array_east, carriers):
 
     # Carriers: west, in carrier order from the north, at their channel's height
     for lane in range(carriers):
-        low, high = channels[lane // LANES_PER_CHANNEL]
-        band = (high - low) / LANES_PER_CHANNEL
-        band_top = high - (lane % LANES_PER_CHANNEL) * band
+        channel = next(i for i, members in enumerate(CHANNEL_LANES) if lane in members)
+        members = CHANNEL_LANES[channel]
+        low, high = channels[channel]
+        band = (high - low) / len(members)
+        band_top = high - members.index(lane) * band
         group = [f"car_data[{8 * lane + bit}]" for bit in range(8)] + [f"car_valid[{lane}]"]
         start = band_top - (band - (len(group) - 1) * CARRIER_PITCH) / 2
         for name, y in spread(group, start, -CARRIER_PITCH):
@@ -195,11 +203,11 @@ def pin_places(ports, die, core, channels, array_east, carriers):
     for name, y in spread(stream, start, -PIN_PITCH):
         places.append((name, SIDE_LAYER, x1, y))
 
-    # APB, pclk and presetn: north, over the eastern third
+    # APB, pclk and presetn: north, over the region east of the array
     apb = ["pclk", "presetn"] + [n for n in names if re.match(r"(psel|penable|pwrite|paddr|pwdata|prdata|pready|pslverr)", n)]
-    east_third = core[0] + (core[2] - core[0]) * 2 / 3
-    pitch = min(PIN_PITCH, (core[2] - east_third - 2 * HALO) / len(apb))
-    for name, x in spread(apb, east_third + HALO, pitch):
+    east = array_east + HALO
+    pitch = min(PIN_PITCH, (core[2] - east - HALO) / len(apb))
+    for name, x in spread(apb, east + HALO, pitch):
         places.append((name, TOP_LAYER, x, y1))
 
     # Clock, reset and scan: south, from below the clock split point eastwards
@@ -282,9 +290,7 @@ def main():
     if not srams:
         raise SystemExit("floorplan: no SRAM found in the netlist")
     sram_master = instances[next(iter(srams))]
-    slots, channels, array_east = sram_slots(core, sizes[sram_master])
-    # With seven lanes the last slot, at the south edge beside the clock pin,
-    # stays empty, so the lower channel opens onto the clock trunk's strip.
+    slots, channels, array_east = sram_slots(core, sizes[sram_master], srams.values())
     macros = {name: slots[lane] for name, lane in srams.items()}
 
     places = pin_places(ports, die, core, channels, array_east, len(srams))

@@ -11,7 +11,7 @@ FLOW_RESULTS   = $(FLOW_BUILD)/results
 FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 FLOW_THREADS   = 8
-NUM_CARRIERS  ?= 7
+NUM_CARRIERS  ?= 6
 RTL_FILES      = $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,8 +28,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
-                   flow/tracks.tcl flow/place_pins.tcl flow/tapcell.tcl flow/clock_root.tcl flow/pdn.tcl
-PLACE_INPUTS = $(FLOW_SETTINGS) flow/scan_stitch.tcl tools/repair_case_ports.tcl
+                   flow/tracks.tcl flow/place_pins.tcl flow/tapcell.tcl flow/clock_root.tcl flow/pdn.tcl \
+                   flow/regions.tcl
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/post_global_place.tcl flow/scan_stitch.tcl tools/repair_case_ports.tcl
 CTS_INPUTS   = $(FLOW_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/modes.tcl \
                constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py

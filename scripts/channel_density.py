@@ -83,20 +83,20 @@ def main():
 
     # SRAM rows, north to south
     srams = [box_of(component, sizes) for component in components if component[1] == SRAM_MASTER]
-    if len(srams) < 4:
-        print(f"CHANNEL DENSITY FAIL: {len(srams)} SRAMs found, at least 4 expected")
+    if len(srams) != 6:
+        print(f"CHANNEL DENSITY FAIL: {len(srams)} SRAMs found, 6 expected")
         return 1
     row_tops = sorted({round(box[3], 2) for box in srams}, reverse=True)
     rows = [[box for box in srams if round(box[3], 2) == top] for top in row_tops]
-    if len(rows) != 4:
-        print(f"CHANNEL DENSITY FAIL: {len(rows)} SRAM rows found, 4 expected")
+    if len(rows) != 3:
+        print(f"CHANNEL DENSITY FAIL: {len(rows)} SRAM rows found, 3 expected")
         return 1
     array_east = max(box[2] for box in srams) + HALO_UM
     core_west = min(box[0] for box in srams)
 
-    # Channels between the paired rows
+    # Upper channel between the facing rows, lower one above the bottom row
     channels = []
-    for label, upper, lower in (("upper", rows[0], rows[1]), ("lower", rows[2], rows[3])):
+    for label, upper, lower in (("upper", rows[0], rows[1]), ("lower", rows[1], rows[2])):
         bottom = max(box[3] for box in lower) + HALO_UM
         top = min(box[1] for box in upper) - HALO_UM
         channels.append((label, (core_west, bottom, array_east, top)))

@@ -38,6 +38,10 @@ CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SYNCHRONIZER = re.compile(r"/u_(sync|rstsync)_[^/]*/u_stage\d$")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
+MIN_EAST = 400.0            # um between the array and the east core edge
+# SRAM rows from the north: DEF orientation and the channel that each faces
+ROWS = [("N", 0), ("FS", 0), ("FS", 1)]
+LANE_CHANNEL = {0: 0, 1: 0, 2: 0, 3: 0, 4: 1, 5: 1}
 PIN_SIDES = [
     (re.compile(r"^car_(data|valid)\["), "west"),
     (re.compile(r"^m_axis_"), "east"),
@@ -178,14 +182,17 @@ def check_srams(placed, sizes, core_box, halo, legal, faults):
         box = boxes[name]
         if component[1] not in ("FIXED", "FIRM"):
             faults.append(f"{name}: {component[1]}, not fixed")
-        if box[2] > x0 + (x1 - x0) * 2 / 3 + 1e-3:
-            faults.append(f"{name}: east of the western two thirds")
+        if x1 - box[2] < MIN_EAST - 1e-3:
+            faults.append(f"{name}: less than {MIN_EAST} um east of it")
         row = tops.index(round(box[3], 3))
-        want = "N" if row % 2 == 0 else "FS"
+        if row >= len(ROWS):
+            faults.append(f"{name}: in SRAM row {row}, the array has {len(ROWS)}")
+            continue
+        want, channel = ROWS[row]
         if component[4] != want:
             faults.append(f"{name}: orientation {component[4]}, row {row} wants {want} ({'R0' if want == 'N' else 'MX'})")
-        if row // 2 != lane // 4:
-            faults.append(f"{name}: lane {lane} faces channel {row // 2}, not {lane // 4}")
+        if LANE_CHANNEL.get(lane) != channel:
+            faults.append(f"{name}: lane {lane} faces channel {channel}, not {LANE_CHANNEL.get(lane)}")
     if tops and abs(tops[0] - y1) > 1e-3:
         faults.append("the top SRAM row does not touch the core's north edge")
     if boxes and abs(min(b[1] for b in boxes.values()) - y0) > 1e-3:
