@@ -35,6 +35,14 @@ set_dont_use {sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2
 # ------------------------------------------------------------------------------
 
 set_flatten_separator /
+
+# Each unit is kept whole, so that every cell's name starts with its unit's
+# instance path, which the placement regions select by. The carrier-count
+# trial also builds the design flat, as a comparison.
+set keep_units [expr {!([info exists ::env(SYNTH_FLAT)] && $::env(SYNTH_FLAT))}]
+if {$keep_units} {
+    set_keep_hierarchy {fsync_clkrst fsync_packer fsync_correlator fsync_flywheel fsync_writer fsync_aligner fsync_shadow fsync_regs}
+}
 read_rtl -top trofa_fsync -parameter NUM_CARRIERS=$carriers $rtl_files
 
 # Registers keep their RTL names and polarity, so that the sign-off structure
@@ -53,7 +61,7 @@ set_dont_touch [get_cells u_clkrst/u_icg_core/u_cell]
 # ------------------------------------------------------------------------------
 
 synthesize -stages $out_dir/stages
-write_netlist -flat $out_dir/1_synth.v
+write_netlist -flat {*}[expr {$keep_units ? "-paths" : ""}] $out_dir/1_synth.v
 
 report_results
 report_design_area

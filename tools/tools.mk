@@ -19,6 +19,27 @@ SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
     && $(SYNTH_EXE) ref --top trofa_fsync -G NUM_CARRIERS=$(2) $(addprefix --lib ,$(FLOW_SLOW_LIBS)) \
         --remove-port scan_out -o $(1)/reference.v $(4) )
 
+# Carrier-count trial: each count synthesized as the flow does, with every
+# unit kept, and flat for comparison.
+TRIAL_DIR = build/trial
+TRIAL_RTL = $(sort $(wildcard rtl/*.sv))
+
+.PHONY: carrier-trial
+carrier-trial:
+	@mkdir -p $(TRIAL_DIR)
+	for carriers in 6 7 8; do \
+	  SYNTH_FLAT=1 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+	    $(SYNTH_EXE) tools/synth.tcl $(TRIAL_DIR)/flat_$$carriers $$carriers 4 $(TRIAL_RTL) \
+	    > $(TRIAL_DIR)/flat_$$carriers.log 2>&1 || exit 1; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+	    $(SYNTH_EXE) tools/synth.tcl $(TRIAL_DIR)/units_$$carriers $$carriers 4 $(TRIAL_RTL) \
+	    > $(TRIAL_DIR)/units_$$carriers.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) scripts/module_counts.py $(foreach n,6 7 8,$(n)=$(TRIAL_DIR)/flat_$(n)/1_synth.v) \
+	    | tee $(TRIAL_DIR)/flat_counts.txt
+	$(PYTHON) scripts/module_counts.py $(foreach n,6 7 8,$(n)=$(TRIAL_DIR)/units_$(n)/1_synth.v) \
+	    | tee $(TRIAL_DIR)/unit_counts.txt
+
 # ------------------------------------------------------------------------------
 # Place and route
 # ------------------------------------------------------------------------------
@@ -26,6 +47,10 @@ SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
 # The tree builder's skew bound is an option of this layout tool alone; the
 # flow's clock-tree hook appends these words to its own options.
 export CTS_TOOL_ARGS = -max_skew 0.15
+
+# This layout tool's hold repair also pads ends that meet the margin by a
+# little, for coupling and variation (RSZ-9495). The ECO leaves those alone.
+export ECO_HOLD_TOOL_ARGS = -hold_missed_only
 
 # $(call RUN_PNR_SCRIPT,SCRIPT,ODB,LOG)
 RUN_PNR_SCRIPT = FLOW_ODB=$(2) FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
