@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/checks.mk
 include scripts/checks.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------

@@ -36,7 +36,7 @@ CTS_INPUTS   = $(FLOW_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/mode
 ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py
 FINAL_INPUTS = $(FLOW_SETTINGS)
 
-.PHONY: synth floorplan place place-timing cts global-route route final gds layout \
+.PHONY: synth floorplan place place-timing cts global-route route final gds layout path-classes \
         ci-flow flow-check equivalence-placed flow-picture FORCE
 
 # $(call LAYOUT_PICTURE,DEF,PNG)
@@ -163,8 +163,11 @@ $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_1_grt.def
 
 final: $(FLOW_RESULTS)/6_final.def
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.hash $(FLOW_RESULTS)/5_route.def
-	$(ORFS) do-finish
+# The ECO's layout, routed and filled, takes the place of the density fill
+# step, which reads the routed layout and is off on this platform.
+$(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.hash $(FLOW_RESULTS)/5_eco.odb
+	cp $(FLOW_RESULTS)/5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -176,6 +179,27 @@ $(FLOW_BUILD)/final.png: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
 
 # From a clean checkout to GDS and both pictures
 layout: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/place.png $(FLOW_BUILD)/final.png
+
+# ------------------------------------------------------------------------------
+# Worst path of each timing class, at global route and on the final layout
+# ------------------------------------------------------------------------------
+
+CLASS_LIBS_slow = $(FLOW_SLOW_LIBS)
+CLASS_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(SRAM_REF_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+CLASS_REPORTS   = $(foreach stage,grt final,$(foreach corner,slow fast,$(FLOW_BUILD)/reports/path_classes_$(stage)_$(corner).txt))
+
+path-classes: $(CLASS_REPORTS)
+	@for report in $(CLASS_REPORTS); do echo "== $$report"; sed -n '/^corner/,$$p' $$report; done
+
+$(FLOW_BUILD)/reports/path_classes_grt_%.txt: $(FLOW_RESULTS)/5_1_grt.def flow/path_classes.tcl
+	CLASS_CORNER=$* CLASS_PARASITICS=estimated CLASS_LIBS="$(CLASS_LIBS_$*)" CLASS_SPEF=none \
+	    $(call RUN_PNR_SCRIPT,flow/path_classes.tcl,$(FLOW_RESULTS)/5_1_grt.odb,$@)
+
+$(FLOW_BUILD)/reports/path_classes_final_%.txt: $(FLOW_RESULTS)/6_final.def flow/path_classes.tcl
+	CLASS_CORNER=$* CLASS_PARASITICS=extracted CLASS_LIBS="$(CLASS_LIBS_$*)" \
+	CLASS_SPEF=$(FLOW_BUILD)/reports/path_classes_$*.spef \
+	    $(call RUN_PNR_SCRIPT,flow/path_classes.tcl,$(FLOW_RESULTS)/6_final.odb,$@)
 
 # ------------------------------------------------------------------------------
 # Checks of every landing

@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------------------
+# path_classes.tcl  Worst path of each timing class, one corner
+# ------------------------------------------------------------------------------
+
+set corner  $::env(CLASS_CORNER)
+set routed  [expr {$::env(CLASS_PARASITICS) eq "extracted"}]
+
+foreach lib $::env(CLASS_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FLOW_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$routed} {
+    # The timer takes extracted values only through a SPEF.
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $::env(CLASS_SPEF)
+    read_spef $::env(CLASS_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
+
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+
+set sram_cells   [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
+set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"]
+set sram_inputs  [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"]
+set data_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*]}]
+set data_outputs [get_ports {m_axis_* prdata[*] pready pslverr}]
+
+proc worst {label delay args} {
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    if {[llength $paths] == 0} {
+        puts [format "%-28s %-5s %9s  %s" $label $delay - "no path"]
+        return
+    }
+    set path [lindex $paths 0]
+    puts [format "%-28s %-5s %9.3f  %s -> %s" $label $delay [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+puts "corner $corner, parasitics $::env(CLASS_PARASITICS), mode func"
+puts [format "%-28s %-5s %9s  %s" class check slack_ns "start -> end"]
+foreach delay {max min} {
+    worst "SRAM read"                 $delay -from $sram_outputs
+    worst "SRAM write and address"    $delay -to $sram_inputs
+    worst "input ports"               $delay -from $data_inputs
+    worst "output ports"              $delay -to $data_outputs
+    worst "clk_core to clk_div2"      $delay -from [get_clocks clk_core] -to [get_clocks clk_div2]
+    worst "clk_div2 to clk_core"      $delay -from [get_clocks clk_div2] -to [get_clocks clk_core]
+    worst "clk_core to clk_div4"      $delay -from [get_clocks clk_core] -to [get_clocks clk_div4]
+    worst "clk_div4 to clk_core"      $delay -from [get_clocks clk_div4] -to [get_clocks clk_core]
+    worst "clk_core registers"        $delay -from [get_clocks clk_core] -to [get_clocks clk_core]
+    worst "clk_div2 registers"        $delay -from [get_clocks clk_div2] -to [get_clocks clk_div2]
+    worst "clk_div4 registers"        $delay -from [get_clocks clk_div4] -to [get_clocks clk_div4]
+    worst "pclk registers"            $delay -from [get_clocks pclk] -to [get_clocks pclk]
+}
