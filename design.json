@@ -43,7 +43,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=phase",
+      "+test=divider_phase",
       "+test=short_frames",
       "+test=registers"
     ]

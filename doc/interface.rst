@@ -12,7 +12,7 @@ TROFA-FSYNC Interface
 
 TROFA-FSYNC takes N carriers of demodulated symbols on clk_core, sends
 bonded frames on a 32-bit AXI4-Stream master on clk_core, and is
-configured through an APB slave on pclk. N is ``NUM_CARRIERS``, which is 7
+configured through an APB slave on pclk. N is ``NUM_CARRIERS``, which is 6
 in this build and may be set from 6 to 8. Every port is listed below.
 Budgets are input and output delays outside the block, counted from the
 mean clock arrival at the port registers.
@@ -404,7 +404,7 @@ whose two low bits are not 0 is an unmapped address.
 4.2 Register Map
 ~~~~~~~~~~~~~~~~
 
-The registers are listed below. Reset values are for N = 7. STATUS resets
+The registers are listed below. Reset values are for N = 6. STATUS resets
 with UPDATING high, because a reset schedules an update that carries the
 reset values to the core.
 
@@ -435,7 +435,7 @@ reset values to the core.
    * - 0x00C
      - THRESHOLD1
      - Read, write
-     - 0x000E0E0E
+     - 0x00000E0E
      - UW thresholds of carriers 4 to 7
    * - 0x010
      - STATUS
@@ -446,7 +446,7 @@ reset values to the core.
      - COUNT_c
      - Read, write clears
      - 0x00000000
-     - Slip and drop counts of carrier c (0x020 to 0x038)
+     - Slip and drop counts of carrier c (0x020 to 0x034)
 
 The fields are given below. Bits that are not listed read 0 and are ignored
 on a write.
@@ -502,11 +502,32 @@ on a write.
      - 0 to 0xFFFF
      - Drops of carrier c, saturating
 
-With N below 8, the fields, ENABLE bits, LOCKED bits and COUNT_c registers
-of carriers N to 7 do not exist. Their fields read 0 and are not checked on
-a write, and their COUNT_c addresses are unmapped. With N = 7 this is
-carrier 7: THRESHOLD1 bits 28:24 and ENABLE bit 7 read 0, and 0x03C is
-unmapped.
+The map keeps room for eight carriers. With N below 8, the fields, ENABLE
+bits, LOCKED bits and COUNT_c registers of carriers N to 7 do not exist.
+With N = 6 these are carriers 6 and 7, whose places behave as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Place
+     - Read
+     - Write
+   * - ENABLE bits 7:6
+     - 0
+     - Ignored. The write stores bits 5:0 and schedules an update as
+       usual.
+   * - THRESHOLD1 bits 20:16 and 28:24
+     - 0
+     - Ignored and not checked. The write is accepted when THRESHOLD[4]
+       and THRESHOLD[5] are 1 to 16, whatever these bits hold, including 0
+       and values above 16.
+   * - STATUS bits 7:6
+     - 0
+     - STATUS refuses every write
+   * - COUNT_6 (0x038) and COUNT_7 (0x03C)
+     - Unmapped. ``prdata`` is 0 and ``pslverr`` is 1.
+     - Unmapped. Refused with ``pslverr``, and no counter changes.
 
 4.3 Access Outcomes
 ~~~~~~~~~~~~~~~~~~~
@@ -668,8 +689,87 @@ starts. The minimum lengths count only cycles in which both clocks run.
 ``rst_n`` and ``presetn`` applied together may both be released before
 either clock starts.
 
+----------------------------------
+6 Timing Set by the Divided Clocks
+----------------------------------
+
+The correlators and flywheels run on clk_div4 and the write stages on
+clk_div2, both gated from clk_core (TROFA-FSYNC Specification, section 7.2).
+Their phase to clk_core is fixed by the release of ``rst_n``, and it sets
+the clk_core edge of the port events below exactly. Edges are counted from
+edge 1, the first rising edge of clk_core at which ``rst_n`` is sampled
+high. clk_div2 then rises with edges 6, 8, 10 and so on, and clk_div4 with
+edges 8, 12, 16 and so on. A symbol taken at edge e reaches the divided
+clocks at their first edge at or after e + 2.
+
+The edges at which a frame's first beat transfers are given below, with
+symbols exactly four cycles apart and ``m_axis_tready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - First beat transfers at
+   * - Carrier 0 sends the last UW of the frame's set, and its last UW
+       symbol is taken at edge u. Nothing else holds the frame.
+     - Edge b + 9, where b is the first clk_div2 edge at or after u + 22.
+       This is u + 31 or u + 32.
+   * - A locked carrier's symbols stop after the last symbol of frame F,
+       taken at edge e. The release of F+1 waits only for that carrier.
+     - Edge d + 4L + 13, where d is the first clk_div4 edge at or after
+       e + 2
+
+In the second case the flywheel counts L clk_div4 cycles from edge d
+without a symbol and drops lock at edge d + 4(L+1). F+1 is released
+without the stopped carrier, and its beats carry ``m_axis_tuser[1]`` while
+the carrier stays enabled. The carrier counts one slip and no drop.
+
+The testbench checks these edges in the case below, at L = 64. Carrier c
+takes its first symbol at edge 64 + p(c), with p = 0, 1, 2, 3, 1, 3 for
+carriers 0 to 5. Carrier 0 starts with a UW, and carriers 1 to 5 lead it by
+2, 4, 6, 3 and 1 symbols. After frames 12, 22, 32 and 42, carriers 0, 1, 2
+and 3 stop in turn, each in another phase of clk_div4, and each sends again
+and is bonded again before the next one stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Frame
+     - Case
+     - Symbol at edge
+     - First beat at edge
+   * - 6
+     - Carrier 0 last, its last UW symbol
+     - 1,660
+     - 1,691
+   * - 7
+     - Carrier 0 last, its last UW symbol
+     - 1,916
+     - 1,947
+   * - 13
+     - Carrier 0 stopped, its last symbol of frame 12
+     - 3,388
+     - 3,661
+   * - 23
+     - Carrier 1 stopped, its last symbol of frame 22
+     - 5,941
+     - 6,213
+   * - 33
+     - Carrier 2 stopped, its last symbol of frame 32
+     - 8,494
+     - 8,765
+   * - 43
+     - Carrier 3 stopped, its last symbol of frame 42
+     - 11,047
+     - 11,321
+
+A divider started in any other phase moves the first two beats, the last
+four, or both.
+
 --------------------
-6 Requests That Meet
+7 Requests That Meet
 --------------------
 
 Where two requests meet on one register, counter or resource, the outcome

@@ -815,6 +815,124 @@ def simulate(scenario, cycles=None):
 
 
 # ----------------------------------------------------------------------------
+# Divided clocks after reset
+# ----------------------------------------------------------------------------
+
+# clk_core edges count from edge 1, the first at which rst_n is sampled high.
+# core_rst_n rises at edge 2 and the divider clear at edge 4, so clk_div2
+# first rises at edge 6 and clk_div4 at edge 8.
+FIRST_DIV2_EDGE = 6
+FIRST_DIV4_EDGE = 8
+DIV4_PERIOD = 4
+
+# A symbol sampled at edge e is on sym_data and sym_seq from edge e+1, so the
+# first divided edge that can take it is e+2 or later.
+SYMBOL_TAKEN_DELAY = 2
+
+# From the clk_div2 edge that takes carrier 0's payload symbol 3 to the
+# transfer of the frame's first beat, when that word is the last one the
+# frame waits for: SRAM write, wr_ptr_q, address, SRAM read, capture, select,
+# output register, transfer.
+WORD_TO_FIRST_BEAT = 9
+
+# From the clk_div4 edge that drops lock to the transfer of the first beat of
+# a frame whose release waited for it: locked_q, release, order table,
+# address, SRAM read, capture, select, output register, transfer.
+LOSS_TO_FIRST_BEAT = 9
+
+
+def divided_edge_from(edge, first, period):
+    if edge <= first:
+        return first
+    return first + period * ((edge - first + period - 1) // period)
+
+
+def div2_edge_from(edge):
+    """First clk_div2 rising edge at or after a clk_core edge."""
+    return divided_edge_from(edge, FIRST_DIV2_EDGE, 2)
+
+
+def div4_edge_from(edge):
+    """First clk_div4 rising edge at or after a clk_core edge."""
+    return divided_edge_from(edge, FIRST_DIV4_EDGE, DIV4_PERIOD)
+
+
+def first_beat_edge(uw_end_edge):
+    # Carrier 0 arrives last. Its payload symbol 3, 20 cycles after the UW's
+    # last symbol, completes word 0, which heads the first round.
+    taken = div2_edge_from(uw_end_edge + 5 * SYMBOL_PERIOD + SYMBOL_TAKEN_DELAY)
+    return taken + WORD_TO_FIRST_BEAT
+
+
+def lock_loss_edge(last_symbol_edge, frame_length):
+    # The flywheel takes the last symbol at a clk_div4 edge, counts L more
+    # edges without one, and drops lock at the next.
+    taken = div4_edge_from(last_symbol_edge + SYMBOL_TAKEN_DELAY)
+    return taken + DIV4_PERIOD * (frame_length + 1)
+
+
+STEADY = 0
+STOP = 1
+
+
+class PhaseCase:
+    """Edges of the first beats with symbols placed from the rst_n release.
+
+    Carrier 0 arrives last. In the steady frames listed, nothing else holds
+    the first beat. Each stop ends a carrier's symbols after a frame, and the
+    next frame then waits for that carrier's lock loss.
+    """
+
+    def __init__(self, carriers, frame_length, first_symbol_edge, skew, phase, frames, stops, name=None):
+        self.name = name
+        self.carriers = carriers
+        self.frame_length = frame_length
+        self.first_symbol_edge = first_symbol_edge
+        self.skew = list(skew)
+        self.phase = list(phase)
+        self.frames = list(frames)
+        self.stops = [tuple(stop) for stop in stops]
+        self.lead = max(self.skew)
+        if len(self.skew) != carriers or len(self.phase) != carriers:
+            raise ValueError("skew and phase need one entry per carrier")
+        if self.skew[0] != self.lead or self.skew.count(self.lead) != 1:
+            raise ValueError("carrier 0 must arrive last, alone")
+
+    @classmethod
+    def from_json(cls, path):
+        with open(path) as handle:
+            data = json.load(handle)
+        if data.get("symbol_period", SYMBOL_PERIOD) != SYMBOL_PERIOD:
+            raise ValueError("the model runs symbols %d cycles apart only" % SYMBOL_PERIOD)
+        return cls(carriers=data["carriers"], frame_length=data["frame_length"],
+                   first_symbol_edge=data["first_symbol_edge"], skew=data["skew"],
+                   phase=data["phase"], frames=data["frames"], stops=data["stops"],
+                   name=data.get("name"))
+
+    def symbol_edge(self, carrier, index):
+        # The carrier with the largest skew starts on a UW, each other one is
+        # ahead by the difference, and each keeps its phase.
+        start = self.lead - self.skew[carrier]
+        return self.first_symbol_edge + self.phase[carrier] + SYMBOL_PERIOD * (index - start)
+
+    def expected(self):
+        """Kind, carrier, frame, edge of the symbol that sets the beat, and the first beat's edge.
+
+        For a steady frame the symbol is carrier 0's last UW symbol, for a
+        stop the stopped carrier's last symbol, and the beat is the next
+        frame's.
+        """
+        rows = []
+        for frame in self.frames:
+            uw_end = self.symbol_edge(0, frame * self.frame_length + len(UNIQUE_WORD) - 1)
+            rows.append((STEADY, 0, frame, uw_end, first_beat_edge(uw_end)))
+        for carrier, frame in self.stops:
+            last = self.symbol_edge(carrier, (frame + 1) * self.frame_length - 1)
+            rows.append((STOP, carrier, frame, last, lock_loss_edge(last, self.frame_length) + LOSS_TO_FIRST_BEAT))
+        return sorted(rows, key=lambda row: row[2])
+
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 

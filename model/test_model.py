@@ -10,11 +10,13 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import fsync_model
-from fsync_model import (CHECK, LOCK, LOCK_DELAY, SEARCH, UNIQUE_WORD, Beat, Flywheel, Scenario,
-                         bonded_beats, decode_beat, encode_beat, frame_symbols,
-                         frame_words, last_keep, simulate, word_hits)
+from fsync_model import (CHECK, LOCK, LOCK_DELAY, SEARCH, STEADY, STOP, UNIQUE_WORD, Beat, Flywheel,
+                         PhaseCase, Scenario, bonded_beats, decode_beat, div2_edge_from,
+                         div4_edge_from, encode_beat, first_beat_edge, frame_symbols, frame_words,
+                         last_keep, lock_loss_edge, simulate, word_hits)
 
 FILLER = 0x00
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def stream(carrier, first, count, frame_length):
@@ -288,8 +290,7 @@ def test_beat_encoding():
 
 
 def test_latency_case_first_beat_within_limit():
-    cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    scenario = Scenario.from_json(cases / "latency.json")
+    scenario = Scenario.from_json(CASES / "latency.json")
     result = simulate(scenario)
     for frame in range(scenario.first_frame, scenario.first_frame + scenario.frames):
         assert result.latency(frame) <= 36
@@ -301,7 +302,7 @@ def test_latency_case_first_beat_within_limit():
 # Resynchronization after a long stall
 # ----------------------------------------------------------------------------
 
-def long_stall(frame_length=64, carriers=7, stall_frames=180):
+def long_stall(frame_length=64, carriers=6, stall_frames=180):
     # the stall starts in the drain of a frame at zero skew, as in the bench
     start = 12 * 4 * frame_length + 40
     scenario = Scenario(carriers, frame_length, [0] * carriers, slots=(stall_frames + 50) * frame_length,
@@ -330,3 +331,42 @@ def test_long_stall_stops_the_stream_without_resynchronization(monkeypatch):
     scenario, result, stall_end = long_stall()
     later = [frame for frame in result.frames() if frame[0][0] > stall_end]
     assert len(later) < 5
+
+
+# ----------------------------------------------------------------------------
+# Divided clocks after reset
+# ----------------------------------------------------------------------------
+
+def test_divided_edges_after_release():
+    assert [div2_edge_from(edge) for edge in (1, 6, 7, 8, 9)] == [6, 6, 8, 8, 10]
+    assert [div4_edge_from(edge) for edge in (1, 8, 9, 12, 13)] == [8, 8, 12, 12, 16]
+
+
+def test_first_beat_follows_latency_budget():
+    # 31 or 32 cycles after the last UW symbol, by the clk_div2 phase
+    assert {first_beat_edge(edge) - edge for edge in range(40, 48)} == {31, 32}
+    assert first_beat_edge(41) - first_beat_edge(40) in (0, 2)
+
+
+def test_lock_loss_one_frame_time_after_the_last_symbol():
+    for edge in range(100, 104):
+        loss = lock_loss_edge(edge, 64)
+        assert (loss - 8) % 4 == 0
+        assert 4 * 65 + 2 <= loss - edge <= 4 * 65 + 5
+
+
+def test_phase_case_covers_both_divided_clocks():
+    case = PhaseCase.from_json(CASES / "divider_phase.json")
+    rows = case.expected()
+    assert [row[2] for row in rows] == sorted(row[2] for row in rows)
+    steady = [row for row in rows if row[0] == STEADY]
+    stops = [row for row in rows if row[0] == STOP]
+    assert steady and all(row[4] - row[3] in (31, 32) for row in steady)
+
+    # each stop in its own clk_div4 phase
+    assert sorted(row[3] % 4 for row in stops) == [0, 1, 2, 3]
+    assert sorted(row[4] - row[3] for row in stops) == [4 * 64 + 15 + k for k in range(4)]
+
+    # each stopped carrier is back before the next stop
+    frames = [row[2] for row in stops]
+    assert all(later - earlier >= 8 for earlier, later in zip(frames, frames[1:]))

@@ -753,11 +753,11 @@ module fsync_aligner #(
   // Assertions
   // ==========================================================================
 
-  credit_bound : assert property (@(posedge clk) credit_q <= 4'd8);
+  credit_bound : assert property (@(posedge clk) disable iff (!rst_n) credit_q <= 4'd8);
 
-  buffer_bound : assert property (@(posedge clk) (buffer_wr_q - buffer_rd_q) <= 4'd8);
+  buffer_bound : assert property (@(posedge clk) disable iff (!rst_n) (buffer_wr_q - buffer_rd_q) <= 4'd8);
 
   // a word past a cut is never read from the SRAM
-  cut_respected : assert property (@(posedge clk) (served & ~empty_word_q & past_cut) == '0);
+  cut_respected : assert property (@(posedge clk) disable iff (!rst_n) (served & ~empty_word_q & past_cut) == '0);
 
 endmodule

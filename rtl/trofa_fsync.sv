@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module trofa_fsync #(
-  parameter int NUM_CARRIERS = 7
+  parameter int NUM_CARRIERS = 6
 ) (
   input  logic                      clk_core,
   input  logic                      rst_n,

@@ -90,3 +90,11 @@ min = 240
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 36
+
+# outline: a 3:2 rectangle at 53% starting utilization, six carriers
+# (six SRAM macros and 540,000 to 650,000 um2 of cells with every flop
+# counted as its scan flop give a die of 2.78 to 2.99 mm2)
+[[goal]]
+figure = "die_area_um2"
+min = 2740000
+max = 3000000

@@ -5,7 +5,7 @@
 
 module reset_xstate_tb;
 
-  localparam int  CARRIERS    = 7;
+  localparam int  CARRIERS    = 6;
   localparam real CORE_PERIOD = 8.333;
   localparam real PCLK_PERIOD = 20.0;
 

@@ -5,7 +5,7 @@
 
 module scan_shift_tb;
 
-  localparam int    CARRIERS  = 7;
+  localparam int    CARRIERS  = 6;
   localparam int    CHAINS    = 8;
   localparam int    MARGIN    = 96;
   localparam real   SCAN_HALF = 20.0;

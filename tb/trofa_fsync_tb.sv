@@ -8,7 +8,7 @@ module trofa_fsync_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
-  localparam int  CARRIERS          = 7;
+  localparam int  CARRIERS          = 6;
   localparam real PCLK_NS           = 20.0;
   localparam real SCAN_CLK_NS       = 40.0;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -34,7 +34,7 @@ module trofa_fsync_tb;
   localparam int READY_LOW      = 1;
   localparam int READY_RANDOM   = 2;
   localparam int READY_DROPS    = 3;
-  localparam int READY_ONE_IN_4 = 4;
+  localparam int READY_ONE_IN_N = 4;
 
   // ==========================================================================
   // Design ports
@@ -304,6 +304,7 @@ module trofa_fsync_tb;
   // ==========================================================================
   int      ready_mode        = READY_HIGH;
   int      ready_percent     = 70;
+  int      ready_period      = 4;
   bit      ready_dropped     = 1'b0;
   longint  ready_low_edge    = -1000000;
   bit      monitor_on        = 1'b0;
@@ -326,6 +327,7 @@ module trofa_fsync_tb;
   longint  run_of_beats = 0;
   longint  longest_run  = 0;
   longint  last_transfer_edge = -10;
+  longint  longest_pause = 0;
 
   function automatic bit keep_is_legal(logic [3:0] keep);
     return keep inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111};
@@ -344,7 +346,7 @@ module trofa_fsync_tb;
       READY_LOW:      ready = 1'b0;
       READY_RANDOM:   ready = ($urandom_range(99) < ready_percent);
       READY_DROPS:    ready = ready_dropped ? 1'b1 : ($urandom_range(99) >= 100 - ready_percent) ? 1'b1 : 1'b0;
-      READY_ONE_IN_4: ready = (cycle % 4 == 0);
+      READY_ONE_IN_N: ready = (cycle % ready_period == 0);
       default:        ready = 1'b1;
     endcase
     ready_dropped = !ready;
@@ -403,6 +405,8 @@ module trofa_fsync_tb;
       if (last_transfer_edge == held_beat.edge_index - 1) run_of_beats++;
       else run_of_beats = 1;
       if (run_of_beats > longest_run) longest_run = run_of_beats;
+      if (held_beat.edge_index - last_transfer_edge > longest_pause)
+        longest_pause = held_beat.edge_index - last_transfer_edge;
       last_transfer_edge = held_beat.edge_index;
       scoreboard_beat(held_beat);
     end
@@ -913,55 +917,130 @@ module trofa_fsync_tb;
     return value;
   endfunction
 
-  // Takes L, first frame, frame count and skews from tests/cases/NAME.json. A
-  // skew there delays a carrier, and the most delayed carrier starts on a UW.
-  task automatic load_scenario(string name);
-    string path = {"tests/cases/", name, ".json"};
+  function automatic string read_text(string path);
     string text = "";
     string line;
     int    file = $fopen(path, "r");
-    int    at;
-    int    latest = 0;
-    if (file == 0) begin
-      fail($sformatf("%s is missing", path));
-      return;
-    end
+    if (file == 0) return "";
     while (!$feof(file)) begin
       line = "";
       void'($fgets(line, file));
       text = {text, line};
     end
     $fclose(file);
+    return text;
+  endfunction
+
+  // Integers of the array under key, nested brackets flattened
+  function automatic void json_array(string text, string key, ref int values[$]);
+    int at = find_key(text, key);
+    int depth = 0;
+    values.delete();
+    if (at < 0) return;
+    while (at < text.len() && text.getc(at) != "[") at++;
+    for (; at < text.len(); at++) begin
+      byte letter = text.getc(at);
+      if (letter == "[") depth++;
+      else if (letter == "]") begin
+        depth--;
+        if (depth == 0) return;
+      end else if (letter inside {["0":"9"], "-"}) begin
+        int value;
+        void'($sscanf(text.substr(at, text.len() - 1), "%d", value));
+        values.push_back(value);
+        while (at + 1 < text.len() && text.getc(at + 1) inside {["0":"9"]}) at++;
+      end
+    end
+  endfunction
+
+  // Takes L, first frame, frame count and skews from tests/cases/NAME.json. A
+  // skew there delays a carrier, and the most delayed carrier starts on a UW.
+  task automatic load_scenario(string name);
+    string path = {"tests/cases/", name, ".json"};
+    string text = read_text(path);
+    int    skews[$];
+    int    latest = 0;
+    if (text == "") begin
+      fail($sformatf("%s is missing", path));
+      return;
+    end
     case_length      = json_number(text, "frame_length");
     case_first_frame = json_number(text, "first_frame");
     case_frames      = json_number(text, "frames");
-    at = find_key(text, "skew");
-    if (at >= 0) begin
-      while (at < text.len() && text.getc(at) != "[") at++;
-      at++;
-      for (int c = 0; c < CARRIERS; c++) begin
-        string rest = text.substr(at, text.len() - 1);
-        if ($sscanf(rest, "%d", case_skew[c]) != 1) at = -1;
-        while (at >= 0 && at < text.len() && text.getc(at) != "," && text.getc(at) != "]") at++;
-        if (at >= 0) at++;
-        if (at < 0) break;
-      end
-    end
+    json_array(text, "skew", skews);
     if (json_number(text, "carriers") != CARRIERS)
       fail($sformatf("%s is not written for %0d carriers", path, CARRIERS));
-    if (case_length < 64 || case_first_frame < 0 || case_frames < 1 || at < 0 || json_number(text, "start_frame") != 0) begin
+    if (case_length < 64 || case_first_frame < 0 || case_frames < 1 || skews.size() != CARRIERS ||
+        json_number(text, "start_frame") != 0) begin
       fail($sformatf("%s does not give frame_length, first_frame, frames, start_frame 0 and a skew per carrier", path));
       case_length = DEFAULT_LENGTH;
-      for (int c = 0; c < CARRIERS; c++) case_skew[c] = 0;
+      skews = '{CARRIERS{0}};
     end
-    for (int c = 0; c < CARRIERS; c++)
-      if (case_skew[c] > latest) latest = case_skew[c];
+    foreach (skews[c]) begin
+      case_skew[c] = skews[c];
+      if (skews[c] > latest) latest = skews[c];
+    end
     for (int c = 0; c < CARRIERS; c++) begin
       gen_skew[c]  = latest - case_skew[c];
       gen_phase[c] = 0;
     end
     note($sformatf("scenario %s: L = %0d, frames %0d to %0d", name, case_length, case_first_frame,
                    case_first_frame + case_frames - 1));
+  endtask
+
+  // Directed case of the divided clocks' phase. L, the edge of the first
+  // symbols, skews and phases come from NAME.json, and one row per checked
+  // frame from NAME.hex: kind (0 steady, 1 stop), carrier, frame, the edge of
+  // the symbol that sets the first beat, and the first beat's edge. Edges
+  // count from the first clk_core edge that samples rst_n high, edge 1.
+  localparam int PHASE_ROWS = 16;
+  int      phase_length;
+  int      phase_first_edge;
+  int      phase_count = 0;
+  longint  phase_rows [PHASE_ROWS][5];
+
+  task automatic load_phase_case(string name);
+    string       path = {"tests/cases/", name, ".json"};
+    string       text = read_text(path);
+    int          skews[$];
+    int          phases[$];
+    int          latest = 0;
+    logic [31:0] words [1 + 5 * PHASE_ROWS];
+    if (text == "") begin
+      fail($sformatf("%s is missing", path));
+      return;
+    end
+    phase_length     = json_number(text, "frame_length");
+    phase_first_edge = json_number(text, "first_symbol_edge");
+    json_array(text, "skew", skews);
+    json_array(text, "phase", phases);
+    if (json_number(text, "carriers") != CARRIERS || skews.size() != CARRIERS || phases.size() != CARRIERS ||
+        phase_length < 64 || phase_first_edge < 1) begin
+      fail($sformatf("%s does not give carriers, frame_length, first_symbol_edge, a skew and a phase per carrier", path));
+      return;
+    end
+    foreach (skews[c]) if (skews[c] > latest) latest = skews[c];
+    for (int c = 0; c < CARRIERS; c++) begin
+      gen_skew[c]  = latest - skews[c];
+      gen_phase[c] = phases[c];
+    end
+
+    path = {"tests/cases/", name, ".hex"};
+    if (read_text(path) == "") begin
+      fail($sformatf("%s is missing, so the edges cannot be compared with the reference model", path));
+      return;
+    end
+    for (int i = 0; i < $size(words); i++) words[i] = '1;
+    $readmemh(path, words);
+    phase_count = int'(words[0]);
+    if (phase_count < 1 || phase_count > PHASE_ROWS || words[5 * phase_count] === '1) begin
+      fail($sformatf("%s does not hold the number of rows and five words for each", path));
+      phase_count = 0;
+      return;
+    end
+    for (int k = 0; k < phase_count; k++)
+      for (int i = 0; i < 5; i++) phase_rows[k][i] = longint'(words[1 + 5 * k + i]);
+    note($sformatf("case %s: L = %0d, %0d frames checked", name, phase_length, phase_count));
   endtask
 
   // ==========================================================================
@@ -1098,11 +1177,39 @@ module trofa_fsync_tb;
     return 4 * length;
   endfunction
 
-  // Both resets from time zero, then monitors on.
-  task automatic power_up(int core_cycles = 12, int apb_cycles = 4);
+  // A simulated clear acts on the falling edge of its reset net. A reset
+  // synchronizer that starts low gives its flops none, and the divided-clock
+  // flops get no clock edge in reset, so they would keep their start state.
+  // The resets are therefore asserted before the first clock edge, released
+  // for two edges of their clocks, which raise both synchronizers, and
+  // asserted again before a third edge.
+  task automatic assert_resets(bit stop_clocks);
     #1.0;
     rst_n   = 1'b0;
     presetn = 1'b0;
+    fork
+      begin
+        @(negedge clk_core);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk_core);
+        core_clock_on = !stop_clocks;
+        #(core_ns / 4.0);
+        rst_n = 1'b0;
+      end
+      begin
+        @(negedge pclk);
+        presetn = 1'b1;
+        repeat (2) @(posedge pclk);
+        apb_clock_on = !stop_clocks;
+        #(PCLK_NS / 4.0);
+        presetn = 1'b0;
+      end
+    join
+  endtask
+
+  // Both resets, then monitors on
+  task automatic power_up(int core_cycles = 12, int apb_cycles = 4);
+    assert_resets(1'b0);
     fork
       begin
         #(apb_cycles * PCLK_NS);
@@ -1295,8 +1402,8 @@ module trofa_fsync_tb;
       fail($sformatf("carrier 0's UW took only the offsets %b in its packer words", latency_offsets));
 
     // longer frames, carrier 0 still last
-    set_skews('{0, 9, 3, 14, 27, 5, 40});
-    set_phases('{0, 0, 2, 1, 3, 2, 1});
+    set_skews('{0, 9, 3, 14, 27, 40});
+    set_phases('{0, 0, 2, 1, 3, 1});
     apb_write(ADDR_ENABLE, 32'h0);
     wait_cycles(2000);
     apb_write(ADDR_FRAME_LEN, 32'd1024);
@@ -1315,8 +1422,8 @@ module trofa_fsync_tb;
   // ------------------------------------------------------------ backpressure
   task automatic test_backpressure();
     power_up();
-    set_skews('{0, 60, 12, 95, 31, 77, 5});
-    set_phases('{1, 2, 3, 0, 0, 1, 2});
+    set_skews('{0, 60, 12, 95, 31, 77});
+    set_phases('{1, 2, 3, 0, 0, 1});
     configure(256, ALL_CARRIERS);
     restart_streams(256, ALL_CARRIERS);
     strict_stream = 1'b1;
@@ -1416,21 +1523,21 @@ module trofa_fsync_tb;
     cuts_allowed = 1'b1;
 
     // zero skew; the aligner chases every carrier's newest word
-    set_skews('{0, 0, 0, 0, 0, 0, 0});
-    set_phases('{0, 0, 0, 0, 0, 0, 0});
+    set_skews('{0, 0, 0, 0, 0, 0});
+    set_phases('{0, 0, 0, 0, 0, 0});
     configure(256, ALL_CARRIERS);
     restart_streams(256, ALL_CARRIERS);
     strict_stream = 1'b1;
     wait_full(3, 12 * frame_cycles(256), "zero skew");
     overflow_stall("zero skew", READY_LOW, int'(100000.0 / core_ns));
 
-    // carrier 6 leads by 1,500 symbols, L = 1041: no frame may be dropped
+    // carrier 5 leads by 1,500 symbols, L = 1041: no frame may be dropped
     apb_write(ADDR_ENABLE, 32'h0);
     wait_cycles(2000);
     apb_write(ADDR_FRAME_LEN, 32'd1041);
     sb_length = 1041;
-    set_skews('{0, 4, 9, 2, 11, 6, 1500});
-    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    set_skews('{0, 4, 9, 2, 11, 1500});
+    set_phases('{0, 1, 2, 3, 0, 1});
     restart_streams(1041, ALL_CARRIERS);
     apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
     wait_full(1, 7 * frame_cycles(1041), "1,500 symbols of skew");
@@ -1448,8 +1555,8 @@ module trofa_fsync_tb;
     wait_cycles(2000);
     apb_write(ADDR_FRAME_LEN, 32'd64);
     sb_length = 64;
-    set_skews('{32, 0, 32, 32, 32, 32, 32});
-    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    set_skews('{32, 0, 32, 32, 32, 32});
+    set_phases('{0, 1, 2, 3, 0, 1});
     restart_streams(64, ALL_CARRIERS);
     apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
     wait_full(3, 16 * frame_cycles(64), "carrier 1 behind");
@@ -1473,8 +1580,8 @@ module trofa_fsync_tb;
     logic [31:0] count;
     int frame;
     power_up();
-    set_skews('{0, 7, 21, 13, 30, 2, 17});
-    set_phases('{0, 1, 2, 3, 1, 2, 3});
+    set_skews('{2, 7, 21, 13, 30, 17});
+    set_phases('{2, 1, 2, 3, 1, 3});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on    = 1'b1;
@@ -1513,48 +1620,48 @@ module trofa_fsync_tb;
 
     // 64 symbols lost in one frame period: the next UW is a hit one frame
     // later, so only the frame number shows the slip
-    lenient_edge[6] = cycle + 12 * frame_cycles(64);
-    while (stream_offset(6) != 20) @(posedge clk_core);
-    gen_fade[6] = 32;
+    lenient_edge[5] = cycle + 12 * frame_cycles(64);
+    while (stream_offset(5) != 20) @(posedge clk_core);
+    gen_fade[5] = 32;
     wait_cycles(4 * 32 + 4 * 10);
-    gen_fade[6] = 32;
+    gen_fade[5] = 32;
     wait_cycles(9 * frame_cycles(64));
     wait_full(3, 16 * frame_cycles(64), "after 64 lost symbols");
-    slips_min[6] = 4;
-    slips_max[6] = 4;
+    slips_min[5] = 4;
+    slips_max[5] = 4;
     expect_counts(slips_min, slips_max, drops_min, drops_max);
 
-    // Carrier 6 loses three symbols twice. The second new lock reaches the
+    // Carrier 5 loses three symbols twice. The second new lock reaches the
     // write stage at the old schedule's frame start, where only the new lock
     // may count. Frames written from the shifted stream before each loss of
     // lock are not checked.
     for (int loss = 0; loss < 2; loss++) begin
-      while (stream_offset(6) != 20) @(posedge clk_core);
-      lenient_first[6] = stream_frame(6);
-      lenient_last[6]  = stream_frame(6) + 6;
-      gen_fade[6] = 3;
+      while (stream_offset(5) != 20) @(posedge clk_core);
+      lenient_first[5] = stream_frame(5);
+      lenient_last[5]  = stream_frame(5) + 6;
+      gen_fade[5] = 3;
       wait_cycles(12 * frame_cycles(64));
       wait_full(3, 16 * frame_cycles(64), "after three lost symbols");
     end
-    slips_min[6] = 12;
-    slips_max[6] = 12;
+    slips_min[5] = 12;
+    slips_max[5] = 12;
     expect_counts(slips_min, slips_max, drops_min, drops_max);
 
     // UW symbols in error against the threshold: 14 of 16 is a hit, 13 a
     // miss, and at a threshold of 16 one wrong symbol is a miss
     strict_stream = 1'b1;
-    gen_uw_armed[5] = 2;
+    gen_uw_armed[4] = 2;
     wait_cycles(3 * frame_cycles(64));
-    gen_uw_armed[5] = 3;
+    gen_uw_armed[4] = 3;
     wait_cycles(3 * frame_cycles(64));
-    apb_write(ADDR_THRESHOLD1, 32'h0E0E100E);
+    apb_write(ADDR_THRESHOLD1, 32'h0E0E0E10);
     wait_cycles(frame_cycles(64));
-    gen_uw_armed[5] = 1;
+    gen_uw_armed[4] = 1;
     wait_cycles(3 * frame_cycles(64));
     apb_write(ADDR_THRESHOLD1, THRESHOLD_DEFAULT);
     wait_full(2, 8 * frame_cycles(64), "after UW errors");
-    slips_min[5] = 2;
-    slips_max[5] = 2;
+    slips_min[4] = 6;
+    slips_max[4] = 6;
     expect_counts(slips_min, slips_max, drops_min, drops_max);
     strict_stream = 1'b0;
 
@@ -1602,8 +1709,8 @@ module trofa_fsync_tb;
                        23, 37, 52, 68, 85, 103, 122, 142, 163, 185};
     logic [31:0] data;
     power_up();
-    set_skews('{0, 5, 11, 3, 17, 8, 2});
-    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    set_skews('{0, 5, 11, 3, 17, 2});
+    set_phases('{0, 1, 2, 3, 0, 2});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on = 1'b1;
@@ -1625,14 +1732,14 @@ module trofa_fsync_tb;
       wait_full(1, 8 * frame_cycles(64), "carrier 5 enabled again");
     end
 
-    // Carrier 6 disabled for a few cycles between the end of a drain and its
+    // Carrier 5 disabled for a few cycles between the end of a drain and its
     // next frame start. Its lane is flushed, but its write stage never sees
     // the change, so the next frame follows without a START record.
     for (int position = 5; position < 12; position += 2) begin
-      while (stream_offset(6) != position) @(posedge clk_core);
-      apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'(1 << 6)));
+      while (stream_offset(5) != position) @(posedge clk_core);
+      apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'(1 << 5)));
       apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
-      wait_full(2, 8 * frame_cycles(64), "carrier 6 disabled for a few cycles");
+      wait_full(2, 8 * frame_cycles(64), "carrier 5 disabled for a few cycles");
     end
     expect_no_counts();
 
@@ -1665,22 +1772,22 @@ module trofa_fsync_tb;
     wait_cycles(2 * frame_cycles(64));
     sb_length = 80;
     sb_length_alt = 64;
-    set_skews('{0, 0, 0, 0, 40, 40, 40});
+    set_skews('{0, 0, 0, 0, 40, 40});
     restart_streams(80, ALL_CARRIERS);
     apb_write(ADDR_ENABLE, {24'h0, ALL_CARRIERS});
     wait_full(3, 20 * frame_cycles(80), "at the new length");
     apb_read(ADDR_FRAME_LEN, data);
     if (data != 80) fail($sformatf("FRAME_LEN reads %0d, expected 80", data));
 
-    // Carriers 4 to 6, 40 symbols ahead, replace carriers 0 to 3 while a
+    // Carriers 4 and 5, 40 symbols ahead, replace carriers 0 to 3 while a
     // frame of carriers 0 to 3 is sent. They publish the next frame before
     // that frame ends, and its release must wait for the end.
     apb_write(ADDR_ENABLE, 32'h0F);
     wait_full(2, 8 * frame_cycles(80), "carriers 0 to 3");
     wait_frame_start();
     apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS & ~CARRIERS'('h0F)));
-    expect_frame_end(2 * frame_cycles(80), "carriers 4 to 6 enabled during a frame");
-    wait_full(2, 8 * frame_cycles(80), "carriers 4 to 6");
+    expect_frame_end(2 * frame_cycles(80), "carriers 4 and 5 enabled during a frame");
+    wait_full(2, 8 * frame_cycles(80), "carriers 4 and 5");
     print_summary();
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -1728,8 +1835,8 @@ module trofa_fsync_tb;
 
   task automatic test_reset_core();
     power_up();
-    set_skews('{0, 33, 8, 50, 19, 41, 4});
-    set_phases('{0, 1, 2, 3, 2, 3, 0});
+    set_skews('{0, 33, 8, 50, 19, 41});
+    set_phases('{0, 1, 2, 3, 2, 3});
     apb_write(ADDR_THRESHOLD0, 32'h0C0D0C0D);
     apb_write(ADDR_THRESHOLD1, 32'h0D0C0D0C);
     configure(100, ALL_CARRIERS);
@@ -1742,7 +1849,57 @@ module trofa_fsync_tb;
     core_reset_case("rst_n on the last beat", 2, 1.0);
     core_reset_case("rst_n while a beat is stalled", 3, 3.0);
     core_reset_case("rst_n between frames", 4, 0.5 * core_ns + 1.5);
+
+    // rst_n in each clk_core cycle of a configuration handshake, with the
+    // clock running, then with it stopped there
+    apb_write(ADDR_ENABLE, 32'h0);
+    wait_cycles(2000);
+    configure(64, ALL_CARRIERS);
+    restart_streams(64, ALL_CARRIERS);
+    wait_full(2, 16 * frame_cycles(64), "L = 64");
+    for (int k = 0; k < 20; k++) handshake_core_reset(k, 1'b0);
+    for (int k = 0; k < 20; k += 3) handshake_core_reset(k, 1'b1);
     print_summary();
+  endtask
+
+  // A threshold write starts a handshake, and rst_n asserts offset clk_core
+  // cycles after the write completes. A stopped clk_core rests high on odd
+  // offsets and low on even ones, and the reset lasts its minimum length of
+  // running clk_core cycles once the clock starts again.
+  task automatic handshake_core_reset(int offset, bit stopped);
+    logic [31:0] value = (offset % 2) ? 32'h0C0D0C0D : 32'h0D0C0D0C;
+    logic [31:0] data;
+    string       label = $sformatf("rst_n %0d cycles into a handshake%s", offset, stopped ? ", clk_core stopped" : "");
+    apb_write(ADDR_THRESHOLD0, value);
+    wait_cycles(offset);
+    if (stopped) begin
+      core_clock_held = offset % 2;
+      core_clock_on   = 1'b0;
+      #(core_ns);
+      rst_n = 1'b0;
+      #0.01;
+      if ({m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata} !== '0)
+        fail($sformatf("%s: stream outputs did not clear with rst_n", label));
+      #(APB_RESET_CYCLES * PCLK_NS);
+      core_clock_on = 1'b1;
+      repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+      #(core_ns / 4.0);
+      rst_n = 1'b1;
+    end else begin
+      #(core_ns / 4.0);
+      pulse_core_reset(0.0);
+    end
+    settle_edge = cycle + 6 * frame_cycles(64);
+
+    // first access in the first pclk cycle after rst_n ends
+    apb_read(ADDR_THRESHOLD0, data);
+    if (data != value) fail($sformatf("%s: THRESHOLD0 reads %h, expected %h", label, data, value));
+    wait_config_idle();
+    apb_expect(ADDR_ENABLE, 32'(ALL_CARRIERS));
+    apb_expect(ADDR_FRAME_LEN, 32'd64);
+    apb_expect(ADDR_THRESHOLD1, 32'h0D0C0D0C & UPPER_FIELDS);
+    wait_full(1, 16 * frame_cycles(64), label);
+    expect_no_counts();
   endtask
 
   // --------------------------------------------------------------- reset_apb
@@ -1751,8 +1908,8 @@ module trofa_fsync_tb;
     int slips[CARRIERS];
     int drops[CARRIERS];
     power_up();
-    set_skews('{0, 6, 19, 2, 25, 11, 14});
-    set_phases('{0, 1, 2, 3, 3, 2, 1});
+    set_skews('{0, 6, 19, 2, 25, 14});
+    set_phases('{0, 1, 2, 3, 3, 1});
     configure(64, ALL_CARRIERS);
     restart_streams(64, ALL_CARRIERS);
     latency_on = 1'b1;
@@ -1849,17 +2006,12 @@ module trofa_fsync_tb;
     expect_no_counts();
   endtask
 
-  // Power-up: both resets asserted and released before either clock starts
+  // Power-up: both resets asserted and released while both clocks are stopped
   task automatic power_up_stopped();
-    core_clock_on = 1'b0;
-    apb_clock_on  = 1'b0;
-    // A synchronizer that powers up cleared gives its flops no falling reset
-    // edge, so their simulated clear waits for the first clock edge. Outputs
-    // are judged from then on, by the monitors.
-    #1.0;
-    rst_n      = 1'b0;
-    presetn    = 1'b0;
+    assert_resets(1'b1);
     monitor_on = 1'b1;
+    #0.01;
+    expect_held_outputs("resets asserted at power-up with stopped clocks");
     #(CORE_RESET_CYCLES * core_ns);
     rst_n   = 1'b1;
     presetn = 1'b1;
@@ -1912,8 +2064,8 @@ module trofa_fsync_tb;
 
   task automatic test_reset_both();
     power_up_stopped();
-    set_skews('{0, 12, 3, 28, 9, 16, 22});
-    set_phases('{3, 2, 1, 0, 0, 1, 2});
+    set_skews('{0, 12, 3, 28, 9, 22});
+    set_phases('{3, 2, 1, 0, 0, 2});
     restart_streams(67, ALL_CARRIERS);
     latency_on = 1'b1;
     bring_up("start-up after power-up with stopped clocks");
@@ -1938,17 +2090,106 @@ module trofa_fsync_tb;
     if (latency_max >= 0) $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
-  // ------------------------------------------------------------------- phase
-  task automatic test_phase();
+  // ----------------------------------------------------------- divider_phase
+  // Symbols are placed from the rst_n release. Carrier 0 arrives last, so a
+  // steady frame's first beat waits for its word 0, which the clk_div2 phase
+  // places. Carriers then stop in turn after the last symbol of a frame, and
+  // the next frame waits for the stopped carrier's lock loss, which the
+  // clk_div4 phase places.
+  task automatic divider_phase_case();
+    longint base;
+    int     slips_min[CARRIERS];
+    int     slips_max[CARRIERS];
+    int     drops[CARRIERS];
+    load_phase_case("divider_phase");
+    if (phase_count == 0) return;
+    power_up();
+    base = core_release_edge;
+    configure(phase_length, ALL_CARRIERS);
+    while (cycle < base + phase_first_edge - 1) begin
+      @(posedge clk_core);
+      #(core_ns / 4.0);
+    end
+    if (cycle != base + phase_first_edge - 1)
+      fail($sformatf("the streams start at edge %0d, after the case's edge %0d", cycle - base + 1, phase_first_edge));
+    restart_streams(phase_length, ALL_CARRIERS);
+    clear_counts();
+    for (int c = 0; c < CARRIERS; c++) begin
+      slips_min[c] = 0;
+      slips_max[c] = 0;
+      drops[c]     = 0;
+    end
+
+    for (int k = 0; k < phase_count; k++) begin
+      bit     stop    = phase_rows[k][0] != 0;
+      int     carrier = int'(phase_rows[k][1]);
+      int     frame   = int'(phase_rows[k][2]);
+      int     beat_frame = stop ? frame + 1 : frame;
+      longint symbol_edge;
+      longint deadline;
+      string  label = stop ? $sformatf("carrier %0d stopped after frame %0d", carrier, frame)
+                           : $sformatf("frame %0d", frame);
+      if (stream_frame(carrier) > frame) begin
+        fail($sformatf("%s: the carrier is already in frame %0d", label, stream_frame(carrier)));
+        return;
+      end
+      if (stop) begin
+        while (stream_frame(carrier) < frame || stream_offset(carrier) == 0) @(posedge clk_core);
+        gen_mute_at[carrier] = 0;
+        strict_stream = 1'b0;
+      end
+
+      // first beat of the frame
+      deadline = cycle + (beat_frame - stream_frame(carrier) + 4) * frame_cycles(phase_length);
+      do begin
+        longint seen = frames;
+        while (frames == seen && cycle < deadline) @(posedge clk_core);
+      end while (last_frame != (beat_frame & 255) && cycle < deadline);
+      if (cycle >= deadline) begin
+        fail($sformatf("%s: frame %0d did not leave", label, beat_frame));
+        return;
+      end
+      symbol_edge = stop ? last_edge[carrier][frame & 255] : uw_edge[carrier][frame & 255];
+      if (symbol_edge - base != phase_rows[k][3])
+        fail($sformatf("%s: the symbol that sets the beat is at edge %0d, the case has it at edge %0d", label,
+                       symbol_edge - base, phase_rows[k][3]));
+      if (last_first_edge - base != phase_rows[k][4])
+        fail($sformatf("%s: frame %0d starts at edge %0d, expected edge %0d", label, beat_frame,
+                       last_first_edge - base, phase_rows[k][4]));
+      if (stop ? (last_mask[carrier] || !last_degraded) : !last_full)
+        fail($sformatf("%s: frame %0d has carriers %b and degraded %b", label, beat_frame, last_mask, last_degraded));
+      note($sformatf("%s: frame %0d starts at edge %0d, %0d after the symbol", label, beat_frame,
+                     last_first_edge - base, last_first_edge - symbol_edge));
+
+      // a stopped carrier comes back and locks again
+      if (stop) begin
+        gen_mute[carrier] = 1'b0;
+        wait_full(2, 16 * frame_cycles(phase_length), {label, ", return"});
+        slips_min[carrier] += 1;
+        slips_max[carrier] += 1;
+      end
+    end
+    expect_counts(slips_min, slips_max, drops, drops);
+  endtask
+
+  task automatic test_divider_phase();
+    divider_phase_case();
+    release_phase_sweep();
+  endtask
+
+  // The release edge of rst_n steps through the four divider phases, then
+  // repeats the first, and the same frames must show the same latency.
+  task automatic release_phase_sweep();
     int first_latency[int];
     int common = 0;
-    power_up();
-    set_skews('{0, 3, 6, 9, 12, 15, 18});
-    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    apb_write(ADDR_ENABLE, 32'h0);
+    wait_cycles(2000);
+    clear_counts();
+    set_skews('{0, 3, 6, 9, 12, 15});
+    set_phases('{0, 1, 2, 3, 0, 1});
     configure(70, ALL_CARRIERS);
     latency_on = 1'b1;
 
-    // the release edge steps through the four divider phases, then repeats the first
     for (int k = 0; k < 5; k++) begin
       int release_phase = k % 4;
       latency_log.delete();
@@ -2010,31 +2251,59 @@ module trofa_fsync_tb;
     expected_on = 1'b0;
     expect_no_counts();
 
-    // ready one cycle in four: the leading carrier drops frames between
+    // ready one cycle in five: the leading carrier drops frames between
     // stored ones, and no frame may carry another's number on any carrier
     cuts_allowed = 1'b1;
-    overflow_stall("ready one cycle in four", READY_ONE_IN_4, 14000, CARRIERS'(1 << leader));
+    ready_period = 5;
+    overflow_stall("ready one cycle in five", READY_ONE_IN_N, 14000, CARRIERS'(1 << leader));
     wait_full(6, 40 * frame_cycles(64), "recovery");
 
     group_stall_setup();
     group_stall(70);
     group_stall(180);
+    trickle_stall();
     print_summary();
   endtask
 
-  // Carriers 0 to 3 are aligned and carriers 4 to 6 lead them by 100
+  // Ready high one cycle in five for 200 frames, with carrier 1 leading by
+  // 1,804 symbols and carrier 4 by 483, so that the lanes drop different
+  // frames. Each lane stores a frame now and then between runs of drops, and
+  // one buffer holds frame numbers up to about 70 apart. The stream must go
+  // on throughout, with no frame misbonded and no resynchronization, which
+  // would leave frames missing without a drop.
+  task automatic trickle_stall();
+    apb_write(ADDR_ENABLE, 32'h0);
+    restart_streams(64, '0);
+    wait_lock('0, 8 * frame_cycles(64), "streams paused");
+    set_skews('{0, 1804, 0, 0, 483, 0});
+    set_phases('{0, 1, 2, 3, 0, 1});
+    restart_streams(64, ALL_CARRIERS);
+    wait_lock(ALL_CARRIERS, 12 * frame_cycles(64), "carriers 1 and 4 ahead");
+    apb_write(ADDR_ENABLE, 32'(ALL_CARRIERS));
+    strict_stream = 1'b1;
+    wait_full(3, 48 * frame_cycles(64), "carriers 1 and 4 ahead");
+
+    ready_period = 5;
+    longest_pause = 0;
+    overflow_stall("ready one cycle in five for 200 frames", READY_ONE_IN_N, 200 * frame_cycles(64));
+    note($sformatf("longest pause between beats %0d cycles", longest_pause));
+    if (longest_pause > 2 * frame_cycles(64))
+      fail($sformatf("the stream paused for %0d cycles while ready trickled", longest_pause));
+  endtask
+
+  // Carriers 0 to 3 are aligned and carriers 4 and 5 lead them by 100
   // symbols, so the drain chases the newest words of carriers 0 to 3. Ready
   // falls when carriers 0 to 3 have read five words of the frame in drain and
   // the others four, so the others have no word free at the start of the
   // 43rd frame after it and drop it whole, while carriers 0 to 3 start it.
-  // After the stall carriers 4 to 6 store their first frame one or two
+  // After the stall carriers 4 and 5 store their first frame one or two
   // numbers after carriers 0 to 3.
   task automatic group_stall_setup();
     // carriers lose lock in a pause, so they lock again on the new streams
     apb_write(ADDR_ENABLE, 32'h0);
     restart_streams(64, '0);
     wait_lock('0, 8 * frame_cycles(64), "streams paused");
-    set_skews('{0, 0, 0, 0, 100, 100, 100});
+    set_skews('{0, 0, 0, 0, 100, 100});
     set_phases('{default: 0});
     restart_streams(64, ALL_CARRIERS);
     wait_lock(ALL_CARRIERS, 12 * frame_cycles(64), "streams in two groups");
@@ -2115,6 +2384,7 @@ module trofa_fsync_tb;
 
   // --------------------------------------------------------------- registers
   task automatic test_registers();
+    int byte3_carriers[$] = '{2, 5};
     logic [11:0] unused_addresses[$] = '{12'h014, 12'h018, 12'h01C, 12'h040, 12'h07C, 12'h100, 12'h800, 12'hFFC,
                                          12'h001, 12'h002, 12'h007, 12'h023, 12'h03E};
     logic [31:0] data;
@@ -2174,10 +2444,30 @@ module trofa_fsync_tb;
     apb_write(ADDR_THRESHOLD1, 32'h01021404, 1'b1);
     apb_expect(ADDR_THRESHOLD1, 32'h01020304 & UPPER_FIELDS);
 
-    // fields of carriers that do not exist are not checked
+    // Fields of carriers N to 7 read 0, and a write stores nothing there and
+    // does not check them, whatever they hold
     if (CARRIERS < 8) begin
-      apb_write(ADDR_THRESHOLD1, 32'h00040506);
+      logic [31:0] absent_fields = ~UPPER_FIELDS & 32'h1F1F1F1F;
+      apb_write(ADDR_THRESHOLD1, (32'h0D0B0906 & UPPER_FIELDS));
+      apb_expect(ADDR_THRESHOLD1, 32'h0D0B0906 & UPPER_FIELDS);
+      apb_write(ADDR_THRESHOLD1, (32'h00040506 & UPPER_FIELDS));
       apb_expect(ADDR_THRESHOLD1, 32'h00040506 & UPPER_FIELDS);
+      apb_write(ADDR_THRESHOLD1, (32'h11111005 & UPPER_FIELDS) | (32'h11111111 & absent_fields));
+      apb_expect(ADDR_THRESHOLD1, 32'h11111005 & UPPER_FIELDS);
+      apb_write(ADDR_THRESHOLD1, (32'h0A0A0A0A & UPPER_FIELDS) | absent_fields);
+      apb_expect(ADDR_THRESHOLD1, 32'h0A0A0A0A & UPPER_FIELDS);
+      apb_write(ADDR_THRESHOLD1, 32'hE0E0E0E0 | (32'h0C0C0C0C & UPPER_FIELDS));
+      apb_expect(ADDR_THRESHOLD1, 32'h0C0C0C0C & UPPER_FIELDS);
+      apb_write(ADDR_THRESHOLD1, (32'h00000000 & UPPER_FIELDS) | (32'h0C0C0C0C & absent_fields), 1'b1);
+      apb_expect(ADDR_THRESHOLD1, 32'h0C0C0C0C & UPPER_FIELDS);
+
+      // ENABLE bits N to 7 are ignored, and the write is accepted
+      apb_write(ADDR_ENABLE, 32'h0000_00FF & ~32'(ALL_CARRIERS));
+      apb_expect(ADDR_ENABLE, 32'h0);
+      apb_write(ADDR_ENABLE, 32'h0000_00FF & ~32'(ALL_CARRIERS) | 32'h1);
+      apb_expect(ADDR_ENABLE, 32'h1);
+      apb_write(ADDR_ENABLE, 32'h0);
+      wait_config_idle();
     end
     apb_write(ADDR_THRESHOLD1, 32'hEEEEEEEE);
     apb_expect(ADDR_THRESHOLD1, THRESHOLD_DEFAULT & UPPER_FIELDS);
@@ -2202,12 +2492,42 @@ module trofa_fsync_tb;
     apb_write(ADDR_FRAME_LEN, 32'd64);
     apb_write(ADDR_ENABLE, 32'h25);
     sb_length = 64;
-    set_skews('{0, 0, 9, 0, 0, 4, 0});
-    set_phases('{0, 1, 2, 3, 0, 1, 2});
+    set_skews('{0, 0, 9, 0, 0, 5});
+    set_phases('{0, 1, 2, 3, 0, 1});
     restart_streams(64, CARRIERS'('h25));
     latency_on = 1'b1;
     wait_lock(CARRIERS'('h25), 12 * frame_cycles(64), "three carriers");
     wait_full(2, 12 * frame_cycles(64), "three carriers");
+    apb_expect(ADDR_STATUS, 32'h25);
+
+    // A threshold applies from the correlator's next word. Carriers 2 and 5
+    // end their UWs in byte 3 of a packer word, so each hit waits one word
+    // for its frame number. A UW with two wrong symbols is followed by a
+    // pause of 120 cycles, in which the carrier's threshold rises from 14 to
+    // 15. The hit was taken at 14, so no slip counts. The pause leaves that
+    // frame out of the latency figure.
+    latency_on = 1'b0;
+    foreach (byte3_carriers[i]) begin
+      int          carrier = byte3_carriers[i];
+      int          frame;
+      logic [11:0] address = carrier < 4 ? ADDR_THRESHOLD0 : ADDR_THRESHOLD1;
+      logic [31:0] raised  = THRESHOLD_DEFAULT;
+      raised[8 * (carrier % 4) +: 8] = 8'h0F;
+      apb_write(ADDR_COUNT + 12'(4 * carrier), 32'h0);
+      while (stream_offset(carrier) == 0) @(posedge clk_core);
+      frame = stream_frame(carrier) + 1;
+      gen_uw_armed[carrier] = 2;
+      while (!(stream_frame(carrier) == frame && stream_offset(carrier) == 16)) @(posedge clk_core);
+      gen_countdown[carrier] = 120;
+      apb_write(address, raised);
+      wait_config_idle();
+      if (stream_offset(carrier) != 16)
+        fail($sformatf("carrier %0d: the threshold update outlasted the pause", carrier));
+      wait_cycles(2 * frame_cycles(64));
+      apb_write(address, THRESHOLD_DEFAULT);
+      apb_expect(ADDR_COUNT + 12'(4 * carrier), 32'h0);
+    end
+    latency_on = 1'b1;
 
     // slips count and clear
     for (int i = 0; i < 3; i++) begin
@@ -2217,6 +2537,10 @@ module trofa_fsync_tb;
     apb_expect(ADDR_COUNT + 12'h8, 32'h0000_0003);
     apb_expect(ADDR_COUNT + 12'h0, 32'h0);
     apb_expect(ADDR_COUNT + 12'h14, 32'h0);
+
+    // a write to the COUNT address of a carrier that does not exist clears nothing
+    for (int c = CARRIERS; c < 8; c++) apb_write(ADDR_COUNT + 12'(4 * c), 32'h0, 1'b1);
+    apb_expect(ADDR_COUNT + 12'h8, 32'h0000_0003);
     apb_write(ADDR_COUNT + 12'h8, 32'h0);
     apb_expect(ADDR_COUNT + 12'h8, 32'h0);
 
@@ -2253,7 +2577,8 @@ module trofa_fsync_tb;
   // Run
   // ==========================================================================
   initial begin
-    real limit_ns = 2.0e6;
+    real limit_ns;
+    limit_ns = 2.0e6;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("verbose_beats=%d", verbose_beats));
@@ -2287,19 +2612,19 @@ module trofa_fsync_tb;
       end
     join_none
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "backpressure": test_backpressure();
-      "overflow":     test_overflow();
-      "errors":       test_errors();
-      "enable":       test_enable();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
-      "phase":        test_phase();
-      "short_frames": test_short_frames();
-      "registers":    test_registers();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "backpressure":   test_backpressure();
+      "overflow":       test_overflow();
+      "errors":         test_errors();
+      "enable":         test_enable();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "reset_both":     test_reset_both();
+      "divider_phase":  test_divider_phase();
+      "short_frames":   test_short_frames();
+      "registers":      test_registers();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     if (frame_open && !cuts_allowed) expect_frame_end(20000, "end of run");
     finish_run();
