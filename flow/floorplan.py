@@ -15,7 +15,7 @@ from pathlib import Path
 UTILIZATION = 0.53          # cells as scan flops plus SRAMs, over the core
 ASPECT = 1.5                # core width over height
 HALO = 20.0                 # um kept free of cells round each SRAM (config.mk)
-COLUMN_GAP = 60.0           # um between the two SRAM columns
+COLUMN_GAP = 100.0          # um between the SRAM columns; 60 overflowed beside it
 MIN_CHANNEL = 120.0         # um, least height of a lane channel
 MIN_EAST = 400.0            # um between the array and the east core edge
 DIE_MARGIN = (10.08, 7.56)  # um from die to core, x and y
