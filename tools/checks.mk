@@ -68,3 +68,24 @@ sim-scan:
 	    sim/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
 
 sim-checks: sim-phase sim-xstate
+
+# ------------------------------------------------------------------------------
+# Bench from random start states
+# ------------------------------------------------------------------------------
+# Every bench run from each seed's random start state of the design; a run
+# passes only with its BENCH PASS line.
+RANDOM_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
+BENCH_TESTS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+RANDOM_DIR     = $(CHECKS_DIR)/random_start
+
+.PHONY: bench-random
+bench-random:
+	@mkdir -p $(RANDOM_DIR)
+	@for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do echo "$$seed $$test"; done; done \
+	  | xargs -P 4 -n 2 sh -c 'poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top trofa_fsync_tb \
+	      --timescale 1ns/1ps tb/trofa_fsync_tb.sv $(CHECKS_RTL) $(CELL_MODELS) $(SRAM_MODELS) \
+	      +test=$$1 +period_ns=8.3333 --two-state=random:$$0 --two-state-module trofa_fsync \
+	      > $(RANDOM_DIR)/$$1_$$0.log 2>&1; \
+	    if grep -q "BENCH PASS" $(RANDOM_DIR)/$$1_$$0.log; then echo "pass seed $$0 $$1"; else echo "FAIL seed $$0 $$1"; fi' \
+	  | sort -k3 | tee $(RANDOM_DIR)/summary.txt
+	@! grep -q FAIL $(RANDOM_DIR)/summary.txt && echo "bench-random: every run passed from $(words $(RANDOM_SEEDS)) random start states"
