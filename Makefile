@@ -64,14 +64,18 @@ ci: model-test cases-check bench-ci ci-flow early ci-channels
 # Every step after the layout runs even when an earlier one fails, so that one
 # run lists all that is still missing, and the target fails at the end.
 SIGNOFF_STEPS = layout-checks check-utilization-selftest check-tm2-selftest check-channels-selftest sim-scan \
-                sim-phase-netlist sim-xstate sim-xstate-netlist divided-clocks handoff
+                sim-phase-netlist sim-xstate sim-xstate-netlist divided-clocks check-models check-models-selftest \
+                bench-random
 
 SIGNOFF_FAILED = $(BUILD)/checks/signoff_failed.txt
 
+# The hand-off views are built ahead of the sign-off command, which compares
+# them with the committed ones.
 signoff:
 	$(MAKE) --no-print-directory layout
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j 8 | tee $(BUILD)/checks/signoff.log || true
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(BUILD)/checks/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(BUILD)/checks/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \

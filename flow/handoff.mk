@@ -2,17 +2,27 @@
 # handoff.mk  Hand-off views of the routed block
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_DESIGN   = trofa_fsync
-HANDOFF_THREADS ?= 4
-HANDOFF_ODB      = $(FLOW_RESULTS)/6_final.odb
-HANDOFF_CORNERS  = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)
-HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib)
-HANDOFF_COPIES   = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
-                   $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc
-HANDOFF_FILES    = $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_SPEFS) \
-                   $(HANDOFF_DIR)/insertion_delay.txt
+HANDOFF_DIR      ?= build/handoff
+HANDOFF_DESIGN    = trofa_fsync
+HANDOFF_THREADS  ?= 4
+HANDOFF_ODB      ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF      ?= $(dir $(HANDOFF_ODB))6_final.def
+HANDOFF_GDS      ?= $(dir $(HANDOFF_ODB))6_final.gds
+HANDOFF_NETLIST  ?= $(dir $(HANDOFF_ODB))6_final.v
+HANDOFF_COMMITTED = handoff
+HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES     = func shift
+
+HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)
+HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib)
+HANDOFF_SDCS      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_NETLISTS  = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_power.v
+HANDOFF_TABLE     = $(HANDOFF_DIR)/insertion_delay.txt
+
+# Views small enough to commit, and those kept only as build results
+HANDOFF_VIEWS     = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_TABLE)
+HANDOFF_RESULTS   = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS)
 
 # Maximum, nominal and minimum RC, in the order of HANDOFF_CORNERS
 HANDOFF_RC_FACTORS = slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
@@ -23,42 +33,58 @@ CORNER_LIBS_slow_1p08V_125C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C
 CORNER_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $(SRAM_LIB_PREFIX)_typ_1p20V_25C.lib
 CORNER_LIBS_fast_1p32V_m40C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_PREFIX)_fast_1p32V_m55C.lib
 
-.PHONY: handoff parasitics
+.PHONY: handoff parasitics handoff-views handoff-checksums check-models check-models-selftest
 
-# The views are taken from the final database as it stands, so a missing
-# layout fails here and never starts a new one.
-handoff: $(HANDOFF_FILES)
-	@ls -l $(HANDOFF_FILES)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
+	@ls -l $^
 
 parasitics: $(HANDOFF_SPEFS)
 
 $(HANDOFF_DIR)/work:
 	mkdir -p $@
 
+# The views follow the final layout by the content of its files, which are
+# never prerequisites themselves. The flow has rules for some of them, and a
+# hand-off run must not start a layout run through those.
+HANDOFF_LAYOUT = $(HANDOFF_DIR)/work/layout.sha256
+
+$(HANDOFF_LAYOUT): FORCE | $(HANDOFF_DIR)/work
+	@for file in $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST); do \
+	  test -f $$file || { echo "handoff: no final layout file $$file"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call HANDOFF_STEP,STEP,LOG,VARIABLES)
+HANDOFF_STEP = HANDOFF_STEP=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) \
+    $(call RUN_PNR_SCRIPT,flow/handoff.tcl,$(HANDOFF_ODB),$(HANDOFF_DIR)/work/$(2).log)
+
 # ------------------------------------------------------------------------------
-# Copies
+# Layout and netlists
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(HANDOFF_ODB) | $(HANDOFF_DIR)/work
-	cp $(FLOW_RESULTS)/6_final.gds $@
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(HANDOFF_LAYOUT)
+	cp $(HANDOFF_GDS) $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v: $(HANDOFF_ODB) | $(HANDOFF_DIR)/work
-	cp $(FLOW_RESULTS)/6_final.v $@
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v: $(HANDOFF_LAYOUT)
+	cp $(HANDOFF_NETLIST) $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: constraints/%.sdc | $(HANDOFF_DIR)/work
-	cp $< $@
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_power.v: $(HANDOFF_LAYOUT) flow/handoff.tcl
+	$(call HANDOFF_STEP,netlists,netlists)
 
 # ------------------------------------------------------------------------------
 # Parasitics, abstract and timing views
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_SPEFS) &: $(HANDOFF_ODB) flow/handoff.tcl | $(HANDOFF_DIR)/work
-	HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_RC_FACTORS="$(HANDOFF_RC_FACTORS)" \
-	    $(call RUN_PNR_SCRIPT,flow/handoff.tcl,$(HANDOFF_ODB),$(HANDOFF_DIR)/work/parasitics.log)
+# Parasitics are extracted from the DEF in OpenROAD (see flow/handoff.tcl).
+$(HANDOFF_SPEFS) &: $(HANDOFF_LAYOUT) flow/handoff.tcl
+	HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	HANDOFF_RC_FACTORS="$(HANDOFF_RC_FACTORS)" openroad -no_init -no_splash -exit flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/work/parasitics.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/parasitics.log; exit 1; }
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_ODB) flow/handoff.tcl | $(HANDOFF_DIR)/work
-	HANDOFF_STEP=abstract HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    $(call RUN_PNR_SCRIPT,flow/handoff.tcl,$(HANDOFF_ODB),$(HANDOFF_DIR)/work/abstract.log)
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl
+	$(call HANDOFF_STEP,abstract,abstract)
 
 # A driving cell in the SDC would be counted into every arc of the view.
 $(HANDOFF_DIR)/work/func_model.sdc: constraints/func.sdc | $(HANDOFF_DIR)/work
@@ -66,13 +92,119 @@ $(HANDOFF_DIR)/work/func_model.sdc: constraints/func.sdc | $(HANDOFF_DIR)/work
 
 $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef \
         $(HANDOFF_DIR)/work/func_model.sdc flow/handoff.tcl
-	HANDOFF_STEP=timing HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
-	HANDOFF_SDC=$(HANDOFF_DIR)/work/func_model.sdc \
-	    $(call RUN_PNR_SCRIPT,flow/handoff.tcl,$(HANDOFF_ODB),$(HANDOFF_DIR)/work/timing_$*.log)
+	$(call HANDOFF_STEP,timing,timing_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/work/func_model.sdc)
+
+# ------------------------------------------------------------------------------
+# Constraints with the port delays as numbers
+# ------------------------------------------------------------------------------
+
+# The static timer resolves the delays, as the sign-off command times them
+# (see flow/handoff.tcl).
+# $(call HANDOFF_SDC_STEP,MODE,CORNER)
+HANDOFF_SDC_STEP = HANDOFF_STEP=constraints HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_LIBS="$(CORNER_LIBS_$(2))" HANDOFF_SOURCE_SDC=constraints/$(1).sdc \
+    sta -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/constraints_$(1)_$(2).log 2>&1 \
+    || { tail -20 $(HANDOFF_DIR)/work/constraints_$(1)_$(2).log; exit 1; }
+
+HANDOFF_SDC_INPUTS = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v flow/handoff.tcl
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/func.sdc
+	$(call HANDOFF_SDC_STEP,func,$*)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/shift.sdc
+	$(call HANDOFF_SDC_STEP,shift,$*)
 
 # ------------------------------------------------------------------------------
 # Insertion delay for the chip's clock balancing
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/insertion_delay.txt: scripts/insertion_table.py $(CLOCK_REPORTS) | $(HANDOFF_DIR)/work
+$(HANDOFF_TABLE): scripts/insertion_table.py $(CLOCK_REPORTS) | $(HANDOFF_DIR)/work
 	$(PYTHON) scripts/insertion_table.py --reports $(CHECKS_DIR) --output $@
+
+# ------------------------------------------------------------------------------
+# Committed views and release checksums
+# ------------------------------------------------------------------------------
+
+# The small views are committed in handoff/, and the sign-off command compares
+# them with a new build. The GDS, netlists and SPEF stay build results, and
+# their checksums go into the release record.
+handoff-views: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $^ $(HANDOFF_COMMITTED)/
+
+handoff-checksums: $(HANDOFF_RESULTS)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $^) > $(HANDOFF_DESIGN).sha256
+	@cat $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
+
+# ------------------------------------------------------------------------------
+# Timing models against the block's own timing
+# ------------------------------------------------------------------------------
+
+# The block is timed flat in each mode with its own SDC, as the sign-off
+# command times it, and again with the hand-off SDC, which must give the same
+# port slacks. Each model is timed in a netlist of one instance with the
+# hand-off SDC and must agree with the flat block within the tolerance of
+# scripts/compare_models.py.
+MODEL_CORNERS   ?= slow_1p08V_125C fast_1p32V_m40C
+MODEL_CHECK_DIR  = $(CHECKS_DIR)/models
+MODEL_TIMING     = sta -no_init -threads 4 -exit scripts/port_timing.tcl
+
+# $(call BLOCK_SESSION,CORNER,SDC,OUTPUT)
+BLOCK_SESSION = PORT_VIEW=block PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
+    PORT_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1).spef PORT_SDC=$(2) PORT_OUT=$(3) \
+    $(MODEL_TIMING) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+
+# $(call MODEL_SESSION,CORNER,LIBERTY,OUTPUT)
+MODEL_SESSION = PORT_VIEW=model PORT_LIBS="$(firstword $(CORNER_LIBS_$(1))) $(2)" \
+    PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v PORT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_$(1).sdc \
+    PORT_OUT=$(3) $(MODEL_TIMING) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+
+MODEL_BLOCK_INPUTS = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/port_timing.tcl
+
+$(MODEL_CHECK_DIR)/block_func_%.tsv: $(MODEL_BLOCK_INPUTS) constraints/func.sdc
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call BLOCK_SESSION,$*,constraints/func.sdc,$@)
+
+$(MODEL_CHECK_DIR)/block_shift_%.tsv: $(MODEL_BLOCK_INPUTS) constraints/shift.sdc
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call BLOCK_SESSION,$*,constraints/shift.sdc,$@)
+
+$(MODEL_CHECK_DIR)/handoff_func_%.tsv: $(MODEL_BLOCK_INPUTS) $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.sdc
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call BLOCK_SESSION,$*,$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_$*.sdc,$@)
+
+$(MODEL_CHECK_DIR)/handoff_shift_%.tsv: $(MODEL_BLOCK_INPUTS) $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.sdc
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call BLOCK_SESSION,$*,$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_$*.sdc,$@)
+
+$(MODEL_CHECK_DIR)/model_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.sdc \
+        $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/port_timing.tcl
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call MODEL_SESSION,$*,$<,$@)
+
+MODEL_TABLES = $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).tsv \
+                 $(foreach mode,$(HANDOFF_MODES),$(MODEL_CHECK_DIR)/block_$(mode)_$(corner).tsv \
+                   $(MODEL_CHECK_DIR)/handoff_$(mode)_$(corner).tsv))
+
+check-models: $(MODEL_TABLES)
+	$(PYTHON) scripts/compare_models.py --dir $(MODEL_CHECK_DIR) --corners $(MODEL_CORNERS) \
+	  --modes $(HANDOFF_MODES) --models $(HANDOFF_DIR) --output $(MODEL_CHECK_DIR)/compare_models.txt
+
+# A copy of the slow model with one clock-to-output arc 50 ps late must fail.
+MODEL_SELFTEST = $(MODEL_CHECK_DIR)/selftest
+MODEL_ALTERED  = $(MODEL_SELFTEST)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib
+
+check-models-selftest: $(MODEL_CHECK_DIR)/block_func_slow_1p08V_125C.tsv \
+        $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_slow_1p08V_125C.sdc
+	@mkdir -p $(MODEL_SELFTEST)
+	$(PYTHON) tests/cases/altered_model.py $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib $(MODEL_ALTERED) \
+	  --pin m_axis_tvalid --add 0.05
+	$(call MODEL_SESSION,slow_1p08V_125C,$(MODEL_ALTERED),$(MODEL_SELFTEST)/model_slow_1p08V_125C.tsv)
+	cp $(MODEL_CHECK_DIR)/block_func_slow_1p08V_125C.tsv $(MODEL_SELFTEST)/
+	@if $(PYTHON) scripts/compare_models.py --dir $(MODEL_SELFTEST) --corners slow_1p08V_125C --modes \
+	      --models $(MODEL_SELFTEST) --output $(MODEL_SELFTEST)/compare_models.txt > /dev/null; then \
+	  echo "compare_models passed a model with a late m_axis_tvalid"; exit 1; fi
+	@grep -q "^stream .* m_axis_tvalid .*FAIL$$" $(MODEL_SELFTEST)/compare_models.txt \
+	  || { cat $(MODEL_SELFTEST)/compare_models.txt; exit 1; }
+	@echo "compare_models self-test passed"

@@ -115,10 +115,25 @@ layout-checks: check-utilization check-clock check-tm2 check-channels
 # ------------------------------------------------------------------------------
 # Divided clocks: phase after reset and shift, crossing skew per corner
 # ------------------------------------------------------------------------------
+# Crossing skew is reported at the typical corner too. That report serves
+# here alone, and check-clock judges insertion and slew at slow and fast.
+CLOCK_SPEF_typ  ?= build/handoff/trofa_fsync_typ_1p20V_25C.spef
+DIVIDED_REPORTS  = $(foreach corner,slow typ fast,$(CHECKS_DIR)/clock_report_func_$(corner).txt)
+
+$(CHECKS_DIR)/clock_report_func_typ.txt: scripts/clock_report.tcl $(CLOCK_SPEF_typ) $(CLOCK_SDC_DIR)/func.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@ $(@:.txt=.tsv)
+	@status=0; \
+	CLOCK_MODE=func CLOCK_CORNER=typ CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SDC=$(CLOCK_SDC_DIR)/func.sdc \
+	CLOCK_SPEF=$(CLOCK_SPEF_typ) CLOCK_OUT=$(CHECKS_DIR) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report_func_typ.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -gt 1 ] || [ ! -f $@ ]; then \
+	  tail -n 20 $(CHECKS_DIR)/clock_report_func_typ.log; rm -f $@; exit 1; \
+	fi
+
 # The simulation's old log goes first, so a run that can't start is not
 # judged by an earlier one.
-DIVIDED_REPORTS = $(CHECKS_DIR)/clock_report_func_slow.txt $(CHECKS_DIR)/clock_report_func_fast.txt
-
 divided-clocks: $(DIVIDED_REPORTS)
 	@rm -f $(CHECKS_DIR)/sim_phase_netlist.log
 	@$(MAKE) --no-print-directory sim-phase-netlist > $(CHECKS_DIR)/divided_clocks_sim.log 2>&1 || true

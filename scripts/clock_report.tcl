@@ -2,7 +2,7 @@
 # clock_report.tcl  Insertion, skew and slew of the clock trees
 # ------------------------------------------------------------------------------
 # Settings come from the environment: CLOCK_MODE (func or shift), CLOCK_CORNER
-# (slow or fast), CLOCK_LAYOUT (DEF or odb), CLOCK_SDC, CLOCK_SPEF, CLOCK_OUT
+# (slow, typ or fast), CLOCK_LAYOUT (DEF or odb), CLOCK_SDC, CLOCK_SPEF, CLOCK_OUT
 # (folder), and optionally CLOCK_LEFS. Arrivals are the late rise arrivals at
 # each clock pin, so insertion and skew both carry the late derate. The slow
 # corner sets 5% here, and any derate in the SDC applies at both corners.
@@ -55,6 +55,10 @@ switch $corner {
   slow {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  }
+  typ {
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
   }
   fast {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib

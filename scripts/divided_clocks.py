@@ -11,8 +11,9 @@ SKEW_LIMIT = 0.6
 
 
 def phase_trials(path):
-    # Rows of the phase testbench: event, fill, count, counter, assert,
-    # release, first clk_div2 edge, first clk_div4 edge, steady, unaligned
+    # Rows of the phase testbench: event, start, fill, count, counter,
+    # assert, release, first clk_div2 edge, first clk_div4 edge, steady,
+    # unaligned
     trials = []
     passed = False
     if not os.path.isfile(path):
@@ -20,10 +21,10 @@ def phase_trials(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 10 and fields[0] in ("reset", "scan") and fields[2].isdigit():
-                trials.append({"event": fields[0], "fill": fields[1], "div2": int(fields[6]),
-                               "div4": int(fields[7]), "steady": fields[8] == "yes",
-                               "unaligned": int(fields[9])})
+            if len(fields) == 11 and fields[0] in ("reset", "scan") and fields[3].isdigit():
+                trials.append({"event": fields[0], "start": fields[1], "fill": fields[2],
+                               "count": int(fields[3]), "div2": int(fields[7]), "div4": int(fields[8]),
+                               "steady": fields[9] == "yes", "unaligned": int(fields[10])})
             if line.strip() == "DIVIDER PHASE PASS":
                 passed = True
     return trials, passed, ""
@@ -56,24 +57,31 @@ def main():
 
     trials, phase_passed, problem = phase_trials(args.phase_log)
     lines = ["Divided clocks of trofa_fsync", "",
-             "Phase after reset and after scan shift, final netlist, in clk_core edges after the release",
-             f"{'event':<6} {'trials':>6} {'div2_first':>11} {'div4_first':>11} {'steady':>7} {'unaligned':>10}"]
+             "Phase after reset and after scan shift, final netlist, in clk_core edges after the release.",
+             "A trial starts from a steady count, some clk_core edges after rst_n rises, or in reset.",
+             f"{'trials':<18} {'count':>5} {'div2_first':>11} {'div4_first':>11} {'steady':>7} {'unaligned':>10}"]
     if problem:
         lines.append(problem)
+
+    def row(label, group):
+        return (f"{label:<18} {len(group):>5} {spread([t['div2'] for t in group]):>11} "
+                f"{spread([t['div4'] for t in group]):>11} {sum(t['steady'] for t in group):>7} "
+                f"{sum(t['unaligned'] for t in group):>10}")
+
     for event in ("reset", "scan"):
         group = [trial for trial in trials if trial["event"] == event]
         if not group:
-            lines.append(f"{event:<6} {0:>6}  no trials")
+            lines.append(f"{event:<18} {0:>5}  no trials")
             phase_passed = False
             continue
-        lines.append(f"{event:<6} {len(group):>6} {spread([t['div2'] for t in group]):>11} "
-                     f"{spread([t['div4'] for t in group]):>11} "
-                     f"{sum(t['steady'] for t in group):>4}/{len(group):<2} "
-                     f"{sum(t['unaligned'] for t in group):>10}")
+        lines.append(row(event, group))
+        for start in ("steady", "release", "held"):
+            subset = [t for t in group if t["start"] == start]
+            if subset:
+                label = f"  {start} {spread([t['count'] for t in subset])}" if start != "held" else f"  {start}"
+                lines.append(row(label, subset))
         for fill in sorted({t["fill"] for t in group if t["fill"] != "-"}):
-            subset = [t for t in group if t["fill"] == fill]
-            lines.append(f"  fill {fill:<7} {len(subset):>3} {spread([t['div2'] for t in subset]):>11} "
-                         f"{spread([t['div4'] for t in subset]):>11}")
+            lines.append(row(f"  fill {fill}", [t for t in group if t["fill"] == fill]))
     lines.append(f"phase {'pass' if phase_passed else 'FAIL'}")
 
     # Crossing skew is the capture clock's arrival less the launch clock's

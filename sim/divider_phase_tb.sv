@@ -5,12 +5,18 @@
 
 module divider_phase_tb;
 
-  localparam int  CARRIERS    = 7;
   localparam real CORE_PERIOD = 8.333;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SCAN_PERIOD = 40.0;
   localparam int  WATCH_EDGES = 40;
   localparam int  STEADY      = 4;
+
+  // First divided edges, in clk_core edges after rst_n rises or scan_mode
+  // falls, as the specification gives them for the divider clear
+  localparam int  RESET_DIV2  = 6;
+  localparam int  RESET_DIV4  = 8;
+  localparam int  SCAN_DIV2   = 4;
+  localparam int  SCAN_DIV4   = 6;
 
   // ---------------------------------------------------------------------------
   // Device
@@ -19,8 +25,6 @@ module divider_phase_tb;
   logic                  rst_n;
   logic                  pclk          = 1'b0;
   logic                  presetn;
-  logic [8*CARRIERS-1:0] car_data      = '0;
-  logic [CARRIERS-1:0]   car_valid     = '0;
   logic                  m_axis_tready = 1'b1;
   logic                  psel          = 1'b0;
   logic                  penable       = 1'b0;
@@ -46,8 +50,8 @@ module divider_phase_tb;
     .rst_n         (rst_n),
     .pclk          (pclk),
     .presetn       (presetn),
-    .car_data      (car_data),
-    .car_valid     (car_valid),
+    .car_data      ('0),
+    .car_valid     ('0),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),
@@ -124,11 +128,17 @@ module divider_phase_tb;
   // ---------------------------------------------------------------------------
   // Trials
   // ---------------------------------------------------------------------------
+  // A trial starts from a steady divider at a given count, or a given number
+  // of clk_core edges after rst_n rises, or with rst_n held low. Edges 0 to 5
+  // after the release hold every state of the core reset synchronizer, the
+  // divider clear synchronizer and the counter that the steady counts don't.
   typedef struct {
     string      kind;
+    string      start;
     string      fill;
     int         count;
     logic [1:0] counter;
+    logic [1:0] expected;
     real        assert_phase;
     real        release_phase;
     int         div2_first;
@@ -176,14 +186,37 @@ module divider_phase_tb;
       trial.steady = (div4_edges[i] inside {div2_edges});
   endtask
 
-  // Reset at a given divider count, asserted and released at given phases
-  task automatic reset_trial(int count, real assert_phase, real release_phase);
-    trial_t trial = '{kind: "reset", fill: "-", count: count, assert_phase: assert_phase,
-                      release_phase: release_phase, default: 0};
-    wait_for_divider();
-    repeat (count) @(posedge clk_core);
-    #(assert_phase);
+  // Brings the divider to the trial's start state, then waits for its phase.
+  // The counter leaves 0 at the fifth clk_core edge after rst_n rises.
+  task automatic prepare(ref trial_t trial);
+    case (trial.start)
+      "steady": begin
+        wait_for_divider();
+        repeat (trial.count) @(posedge clk_core);
+        trial.expected = trial.count;
+      end
+      "release": begin
+        rst_n = 1'b0;
+        repeat (10) @(posedge clk_core);
+        #(1.3) rst_n = 1'b1;
+        repeat (trial.count) @(posedge clk_core);
+        trial.expected = trial.count > 4 ? trial.count - 4 : 0;
+      end
+      default: begin
+        rst_n = 1'b0;
+        repeat (10) @(posedge clk_core);
+        trial.expected = 0;
+      end
+    endcase
+    #(trial.assert_phase);
     trial.counter = div_count;
+  endtask
+
+  // Reset asserted at the start state, released at a given phase
+  task automatic reset_trial(string start, int count, real assert_phase, real release_phase);
+    trial_t trial = '{kind: "reset", start: start, fill: "-", count: count, assert_phase: assert_phase,
+                      release_phase: release_phase, default: 0};
+    prepare(trial);
     rst_n = 1'b0;
     repeat (10) @(posedge clk_core);
     #(release_phase) rst_n = 1'b1;
@@ -191,20 +224,20 @@ module divider_phase_tb;
     trials.push_back(trial);
   endtask
 
-  // Scan shift entered at a given divider count, left at a given phase. On a
+  // Scan shift entered at the start state, left at a given phase. On a
   // stitched netlist the shift is as long as a chain, so every chain register
-  // leaves shift holding the fill, the reset synchronizers' included.
-  task automatic scan_trial(int count, real assert_phase, real release_phase, string fill);
-    trial_t trial = '{kind: "scan", fill: fill, count: count, assert_phase: assert_phase,
+  // leaves shift holding the fill. A shift entered in reset releases rst_n
+  // after two scan_clk cycles, as a tester does before it shifts.
+  task automatic scan_trial(string start, int count, real assert_phase, real release_phase, string fill);
+    trial_t trial = '{kind: "scan", start: start, fill: fill, count: count, assert_phase: assert_phase,
                       release_phase: release_phase, default: 0};
-    wait_for_divider();
-    repeat (count) @(posedge clk_core);
-    #(assert_phase);
-    trial.counter = div_count;
+    prepare(trial);
     scan_mode = 1'b1;
     scan_en = 1'b1;
     #(SCAN_PERIOD);
-    repeat (shift_cycles) begin
+    for (int cycle = 0; cycle < shift_cycles; cycle++) begin
+      if (cycle == 2)
+        rst_n = 1'b1;
       case (fill)
         "zeros": scan_in = '0;
         "ones":  scan_in = '1;
@@ -224,12 +257,6 @@ module divider_phase_tb;
   // Sequence and report
   // ---------------------------------------------------------------------------
   initial begin
-    int div2_expect;
-    int div4_expect;
-    div2_expect = -1;
-    div4_expect = -1;
-    void'($value$plusargs("div2_first=%d", div2_expect));
-    void'($value$plusargs("div4_first=%d", div4_expect));
     if (!$value$plusargs("shift_cycles=%d", shift_cycles))
       shift_cycles = 12;
 
@@ -244,42 +271,52 @@ module divider_phase_tb;
 
     for (int count = 0; count < 4; count++)
       for (int phase = 0; phase < 4; phase++)
-        reset_trial(count, reset_phases[(phase + count) % 4], reset_phases[phase]);
+        reset_trial("steady", count, reset_phases[(phase + count) % 4], reset_phases[phase]);
+    for (int count = 0; count < 6; count++)
+      reset_trial("release", count, reset_phases[count % 4], reset_phases[(count + 1) % 4]);
+
     // Scan mode is left only while clk_core is low. Leaving it while clk_core
     // is high switches the root mux from a low scan_clk to a high clk_core and
     // makes a rising edge on every branch that no clk_core edge caused.
     for (int count = 0; count < 4; count++)
       for (int phase = 0; phase < 4; phase++)
-        scan_trial(count, reset_phases[(phase + count) % 4], scan_phases[phase], scan_fills[phase]);
+        scan_trial("steady", count, reset_phases[(phase + count) % 4], scan_phases[phase], scan_fills[phase]);
+    for (int count = 0; count < 6; count++)
+      scan_trial("release", count, reset_phases[count % 4], scan_phases[count % 4], scan_fills[count % 4]);
+    for (int phase = 0; phase < 2; phase++)
+      scan_trial("held", 0, reset_phases[phase], scan_phases[phase + 2], scan_fills[phase]);
 
-    report(div2_expect, div4_expect);
+    report();
     $finish;
   end
 
   // A stand-in whose divider clear ignored scan_mode was seen to fail here,
-  // with the first edges after shift moving with the counter value.
-  task automatic report(int div2_expect, int div4_expect);
+  // with the first edges after shift moving with the counter value, and a
+  // netlist with one divider clear stage bypassed, whose trials agreed with
+  // each other but came one edge early.
+  task automatic report();
     int failures = 0;
-    $display("event  fill    count  counter  assert_ns  release_ns  div2_first  div4_first  steady  unaligned");
+    $display("event  start    fill    count  counter  assert_ns  release_ns  div2_first  div4_first  steady  unaligned");
     foreach (trials[i])
-      $display("%5s  %-6s  %5d  %7d  %9.1f  %10.1f  %10d  %10d  %6s  %9d",
-               trials[i].kind, trials[i].fill, trials[i].count, trials[i].counter, trials[i].assert_phase,
-               trials[i].release_phase,
+      $display("%5s  %-7s  %-6s  %5d  %7d  %9.1f  %10.1f  %10d  %10d  %6s  %9d",
+               trials[i].kind, trials[i].start, trials[i].fill, trials[i].count, trials[i].counter,
+               trials[i].assert_phase, trials[i].release_phase,
                trials[i].div2_first, trials[i].div4_first, trials[i].steady ? "yes" : "no",
                trials[i].unaligned);
 
     foreach (trials[i]) begin
       trial_t first = trials[0];
+      bit after_reset = trials[i].kind == "reset";
       foreach (trials[j])
         if (trials[j].kind == trials[i].kind) begin
           first = trials[j];
           break;
         end
       if (trials[i].div2_first < 0 || trials[i].div4_first < 0 || !trials[i].steady ||
-          trials[i].unaligned != 0 || (!$isunknown(trials[i].counter) && trials[i].counter != trials[i].count) ||
+          trials[i].unaligned != 0 || (!$isunknown(trials[i].counter) && trials[i].counter != trials[i].expected) ||
           trials[i].div2_first != first.div2_first || trials[i].div4_first != first.div4_first ||
-          (div2_expect >= 0 && trials[i].div2_first != div2_expect) ||
-          (div4_expect >= 0 && trials[i].div4_first != div4_expect))
+          trials[i].div2_first != (after_reset ? RESET_DIV2 : SCAN_DIV2) ||
+          trials[i].div4_first != (after_reset ? RESET_DIV4 : SCAN_DIV4))
         failures++;
     end
 
