@@ -73,6 +73,8 @@ proc place_near {inst point} {
 # Timing-driven placement may have sized scan flops up, so every size of the
 # scan cell counts. A synchronizer's two stages stay together, first stage
 # first, so that the first stage feeds its own second stage and nothing else.
+# Synchronizers inside a generate loop are named g_lane[c].u_sync_*, after a
+# dot rather than a slash.
 set units {}
 foreach branch $branches {
     dict set units $branch {}
@@ -81,7 +83,7 @@ set pairs {}
 foreach inst [$block getInsts] {
     if {![regexp $scan_family [[$inst getMaster] getName]]} continue
     set name [plain_name $inst]
-    if {[regexp {^(.*/u_(?:sync|rstsync)_[^/]*)/u_stage([12])$} $name -> owner stage]} {
+    if {[regexp {^(.*[/.]u_(?:sync|rstsync)_[^/]*)/u_stage([12])$} $name -> owner stage]} {
         dict set pairs $owner $stage $inst
         continue
     }
@@ -175,7 +177,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $pieces end] branch flops
     for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
         set name [plain_name [lindex $flops $index]]
-        if {![regexp {/u_(sync|rstsync)_[^/]*/u_stage[12]$|/capture_data} $name]} break
+        if {![regexp {[/.]u_(sync|rstsync)_[^/]*/u_stage[12]$|/capture_data} $name]} break
     }
     if {$index < 0} {
         error "scan_stitch: chain $chain ends in synchronizers only"

@@ -36,7 +36,7 @@ PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
-SYNCHRONIZER = re.compile(r"/u_(sync|rstsync)_[^/]*/u_stage\d$")
+SYNCHRONIZER = re.compile(r"[/.]u_(sync|rstsync)_[^/]*/u_stage\d$")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
 MIN_EAST = 400.0            # um between the array and the east core edge
 # SRAM rows from the north: DEF orientation and the channel that each faces
@@ -353,6 +353,13 @@ def check_chains(placed, faults):
         lengths.append(len(registers))
         if registers and SYNCHRONIZER.search(registers[-1]):
             faults.append(f"chain {chain}: ends on the synchronizer flop {registers[-1]}")
+
+        # A first stage's scan output may feed only its own second stage.
+        for position, inst in enumerate(elements):
+            if inst.endswith("/u_stage1") and SYNCHRONIZER.search(inst):
+                following = elements[position + 1] if position + 1 < len(elements) else "scan_out"
+                if following != inst[:-1] + "2":
+                    faults.append(f"chain {chain}: synchronizer stage {inst} is followed by {following}")
 
         order, previous, latch = [], None, None
         for inst in elements:
