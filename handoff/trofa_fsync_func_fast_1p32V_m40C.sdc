@@ -5,8 +5,8 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.630 ns, late 0.697 ns at u_aligner/rec_entries_q[1][74]$_DFF_PN0_/CLK
-#   pclk      early 0.349 ns, late 0.388 ns at u_regs/threshold[3]$_DFFE_PN1P_/CLK
+#   clk_core  early 0.646 ns, late 0.715 ns at u_aligner/rd_fn_q[2][3]$_DFFE_PN0P_/CLK
+#   pclk      early 0.367 ns, late 0.407 ns at u_regs/drop_count[1][5]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.447 $carrier_inputs
-set_input_delay -clock clk_core -min 0.630 $carrier_inputs
-set_output_delay -clock clk_core -max 3.503 $stream_outputs
-set_output_delay -clock clk_core -min -0.630 $stream_outputs
+set_input_delay -clock clk_core -max 4.465 $carrier_inputs
+set_input_delay -clock clk_core -min 0.646 $carrier_inputs
+set_output_delay -clock clk_core -max 3.485 $stream_outputs
+set_output_delay -clock clk_core -min -0.646 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -70,10 +70,10 @@ set_output_delay -clock clk_core -min -0.630 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 8.388 $apb_inputs
-set_input_delay -clock pclk -min 0.349 $apb_inputs
-set_output_delay -clock pclk -max 7.612 $apb_outputs
-set_output_delay -clock pclk -min -0.349 $apb_outputs
+set_input_delay -clock pclk -max 8.407 $apb_inputs
+set_input_delay -clock pclk -min 0.367 $apb_inputs
+set_output_delay -clock pclk -max 7.593 $apb_outputs
+set_output_delay -clock pclk -min -0.367 $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports (clk_core)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.349 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 4.697 $scan_inputs
-set_input_delay -clock clk_core -min 0.630 $scan_inputs
-set_output_delay -clock clk_core -max 3.303 $scan_outputs
-set_output_delay -clock clk_core -min -0.630 $scan_outputs
+set_input_delay -clock clk_core -max 4.715 $scan_inputs
+set_input_delay -clock clk_core -min 0.646 $scan_inputs
+set_output_delay -clock clk_core -max 3.285 $scan_outputs
+set_output_delay -clock clk_core -min -0.646 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

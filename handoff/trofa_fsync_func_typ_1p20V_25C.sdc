@@ -5,8 +5,8 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.927 ns, late 1.027 ns at u_aligner/rec_entries_q[4][49]$_DFF_PN0_/CLK
-#   pclk      early 0.517 ns, late 0.574 ns at u_regs/drop_count[3][6]$_DFFE_PN0P_/CLK
+#   clk_core  early 0.956 ns, late 1.059 ns at u_aligner/m_axis_tdata[0]$_DFFE_PN0P_/CLK
+#   pclk      early 0.535 ns, late 0.595 ns at u_regs/slip_count[0][14]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.777 $carrier_inputs
-set_input_delay -clock clk_core -min 0.927 $carrier_inputs
-set_output_delay -clock clk_core -max 3.173 $stream_outputs
-set_output_delay -clock clk_core -min -0.927 $stream_outputs
+set_input_delay -clock clk_core -max 4.809 $carrier_inputs
+set_input_delay -clock clk_core -min 0.956 $carrier_inputs
+set_output_delay -clock clk_core -max 3.141 $stream_outputs
+set_output_delay -clock clk_core -min -0.956 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -70,10 +70,10 @@ set_output_delay -clock clk_core -min -0.927 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 8.574 $apb_inputs
-set_input_delay -clock pclk -min 0.517 $apb_inputs
-set_output_delay -clock pclk -max 7.426 $apb_outputs
-set_output_delay -clock pclk -min -0.517 $apb_outputs
+set_input_delay -clock pclk -max 8.595 $apb_inputs
+set_input_delay -clock pclk -min 0.535 $apb_inputs
+set_output_delay -clock pclk -max 7.405 $apb_outputs
+set_output_delay -clock pclk -min -0.535 $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports (clk_core)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.517 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.027 $scan_inputs
-set_input_delay -clock clk_core -min 0.927 $scan_inputs
-set_output_delay -clock clk_core -max 2.973 $scan_outputs
-set_output_delay -clock clk_core -min -0.927 $scan_outputs
+set_input_delay -clock clk_core -max 5.059 $scan_inputs
+set_input_delay -clock clk_core -min 0.956 $scan_inputs
+set_output_delay -clock clk_core -max 2.941 $scan_outputs
+set_output_delay -clock clk_core -min -0.956 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks
