@@ -10,7 +10,9 @@ The plan (TROFA-FSYNC Architecture) was checked against the statement of
 work before design work began, by reviewers who had no part in writing it.
 They worked concrete cases through the plan and recomputed its budgets.
 Findings R1 to R19 come from that review. Cases S1 to S6 came from later
-readings of the plan. The table below gives each failing case, its severity,
+readings of the plan. Findings C1 to C5 come from the review of the change to
+six carriers, and cases T1 to T7 from the closure of the six-carrier
+design. The table below gives each failing case, its severity,
 the fix as it now stands in TROFA-FSYNC Specification (or the reason for no
 change), and the test or run that covers it.
 
@@ -250,3 +252,104 @@ change), and the test or run that covers it.
        drain and flushes every lane, while the write stages start no frame.
        The lanes restart with START records, as after a full stop.
      - Bench run short_frames
+   * - C1
+     - The six-carrier trial netlist looked out of line: seven carriers
+       added 5,165 cells to six and eight only 2,956 to seven, and the die
+       area goal had been sized from it.
+     - Major
+     - The die-area goal allows 2.74 to 3.00 mm². Per-unit counts of the
+       six-, seven- and eight-carrier netlists are linear; the flat
+       seven-carrier netlist held about 1,075 extra gates. Six lost no
+       logic. The die is 2.836 mm².
+     - Run r02 (``make carrier-trial``), sign-off goals (die area)
+   * - C2
+     - A carrier that stops in mid-frame halts the bonded stream.
+     - Critical
+     - Already fixed as S2.
+     - Bench run errors
+   * - C3
+     - ``presetn`` alone changes the frame length under running carriers.
+     - Major
+     - Already fixed as S5.
+     - Bench runs enable and reset_apb
+   * - C4
+     - Frame lengths above 2,065 symbols can never be stored.
+     - Major
+     - Already fixed as S1.
+     - Bench run overflow
+   * - C5
+     - Two delay cells on each of 75 port A inputs give 900 hold cells at
+       six carriers, against 350 to 600 budgeted.
+     - Minor
+     - Measured: the six-carrier layout met hold in both modes at every
+       corner with 436 delay cells, and its channels stayed at 42.5% and
+       46.9% with them.
+     - Sign-off slack (hold), ``make check-channels``, run r07
+   * - T1
+     - The first carrier-count trial never placed six carriers, because the
+       floorplan script for two columns of four stopped on the smaller core.
+     - Major
+     - Six carriers placed on a floorplan of two columns of three, and
+       chosen from the measured counts: 32,215 final cells against 37,920
+       at seven and 38,964 placed at eight.
+     - Run r02, run r06
+   * - T2
+     - Without placement regions, global placement put the aligner into the
+       east column's channel and lanes 2 and 3 east of the array.
+     - Major
+     - Placement regions hold each lane, with its read-capture registers,
+       beside its SRAM's pins and the aligner east of the array during
+       global placement. They are released before repair, because a region
+       is closed to all other cells.
+     - Run r06, ``scripts/check_floorplan.py``
+   * - T3
+     - Closure by class: each class's worst path at global route and on the
+       final layout, and an ECO stage on the routed layout.
+     - Major
+     - No class failed. The SRAM read binds setup (+0.53 ns at r06). Port
+       buffers were moved to their pins for true timing views, and the
+       overflow that followed was removed at its cause (channel mouths and
+       column gap).
+     - ``make path-classes``, ECO report, runs r06 and r07
+   * - T4
+     - Own checks on the final six-carrier layout: insertion, skew,
+       crossing skew, utilization, TopMetal2, channel density, divided
+       clock phase, four-state reset, scan shift.
+     - Major
+     - All measured on the final layout.
+     - ``make signoff`` (own checks), run r07
+   * - T5
+     - Five mutants survived at seven carriers, among them an inverted
+       clk_div4 phase, which showed that the bench saw nothing of the
+       divided clocks' fixed phase after reset.
+     - Major
+     - TROFA-FSYNC Interface section 6 gives the clk_core edge of the first
+       bonded beat after rst_n, which the model computes and the bench
+       checks exactly. Tests reach two lock acquisitions and rst_n in each
+       cycle of a configuration handshake, with clk_core running and
+       stopped. 26 of 30 mutants and 19 of 20 in control logic are caught.
+       The four survivors are shown to be invisible at the ports in mode
+       func.
+     - Bench runs divider_phase, reset_core and registers, sign-off
+       mutants
+   * - T6
+     - With ready trickling through a long stall, one buffer might hold
+       frame numbers more than 128 apart without 64 drops in succession.
+     - Major
+     - Directed test at L = 64 with ready high one cycle in five for 200
+       frames and leads of 1,804 and 483 symbols: no misbond, no hang. A
+       head never leads the candidate by more than 63 frames. That a buffer
+       spans at most 127 frames is not proven; if it did not, the release
+       would pause until 64 drops resynchronize the block, without a
+       misbond.
+     - Bench run short_frames
+   * - T7
+     - The RTL bench failed from 4 of 11 random start states.
+     - Medium
+     - The aligner's assertions are disabled in reset. The bench's start
+       gave the divided-domain flops no clear, since their clocks do not
+       run in reset and the RTL models the asynchronous clear on the
+       falling edge of rst_n. The bench now asserts the resets, runs the
+       clocks, and asserts them again before release. Every run passes
+       from 12 random start states.
+     - ``make bench-random``

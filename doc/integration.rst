@@ -6,75 +6,179 @@
 TROFA-FSYNC Integration Notes
 =================================
 
+The block is delivered as the hard macro ``trofa_fsync``, built flat with
+six carriers (``NUM_CARRIERS`` = 6) in IHP SG13G2. It uses Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip. clk_core runs at 120 MHz and
+pclk at 50 MHz, and scan_clk drives every flop in scan shift. The figures
+are those of the final six-carrier layout of run r07, whose sign-off run
+ended with SIGNOFF PASS in both modes at every corner.
+
+.. figure:: layout.png
+   :width: 100%
+
+   Final layout of run r07, north up. The carrier pins (west) and the
+   stream pins (east) are green, and the APB pins (north) and the clock,
+   reset and scan pins (south) are red. The six SRAMs stand in two columns
+   of three.
+
 -----------
 1 Hand-Off
 -----------
 
-The block is delivered as the hard macro ``trofa_fsync``, built flat with
-seven carriers (``NUM_CARRIERS`` = 7). ``make handoff`` writes every view
-into ``build/handoff/`` from the final layout database as it stands, and
-fails when there is none rather than starting a layout. The views are
-listed below.
+1.1 Views
+~~~~~~~~~
+
+``make handoff`` writes every view into ``build/handoff/`` from the final
+layout (``6_final.*`` of the flow, after the ECO). It reads the layout as it
+stands and fails when a file of it is missing, so it never starts a layout
+run. ``make handoff-views`` copies the small views into ``handoff/``, where
+they are committed. The sign-off command compares the committed views with
+a new build, with Liberty figures allowed to differ by 1% or 0.5 ps.
+``make handoff-checksums`` writes the SHA-256 sums of the GDS, the netlists
+and the SPEF files into ``build/handoff/trofa_fsync.sha256`` for the release
+record. The views are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 40 12 48
 
-   * - View
+   * - File
+     - Committed
      - Content
    * - ``trofa_fsync.gds``
-     - Final layout with filler cells, the SRAMs and standard cells merged
+     - No
+     - Final layout with fillers, SRAMs and cells merged
    * - ``trofa_fsync.lef``
-     - Abstract with the pins, and obstructions over every layer that the
-       block uses
-   * - ``trofa_fsync_slow_1p08V_125C.lib``,
-       ``trofa_fsync_typ_1p20V_25C.lib``,
-       ``trofa_fsync_fast_1p32V_m40C.lib``
-     - Timing view of each corner
+     - Yes
+     - Abstract: size, pins on their layers, the TopMetal1 straps as pins
+       ``VDD`` and ``VSS``, obstructions over the whole block on Metal1 to
+       TopMetal1
+   * - ``trofa_fsync_<corner>.lib``
+     - Yes
+     - Timing model of each corner (section 7)
    * - ``trofa_fsync.v``
+     - No
      - Final netlist with the scan chains
+   * - ``trofa_fsync_power.v``
+     - No
+     - Final netlist with the supply pins of every cell, fillers, decaps and
+       antenna diodes included, for the chip's LVS
    * - ``trofa_fsync_<corner>.spef``
-     - Parasitics of each of the three corners
-   * - ``trofa_fsync_func.sdc``, ``trofa_fsync_shift.sdc``
-     - Constraints of the two modes
+     - No
+     - Parasitics of each corner
+   * - ``trofa_fsync_<mode>_<corner>.sdc``
+     - Yes
+     - Constraints of modes ``func`` and ``shift`` at each corner, with the
+       port delays as numbers (section 7.2)
    * - ``insertion_delay.txt``
-     - Clock insertion delay per domain at the slow and fast corners, from
-       the clock reports of the same layout
+     - Yes
+     - Clock insertion delay per domain at the slow and fast corners
 
-Each timing view is written in a session of its own with only its corner's
-libraries loaded, because a session with several corners gave the fast view
-the slow clock-to-output. It is written from the func constraints with
-``set_driving_cell`` removed, since a driving cell would be counted into
-every arc. The fast view uses the SRAM's fast model, which is characterized
-at -55 °C.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` of the kit. The SRAM's fast view, which is characterized
+at -55 °C, stands for the fast corner. Each committed view names its
+generator on its first lines.
 
-The parasitics are extracted once with the platform's rules. The slow and
-fast files scale that capacitance by 1.12 and 0.88, the same spread that the
-sign-off extraction applies, and the typical file keeps it unchanged.
+1.2 Outline
+~~~~~~~~~~~
 
-Both SDC files source the sign-off helper ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival``, which counts the port delays from the mean clock
-arrival at the port registers. The helper is not part of the hand-off. The
-chip owner replaces that line, and the ``at_mean_arrival`` calls that use
-it, with the port delays that it gives the block.
+The outline is given below.
 
----------
-2 Clocks
----------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-clk_core is a 120 MHz input from the chip clock generator, shared with the
-demodulators and the decoder. The block divides it internally into
-clk_div2 and clk_div4 with clock gates, so the chip supplies only clk_core,
-pclk (50 MHz, asynchronous) and, for scan shift, scan_clk (25 MHz).
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 2,061.12 x 1,375.92 µm (2.836 mm²)
+     - run r07
+   * - Core
+     - 2,040.96 x 1,360.80 µm, inset 10.08 µm west and east and 7.56 µm
+       south and north
+     - run r07
+   * - SRAMs
+     - Six ``RM_IHPSG13_2P_512x32_c2_bm_bist``, two columns of three
+     - specification, section 11
 
-The chip's clock tree must balance the block's clk_core pin against the
-neighbours' trees with the insertion delays of ``insertion_delay.txt``.
-The specification allows at most 2.7 ns from the clk_core pin to every
-flop and SRAM clock pin, divided clocks included. The table below gives
-the values of run r04, measured on its routed layout with extracted
-parasitics, at the slow corner with the 5% derate and at the fast corner.
-The ``insertion_delay.txt`` of a hand-off holds the figures of the layout
-that it was taken from.
+-------
+2 Pins
+-------
+
+Signal pins sit on the die edge, 0.2 µm wide and 0.72 µm deep. West and
+east pins are on Metal3, north and south pins on Metal2. Their groups are
+placed as given below, with the spans of pin centres in run r07. The exact
+coordinates are those of the committed LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 29 16
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Placement
+     - Span
+   * - West
+     - ``car_data[8c+7:8c]``, then ``car_valid[c]``, for c = 0 to 5
+     - Metal3
+     - In carrier order from the north, 2.4 µm apart, each carrier centred
+       in its lane's band of its channel's height
+     - y = 276.36 to 1,099.56 µm
+   * - East
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
+     - Metal3
+     - From north to south, bit 0 first, 4.8 µm apart, centred on the die
+       height
+     - y = 587.16 to 788.76 µm
+   * - North
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - Metal2
+     - From west to east, bit 0 first, at most 4.8 µm apart, from 20 µm
+       east of the SRAM array's halo
+     - x = 1,521.12 to 1,914.72 µm
+   * - South
+     - ``clk_core``, ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - 4.8 µm apart, eastwards from ``clk_core``, which lies 40 µm east of
+       the SRAM array, below the clock split point
+     - x = 1,521.12 to 1,617.12 µm
+
+The first cell behind every signal pin lies within 35 µm of the pin, except
+behind the static ``scan_en``, whose first cell is 0.42 mm away (run r07).
+The load of each input is its pin capacitance in the timing models, which
+is that cell and the wire to it. ``m_axis_tuser[3:2]`` are tied low, and
+``pwdata`` bits 15 to 13, 23 to 21 and 31 to 29 reach no register.
+
+------------
+3 Clocks
+------------
+
+3.1 Clock Pins
+~~~~~~~~~~~~~~
+
+The chip supplies clk_core (120 MHz, shared with the demodulators and the
+decoder), pclk (50 MHz, asynchronous to clk_core) and, for scan shift,
+scan_clk (25 MHz). clk_div2 and clk_div4 are made on the block by clock
+gates from clk_core and leave it on no pin. The clk_core pin feeds the scan
+clock mux and the root buffer beside it, and one trunk climbs to the split
+point east of the array, where the clk_core, clk_div2 and clk_div4 branches
+start from three clock gates of one cell. pclk enters through its own scan
+clock mux at the north edge.
+
+3.2 Insertion Delay
+~~~~~~~~~~~~~~~~~~~
+
+The chip balances the clk_core pin against the neighbours' trees with the
+insertion delays below, which are the late arrivals at every flop, latch and
+SRAM clock pin from the block's pin, with extracted parasitics and the 5%
+derate. The specification allows at most 2.7 ns at the slow corner from the
+clk_core pin to every such pin, divided clocks included.
+``insertion_delay.txt`` holds the figures of the layout that it comes from.
 
 .. list-table::
    :header-rows: 1
@@ -86,73 +190,360 @@ that it was taken from.
      - Fast (ns)
    * - clk_core
      - clk_core
-     - 2,570
-     - 1.404 to 1.658
-     - 0.578 to 0.683
+     - 2,268
+     - 1.452 to 1.788
+     - 0.620 to 0.778
    * - clk_div2
      - clk_core
-     - 1,569
-     - 1.644 to 1.784
-     - 0.673 to 0.740
+     - 1,346
+     - 1.653 to 1.769
+     - 0.724 to 0.784
    * - clk_div4
      - clk_core
-     - 1,639
-     - 1.770 to 1.873
-     - 0.715 to 0.752
+     - 1,406
+     - 1.591 to 1.659
+     - 0.702 to 0.741
    * - pclk
      - pclk
-     - 465
-     - 0.973 to 1.004
-     - 0.401 to 0.414
-   * - scan_clk (shift)
+     - 411
+     - 0.945 to 0.977
+     - 0.413 to 0.444
+   * - scan_clk (mode shift)
      - scan_clk
-     - 6,243
-     - 1.715 to 2.184
-     - 0.667 to 0.862
+     - 5,431
+     - 1.748 to 2.084
+     - 0.709 to 0.893
 
-The carrier inputs and ``m_axis_tready`` are budgeted at 3.75 ns of input
-delay and the stream outputs at 4.2 ns of output delay, counted from the
-mean clock arrival at the block's port registers. APB ports are budgeted at
-8 ns against pclk. ``scan_in`` and ``scan_out`` are budgeted at 4 ns against
-clk_core in func, because the chain ends are functional registers, and at
-10 ns against scan_clk in shift. The chip's clock latency to these
-neighbours must follow the same reference.
+The figures are those of run r07. The timing models give the insertion of
+clk_core, over its three domains, and of pclk as the clock pins' minimum
+and maximum clock tree paths, without derate and as a function of the slew
+at the pin.
 
------------------
-3 Power and Metal
------------------
+3.3 Divided Clocks
+~~~~~~~~~~~~~~~~~~
 
-VDD and VSS are vertical TopMetal1 straps, which are the block's supply
-pins. The block uses no TopMetal2, which belongs to the chip. The chip's
-TopMetal2 grid connects to the TopMetal1 straps by vias only. The static
-IR drop limit of 3% per rail is the block's share, measured from its
-TopMetal1 pins. The chip's own drop adds to it.
+clk_div2 and clk_div4 rise on clk_core rising edges, one clock gate later,
+and start in a fixed phase. The first clk_div2 edge is the sixth and the
+first clk_div4 edge the eighth clk_core rising edge after ``rst_n`` rises.
+After a scan shift they are the fourth and the sixth clk_core rising edge
+after ``scan_mode`` falls. ``make divided-clocks`` checks this on the final
+netlist from every state that the divider and the reset synchronizers can
+hold when a reset or a shift starts, and measures the skew between clk_core
+and each divided clock at the crossing registers, with the results below.
 
-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clk_core to clk_div2
+     - -0.072 to 0.100
+     - -0.038 to 0.070
+     - -0.029 to 0.064
+   * - clk_core to clk_div4
+     - -0.161 to 0.007
+     - -0.098 to 0.001
+     - -0.066 to 0.013
+   * - clk_div2 to clk_core
+     - -0.097 to 0.045
+     - -0.067 to 0.040
+     - -0.055 to 0.031
+   * - clk_div4 to clk_core
+     - 0.027 to 0.109
+     - 0.010 to 0.064
+     - -0.004 to 0.034
+
+The skew is the capture clock's arrival less the launch clock's, over every
+pair of registers with a timed path, from run r07. The limit is 0.6 ns. In
+the same run the divided clocks started in the stated phase in all 22 reset
+trials and all 24 scan-shift trials.
+
+-----------------------
 4 Resets and Start-Up
-----------------------
+-----------------------
 
-rst_n and presetn are asserted asynchronously and released synchronously
-inside the block. rst_n must stay low for at least 8 clk_core cycles and
-presetn for at least 3 pclk cycles. After both resets the register file
-holds its defaults with every carrier disabled. Software programs
-FRAME_LEN and the thresholds while every carrier is disabled, then writes
-ENABLE. The stream outputs are cleared asynchronously by rst_n, so a sink
-must discard a packet that rst_n cuts short. The specification's section
-on resets gives the full behaviour of each reset alone.
+Both resets are asserted asynchronously and released synchronously on the
+block. ``rst_n`` clears the clk_core, clk_div2 and clk_div4 logic and the
+divider, and ``presetn`` clears the register file. The minimum lengths are
+given below. They count only cycles in which the clocks run, and a reset
+applied alone must last until both clocks have run that long, because the
+other side must see it.
 
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum
+     - Cycles
+   * - ``rst_n``
+     - 66.7 ns
+     - 8 clk_core cycles, which cover 3 pclk cycles
+   * - ``presetn``
+     - 60 ns
+     - 3 pclk cycles, with clk_core running
+
+At power-up both resets are asserted together. Each side is then cleared
+by its own reset, so both may be released before either clock starts, and
+the clocks may start in either order. The stream outputs are 0 and
+``pready`` is low from the moment a reset is asserted. ``core_rst_n`` rises
+at the second clk_core edge at which ``rst_n`` is high, and ``pready`` at
+the third pclk edge after ``presetn`` rises. After both resets the
+registers hold their reset values with every carrier disabled. Software
+writes FRAME_LEN and the thresholds and then ENABLE, and polls
+STATUS.UPDATING until the core has taken them.
+
+``rst_n`` alone clears the core, whose shadow registers then hold their
+defaults with every carrier disabled. The core requests a reload at once,
+the register file runs one handshake with its current values, and the
+carriers stay disabled until it lands. STATUS.UPDATING is high meanwhile.
+Register values and counters are kept. When ``rst_n`` asserts in
+mid-frame, ``m_axis_tvalid`` falls and the packet in flight ends without
+``m_axis_tlast``, so the sink must drop it.
+
+``presetn`` alone returns the registers to their reset values, and one
+handshake carries them to the core. Traffic continues until the disabled
+enables reach the core, and each lane then stops at its next frame start.
+The interface description, section on resets, gives what each reset shows
+at every port.
+
+-------
 5 Scan
+-------
+
+5.1 Chains
+~~~~~~~~~~
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Each chain takes
+the pclk, clk_div4, clk_div2 and clk_core registers in that order and ends
+on a clk_core register. A lockup latch (``sg13g2_dllrq_1``) sits at each
+change of branch, three per chain. The two divider flops, the two flops of
+the divider clear synchronizer and the two flops of each reset synchronizer
+are off the chains. The chain lengths of run r07 are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan flops in all
+     - 5,387
+   * - Chain length, shortest to longest
+     - 672 to 674
+   * - Lockup latches
+     - 24
+
+5.2 Protocol
+~~~~~~~~~~~~
+
+``scan_mode`` and ``scan_en`` are static within a mode. Both are 0 in func
+and 1 in shift. In shift the clock muxes select scan_clk for the clk_core
+and pclk roots, the divider gates are held open, the reset synchronizers are
+bypassed and the SRAMs' memory enables are held low. A shift runs as
+follows.
+
+1. Hold ``rst_n`` and ``presetn`` high. In shift they reach the flops
+   directly, and a low reset holds the chains cleared.
+2. Raise ``scan_mode`` and ``scan_en``. clk_core and pclk may keep running.
+3. Shift with scan_clk at 25 MHz at most. ``scan_in`` is taken on the rising
+   edge of scan_clk and ``scan_out`` changes after it. The shift SDC gives
+   each port 10 ns outside the block, counted from the mean scan_clk arrival
+   at the block's registers.
+4. Lower ``scan_en``, then lower ``scan_mode`` while clk_core is low. The
+   root clock mux switches without a glitch filter, so a fall while
+   clk_core is high makes a false edge on every branch.
+
+In func, ``scan_in`` and ``scan_out`` are budgeted at 4 ns against clk_core,
+because the chain ends are functional registers. The head of every chain is
+a pclk register, so ``scan_in`` crosses from clk_core to pclk in func, and
+the block's SDC bounds that path by the same 8.333 ns maximum delay as
+every other crossing between the two.
+
+In shift, the stream outputs, ``prdata``, ``pready`` and ``pslverr`` follow
+the registers on the chains and toggle, so the chip must take no beat and
+end no APB transfer while ``scan_mode`` is high. The carrier inputs,
+``m_axis_tready`` and the APB inputs are not read in shift. The SRAM
+contents are not changed by a shift.
+
+--------
+6 Power
 --------
 
-The block has eight scan chains of about 775 flops, from ``scan_in[i]``
-to ``scan_out[i]``, stitched after placement. Each chain runs through the
-pclk, clk_div4, clk_div2 and clk_core registers in that order, with a
-lockup latch at each change, and ends on a clk_core register. In mode
-``shift`` (scan_mode and scan_en high) scan_clk clocks every flop, the
-clock gates are open, the reset synchronizers are bypassed and the SRAMs
-are disabled. The two divider counter flops, the synchronizer that clears
-them and both reset synchronizers stay off the chains, so the divided
-clocks restart in a fixed phase after every shift. scan_mode must fall
-while clk_core is low, because the root clock multiplexer switches from
-scan_clk to clk_core without a glitch filter.
+6.1 Supply Pins
+~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps over the whole core
+height, which are the block's supply pins. The block draws no TopMetal2. The
+straps are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 10.0 µm
+   * - Pitch of each net
+     - 100.0 µm
+   * - First ``VDD`` strap, centre
+     - 40.0 µm east of the core's west edge
+   * - ``VSS`` straps, centre
+     - 50.0 µm east of each ``VDD`` strap
+   * - Straps of each net
+     - 21 ``VDD`` and 20 ``VSS``
+
+The chip's TopMetal2 grid runs horizontally across the block, and every
+crossing of a TopMetal2 stripe with a strap of its own net takes TopVia2
+vias. The straps run the whole core height, so a horizontal stripe at any
+height meets every strap of its net, and the chip's TopMetal2 pitch is free.
+The obstruction of the abstract covers TopMetal1 outside the straps, so no
+chip wire may use TopMetal1 over the block.
+
+6.2 Static IR Drop and Power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail, which in a chip is
+shared out between the block and the chip grid above it, since the drops
+add. The block's share is measured by the sign-off command on the routed
+layout at the typical corner (1.2 V), with the power of the testbench's
+sustained workload, every carrier at full rate, and with each rail fed
+along the whole length of its TopMetal1 straps. The figures are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Power on the workload, typical corner
+     - 25.6 mW
+     - run r07
+   * - Static IR drop, VDD
+     - 0.049% (0.587 mV)
+     - run r07
+   * - Static IR drop, VSS
+     - 0.038% (0.455 mV)
+     - run r07
+
+The chip grid's own drop to the straps comes on top of these figures.
+
+-----------------------------------
+7 Timing Models and Constraints
+-----------------------------------
+
+7.1 Timing Models
+~~~~~~~~~~~~~~~~~
+
+Each Liberty file holds the cell ``trofa_fsync`` at one corner, written from
+the final layout with its extracted parasitics and the func constraints, in
+a session with that corner's libraries alone. It holds the setup and hold
+of the carrier inputs and ``m_axis_tready`` against clk_core, the
+clock-to-output delays of the stream outputs, the setup and hold of the APB
+inputs and the clock-to-output delays of the APB outputs against pclk, and
+clk_core and pclk as clock pins with their minimum period, pulse width and
+insertion. Each clock-to-output arc comes twice, and the group with an
+``sdf_cond`` holds the early delays, which a timer takes for hold.
+
+The setup and hold tables already carry the block's 5% OCV, because they
+were computed with the derate on the block's own data and clock paths. The
+delays, those of the clock tree paths included, are nominal. The chip
+therefore derates the block instance's delays as it derates cells
+(``set_timing_derate -cell_delay``), and must not derate its timing checks.
+
+The scan ports, ``rst_n`` and ``presetn`` are timed in the block by
+exceptions that a model leaves out, so their arcs are not to be used.
+Scan shift is timed with the netlist and the shift SDC.
+
+``make check-models`` compares each model with the block's own timing at
+the slow and fast corners. The block is timed flat with its final netlist,
+the parasitics of the sign-off extraction and ``constraints/func.sdc``, as
+the sign-off command times it. The model is timed as the only instance of a
+netlist, with the hand-off SDC of its corner. The worst setup and hold
+slack of every carrier, ``m_axis_tready``, stream and APB port must agree
+within 20 ps, which is less than half the hold uncertainty of 50 ps. The
+results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Largest difference, slow (ps)
+     - Largest difference, fast (ps)
+   * - Carrier inputs, setup and hold
+     - +4.1
+     - +1.5
+   * - ``m_axis_tready``, setup and hold
+     - +4.0
+     - +1.1
+   * - Stream outputs
+     - +3.0
+     - +0.7
+   * - APB inputs and outputs
+     - +5.3
+     - +2.1
+
+The figures are those of run r07. Each is the model's slack less the
+block's, at the port and check of its row where it is largest in size. A
+model gives the chip's driver the whole pin capacitance as one load, while
+the block's timing sees the resistance of the wire behind the pin. A wire
+of over a millimetre from a pin to its first buffer makes the model later
+by some tens of picoseconds, which is why every port buffer stands at its
+pin (section 2).
+
+7.2 Constraints
+~~~~~~~~~~~~~~~
+
+The block's own SDC counts every port delay from the mean clock arrival at
+that port's registers, through a helper of the sign-off installation. The
+hand-off SDC of each mode and corner holds the same constraints with those
+delays as numbers against the clock at its pin, and reads in any SDC timer.
+Its header gives the early and late arrival of the register that stands
+for the mean. ``make check-models`` also times the flat block with the
+hand-off SDC of each mode, and every port slack must equal that of the
+block's own SDC within 1 ps. In run r07 they differed by at most 0.5 ps.
+
+The budgets are given below. The chip's registers that drive or take these
+ports must be clocked at the mean arrival of the block's port registers,
+which the insertion delays of section 3.2 bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``car_data``, ``car_valid``, ``m_axis_tready``
+     - clk_core
+     - Input 3.75 ns
+     - Input 10 ns (scan_clk)
+   * - Stream outputs
+     - clk_core
+     - Output 4.2 ns
+     - Output 10 ns (scan_clk)
+   * - APB inputs and outputs
+     - pclk
+     - 8 ns each way
+     - 10 ns each way (scan_clk)
+   * - ``scan_in``, ``scan_out``
+     - clk_core in func
+     - 4 ns each way
+     - 10 ns each way (scan_clk)
+
+The SPEF files are those of the sign-off extraction, with the nominal
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+A chip that times the block flat reads the final netlist with the SPEF and
+the hand-off SDC of each corner.
+
+-------------
+8 Open Items
+-------------
+
+The item below stays open for the hand-off of release 1.0.
+
+- The timing models cover mode func. Scan shift at the chip level is timed
+  with the netlist, the SPEF and the shift SDC.

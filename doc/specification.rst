@@ -11,7 +11,7 @@ TROFA-FSYNC Specification
 --------
 
 TROFA-FSYNC is the frame synchronizer and deskew buffer of a microwave
-backhaul modem receiver. It bonds up to seven 40 MHz radio channels
+backhaul modem receiver. It bonds up to six 40 MHz radio channels
 (carriers) into one payload stream. Each carrier's demodulator delivers
 8-bit symbols at up to 30 Msym/s. The block finds the unique word (UW) and
 the frame number on every carrier, stores each carrier's payload in its own
@@ -20,18 +20,47 @@ active carrier as one bonded frame on a 32-bit AXI4-Stream master. An APB
 slave holds the configuration, the lock status and per-carrier counters.
 
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
-seven SRAM macros and about 38,000 placed cells at 120 MHz (37,920 in run
-r04). A partition boundary would add a second clock root inside the
-insertion budget of section 14, and one level of this size places and routes
-in minutes.
+six SRAM macros and about 32,400 placed cells at 120 MHz (32,438 in the
+final layout of run r07). A partition boundary would add a second clock
+root inside the insertion budget of section 14, and one level of this size
+places and routes in minutes.
 
 The carrier count is the RTL parameter ``NUM_CARRIERS``. It was planned at
 8 and is set once, within 6 to 8, to the value whose placed cell count
-after the first synthesis is nearest 31,000. Eight carriers gave 38,964
-placed cells and seven 35,211, and six did not fit the floorplan (run r02),
-so ``NUM_CARRIERS`` is 7. Every lane, SRAM, pin group and register
-scales with it, and the RTL still builds for 6 to 8 carriers. The figures
-in this document are for seven carriers.
+after the first synthesis is nearest 31,000. The carrier-count trial of run
+r02 settled it at 6, with the placed counts given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 20 20
+
+   * - Carriers
+     - Synthesized cells
+     - Detailed placement
+     - Final layout
+     - Run
+   * - 6
+     - 26,840
+     - 32,323
+     - 32,438
+     - r02, r07
+   * - 7
+     - 31,547
+     - 35,211
+     - 37,920
+     - r02, r04
+   * - 8
+     - 34,503
+     - 38,964
+     - not routed
+     - r01
+
+Six carriers come nearest 31,000 at every stage, so ``NUM_CARRIERS`` is 6.
+Synthesis keeps each unit whole, so every cell name carries its unit, and
+the trial of run r02 showed that the six-carrier netlist lost no logic.
+Every lane, SRAM, pin group and register scales with the count. The RTL
+builds for 6 to 8 carriers, and the floorplan scripts place six. The
+figures in this document are for six carriers.
 
 The units are listed below in data-flow order, from the carrier pins on the
 west edge to the stream pins on the east edge. One lane (packer, correlator,
@@ -441,7 +470,7 @@ so that its load stays off the loop.
 ``B_DOUT`` of lane c is captured in ``capture_data[c]`` at the clk_core
 edge after the SRAM's read edge. These registers are placed at the macro's
 pins because the macro's clock-to-output leaves no room for wire or logic.
-The seven-way select follows in the next cycle into the select register,
+The six-way select follows in the next cycle into the select register,
 which also carries the beat's keep, last and user bits.
 
 The output buffer holds eight beats. A beat passes from the select register
@@ -572,8 +601,8 @@ on the divider's phase, and the table shows both.
 
 The latency is 31 or 32 cycles, which leaves 5 or 4 cycles of margin. The
 write stage loads a completed word into its port A registers at the edge
-that takes its last symbol. The testbench measured 31 and 32 cycles in
-sign-off run r04.
+that takes its last symbol. The testbench measured 32 cycles in every
+frame of the six-carrier build in sign-off run r07.
 
 The UW may end in any byte of a packer word. The write stage builds its
 words from single symbols, and frames are published from the prediction, so
@@ -654,9 +683,9 @@ times, which is 204 µs at L = 64.
 ~~~~~~~~~~~~~~
 
 Each carrier is absorbed at its full rate of 240 Mb/s (30 Msym/s of 8
-bits) with no symbol lost or reordered, or 7 x 240 = 1,680 Mb/s for seven
+bits) with no symbol lost or reordered, or 6 x 240 = 1,440 Mb/s for six
 carriers. The stream carries the payload share (L-17)/L of that rate.
-Seven carriers need 7W beats per frame time of 4L cycles, at most 0.44
+Six carriers need 6W beats per frame time of 4L cycles, at most 0.37
 beat per cycle, and the stream drains one beat per cycle while
 ``m_axis_tready`` is high.
 
@@ -993,8 +1022,9 @@ clk_div2 and port B reads on clk_core. The tied pins are given below.
 
 ``A_DLY`` and ``B_DLY`` must be 1, as the macro's datasheet requires.
 Neighbouring tied pins of a macro share one tie cell, eight pins at most,
-because one cell for each of the 256 tied pins would cost about 1,800 cells
-for seven macros. ``A_MEN`` and ``B_MEN`` are the write stage's and the
+because one cell for each of the 256 tied pins would cost 1,536 cells for
+six macros. The floorplan shares the tied pins of the six macros out to 261
+tie cells (run r07). ``A_MEN`` and ``B_MEN`` are the write stage's and the
 aligner's enables gated with ``!scan_mode``.
 
 The macro has no conflict handling, and a read of a word on its write edge
@@ -1014,8 +1044,29 @@ Hold binds at port A. The macro asks for about 1.0 ns of hold on ``A_DIN``
 and 0.85 to 0.97 ns on the address pins at the slow corner (about 0.35 ns
 at the fast corner), and its port A registers sit beside it on the same
 clock. Each of the 43 driven port A inputs per macro (``A_DIN``,
-``A_ADDR``, ``A_WEN``, ``A_MEN``) takes one or two delay cells, up to about
-600 cells for seven macros, which the cell and area budgets carry.
+``A_ADDR``, ``A_WEN``, ``A_MEN``) takes one or two delay cells, and the cell
+and area budgets carry 350 to 600 of them. The final layout of run r07
+holds the 436 delay cells given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cell
+     - Count
+     - Area (µm²)
+   * - ``sg13g2_dlygate4sd1_1``
+     - 86
+     - 1,248
+   * - ``sg13g2_dlygate4sd2_1``
+     - 61
+     - 885
+   * - ``sg13g2_dlygate4sd3_1``
+     - 289
+     - 4,719
+   * - Total
+     - 436
+     - 6,853
 
 ------------
 12 Floorplan
@@ -1036,9 +1087,10 @@ move the figure.
    \quad W_{core} = \sqrt{1.5 \cdot A_{core}},
    \quad H_{core} = W_{core} / 1.5
 
-N is the carrier count. The synthesized netlist at seven carriers holds
-0.659 mm² of cells with scan flops counted, and the seven SRAMs take
-1.055 mm². The resulting sizes are given below.
+N is the carrier count. The synthesized netlist at six carriers holds
+26,834 cells, of which 5,393 flops are counted as ``sg13g2_sdfrbp_1``, in
+0.566 mm². The six SRAMs take 0.904 mm². The resulting sizes are given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1047,15 +1099,16 @@ N is the carrier count. The synthesized netlist at seven carriers holds
    * - Item
      - Value
    * - Core
-     - 2,199.84 µm x 1,466.64 µm, 388 rows of 3.78 µm
+     - 2,040.96 µm x 1,360.80 µm, 360 rows of 3.78 µm, 4,252 sites
    * - Die
-     - 2,220.00 µm x 1,481.76 µm (3.29 mm²)
+     - 2,061.12 µm x 1,375.92 µm (2.836 mm²)
    * - Core inset from the die edge
      - 10.08 µm west and east, 7.56 µm south and north
    * - Utilization at the floorplan, flops as scan flops
-     - 53.1%
+     - 52.93%
 
-The utilization is measured by ``scripts/check_utilization.py``
+The die is within the specification's goal of 2.74 to 3.00 mm² on die
+area. The utilization is measured by ``scripts/check_utilization.py``
 (``make check-utilization``) from the synthesized netlist and the
 floorplan's core. The outline is recomputed from the synthesized netlist
 and frozen at RTL freeze.
@@ -1063,12 +1116,14 @@ and frozen at RTL freeze.
 12.2 Macro Placement
 ~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs are placed in two columns of four slots in the western two thirds
-of the core. Rows are paired so that two rows face each other across one
-horizontal channel. The upper row of a pair is placed R0 with its pins down
-and the lower row MX with its pins up, so carriers 0 to 3 face the upper
-channel and carriers 4 to 6 the lower one. The slots are given below from
-the north, with the lower edge of each row in die coordinates.
+The SRAMs are placed in two columns of three in the western part of the
+core. The two upper rows face each other across the upper channel, which
+serves lanes 0 to 3. The upper row is placed R0 with its pins down and the
+middle row MX with its pins up. The bottom row is placed MX on the core's
+south edge and faces the lower channel above it, which serves lanes 4 and
+5. The north side of the lower channel is the back of the middle row, which
+has no pins. The rows are given below from the north, with the lower edge
+of each row in die coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -1079,50 +1134,111 @@ the north, with the lower edge of each row in die coordinates.
      - Lower edge (µm)
      - Faces
      - West column (x = 10.08 µm)
-     - East column (x = 755.52 µm)
+     - East column (x = 795.36 µm)
    * - 1
      - R0
-     - 1,254.43
+     - 1,148.59
      - Upper channel, from above
      - Lane 0
      - Lane 2
    * - 2
      - MX
-     - 770.88
+     - 461.16
      - Upper channel, from below
      - Lane 1
      - Lane 3
    * - 3
-     - R0
-     - 491.11
-     - Lower channel, from above
-     - Lane 4
-     - Lane 6
-   * - 4
      - MX
      - 7.56
      - Lower channel, from below
+     - Lane 4
      - Lane 5
-     - Empty
 
-The eighth slot, in the south-east, holds lane 7 when ``NUM_CARRIERS`` is 8
-and stays empty with seven carriers. The lower channel then opens there onto
-the strip of the clock trunk.
+Rows 1 and 3 touch the north and south core edges, and the west column
+touches the west core edge. Every macro has a halo of 20 µm, and the two
+columns stand 100 µm apart, which leaves 60 µm of rows between the halos.
+The column gap is the only vertical passage between the two channels west
+of the array. A gap of 60 µm left 20 µm of rows, and global routing
+overflowed in it beside the pin edges of rows 2 and 3 (run r06). The two
+channels share the free height in proportion to their lanes (4 to 2), so
+that every lane has the same channel area beside its SRAM's pins. Their
+heights are given below.
 
-Rows 1 and 4 touch the north and south core edges, and the west column
-touches the west core edge. Every macro has a halo of 20 µm. The two columns
-stand 60 µm apart, and the two middle rows stand back to back with the same
-60 µm gap, which leaves a 20 µm strip between the halos for the clock and
-power straps. Each channel is 263.8 µm high between macros and 223.8 µm
-between halos. The array ends 1,430.9 µm east of the west core edge, at
-x = 1,441.0 µm. The floorplan script stops when a channel would be under
-120 µm or the array would reach past the western two thirds, which with
-seven SRAMs happens below about 0.57 mm² of cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-No placement region is set for the logic. Each lane's cells gather in its
-channel beside its SRAM's pins, and the aligner, output buffer and register
-file lie in the eastern third, between the array and the stream and APB
-pins.
+   * - Channel
+     - Lanes
+     - Between macros (µm)
+     - Between halos (µm)
+   * - Upper
+     - 0 to 3
+     - 467.66
+     - 427.66
+   * - Lower
+     - 4 and 5
+     - 233.83
+     - 193.83
+
+The array ends at x = 1,480.85 µm, so the two columns take 72% of the core
+width. The region east of the array's halo is about 550 µm wide, from
+x = 1,500.85 to 2,051.04 µm, and holds the aligner, the output buffer, the
+shadow and the register file. The floorplan script stops when a channel
+would be under 120 µm or less than 400 µm would remain east of the array.
+
+The lanes and the aligner are steered by placement regions during global
+placement. The regions are set once the power grid is built and released
+after global placement, before repair, the clock tree and scan stitching.
+A region is closed to every cell outside it, and the repair, hold, clock
+and lockup cells must stand beside the cells that they serve. Lane region
+c holds every cell of ``g_lane[c]`` and the aligner's read-capture
+registers ``capture_data[c]``, because the SRAM read leaves about 1 ns for
+the wire to them. In the upper channel the two facing lanes share the
+height at its middle, and the two columns' regions meet midway across the
+column gap. The regions are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - Region
+     - Cells
+     - Lower left (µm)
+     - Upper right (µm)
+   * - lane_0
+     - ``g_lane[0]``, ``capture_data[0]``
+     - (10.1, 914.8)
+     - (745.5, 1,128.6)
+   * - lane_1
+     - ``g_lane[1]``, ``capture_data[1]``
+     - (10.1, 700.9)
+     - (745.5, 914.8)
+   * - lane_2
+     - ``g_lane[2]``, ``capture_data[2]``
+     - (745.5, 914.8)
+     - (1,500.8, 1,128.6)
+   * - lane_3
+     - ``g_lane[3]``, ``capture_data[3]``
+     - (745.5, 700.9)
+     - (1,500.8, 914.8)
+   * - lane_4
+     - ``g_lane[4]``, ``capture_data[4]``
+     - (10.1, 247.3)
+     - (745.5, 441.2)
+   * - lane_5
+     - ``g_lane[5]``, ``capture_data[5]``
+     - (745.5, 247.3)
+     - (1,500.8, 441.2)
+   * - aligner
+     - The rest of ``u_aligner``, ``u_shadow`` and ``u_regs``
+     - (1,520.8, 7.6)
+     - (2,051.0, 1,368.4)
+
+Without the regions, global placement put the aligner into the east
+column's part of the upper channel, with its registers between x = 828 and
+1,403 µm, and the registers of lanes 2 and 3 east of the array, between
+x = 1,580 and 1,820 µm (run r06, with the 60 µm column gap).
 
 12.3 Pins
 ~~~~~~~~~
@@ -1139,32 +1255,54 @@ north and south edges on Metal2.
      - Placement
    * - ``car_data``, ``car_valid``
      - West
-     - In carrier order from the north. The nine pins of a carrier lie
-       2.4 µm apart, centred in one quarter of its channel's height
+     - In carrier order from the north. The upper channel's height is split
+       into four bands for lanes 0 to 3 and the lower channel's into two
+       for lanes 4 and 5. The nine pins of a carrier lie 2.4 µm apart,
+       centred in its band (``car_data[0]`` at y = 1,099.73 µm,
+       ``car_valid[5]`` at y = 276.19 µm)
    * - ``m_axis_*``
      - East
-     - 4.8 µm apart, centred on the edge
+     - 4.8 µm apart, centred on the core, from ``m_axis_tdata[0]`` at
+       y = 788.76 µm down to ``m_axis_tready`` at y = 587.16 µm
    * - APB ports, ``pclk``, ``presetn``
      - North
-     - 4.8 µm apart from x = 1,497 µm eastwards, 20 µm inside the eastern
-       third
+     - 4.8 µm apart over the region east of the array, starting 40 µm
+       east of it, from x = 1,521.06 µm (``pclk``) to 1,914.66 µm
+       (``pslverr``)
    * - ``clk_core``
      - South
-     - x = 1,481 µm, 40 µm east of the array, below the split point
+     - x = 1,521.06 µm, below the clock split point
    * - ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - South
      - In that order, 4.8 µm apart east of ``clk_core``, up to
-       x = 1,577 µm
+       x = 1,617.06 µm
+
+After global placement, a port buffer that is the only cell on a signal
+pin's net is moved to its pin, and an input's buffer becomes
+``sg13g2_buf_8``, which drives the whole wire to its loads. The wire behind
+a pin therefore lies inside the block, where the timing models of the
+hand-off see it. Global placement had left the carrier input buffers 0.3 to
+1.6 mm from their pins, and the models then missed up to 88 ps of that wire
+(run r06). The cells of the clock root and the scan port buffers, which
+scan stitching places at their pins, stay where they are. Later repair may
+still resize a port buffer or add a hold delay cell at its pin. In the
+final layout of run r07 the first cell behind every carrier, stream and APB
+pin lies within 35 µm of the pin.
 
 12.4 Channel Density
 ~~~~~~~~~~~~~~~~~~~~
 
 The lanes hold most of the cells, so the channels are far denser than 53%.
 The budget keeps each channel below 70%, counting its clock, hold and tie
-cells. Each channel is 224 µm high between halos and runs 1,451 µm to the
-east end of the array's halo, or 0.325 mm². The upper channel holds four
-lanes and binds. Its budget is given below.
+cells. One lane's cells, with scan flops counted and its read-capture
+registers included, take about 61,600 µm² (61,457 to 61,757 µm² in the
+synthesized netlist). Both channels run 1,490.8 µm from the west core edge
+to the east end of the array's halo. The upper channel is 427.7 µm high
+between halos (0.6375 mm²), and its four lanes take 0.2464 mm² (38.7%). The
+lower channel is 193.8 µm high (0.2890 mm²), and its two lanes take
+0.1233 mm² (42.7%). The lower channel therefore binds, and its budget is
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -1173,31 +1311,53 @@ lanes and binds. Its budget is given below.
    * - Item
      - Area (mm²)
      - Share
-   * - Lane cells, scan flops counted, including read-capture registers
-     - 0.2139
-     - 65.9%
-   * - Clock buffers, one per seven sinks for about 2,700 sinks
-     - 0.0077
-     - 2.4%
-   * - Hold delay cells at port A, 4 x 43 inputs x 2 cells
-     - 0.0056
-     - 1.7%
-   * - Shared tie cells
-     - 0.0001
-     - 0.0%
+   * - Lane cells of lanes 4 and 5, scan flops counted, including
+       read-capture registers
+     - 0.1233
+     - 42.7%
+   * - Clock buffers of about 20 µm², one per seven sinks for about 1,160
+       sinks
+     - 0.0033
+     - 1.1%
+   * - Hold delay cells at port A, 2 x 43 inputs x 2 cells
+     - 0.0028
+     - 1.0%
+   * - Shared tie cells, 87 of the 261
+     - 0.0006
+     - 0.2%
    * - Total
-     - 0.2273
-     - 70.0%
+     - 0.1300
+     - 45.0%
 
-Each lane may thus take 0.053 mm² in its channel. Lane cells beyond that
-must lie past the array's east end, where the channel opens onto the
-eastern third. ``scripts/channel_density.py`` measures each channel's cell
-area, fill and decap cells aside, and fails above 70%; CI runs it on the
-globally placed design. On the layout of run r04 it read 43.7% in the
-upper channel and 50.0% in the lower one. In run r03, global
-routing overflowed only at the mouth of the lower channel, beside the pin
-column of lane 6's SRAM, until the routing capacity of Metal2 to Metal5
-was adjusted.
+The same items bring the upper channel to 40.8%. Each lane in the lower
+channel may grow to 0.098 mm² before that channel reaches 70%.
+``scripts/channel_density.py`` measures each channel's cell area, fill and
+decap cells aside, and fails above 70%. CI runs it on the globally placed
+design. Its readings on the layout of run r07 are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Layout of run r07
+     - Upper channel
+     - Lower channel
+   * - After detailed placement
+     - 41.0%
+     - 45.3%
+   * - Final layout
+     - 42.5%
+     - 46.9%
+
+The measured density is above the budget mainly because of the buffers
+that repair adds, which the budget does not list. They take about 3% of the
+lower channel in the final layout of run r07.
+
+Every wire between the lanes and the aligner leaves its channel at the
+east mouth. Global routing overflowed horizontally there in run r06 while
+it held back half of the Metal2 and Metal3 tracks for pin access, which
+detailed routing did not need. It now holds back 35% of them, and with the 100 µm column gap
+the six-carrier layout routes with no overflow (run r07).
 
 -------------
 13 Power Grid
@@ -1243,7 +1403,9 @@ Metal4, Metal4 to Metal5 and Metal5 to TopMetal1.
 
 Over each SRAM the core stripes stop, and the macro gets its own Metal5
 stripes, given below. They cross its Metal4 supply pins and join the
-TopMetal1 straps above.
+TopMetal1 straps above. The SRAM grid is defined once per orientation. The
+R0 grid serves row 1, and the MX grid, with its stripes mirrored, serves
+rows 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -1270,8 +1432,8 @@ TopMetal1 straps above.
 The static IR drop limit is 3% per rail. It is analysed at the typical
 supply of 1.2 V, so the limit is 36 mV on VDD and 36 mV on VSS, measured
 from the TopMetal1 pins. The measured drop is the figure of the sign-off
-run's IR check on the routed layout, which read 0.04% on each rail in run
-r04.
+command's IR check on the routed layout. In sign-off run r07 it read
+0.049% (0.587 mV) on VDD and 0.038% (0.455 mV) on VSS at 25.6 mW.
 
 -------------
 14 Clock Tree
@@ -1280,12 +1442,12 @@ r04.
 14.1 Root
 ~~~~~~~~~
 
-The middle of the core lies between SRAM rows, so the clk_core tree splits
-just east of the array, at the height of the gap between the middle rows.
-The split point is at (1,462.9 µm, 740.9 µm), past the array's halo. The
-clk_core pin is on the south edge at x = 1,481 µm, 40 µm east of the array.
-The root is built by hand from the cells below, which are placed and fixed
-before the tree is built.
+The clk_core tree splits just east of the array's halo, level with the
+centre of the middle SRAM row, which stands between the two channels. The
+split point is at (1,502.8 µm, 571.0 µm). The clk_core pin is on the south
+edge at x = 1,521.06 µm, below the split point, so the trunk rises
+563.4 µm. The root is built by hand from the cells below, which are placed
+and fixed before the tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -1302,7 +1464,7 @@ before the tree is built.
    * - ``sg13g2_buf_16``
      - ``u_clkrst/u_core_root``
      - First row, at the clk_core pin
-     - The 734 µm trunk to the three clock gates
+     - The 563 µm trunk to the three clock gates
    * - ``sg13g2_slgcp_1``
      - ``u_clkrst/u_icg_core``, ``u_icg_div2``, ``u_icg_div4``
      - At the split point, one row apart
@@ -1325,33 +1487,34 @@ before the tree is built.
      - Beside the pclk mux
      - The pclk mux's scan_clk input
 
-The root buffer drives the trunk to the split point directly, because a
-repeater on the trunk was 0.13 ns slower in run r03. The tree builder builds
-each of the three branches below its branch buffer, and the pclk branch
-below its mux, with a fanout of at most 8 and a skew bound of 0.15 ns.
+The trunk gets one strong buffer for each 800 µm of rise. The rise of
+563.4 µm is under that, so the root buffer drives the trunk with no trunk
+buffer. The tree builder builds each of the three branches below its
+branch buffer, and the pclk branch below its mux, with a fanout of at most
+8 and a skew bound of 0.15 ns.
 
-Each SRAM's ``B_CLK`` is then taken two levels higher in its branch, so
-that it arrives 0.16 to 0.25 ns before the clock of its capture registers
-(run r03). Without this it arrived up to 35 ps after them, against the rule
-of section 11. The early ``B_CLK`` pins are the reason for clk_core's skew
-of 0.31 ns in the table of section 14.2.
+Each SRAM's ``B_CLK`` is then moved up its branch to the first net of the
+same polarity that has room under the fanout limit, so that it arrives no
+later than the clock of its capture registers, as section 11 requires.
 
 In mode shift, scan_clk reaches the pclk mux through one delay cell,
-because the pclk branch is about 0.6 ns shorter than the core branches and
-every register shares the shift clock. The delay cell took the shift-mode
-skew from 0.85 to 0.17 ns (run r03).
+because the pclk branch is far shorter than the core branches and every
+register shares the shift clock. In func at the slow corner, pclk arrives
+at 0.945 to 0.977 ns and clk_core at 1.452 to 1.788 ns (run r07). With the
+delay cell, the shift-mode skew over all 5,431 sinks is 0.336 ns at the
+slow corner (run r07).
 
 14.2 Insertion Delay
 ~~~~~~~~~~~~~~~~~~~~
 
-The farthest sinks lie at the west ends of the channels, about 2.6 mm of
-clock wire from the pin (0.73 mm to the split point, 0.4 mm to a channel's
-east end and 1.43 mm along it). The specification's insertion limit is
-2.7 ns from the clk_core pin to every flop and SRAM clock pin, divided
-clocks included, judged at the slow corner with the 5% derate. The budget
-below is derived from this root. The cell delays in the basis column are
-read from the slow liberty at the loads given, and the budgets include the
-derate.
+The farthest sinks lie at the west end of lane 0, about 1,490 µm west and
+530 µm north of the split point. They are about 2.6 mm of clock wire from
+the pin (0.56 mm of trunk to the split point and about 2.0 mm from there).
+The specification's insertion limit is 2.7 ns from the clk_core pin to
+every flop and SRAM clock pin, divided clocks included, judged at the slow
+corner with the 5% derate. The budget below is derived from this root. The
+cell delays in the basis column are read from the slow liberty at the loads
+given, and the budgets include the derate.
 
 .. list-table::
    :header-rows: 1
@@ -1365,15 +1528,15 @@ derate.
        0.1 pF, 0.17 ns
      - 0.45
    * - Trunk up the east strip to the split point
-     - 0.73 mm of wire behind the root buffer, no repeater
-     - 0.30
+     - 0.56 mm of wire behind the root buffer, no repeater
+     - 0.20
    * - Clock gate and its branch buffer
      - ``sg13g2_slgcp_1`` into 30 fF, 0.27 ns, and ``sg13g2_buf_16``,
        0.18 ns
      - 0.50
    * - Branch to the farthest sink
-     - 1.85 mm, about six levels of fanout 8
-     - 1.15
+     - 2.0 mm, about six levels of fanout 8
+     - 1.25
    * - Planned insertion at the first tree
      -
      - 2.40
@@ -1385,39 +1548,88 @@ derate.
      - 2.70
 
 The floorplan is reworked if the first tree exceeds 2.4 ns. A stock tree on
-a stand-in of this floorplan gave 2.7 to 3.45 ns, with 0.48 ns spent in the
-mux driving a long trunk and 0.68 ns in a weak gate driving a long net.
+a stand-in of the planned eight-SRAM floorplan gave 2.7 to 3.45 ns, with
+0.48 ns spent in the mux driving a long trunk and 0.68 ns in a weak gate
+driving a long net, which is why the root is built by hand.
 
-The insertion delays measured on the routed layout of run r03 are given
-below, with extracted parasitics at the slow corner and the 5% derate.
+The insertion delays measured on the final layout of run r07 are given
+below, with extracted parasitics and the 5% derate (``make check-clock``).
+Domains clk_core to pclk are in mode func, and scan_clk in mode shift.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 26 16 26 16
 
    * - Domain
-     - Insertion (ns)
-     - Skew (ns)
+     - Slow (ns)
+     - Skew, slow (ns)
+     - Fast (ns)
+     - Skew, fast (ns)
    * - clk_core
-     - 1.596 to 1.906
-     - 0.310
+     - 1.452 to 1.788
+     - 0.336
+     - 0.620 to 0.778
+     - 0.158
    * - clk_div2
-     - 1.732 to 1.840
-     - 0.108
+     - 1.653 to 1.769
+     - 0.116
+     - 0.724 to 0.784
+     - 0.059
    * - clk_div4
-     - 1.754 to 1.850
-     - 0.096
+     - 1.591 to 1.659
+     - 0.067
+     - 0.702 to 0.741
+     - 0.039
+   * - pclk
+     - 0.945 to 0.977
+     - 0.032
+     - 0.413 to 0.444
+     - 0.031
+   * - scan_clk
+     - 1.748 to 2.084
+     - 0.336
+     - 0.709 to 0.893
+     - 0.185
 
-The largest delay, 1.906 ns, is below the 2.4 ns at which the floorplan
-would be reworked, so the floorplan stood.
+The largest delay, 1.788 ns in func and 2.084 ns in shift, is below the
+2.4 ns at which the floorplan would be reworked, so the floorplan stood.
 
 Skew must stay within 0.6 ns inside each domain and between clk_core and
 each divided clock at the crossing registers. The three branches share the
 root and have the same gate and buffer, so the crossing skew comes only
-from the branches below the split point. The pclk and scan_clk trees are
-balanced only within themselves. Insertion per domain, skew, crossing skew
-and clock-pin slew are measured on the final layout at both corners and in
-both modes by ``make check-clock``, because the sign-off command does not
-report them.
+from the branches below the split point. Crossing skew is the capture
+register's clock arrival less the launch register's, over every pair of
+registers that a crossing path joins. The values measured on the same
+layout are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Crossing
+     - Slow (ns)
+     - Fast (ns)
+   * - clk_core to clk_div2
+     - -0.072 to 0.100
+     - -0.029 to 0.064
+   * - clk_div2 to clk_core
+     - -0.097 to 0.045
+     - -0.055 to 0.031
+   * - clk_core to clk_div4
+     - -0.161 to 0.007
+     - -0.066 to 0.013
+   * - clk_div4 to clk_core
+     - 0.027 to 0.109
+     - -0.004 to 0.034
+
+The worst slew on the clock tree in func is 0.209 ns at the slow corner, at
+an SRAM's ``B_CLK``, and 0.127 ns at the fast corner. In shift it is
+0.265 ns and 0.145 ns, at the input of ``clock_scan_delay`` (run r07).
+
+The pclk and scan_clk trees are balanced only within themselves. Insertion
+per domain, skew, crossing skew and clock-pin slew are measured on the
+final layout at both corners and in both modes by ``make check-clock``,
+because the sign-off command does not report them.
 
 -------
 15 Scan
@@ -1431,21 +1643,25 @@ The reset synchronizers are bypassed in shift and load ones from their tied
 inputs, so the divided clocks restart in one phase after every shift
 (section 7.3).
 
-Eight chains of about 775 flops, from ``scan_in[i]`` to ``scan_out[i]``,
-are stitched by location after global placement. Within each chain the
-flops run by clock branch in the order pclk, clk_div4, clk_div2 and
-clk_core. Every chain thus ends on a clk_core register, as ``scan_out`` is
-timed on clk_core in mode func. Each branch is ordered along bands that
-run east and west in turn, and each chain takes one piece of every branch,
-so chain lengths differ by one or two flops. The two stages of a
-synchronizer stay next to each other in their chain, first stage first.
+The 5,387 scan flops form eight chains of 672 to 674 flops, from
+``scan_in[i]`` to ``scan_out[i]``, stitched by location after global
+placement (run r07). Within each chain the flops run by clock branch in the
+order pclk, clk_div4, clk_div2 and clk_core. Every chain thus ends on a
+clk_core register, as ``scan_out`` is timed on clk_core in mode func. Each
+branch is ordered along bands that run east and west in turn, and each
+chain takes one piece of every branch, so chain lengths differ by one or
+two flops at most. The two stages of a synchronizer stay next to each other
+in their chain, first stage first.
 
 A lockup latch (``sg13g2_dllrq_1``) sits at each change of branch, three
-per chain and 24 in all. It is open while the launching branch's clock is
-low. In mode shift every branch runs on scan_clk, and a direct hop between
-branches was seen to fail hold by up to 0.67 ns. Hold is repaired with the
-shift constraints as well as the func ones, because ``scan_en`` is 0 in
-func and hides these paths there.
+per chain and 24 in all (run r07). It is open while the launching branch's
+clock is low. In mode shift every branch runs on scan_clk, and a direct hop
+between branches was seen to fail hold by up to 0.67 ns. Hold is repaired
+with the shift constraints as well as the func ones, because ``scan_en`` is
+0 in func and hides these paths there. ``scripts/check_floorplan.py`` counts
+the chains, their lengths and the lockup latches on the layout, and fails a
+chain in which a synchronizer's first stage is not followed by its own
+second stage.
 
 No chain ends on a synchronizer stage or on an SRAM capture register
 (``capture_data``), which loads unknown data after reset. ``scan_in`` and

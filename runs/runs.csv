@@ -4,3 +4,5 @@ r02,2026-12-25,2e0b3e5,7,detailed placement,,,,,,653215,35211,r02_carrier_count.
 r03,2026-12-25,c9f933e,7,GDS,0.955,0.000,0.046,0,0,713342,37794,r03_first_route.rst
 r04,2026-12-25,1dc04b0,7,sign-off,0.932,0.000,0.017,0,0,715935,37920,r04_signoff.rst
 r05,2026-12-25,1dc04b0,7,CI (global placement),,,,,,,,r05_ci.rst
+r06,2026-12-25,7771edc,6,GDS and sign-off trial,0.534,0.000,0.060,0,0,617580,32215,r06_six_carrier_layout.rst
+r07,2026-12-25,5df8127,6,sign-off (release 1.0),0.540,0.000,0.042,0,0,620278,32438,r07_release.rst
