@@ -31,7 +31,7 @@ table and the records.
 | Setup in shift, slow | 40 ns | +17.21 ns | sign-off slack |
 | Insertion delay from the clk_core pin | at most 2.7 ns | 1.45 to 1.79 ns (func, slow), 2.08 ns in shift | `make check-clock` |
 | Skew within a domain | at most 0.6 ns | 0.336 ns worst (clk_core, slow) | `make check-clock` |
-| Skew clk_core to divided clocks at crossings | at most 0.6 ns | 0.161 ns worst (slow), 0.066 ns (fast) | `make divided-clocks` |
+| Skew clk_core to divided clocks at crossings | at most 0.6 ns | 0.161 ns worst (slow), 0.098 ns (typical), 0.066 ns (fast) | `make divided-clocks` |
 | Divided clocks in fixed phase | after reset and scan shift | 46 of 46 trials on the final netlist | `make divided-clocks` |
 | Input delay, carriers and ready | 3.75 ns | in the SDC, met | sign-off sdc, slack |
 | Output delay, stream | 4.2 ns | in the SDC, met | sign-off sdc, slack |
