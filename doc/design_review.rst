@@ -148,7 +148,8 @@ change), and the test or run that covers it.
      - Major as raised
      - Not changed. The statement of work accepts 6 to 8 carriers after
        trial synthesis and sets the throughput per carrier. The first
-       synthesis did set seven carriers (1,680 Mb/s).
+       trial set seven carriers (1,680 Mb/s), and the completed trial six
+       (1,440 Mb/s).
      - Synthesis cell count (run r02), bench run workload
    * - R15
      - On a stand-in floorplan a stock tree gave 2.70 to 3.45 ns of

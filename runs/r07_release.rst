@@ -5,7 +5,8 @@ r07 Release 1.0 Sign-off
 Run r07 is ``make signoff SIGNOFF_ARGS=--record`` at commit 5df8127, from
 the layout that the committed flow builds: synthesis to GDS with the ECO
 stage, the hand-off views, the sign-off command on every check and the
-project's own checks. It is the release run of release 1.0. It ended
+project's own checks. It is the release run of release 1.0, repeated from a
+clean clone of the release head in run r08. It ended
 ``make signoff: PASS`` after 42 minutes on eight threads, and the figures
 below come from it.
 
