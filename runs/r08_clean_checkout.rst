@@ -1,6 +1,6 @@
-===================================
+====================================
 r08 Release Check from a Clean Clone
-===================================
+====================================
 
 Run r08 repeated ``make signoff`` in a fresh clone of commit 4875c2b, the
 head that holds release 1.0, with an empty build folder and without
