@@ -497,9 +497,25 @@ and each write stage then drops frames until reads make room again. After
 about 128 such drops, the number of the next frame stored looks older than
 the candidate. The aligner would discard new frames as stale, bond frames
 256 apart, or wait for a number that looks unpublished, and the stream
-could stop. A buffer holds at most 43 frames, so a lane that has dropped
-fewer than 64 frames in succession stays within 43 + 64 = 107 frames of
-the candidate. At the 64th drop the lanes are therefore resynchronized.
+could stop. At the 64th drop in succession the lanes are therefore
+resynchronized.
+
+A lane's head, its oldest stored frame, never leads the candidate by more
+than 63 frames, because the frames between the last frame that the lane
+gave and its head were all dropped in succession, and a 64th drop raises
+``overrun``. The compares against ``rd_fn`` are therefore safe. A buffer
+holds at most 43 frames, but with ready trickling through a long stall
+they can form up to four runs (one per record) with gaps of up to 63
+dropped frames between them, so this argument bounds the numbers in one
+buffer only to 43 + 3 x 63 = 232 frames. That they stay within 127 frames
+of a head that is the candidate is not proven. If they did not, the
+lane's newest frame would look unpublished and the release would wait. No
+frame would be bonded with another number, since every head stays within
+63 frames of the candidate, and the full buffer would go on dropping until
+its 64th drop in succession resynchronizes the lanes. The bench run
+short_frames holds ready high one cycle in five for 200 frames at L = 64
+with leads of 1,804 and 483 symbols, and neither it nor a search over about
+170 such settings found more than 79 frames in one buffer.
 
 The aligner registers every lane's ``overrun`` and raises ``resync`` at the
 next clk_core edge after any of them is seen high. ``resync`` is a level to
