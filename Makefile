@@ -55,7 +55,7 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test cases-check bench-ci ci-flow early ci-channels
+ci: model-test cases-check bench-ci bench-random ci-flow early ci-channels
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout

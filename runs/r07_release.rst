@@ -188,4 +188,5 @@ or were not checked, and are listed in the README and the release notes.
 - The timing models cover mode func only. Their delays are nominal, and
   the 5% OCV is in their setup and hold figures only.
 - Placed cells are 32,438 against the planned 31,000 (about 5% over).
-- The random-start bench runs in ``make signoff``, not in CI.
+- The random-start bench ran in ``make signoff`` only; CI runs it from the
+  commit after run r08 on.

@@ -88,7 +88,6 @@ Open, and known limitations:
   5% OCV in their setup and hold only (TROFA-FSYNC Integration).
 - The placed cell count, 32,438, is about 5% above the planned 31,000; six
   carriers come nearest the plan (run r02).
-- The random-start bench runs in `make signoff`, not in CI.
 
 The RTL freeze is declared at commit 3a380b8, which set six carriers. A
 later RTL change needs a reason from a report, a review or a failing test.
@@ -103,7 +102,8 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, checks the generated test cases, runs
-the testbench with coverage and mutants through the sign-off command, takes
+the testbench with coverage and mutants through the sign-off command and
+from 12 random start states in the simulator, takes
 the layout through global placement with its floorplan and scan checks,
 proves the placed netlist equal to the RTL, runs the early sign-off on the
 placed design and measures the channel density.
