@@ -54,7 +54,7 @@ The block is **signed off**. Release run r07 ended SIGNOFF PASS in the
 sign-off command, with 30 checks passed and none pending, and `make signoff`
 ended PASS with every own check of the project on the same layout. The same
 `make signoff` from a clean clone of commit 4875c2b ended PASS with a
-bit-identical layout (run r08), and CI passed in a fresh clone in about nine
+bit-identical layout (run r08), and CI passed in a fresh clone in about ten
 minutes.
 
 Closed:
