@@ -20,6 +20,7 @@ include scripts/checks.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/handoff.mk
+include eco/sources.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
