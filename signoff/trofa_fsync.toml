@@ -133,22 +133,3 @@ scheme = "qualified"
 from   = ["u_regs.cfg_enable", "u_regs.cfg_frame_len", "u_regs.cfg_threshold"]
 to     = ["u_shadow.*"]
 reason = "holding register, stable from request to acknowledge; loaded under the synchronized request"
-
-# ------------------------------------------------------------------------------
-# Hand-off views, committed and rebuilt
-# ------------------------------------------------------------------------------
-[[rebuilt]]
-committed = "handoff/trofa_fsync.lef"
-built     = "build/handoff/trofa_fsync.lef"
-
-[[rebuilt]]
-committed = "handoff/trofa_fsync_*.lib"
-built     = "build/handoff/trofa_fsync_*.lib"
-
-[[rebuilt]]
-committed = "handoff/trofa_fsync_*.sdc"
-built     = "build/handoff/trofa_fsync_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/insertion_delay.txt"
-built     = "build/handoff/insertion_delay.txt"
