@@ -12,8 +12,8 @@ CELL_MODELS     := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 SRAM_MODELS     := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECKS_RTL      ?= $(sort $(wildcard rtl/*.sv))
-CHECKS_NETLIST  ?= $(firstword $(wildcard build/flow/results/6_final.v build/flow/results/1_synth.v))
-SCAN_NETLIST    ?= build/flow/results/6_final.v
+CHECKS_NETLIST  ?= $(HANDOFF_NETLIST)
+SCAN_NETLIST    ?= $(HANDOFF_NETLIST)
 CHECKS_SEED     ?= 1
 
 SIMULATE        := poppy sim --threads $(CHECKS_THREADS) -nospecify +define+FUNCTIONAL \
@@ -73,17 +73,23 @@ sim-checks: sim-phase sim-xstate
 # Bench from random start states
 # ------------------------------------------------------------------------------
 # Every bench run from each seed's random start state of the design; a run
-# passes only with its BENCH PASS line.
+# passes only with its BENCH PASS line. BENCH_DESIGN names the design
+# description whose RTL and bench are run, such as the patched copy's
+# build/eco/src/design.json, which make eco-sources writes.
 RANDOM_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
-BENCH_TESTS    = $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
-RANDOM_DIR     = $(CHECKS_DIR)/random_start
+BENCH_DESIGN  ?= design.json
+BENCH_QUERY    = $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))"
+BENCH_TESTS    = $(shell $(call BENCH_QUERY,a.split('=')[1] for a in design['bench']['plusargs']))
+BENCH_SOURCES  = $(shell $(call BENCH_QUERY,design['bench']['files'] + design['files']))
+RANDOM_DIR    ?= $(CHECKS_DIR)/random_start$(if $(filter design.json,$(BENCH_DESIGN)),,_$(subst /,_,$(patsubst %/design.json,%,$(BENCH_DESIGN))))
 
 .PHONY: bench-random
 bench-random:
+	@test -f $(BENCH_DESIGN) || { echo "bench-random: no design description $(BENCH_DESIGN)"; exit 1; }
 	@mkdir -p $(RANDOM_DIR)
 	@for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do echo "$$seed $$test"; done; done \
 	  | xargs -P 4 -n 2 sh -c 'poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top trofa_fsync_tb \
-	      --timescale 1ns/1ps tb/trofa_fsync_tb.sv $(CHECKS_RTL) $(CELL_MODELS) $(SRAM_MODELS) \
+	      --timescale 1ns/1ps $(BENCH_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) \
 	      +test=$$1 +period_ns=8.3333 --two-state=random:$$0 --two-state-module trofa_fsync \
 	      > $(RANDOM_DIR)/$$1_$$0.log 2>&1; \
 	    if grep -q "BENCH PASS" $(RANDOM_DIR)/$$1_$$0.log; then echo "pass seed $$0 $$1"; else echo "FAIL seed $$0 $$1"; fi' \
