@@ -5,9 +5,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
+ECO_CONFIG  := signoff/trofa_fsync_eco.toml
 PYTHON      ?= python3
 
-.PHONY: all ci ci-channels model-test cases cases-check bench bench-ci early signoff readme-picture clean
+.PHONY: all ci ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
+        readme-picture clean
 
 all: bench
 
@@ -21,6 +23,8 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/handoff.mk
 include eco/sources.mk
+include flow/functional_eco.mk
+include eco/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -48,6 +52,10 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
+# The same on the patched copy of release 1.1
+bench-ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+
 # Constraints and taps on the globally placed design
 early: ci-flow
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.def --out $(BUILD)/signoff/early
@@ -56,34 +64,43 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test cases-check bench-ci bench-random ci-flow early ci-channels
+ci: model-test cases-check bench-ci bench-ci-eco bench-random ci-flow early ci-channels
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------------------
 
-# Every step after the layout runs even when an earlier one fails, so that one
-# run lists all that is still missing, and the target fails at the end.
-SIGNOFF_STEPS = layout-checks check-utilization-selftest check-tm2-selftest check-channels-selftest sim-scan \
-                sim-phase-netlist sim-xstate sim-xstate-netlist divided-clocks check-models check-models-selftest \
-                bench-random
+# Release 1.1 is the ECO on the release-1.0 layout, so both are built. Every
+# step after them runs even when an earlier one fails, so that one run lists
+# all that is still missing, and the target fails at the end.
+SIGNOFF_STEPS = $(ECO_CHECK_STEPS) eco-bench-random
 
-SIGNOFF_FAILED = $(BUILD)/checks/signoff_failed.txt
+SIGNOFF_CHECKS = $(HANDOFF_CLOCK_DIR)
+SIGNOFF_FAILED = $(SIGNOFF_CHECKS)/signoff_failed.txt
 
 # The hand-off views are built ahead of the sign-off command, which compares
 # them with the committed ones.
 signoff:
 	$(MAKE) --no-print-directory layout
-	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_CHECKS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(BUILD)/checks/signoff.log || true
-	@grep -q '^SIGNOFF PASS' $(BUILD)/checks/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: PASS"
+
+# Release 1.0's routed database with its own configuration
+signoff-1.0:
+	$(MAKE) --no-print-directory layout
+	@mkdir -p $(BUILD)/checks
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(BUILD)/checks/signoff-1.0.log || true
+	@grep -q '^SIGNOFF PASS' $(BUILD)/checks/signoff-1.0.log && echo "make signoff-1.0: PASS" \
+	  || { echo "make signoff-1.0: FAIL"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout picture of the README

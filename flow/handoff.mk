@@ -5,16 +5,25 @@
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_DESIGN    = trofa_fsync
 HANDOFF_THREADS  ?= 4
-HANDOFF_ODB      ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_DEF      ?= $(dir $(HANDOFF_ODB))6_final.def
-HANDOFF_GDS      ?= $(dir $(HANDOFF_ODB))6_final.gds
-HANDOFF_NETLIST  ?= $(dir $(HANDOFF_ODB))6_final.v
 HANDOFF_COMMITTED = handoff
 HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     = func shift
 
+# The views of release 1.1 come from the ECO layout. Another routed layout,
+# such as release 1.0's, is taken by naming its folder and file stem.
+HANDOFF_LAYOUT_DIR ?= build/eco/results
+HANDOFF_STEM       ?= eco_final
+HANDOFF_ODB        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).odb
+HANDOFF_DEF        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).def
+HANDOFF_GDS        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).gds
+HANDOFF_NETLIST    ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).v
+
+# Clock reports of the same layout, for the insertion table
+HANDOFF_CLOCK_DIR  ?= build/eco/checks
+
 HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)
-HANDOFF_LIBS      = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).lib)
+HANDOFF_LIBS      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                      $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_SDCS      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                       $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_NETLISTS  = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_power.v
@@ -87,13 +96,21 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_LAYOUT) flow/handoff.tcl
 	$(call HANDOFF_STEP,abstract,abstract)
 
 # A driving cell in the SDC would be counted into every arc of the view.
-$(HANDOFF_DIR)/work/func_model.sdc: constraints/func.sdc | $(HANDOFF_DIR)/work
+$(HANDOFF_DIR)/work/%_model.sdc: constraints/%.sdc | $(HANDOFF_DIR)/work
 	sed '/^\s*set_driving_cell\b/d' $< > $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef \
+# One session for each mode and corner, with that corner's libraries alone
+# $(call HANDOFF_TIMING_STEP,MODE,CORNER)
+HANDOFF_TIMING_STEP = $(call HANDOFF_STEP,timing,timing_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_LIBS="$(CORNER_LIBS_$(2))" HANDOFF_SDC=$(HANDOFF_DIR)/work/$(1)_model.sdc)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef \
         $(HANDOFF_DIR)/work/func_model.sdc flow/handoff.tcl
-	$(call HANDOFF_STEP,timing,timing_$*,HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
-	    HANDOFF_SDC=$(HANDOFF_DIR)/work/func_model.sdc)
+	$(call HANDOFF_TIMING_STEP,func,$*)
+
+$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef \
+        $(HANDOFF_DIR)/work/shift_model.sdc flow/handoff.tcl
+	$(call HANDOFF_TIMING_STEP,shift,$*)
 
 # ------------------------------------------------------------------------------
 # Constraints with the port delays as numbers
@@ -119,8 +136,18 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.sdc: $(HANDOFF_SDC_INPUTS) constraints/
 # Insertion delay for the chip's clock balancing
 # ------------------------------------------------------------------------------
 
-$(HANDOFF_TABLE): scripts/insertion_table.py $(CLOCK_REPORTS) | $(HANDOFF_DIR)/work
-	$(PYTHON) scripts/insertion_table.py --reports $(CHECKS_DIR) --output $@
+# The clock reports are those of the layout's own checks, made with the
+# parasitics above.
+HANDOFF_CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,\
+                          $(HANDOFF_CLOCK_DIR)/clock_report_$(mode)_$(corner).txt))
+HANDOFF_CLOCK_SETTINGS = CHECKS_DIR=$(HANDOFF_CLOCK_DIR) CLOCK_LAYOUT=$(HANDOFF_DEF) \
+    CLOCK_SPEF_slow=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.spef \
+    CLOCK_SPEF_typ=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_typ_1p20V_25C.spef \
+    CLOCK_SPEF_fast=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_fast_1p32V_m40C.spef
+
+$(HANDOFF_TABLE): scripts/insertion_table.py $(HANDOFF_SPEFS) | $(HANDOFF_DIR)/work
+	$(MAKE) --no-print-directory $(HANDOFF_CLOCK_SETTINGS) $(HANDOFF_CLOCK_REPORTS)
+	$(PYTHON) scripts/insertion_table.py --reports $(HANDOFF_CLOCK_DIR) --output $@
 
 # ------------------------------------------------------------------------------
 # Committed views and release checksums
@@ -143,22 +170,22 @@ handoff-checksums: $(HANDOFF_RESULTS)
 
 # The block is timed flat in each mode with its own SDC, as the sign-off
 # command times it, and again with the hand-off SDC, which must give the same
-# port slacks. Each model is timed in a netlist of one instance with the
-# hand-off SDC and must agree with the flat block within the tolerance of
-# scripts/compare_models.py.
+# port slacks. Each mode's model is timed in a netlist of one instance with
+# that mode's hand-off SDC and must agree with the flat block within the
+# tolerance of scripts/compare_models.py.
 MODEL_CORNERS   ?= slow_1p08V_125C fast_1p32V_m40C
-MODEL_CHECK_DIR  = $(CHECKS_DIR)/models
-MODEL_TIMING     = sta -no_init -threads 4 -exit scripts/port_timing.tcl
+MODEL_CHECK_DIR ?= $(HANDOFF_CLOCK_DIR)/models
+MODEL_TIMING     = sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/port_timing.tcl
 
 # $(call BLOCK_SESSION,CORNER,SDC,OUTPUT)
 BLOCK_SESSION = PORT_VIEW=block PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
     PORT_SPEF=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1).spef PORT_SDC=$(2) PORT_OUT=$(3) \
     $(MODEL_TIMING) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 
-# $(call MODEL_SESSION,CORNER,LIBERTY,OUTPUT)
-MODEL_SESSION = PORT_VIEW=model PORT_LIBS="$(firstword $(CORNER_LIBS_$(1))) $(2)" \
-    PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v PORT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_$(1).sdc \
-    PORT_OUT=$(3) $(MODEL_TIMING) > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+# $(call MODEL_SESSION,MODE,CORNER,LIBERTY,OUTPUT)
+MODEL_SESSION = PORT_VIEW=model PORT_LIBS="$(firstword $(CORNER_LIBS_$(2))) $(3)" \
+    PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v PORT_SDC=$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(1)_$(2).sdc \
+    PORT_OUT=$(4) $(MODEL_TIMING) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 
 MODEL_BLOCK_INPUTS = $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/port_timing.tcl
 
@@ -178,33 +205,48 @@ $(MODEL_CHECK_DIR)/handoff_shift_%.tsv: $(MODEL_BLOCK_INPUTS) $(HANDOFF_DIR)/$(H
 	@mkdir -p $(MODEL_CHECK_DIR)
 	$(call BLOCK_SESSION,$*,$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_$*.sdc,$@)
 
-$(MODEL_CHECK_DIR)/model_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.sdc \
-        $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/port_timing.tcl
-	@mkdir -p $(MODEL_CHECK_DIR)
-	$(call MODEL_SESSION,$*,$<,$@)
+MODEL_VIEW_INPUTS = $(HANDOFF_DIR)/$(HANDOFF_DESIGN).v scripts/port_timing.tcl
 
-MODEL_TABLES = $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECK_DIR)/model_$(corner).tsv \
-                 $(foreach mode,$(HANDOFF_MODES),$(MODEL_CHECK_DIR)/block_$(mode)_$(corner).tsv \
-                   $(MODEL_CHECK_DIR)/handoff_$(mode)_$(corner).tsv))
+$(MODEL_CHECK_DIR)/model_func_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.lib \
+        $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_%.sdc $(MODEL_VIEW_INPUTS)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call MODEL_SESSION,func,$*,$<,$@)
+
+$(MODEL_CHECK_DIR)/model_shift_%.tsv: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.lib \
+        $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.sdc $(MODEL_VIEW_INPUTS)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	$(call MODEL_SESSION,shift,$*,$<,$@)
+
+MODEL_TABLES = $(foreach corner,$(MODEL_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+                 $(MODEL_CHECK_DIR)/model_$(mode)_$(corner).tsv $(MODEL_CHECK_DIR)/block_$(mode)_$(corner).tsv \
+                 $(MODEL_CHECK_DIR)/handoff_$(mode)_$(corner).tsv))
 
 check-models: $(MODEL_TABLES)
 	$(PYTHON) scripts/compare_models.py --dir $(MODEL_CHECK_DIR) --corners $(MODEL_CORNERS) \
 	  --modes $(HANDOFF_MODES) --models $(HANDOFF_DIR) --output $(MODEL_CHECK_DIR)/compare_models.txt
 
-# A copy of the slow model with one clock-to-output arc 50 ps late must fail.
+# A copy of each mode's slow model with one clock-to-output arc 50 ps late
+# must fail the comparison of that mode.
 MODEL_SELFTEST = $(MODEL_CHECK_DIR)/selftest
-MODEL_ALTERED  = $(MODEL_SELFTEST)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib
+MODEL_SLOW     = slow_1p08V_125C
+MODEL_ALTERED  = $(MODEL_SELFTEST)/$(HANDOFF_DESIGN)
 
-check-models-selftest: $(MODEL_CHECK_DIR)/block_func_slow_1p08V_125C.tsv \
-        $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func_slow_1p08V_125C.sdc
-	@mkdir -p $(MODEL_SELFTEST)
-	$(PYTHON) tests/cases/altered_model.py $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.lib $(MODEL_ALTERED) \
-	  --pin m_axis_tvalid --add 0.05
-	$(call MODEL_SESSION,slow_1p08V_125C,$(MODEL_ALTERED),$(MODEL_SELFTEST)/model_slow_1p08V_125C.tsv)
-	cp $(MODEL_CHECK_DIR)/block_func_slow_1p08V_125C.tsv $(MODEL_SELFTEST)/
-	@if $(PYTHON) scripts/compare_models.py --dir $(MODEL_SELFTEST) --corners slow_1p08V_125C --modes \
-	      --models $(MODEL_SELFTEST) --output $(MODEL_SELFTEST)/compare_models.txt > /dev/null; then \
-	  echo "compare_models passed a model with a late m_axis_tvalid"; exit 1; fi
-	@grep -q "^stream .* m_axis_tvalid .*FAIL$$" $(MODEL_SELFTEST)/compare_models.txt \
-	  || { cat $(MODEL_SELFTEST)/compare_models.txt; exit 1; }
+check-models-selftest: $(foreach mode,$(HANDOFF_MODES),$(MODEL_CHECK_DIR)/block_$(mode)_$(MODEL_SLOW).tsv \
+        $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(MODEL_SLOW).lib $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(mode)_$(MODEL_SLOW).sdc)
+	@rm -rf $(MODEL_SELFTEST) && mkdir -p $(MODEL_SELFTEST)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(PYTHON) tests/cases/altered_model.py $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$${mode}_$(MODEL_SLOW).lib \
+	    $(MODEL_ALTERED)_$${mode}_$(MODEL_SLOW).lib --pin m_axis_tvalid --add 0.05 || exit 1; \
+	  cp $(MODEL_CHECK_DIR)/block_$${mode}_$(MODEL_SLOW).tsv $(MODEL_SELFTEST)/; \
+	done
+	$(call MODEL_SESSION,func,$(MODEL_SLOW),$(MODEL_ALTERED)_func_$(MODEL_SLOW).lib,$(MODEL_SELFTEST)/model_func_$(MODEL_SLOW).tsv)
+	$(call MODEL_SESSION,shift,$(MODEL_SLOW),$(MODEL_ALTERED)_shift_$(MODEL_SLOW).lib,$(MODEL_SELFTEST)/model_shift_$(MODEL_SLOW).tsv)
+	@if $(PYTHON) scripts/compare_models.py --dir $(MODEL_SELFTEST) --corners $(MODEL_SLOW) --modes \
+	      --model-modes $(HANDOFF_MODES) --models $(MODEL_SELFTEST) \
+	      --output $(MODEL_SELFTEST)/compare_models.txt > /dev/null; then \
+	  echo "compare_models passed models with a late m_axis_tvalid"; exit 1; fi
+	@for mode in $(HANDOFF_MODES); do \
+	  grep -q "^$$mode *stream .* m_axis_tvalid .*FAIL$$" $(MODEL_SELFTEST)/compare_models.txt \
+	    || { cat $(MODEL_SELFTEST)/compare_models.txt; echo "no failure of mode $$mode"; exit 1; }; \
+	done
 	@echo "compare_models self-test passed"

@@ -32,6 +32,7 @@ set sram_outputs [get_pins -of_objects $sram_cells -filter "direction == output"
 set sram_inputs  [get_pins -of_objects $sram_cells -filter "direction == input && is_clock == 0"]
 set data_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*]}]
 set data_outputs [get_ports {m_axis_* prdata[*] pready pslverr}]
+set head_number  [get_cells {u_aligner/rd_fn_q* u_aligner/rd_known_q*}]
 
 proc worst {label delay args} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
@@ -52,6 +53,7 @@ foreach delay {max min} {
     worst "input ports"               $delay -from $data_inputs
     worst "output ports"              $delay -to $data_outputs
     worst "clk_core to clk_div2"      $delay -from [get_clocks clk_core] -to [get_clocks clk_div2]
+    worst "rd_fn, rd_known to writers" $delay -from $head_number -to [get_clocks clk_div2]
     worst "clk_div2 to clk_core"      $delay -from [get_clocks clk_div2] -to [get_clocks clk_core]
     worst "clk_core to clk_div4"      $delay -from [get_clocks clk_core] -to [get_clocks clk_div4]
     worst "clk_div4 to clk_core"      $delay -from [get_clocks clk_div4] -to [get_clocks clk_core]

@@ -7,13 +7,15 @@ LAYOUT_RESULTS  ?= build/flow/results
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 CHECK_PYTHON    ?= python3
 
-CLOCK_LAYOUT    ?= $(LAYOUT_RESULTS)/6_final.def
+# The layout checks read the layout that the hand-off views come from
+# (flow/handoff.mk), so that they agree with its parasitics.
+CLOCK_LAYOUT    ?= $(HANDOFF_DEF)
 CLOCK_SPEF_slow ?= build/handoff/trofa_fsync_slow_1p08V_125C.spef
 CLOCK_SPEF_fast ?= build/handoff/trofa_fsync_fast_1p32V_m40C.spef
 CLOCK_MODES     ?= func shift
 CLOCK_CORNERS   ?= slow fast
 CLOCK_SDC_DIR   ?= constraints
-FINAL_GDS       ?= $(LAYOUT_RESULTS)/6_final.gds
+FINAL_GDS       ?= $(HANDOFF_GDS)
 FLOORPLAN_DEF   ?= $(LAYOUT_RESULTS)/2_floorplan.def
 SYNTH_NETLIST   ?= $(LAYOUT_RESULTS)/1_synth.v
 SLOW_LIBERTY    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -95,7 +97,7 @@ check-utilization-selftest:
 # ------------------------------------------------------------------------------
 # The lane channels between the paired SRAM rows, clock, hold and tie cells
 # included, against the specification's 70% budget.
-CHANNEL_DEF  ?= $(FLOW_RESULTS)/6_final.def
+CHANNEL_DEF  ?= $(HANDOFF_DEF)
 CHANNEL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 check-channels:
