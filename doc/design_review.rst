@@ -12,7 +12,9 @@ They worked concrete cases through the plan and recomputed its budgets.
 Findings R1 to R19 come from that review. Cases S1 to S6 came from later
 readings of the plan. Findings C1 to C5 come from the review of the change to
 six carriers, and cases T1 to T7 from the closure of the six-carrier
-design. The table below gives each failing case, its severity,
+design. Findings E1 to E4 come from the review of the functional change
+and the spare cells of release 1.1, made as an ECO on the release-1.0
+layout. The table below gives each failing case, its severity,
 the fix as it now stands in TROFA-FSYNC Specification (or the reason for no
 change), and the test or run that covers it.
 
@@ -337,13 +339,16 @@ change), and the test or run that covers it.
      - With ready trickling through a long stall, one buffer might hold
        frame numbers more than 128 apart without 64 drops in succession.
      - Major
-     - Directed test at L = 64 with ready high one cycle in five for 200
-       frames and leads of 1,804 and 483 symbols: no misbond, no hang. A
-       head never leads the candidate by more than 63 frames. That a buffer
-       spans at most 127 frames is not proven; if it did not, the release
-       would pause until 64 drops resynchronize the block, without a
-       misbond.
-     - Bench run short_frames
+     - Release 1.0 ran a directed test at L = 64 with ready high one cycle
+       in five for 200 frames and leads of 1,804 and 483 symbols (no
+       misbond, no hang) but proved no bound, and its claim that a head
+       never leads the candidate by more than 63 frames fails for a carrier
+       that joins late (E3). Release 1.1 drops a frame 64 or more ahead of
+       its lane's known head and checks a joining lane's head against the
+       candidate, which bounds every stored number to F-64 to F+126
+       (specification, section 4.6).
+     - Bench runs short_frames and backpressure (cases trickle_rule and
+       late_lock)
    * - T7
      - The RTL bench failed from 4 of 11 random start states.
      - Medium
@@ -354,3 +359,51 @@ change), and the test or run that covers it.
        clocks, and asserts them again before release. Every run passes
        from 12 random start states.
      - ``make bench-random``
+   * - E1
+     - A write-stage rule that drops frames far ahead of the aligner's
+       ``rd_fn`` acts while no head is known. At power-up with every carrier
+       locking at frame 0x9A, every first frame leads the reset value 0 by
+       154 and is dropped, so nothing is stored until a resync and a wrap
+       of the numbers, up to 192 frames later. The same follows every
+       resync and a carrier's return after a long fade.
+     - Critical
+     - ``rd_known`` goes to the write stage with ``rd_fn``, and the rule
+       acts only while it is high. With the ungated rule three of the four
+       new bench cases fail (95 to 204 drops a carrier where the model
+       gives 0 to 75).
+     - Bench run reset_core (case high_numbers: first frame 0x9A, a
+       70-frame fade of carrier 2 and a resync, no rule drop)
+   * - E2
+     - An aligner resync raised when a lane's ``wr_fn`` leads the candidate
+       by 64 to 127 acts on stale values. With carriers 4 and 5 disabled
+       their ``wr_fn`` stays 0x00, which leads the candidate by 127 once it
+       reaches 0x81, and the resync triggers itself again. Gated to known
+       active lanes it still discards about 39 stored frames a lane in a
+       trickle that release 1.0 sends correctly.
+     - Critical
+     - Rejected in favour of the gated write-stage rule. With that resync
+       added, three of the four new bench cases fail, wrap_disabled with
+       two resyncs and their drops on every carrier.
+     - Bench run enable (case wrap_disabled: ENABLE 0x0F through a full
+       wrap from 0x70, no resync, no drop)
+   * - E3
+     - A carrier that locks during a long trickle escapes both rules. At
+       L = 64 with the candidate at 0x10, a carrier leading by 40 frames
+       locks with first frame 0x96, 134 ahead, which reads as 122 frames
+       older. It is discarded and holds every release until a resync.
+     - Minor
+     - A lane that takes a START record or an implied start after a
+       release has its head checked against the candidate and is kept
+       flushed, holding no release, while the head lies outside F-64 to
+       F+63.
+     - Bench run short_frames (case late_lock: carriers 3 and 4 lock 89
+       and 90 frames ahead, are refused 48 and 46 times while 132 frames
+       are released without them, and join by an implied start)
+   * - E4
+     - A spare flop with a tied clock gets no scan clock and sits on no
+       chain, which breaks the rule that scan_clk drives every flop in
+       shift.
+     - Minor
+     - The spare mix holds gates only: 320 in 16 clusters.
+     - ``make eco-sim-scan`` (every scan flop of the ECO netlist on one
+       of the eight chains)

@@ -539,8 +539,90 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
 A chip that times the block flat reads the final netlist with the SPEF and
 the hand-off SDC of each corner.
 
+------------------------------------
+8 Spare Cells and Metal-Only Changes
+------------------------------------
+
+Release 1.1 carries 320 spare gates for metal-only changes after tape-out.
+They stand in 16 clusters of 20 gates, named
+``spare_<cluster>_<n>``, with their inputs tied low through the cluster's
+own tie cells (``spare_<cluster>_tie_<n>``, ``sg13g2_tielo``, at most
+eight inputs each) and their outputs open. They are marked dont_touch in
+the layout flow. Each cluster holds the gates below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_inv_1``
+     - 4
+     - Inversion, polarity fixes
+   * - ``sg13g2_buf_1``
+     - 3
+     - Delay on a hold path, a repeater on a long new wire
+   * - ``sg13g2_nand2_1``
+     - 4
+     - Gating, and-or logic in two levels
+   * - ``sg13g2_nor2_1``
+     - 3
+     - Gating, or-and logic in two levels
+   * - ``sg13g2_xor2_1``
+     - 2
+     - Compares, a conditional inversion
+   * - ``sg13g2_mux2_1``
+     - 2
+     - A select, a forced value under a control bit
+   * - ``sg13g2_a21o_1``
+     - 2
+     - An and-or term in one cell
+
+The clusters and their places are listed below. The clusters of a lane sit
+at the centres of the west and east halves of that lane's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cluster
+     - Place
+   * - ``lane_<c>_west``, ``lane_<c>_east``
+     - Channel of lane c, west and east halves (12 clusters)
+   * - ``aligner_south``, ``aligner_north``
+     - Aligner region, south and north halves
+   * - ``registers``
+     - Register file, north-east corner
+   * - ``clock_split``
+     - Beside the clock split gates, east of the SRAM array
+
+No flop is more than 419 µm (Manhattan) from its nearest cluster in the
+layout of run r09. There is no spare flop, because a spare flop would sit on
+no scan chain and get no scan clock in mode shift. A change that needs new
+state therefore needs new cells, not a metal-only change.
+
+A metal-only change keeps every cell, fill cell and tie cell in place and
+changes wires and vias only. It is made as follows.
+
+1. Choose spares from the cluster nearest the logic to be changed, and
+   keep a buffer spare in reserve for each new wire of more than about
+   300 µm, since every spare has drive strength 1.
+2. Take each used input off its tie net and connect it to its new net.
+   Connect the spare's output to the loads that it is to drive, taking
+   those pins off their old net. A tie cell left with no load stays in
+   place.
+3. Reroute only the changed nets: start an incremental global route,
+   destroy the wires of every net whose pins changed, end the incremental
+   global route and run the detailed router. Antenna faults are mended by
+   layer jumpers, since a diode is a new cell.
+4. Sign off the changed layout with a configuration whose ``[frozen]``
+   table names the release database as its start and keeps
+   ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``,
+   ``placement`` and ``clock_tree``.
+
 -------------
-8 Open Items
+9 Open Items
 -------------
 
 The item below stays open for the hand-off of release 1.0.

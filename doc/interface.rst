@@ -381,6 +381,27 @@ Each frame dropped at a carrier's write stage adds one to the DROPS of its
 COUNT_c register, including the frames that arrive while the buffers are
 emptied. The frames discarded from the buffers change no count.
 
+Two rules of release 1.1 keep the frame numbers in each buffer within 127
+of the frame being released (TROFA-FSYNC Specification, section 4.6). They
+act only while ready stays low or trickles far beyond the bound of section
+6.2 of that document, and never with ready high.
+
+- A carrier whose buffer already holds a frame 64 numbers older than an
+  arriving frame drops the arriving frame, even with room in its SRAM. The
+  drop adds one to DROPS, like a drop for room, and counts toward the 64
+  drops in succession. The frame, if the other carriers stored it, is sent
+  without this carrier and with ``m_axis_tuser[1]`` high.
+- A carrier that locks or is enabled while its first frame lies more than
+  63 frames after the frame being released, or more than 64 before it, is
+  kept out until its frames come within that range. This happens only when
+  the carrier joins during a long stall. Meanwhile the other carriers' frames are sent without
+  it, each with ``m_axis_tuser[1]`` high, and the frames that it stores are
+  discarded without a count. It then joins at its oldest stored frame.
+
+After a reset, a resynchronization, a loss of lock or a disable, neither
+rule acts until the aligner has taken the carrier's first frame, so the
+first frames after each are stored and sent whatever their numbers.
+
 ---------------
 4 Register File
 ---------------

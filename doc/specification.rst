@@ -331,6 +331,16 @@ the port A registers. A frame starts only if at least one word is free and
 the queue has two free entries when a START record is needed, or one when it
 is not. Otherwise the whole frame is dropped and one drop is counted.
 
+The aligner's frame number at the read pointer (``rd_fn``) and its flag
+``rd_known`` also reach the write stage as timed paths beside ``rd_ptr``.
+While ``rd_known`` is high, a frame whose number leads ``rd_fn`` by 64 or
+more (the 8-bit difference of the two, taken as unsigned) is dropped whole
+and counted like a frame without room. While ``rd_known`` is low (after a
+reset, a resynchronization, a loss of lock or a disable, until the aligner
+takes the lane's first frame) no frame is dropped by this rule, because
+``rd_fn`` is stale then. The rule keeps every stored frame within 63 frames
+of the lane's head (section 4.6) and was added in release 1.1.
+
 The write stage builds words from single symbols, beginning at the
 predicted first payload symbol, so payload words are frame-aligned whatever
 the packer's word boundary. It writes each completed word if a word is
@@ -389,6 +399,20 @@ A carrier is active when its effective enable and its flywheel's
 ``locked`` are both high. An inactive lane that is not in the frame being
 drained is flushed: ``rd_ptr`` follows ``wr_ptr``, its records are popped
 and ``rd_known`` goes low.
+
+After a release (``have_release`` high), a START record or an implied
+start is taken only if its frame number lies from F-64 to F+63, where F is
+the candidate of section 4.2. Otherwise the start is refused, the lane is
+flushed in that cycle and its flag ``far`` is set. While ``far`` is set the
+lane is flushed as an inactive lane is, counts as qualified so that it
+holds no release, and stays out of every carrier set. Each later START
+record or implied start is checked in the same way, and the first one in
+range is taken and clears ``far``. ``far`` also clears when the lane becomes
+inactive and at a resynchronization. Before the first release, and after
+every lane was inactive, no start is checked, since F then follows the
+heads. The check was added in release 1.1. It covers a carrier that locks
+while the others are far into a long stall, whose first frame could lead F
+by more than 127 and would then look older than F and hold every release.
 
 4.2 Release
 ~~~~~~~~~~~
@@ -500,22 +524,50 @@ the candidate. The aligner would discard new frames as stale, bond frames
 could stop. At the 64th drop in succession the lanes are therefore
 resynchronized.
 
-A lane's head, its oldest stored frame, never leads the candidate by more
-than 63 frames, because the frames between the last frame that the lane
-gave and its head were all dropped in succession, and a 64th drop raises
-``overrun``. The compares against ``rd_fn`` are therefore safe. A buffer
-holds at most 43 frames, but with ready trickling through a long stall
-they can form up to four runs (one per record) with gaps of up to 63
-dropped frames between them, so this argument bounds the numbers in one
-buffer only to 43 + 3 x 63 = 232 frames. That they stay within 127 frames
-of a head that is the candidate is not proven. If they did not, the
-lane's newest frame would look unpublished and the release would wait. No
-frame would be bonded with another number, since every head stays within
-63 frames of the candidate, and the full buffer would go on dropping until
-its 64th drop in succession resynchronizes the lanes. The bench run
-short_frames holds ready high one cycle in five for 200 frames at L = 64
-with leads of 1,804 and 483 symbols, and neither it nor a search over about
-170 such settings found more than 79 frames in one buffer.
+Release 1.1 bounds the numbers in every buffer by construction. The bound
+follows from the write-stage rule of section 3.4 and the start check of
+section 4.1. Differences below are 8-bit, taken as signed. Let F be the
+candidate and h the head (``rd_fn``) of an active lane with ``rd_known``
+high, after the first release.
+
+1. F never decreases. It steps by one at a release and otherwise moves only
+   to the oldest head when every active lane has passed it.
+2. A lane with h before F holds every release until it has discarded up to
+   F, so F never moves further ahead of such a head.
+3. A head is reached in one of two ways. A head taken from a START record or
+   an implied start after a release lies from F-64 to F+63 by the check of
+   section 4.1. A head reached by reading or discarding through the lane's
+   own frames follows a head h' that was released (F = h'+1 afterwards) or
+   discarded (h' before F), across fewer than 64 frames dropped in
+   succession, since the 64th such drop raises ``overrun``. Such a head is
+   at most h'+64, which is at most F+63.
+4. So every head lies from F-64 to F+63, and two heads differ by at most
+   127, which the pairwise order of section 4.2 reads correctly.
+5. While ``rd_known`` is high, the write stage stores only frames that lead
+   the head it sees by at most 63, and the head only moves forward, so a
+   stored frame n satisfies h <= n <= h+63. The aligner takes a START
+   record within a few clk_core cycles of its push, long before the next
+   frame start, so at most one frame is stored with no head known, and that
+   frame becomes the head.
+6. Every stored frame therefore lies from F-64 to F+126, and so does the
+   lane's newest published number ``wr_fn``. The compares of ``rd_fn`` and
+   ``wr_fn`` against F never wrap.
+
+Release 1.0 stated that every head leads the candidate by at most 63 frames
+because the frames before it were dropped in succession. That holds for a
+head reached through drops (step 3) but not for a carrier that takes its
+first START record after a release: a carrier that locks during a long
+trickle can start 134 frames after F, which release 1.0 reads as 122 frames
+older. Release 1.0 also left the span of one buffer unbounded while ready
+trickles, with up to four runs of stored frames separated by runs of up to
+63 drops. A search over about 170 trickle settings in release 1.0 found
+frame numbers up to 79 apart in one buffer.
+
+Neither rule acts in normal operation, where a lane's lead over the
+candidate is at most the 42 frames of the largest skew plus the one frame
+that a joining carrier waits. With the rule, a buffer that has room may
+still drop a frame while ready trickles, and the stream carries that frame
+without the carrier, marked degraded (TROFA-FSYNC Interface, section 3.5).
 
 The aligner registers every lane's ``overrun`` and raises ``resync`` at the
 next clk_core edge after any of them is seen high. ``resync`` is a level to
@@ -833,6 +885,56 @@ item crossing exactly once.
 
 A one-cycle strobe from clk_core would be seen by clk_div4 on one phase in
 four, and a held level several times, which is why neither is used.
+
+The crossings inside the family are listed below. Levels are sampled whole
+at every edge of the receiving clock, and each is a single-cycle path at the
+clk_core period in the timing class report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - From
+     - To
+     - Signals
+     - Kind
+   * - Packer, clk_core
+     - Correlator, clk_div4
+     - ``word_data``, ``word_seq``
+     - Held item with count
+   * - Packer, clk_core
+     - Write stage, clk_div2
+     - ``sym_data``, ``sym_seq``
+     - Held item with count
+   * - Packer, clk_core
+     - Flywheel, clk_div4
+     - ``sym_seq``
+     - Count
+   * - Shadow, clk_core
+     - Lanes, clk_div2 and clk_div4
+     - ``enable``, ``frame_len``, ``threshold``, ``restart``
+     - Levels (``restart`` held for four clk_core cycles)
+   * - Flywheel, clk_div4
+     - Write stage, clk_div2
+     - ``locked``, ``lock_count``, ``start_seq``, ``start_fn``
+     - Levels and count
+   * - Flywheel, clk_div4
+     - Aligner, clk_core
+     - ``locked``
+     - Level
+   * - Write stage, clk_div2
+     - Aligner, clk_core
+     - ``wr_ptr``, ``wr_fn``, ``busy``, ``rec_wr_ptr``, record entries,
+       ``overrun``
+     - Levels
+   * - Aligner, clk_core
+     - Write stage, clk_div2
+     - ``rd_ptr``, ``rec_rd_ptr``, ``resync``
+     - Levels
+   * - Aligner, clk_core
+     - Write stage, clk_div2
+     - ``rd_fn``, ``rd_known`` (release 1.1)
+     - Levels
 
 7.5 Crossings to pclk
 ~~~~~~~~~~~~~~~~~~~~~
