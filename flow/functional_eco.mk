@@ -23,10 +23,11 @@ ECO_LIBERTY   = $(FLOW_SLOW_LIBS)
 # estimate leaves out. At 0.4 ns the routed read-steering loop met with room
 # and the SRAM read path stayed the worst (run r09).
 ECO_PLACE_SETUP_MARGIN ?= 0.4
-ECO_LAYOUT_INPUTS = $(FLOW_SETTINGS) flow/functional_eco.mk flow/functional_eco.tcl flow/spare_cells.tcl \
-                    flow/global_route.tcl flow/modes.tcl constraints/func.sdc constraints/shift.sdc
+ECO_PLACE_INPUTS = $(FLOW_SETTINGS) flow/functional_eco.mk flow/functional_eco.tcl flow/spare_cells.tcl \
+                   flow/global_route.tcl flow/modes.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(FLOW_SETTINGS) flow/functional_route.tcl flow/global_route.tcl
 
-.PHONY: eco-synth eco-cones eco-layout eco-path-classes
+.PHONY: eco-synth eco-cones eco-place eco-route eco-repair eco-layout eco-check eco-path-classes
 
 # Stamps as in the flow: a stage is redone when the content of its inputs changes
 define eco_stamp
@@ -79,28 +80,48 @@ $(ECO_OBJECTS)/functional_patch.txt: $(ECO_BUILD)/synth/1_synth.v $(ECO_RESULTS)
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) flow/functional_patch.py --liberty $(ECO_LIBERTY) --old $(FLOW_RESULTS)/1_synth.v \
 	    --new $(ECO_BUILD)/synth/1_synth.v --layout $(ECO_OBJECTS)/start_connectivity.txt \
-	    --patch $@.new --report $(ECO_REPORTS)/functional_cones.rpt
+	    --work $(ECO_OBJECTS)/patch_proof --patch $@.new --report $(ECO_REPORTS)/functional_cones.rpt
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------
-# Patch, spares, placement and incremental route
+# Patch, spares and placement
 # ------------------------------------------------------------------------------
 
-$(ECO_STAMPS)/layout.hash: $(ECO_OBJECTS)/functional_patch.txt $(ECO_STAMPS)/start.hash $(ECO_LAYOUT_INPUTS) FORCE
+# Each step saves its database, and a run starts again at the first step
+# whose inputs changed.
+$(ECO_STAMPS)/place.hash: $(ECO_OBJECTS)/functional_patch.txt $(ECO_STAMPS)/start.hash $(ECO_PLACE_INPUTS) FORCE
 	$(call eco_stamp,$(ECO_PLACE_SETUP_MARGIN))
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout.hash
+eco-place: $(ECO_RESULTS)/eco_placed.odb
+
+$(ECO_RESULTS)/eco_placed.odb: $(ECO_STAMPS)/place.hash
 	rm -f $@
 	ECO_PATCH=$(CURDIR)/$(ECO_OBJECTS)/functional_patch.txt ECO_PLACE_SETUP_MARGIN=$(ECO_PLACE_SETUP_MARGIN) \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco_layout > /dev/null
-	@test -f $@ || { tail -30 $(ECO_LOGS)/eco_layout.log; exit 1; }
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco_place > /dev/null
+	@test -f $@ || { tail -30 $(ECO_LOGS)/eco_place.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Incremental route
+# ------------------------------------------------------------------------------
+
+$(ECO_STAMPS)/route.hash: $(ECO_STAMPS)/place.hash $(ECO_ROUTE_INPUTS) FORCE
+	$(call eco_stamp)
+
+eco-route: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.hash $(ECO_RESULTS)/eco_placed.odb
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_route.tcl RUN_LOG_NAME_STEM=eco_route > /dev/null
+	@test -f $@ || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Timing and electrical repair of the release-1.0 ECO stage
 # ------------------------------------------------------------------------------
 
-$(ECO_STAMPS)/repair.hash: $(ECO_STAMPS)/layout.hash $(ECO_INPUTS) FORCE
+$(ECO_STAMPS)/repair.hash: $(ECO_STAMPS)/route.hash $(ECO_INPUTS) FORCE
 	$(call eco_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_RC_FACTORS))
+
+eco-repair: $(ECO_RESULTS)/5_eco.odb
 
 $(ECO_RESULTS)/5_eco.odb: $(ECO_STAMPS)/repair.hash $(ECO_RESULTS)/5_route.odb
 	rm -f $@
@@ -135,7 +156,32 @@ $(ECO_REPORTS)/functional_eco.rpt: $(ECO_RESULTS)/eco_final.def flow/eco_changes
 	    --repair $(ECO_REPORTS)/5_eco.rpt --out $@
 	@sed -n '1,/^Cells added/p' $@
 
-eco-layout: eco-sources $(ECO_REPORTS)/functional_eco.rpt
+eco-layout: eco-sources $(ECO_REPORTS)/functional_eco.rpt eco-check
+
+# ------------------------------------------------------------------------------
+# Simulation of the final netlist against the patched synthesis
+# ------------------------------------------------------------------------------
+
+# Start values of other seeds than the patch search's, so that a net matched
+# by chance there shows here. The write stages' frame-start rule is reached in
+# only a few values of each seed, hence four of them, and the last run also
+# proves the final netlist equal to the patched one with the registers cut.
+ECO_CHECK_SEEDS ?= 2 3 4 5
+
+eco-check: $(ECO_REPORTS)/functional_check.txt
+
+$(ECO_REPORTS)/functional_check.txt: $(ECO_RESULTS)/eco_final.def $(ECO_BUILD)/synth/1_synth.v flow/functional_patch.py
+	rm -f $@.new
+	for seed in $(ECO_CHECK_SEEDS); do \
+	    $(PYTHON) flow/functional_patch.py --liberty $(ECO_LIBERTY) --old $(FLOW_RESULTS)/1_synth.v \
+	        --new $(ECO_BUILD)/synth/1_synth.v --check $(ECO_RESULTS)/eco_final.v --seed $$seed >> $@.new \
+	        || { cat $@.new; exit 1; }; \
+	done
+	$(PYTHON) flow/functional_patch.py --liberty $(ECO_LIBERTY) --old $(FLOW_RESULTS)/1_synth.v \
+	    --new $(ECO_BUILD)/synth/1_synth.v --check $(ECO_RESULTS)/eco_final.v --seed 6 --prove \
+	    --work $(ECO_OBJECTS)/final_proof >> $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # ------------------------------------------------------------------------------
 # Worst path of each timing class on the ECO layout

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# functional_eco.tcl  Changed cones and spare cells into the routed layout
+# functional_eco.tcl  Patch, spare cells and placement on the routed layout
 # ------------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -44,7 +44,6 @@ set antenna_master [$db findMaster sg13g2_antennanp]
 set scan_master    [$db findMaster $::env(SCAN_CELL)]
 
 remove_fillers
-global_route -start_incremental
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -89,11 +88,23 @@ proc patch_net {kind args} {
 
 set new_cells   {}
 set new_flops   {}
-set old_d_nets  {}
+set old_nets    {}
+set detached    0
 set input [open $::env(ECO_PATCH) r]
 while {[gets $input line] >= 0} {
     if {[string match #* $line]} continue
     switch [lindex $line 0] {
+        detach {
+            # The old driver of a change point is parked on a net of its own,
+            # which the sweep then removes with it.
+            lassign $line - driver pin
+            set iterm [[$block findInst $driver] findITerm $pin]
+            dict set touched [[$iterm getNet] getName] 1
+            $iterm disconnect
+            set parked [odb::dbNet_create $block eco_detached_[incr detached]]
+            $iterm connect $parked
+            lappend old_nets $parked
+        }
         cell {
             lassign $line - name master_name x y
             set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
@@ -118,9 +129,9 @@ while {[gets $input line] >= 0} {
             [[dict get $new_flops $key] findITerm $pin] connect [patch_net $kind {*}[lrange $line 4 end]]
         }
         reconnect {
-            lassign $line - register pin kind
-            set iterm [[$block findInst $register] findITerm $pin]
-            lappend old_d_nets [$iterm getNet]
+            lassign $line - instance pin kind
+            set iterm [[$block findInst $instance] findITerm $pin]
+            lappend old_nets [$iterm getNet]
             dict set touched [[$iterm getNet] getName] 1
             $iterm disconnect
             $iterm connect [patch_net $kind {*}[lrange $line 4 end]]
@@ -131,16 +142,16 @@ while {[gets $input line] >= 0} {
     }
 }
 close $input
-puts "functional_eco: [llength $new_cells] cells from the patch, [llength $old_d_nets] register inputs moved"
+puts "functional_eco: [llength $new_cells] cells from the patch, $detached old drivers detached, [expr {[llength $old_nets] - $detached}] pins moved"
 
 # ------------------------------------------------------------------------------
 # Dead gates
 # ------------------------------------------------------------------------------
 
-# Gates of the old cones that drive nothing any more are removed, back to the
-# registers, with their antenna diodes and the nets that they drove.
+# Gates that the patch left without loads are removed, back to the registers,
+# with their antenna diodes and the nets that they drove.
 set swept {}
-set worklist [lmap net $old_d_nets {$net getName}]
+set worklist [lmap net $old_nets {$net getName}]
 while {[llength $worklist]} {
     set net [$block findNet [lindex $worklist 0]]
     set worklist [lrange $worklist 1 end]
@@ -305,39 +316,6 @@ dict for {key flop} $new_flops {
 }
 
 global_connect
-write_db $::env(RESULTS_DIR)/eco_placed.odb
-
-# ------------------------------------------------------------------------------
-# Incremental route
-# ------------------------------------------------------------------------------
-
-# Every net whose pins changed is routed anew. Start cells stayed in place.
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "functional_eco: $rerouted nets to route"
-
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-    incr antenna_rounds
-}
-check_antennas -report_file $reports/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Records
@@ -348,11 +326,15 @@ foreach entry $swept {
     puts $output [join $entry " "]
 }
 close $output
+
+# The route step reads which nets to route anew from this list.
 set output [open $reports/eco_rerouted_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
-    puts $output $name
+    if {[$block findNet $name] ne "NULL"} {
+        puts $output $name
+    }
 }
 close $output
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/eco_placed.sdc
