@@ -8,7 +8,7 @@ CONFIG      := signoff/trofa_fsync.toml
 ECO_CONFIG  := signoff/trofa_fsync_eco.toml
 PYTHON      ?= python3
 
-.PHONY: all ci ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
+.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
         readme-picture clean
 
 all: bench
@@ -64,7 +64,12 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-ci: model-test cases-check bench-ci bench-ci-eco bench-random ci-flow early ci-channels
+# The two function runs spend most of their time in one compiler process
+# each, so they run beside each other and beside the layout steps.
+ci: model-test cases-check
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parallel
+
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
