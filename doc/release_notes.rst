@@ -7,7 +7,53 @@ TROFA-FSYNC Release Notes
 =============================
 
 -------------
-1 Release 1.0
+1 Release 1.1
+-------------
+
+Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
+routed database of release 1.0, with spare cells for later metal-only
+changes and timing models of mode ``shift``. It is signed off by its own
+configuration, ``signoff/trofa_fsync_eco.toml``, in modes ``func`` and
+``shift`` at the slow, typical and fast corners (the record of the release
+run gives the run and commit).
+
+1.1 Changes
+~~~~~~~~~~~
+
+- The frame numbers stored in each buffer now stay within 127 of the frame
+  being released by construction (TROFA-FSYNC Specification, section 4.6).
+  A write stage drops a frame 64 or more ahead of its lane's known head,
+  and a lane that joins after a release is kept out while its first frame
+  lies more than 63 after or 64 before the candidate. Neither rule acts
+  with ready high. TROFA-FSYNC Interface, section 3.5, gives what the ports
+  and counters show when one acts.
+- 320 spare gates in 16 clusters (TROFA-FSYNC Integration, section 8).
+- Liberty of modes ``func`` and ``shift`` at each corner, named
+  ``trofa_fsync_<mode>_<corner>.lib``. The release-1.0 files
+  ``trofa_fsync_<corner>.lib`` are replaced by the func files.
+- The pins, the outline, the clock tree and every release-1.0 cell's
+  place are unchanged, as the frozen check of the configuration shows. The
+  RTL, the testbench, the model and the test cases of release 1.1 are the
+  release-1.0 files with the patches of ``eco/``, built by
+  ``make eco-sources``.
+
+1.2 Known Limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+- With the new rule a buffer that still has room may drop a frame while
+  ready trickles far beyond the stall bound. The frame is then sent without
+  that carrier and flagged degraded, and the drop is counted.
+- The smallest timing margin of the bench case that reaches the rule is 21
+  clk_core cycles in the reference model. The case matches the RTL beat for
+  beat, but a change of the drain pipeline by a few cycles could move it.
+- The timing models keep nominal delays with the 5% OCV in their setup and
+  hold only, as in release 1.0.
+- Four of the 30 mutants and one of the 20 in control logic survive, the
+  same as in release 1.0, shown by reasoning to change no port in mode
+  ``func``.
+
+-------------
+2 Release 1.0
 -------------
 
 Release 1.0 is the first hand-off of ``trofa_fsync`` to chip integration:
@@ -17,7 +63,7 @@ IHP SG13G2 at 120 MHz. It is signed off in modes ``func`` and ``shift`` at
 the slow, typical and fast corners by run r07 at commit 5df8127, which ended SIGNOFF PASS with every own check
 of the project passing.
 
-1.1 Contents
+2.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the items below. The large views are rebuilt by
@@ -45,7 +91,7 @@ run r07.
    * - Specification and interface
      - TROFA-FSYNC Specification, TROFA-FSYNC Interface
 
-1.2 Changes Since the Seven-Carrier Layout
+2.2 Changes Since the Seven-Carrier Layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carrier count is 6, set by the completed carrier-count trial (run
@@ -57,17 +103,15 @@ port buffers stand at their pins, and an ECO stage runs on the routed
 layout. The bench checks the clk_core edge of the first bonded beat that
 the divided clocks' phase sets, and passes from random start states.
 
-1.3 Known Limitations
+2.3 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below are not met in full or were not checked. None of them is
 a sign-off miss.
 
 - That one buffer spans at most 127 frame numbers while its head is the
-  release candidate is not proven for a long stall with ready trickling.
-  If it were exceeded the release would pause until 64 drops in succession
-  resynchronize the block, and no frame would be misbonded. A directed test
-  and a search over about 170 trickle settings found at most 79.
+  release candidate is not proven for a long stall with ready trickling
+  (closed in release 1.1).
 - The timing models cover mode ``func``. Their delays are nominal, and the
   5% OCV is in their setup and hold figures only, so the chip's timer must
   derate the block's delays as it derates its cells. The resets and scan
