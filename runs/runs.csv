@@ -7,4 +7,6 @@ r05,2026-12-25,1dc04b0,7,CI (global placement),,,,,,,,r05_ci.rst
 r06,2026-12-25,7771edc,6,GDS and sign-off trial,0.534,0.000,0.060,0,0,617580,32215,r06_six_carrier_layout.rst
 r07,2026-12-25,5df8127,6,sign-off (release 1.0),0.540,0.000,0.042,0,0,620278,32438,r07_release.rst
 r08,2026-12-26,4875c2b,6,sign-off from a clean clone,0.540,0.000,0.042,0,0,620278,32438,r08_clean_checkout.rst
+r09,2026-12-26,456d198,6,ECO on the release-1.0 layout (layout checks),0.538,0.000,0.044,0,0,629138,33413,r09_functional_eco.rst
 r10,2026-12-26,335ad0c,6,sign-off of the release-1.0 database,0.540,0.000,0.042,0,0,620278,32438,r10_release10_signoff.rst
+r11,2026-12-26,2f8acf5,6,sign-off (release 1.1),0.538,0.000,0.044,0,0,629138,33413,r11_release11.rst

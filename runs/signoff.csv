@@ -16,3 +16,20 @@ trofa_fsync,synth_cells,26834
 trofa_fsync,throughput_per_carrier_mbps,240
 trofa_fsync,timed_endpoints,32790
 trofa_fsync,wire_length_um,2.45706e+06
+trofa_fsync-eco,bench_carriers,6
+trofa_fsync-eco,bench_latency_cycles,21
+trofa_fsync-eco,bench_throughput_mbps,1440
+trofa_fsync-eco,cell_area_um2,629138
+trofa_fsync-eco,core_area_um2,2.77734e+06
+trofa_fsync-eco,die_area_um2,2.83594e+06
+trofa_fsync-eco,excepted_endpoints,188
+trofa_fsync-eco,exceptions,10
+trofa_fsync-eco,hold_slack_ns,0.043843
+trofa_fsync-eco,max_delays_ns,12.3333
+trofa_fsync-eco,period_ns,8.3333
+trofa_fsync-eco,power_mw,25.6323
+trofa_fsync-eco,setup_slack_ns,0.537919
+trofa_fsync-eco,synth_cells,27119
+trofa_fsync-eco,throughput_per_carrier_mbps,240
+trofa_fsync-eco,timed_endpoints,32826
+trofa_fsync-eco,wire_length_um,2.57366e+06
