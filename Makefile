@@ -111,8 +111,9 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-readme-picture: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FLOW_RESULTS)/6_final.def,doc/layout.png)
+# The picture shows release 1.1, the ECO layout
+readme-picture: $(ECO_RESULTS)/eco_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO_RESULTS)/eco_final.def,doc/layout.png)
 
 clean:
 	rm -rf $(BUILD)/*
