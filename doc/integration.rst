@@ -9,14 +9,17 @@ TROFA-FSYNC Integration Notes
 The block is delivered as the hard macro ``trofa_fsync``, built flat with
 six carriers (``NUM_CARRIERS`` = 6) in IHP SG13G2. It uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. clk_core runs at 120 MHz and
-pclk at 50 MHz, and scan_clk drives every flop in scan shift. The figures
-are those of the final six-carrier layout of run r07, whose sign-off run
-ended with SIGNOFF PASS in both modes at every corner.
+pclk at 50 MHz, and scan_clk drives every flop in scan shift. This is
+release 1.1, an ECO on the routed layout of release 1.0 (TROFA-FSYNC
+Specification, section 16). Its pins, outline and clock tree are those of
+release 1.0. The figures are those of the release-1.1 layout in run r11,
+whose sign-off run ended with SIGNOFF PASS in both modes at every corner.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of run r07, north up. The carrier pins (west) and the
+   Final layout of release 1.0 (run r07), north up. The release-1.1 ECO
+   keeps every cell of it in place. The carrier pins (west) and the
    stream pins (east) are green, and the APB pins (north) and the clock,
    reset and scan pins (south) are red. The six SRAMs stand in two columns
    of three.
@@ -28,8 +31,9 @@ ended with SIGNOFF PASS in both modes at every corner.
 1.1 Views
 ~~~~~~~~~
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-layout (``6_final.*`` of the flow, after the ECO). It reads the layout as it
+``make handoff`` writes every view into ``build/handoff/`` from the
+release-1.1 layout (``build/eco/results/eco_final.*``, written by
+``make eco-layout``). It reads the layout as it
 stands and fails when a file of it is missing, so it never starts a layout
 run. ``make handoff-views`` copies the small views into ``handoff/``, where
 they are committed. The sign-off command compares the committed views with
@@ -53,9 +57,10 @@ record. The views are listed below.
      - Abstract: size, pins on their layers, the TopMetal1 straps as pins
        ``VDD`` and ``VSS``, obstructions over the whole block on Metal1 to
        TopMetal1
-   * - ``trofa_fsync_<corner>.lib``
+   * - ``trofa_fsync_<mode>_<corner>.lib``
      - Yes
-     - Timing model of each corner (section 7)
+     - Timing model of modes ``func`` and ``shift`` at each corner
+       (section 7)
    * - ``trofa_fsync.v``
      - No
      - Final netlist with the scan chains
@@ -190,19 +195,19 @@ clk_core pin to every such pin, divided clocks included.
      - Fast (ns)
    * - clk_core
      - clk_core
-     - 2,268
-     - 1.452 to 1.788
-     - 0.620 to 0.778
+     - 2,274
+     - 1.454 to 1.794
+     - 0.622 to 0.780
    * - clk_div2
      - clk_core
      - 1,346
-     - 1.653 to 1.769
-     - 0.724 to 0.784
+     - 1.655 to 1.771
+     - 0.725 to 0.785
    * - clk_div4
      - clk_core
      - 1,406
-     - 1.591 to 1.659
-     - 0.702 to 0.741
+     - 1.595 to 1.662
+     - 0.704 to 0.743
    * - pclk
      - pclk
      - 411
@@ -210,11 +215,12 @@ clk_core pin to every such pin, divided clocks included.
      - 0.413 to 0.444
    * - scan_clk (mode shift)
      - scan_clk
-     - 5,431
-     - 1.748 to 2.084
-     - 0.709 to 0.893
+     - 5,437
+     - 1.751 to 2.091
+     - 0.711 to 0.894
 
-The figures are those of run r07. The timing models give the insertion of
+The figures are those of run r11. The six new clk_core sinks of release 1.1
+are the flops ``u_aligner.far_q``. The timing models give the insertion of
 clk_core, over its three domains, and of pclk as the clock pins' minimum
 and maximum clock tree paths, without derate and as a function of the slew
 at the pin.
@@ -239,24 +245,26 @@ and each divided clock at the crossing registers, with the results below.
      - Typical (ns)
      - Fast (ns)
    * - clk_core to clk_div2
-     - -0.072 to 0.100
-     - -0.038 to 0.070
-     - -0.029 to 0.064
+     - -0.073 to 0.098
+     - -0.040 to 0.068
+     - -0.033 to 0.063
    * - clk_core to clk_div4
-     - -0.161 to 0.007
-     - -0.098 to 0.001
-     - -0.066 to 0.013
+     - -0.163 to 0.008
+     - -0.100 to 0.000
+     - -0.067 to 0.013
    * - clk_div2 to clk_core
-     - -0.097 to 0.045
-     - -0.067 to 0.040
-     - -0.055 to 0.031
+     - -0.091 to 0.049
+     - -0.064 to 0.042
+     - -0.053 to 0.032
    * - clk_div4 to clk_core
-     - 0.027 to 0.109
-     - 0.010 to 0.064
-     - -0.004 to 0.034
+     - 0.032 to 0.116
+     - 0.013 to 0.066
+     - -0.002 to 0.037
 
 The skew is the capture clock's arrival less the launch clock's, over every
-pair of registers with a timed path, from run r07. The limit is 0.6 ns. In
+pair of registers with a timed path, from run r11. The clk_core to clk_div2
+crossing has 46,056 such pairs, against 38,874 in release 1.0, for the new
+paths of ``rd_fn`` and ``rd_known`` into the write stages. The limit is 0.6 ns. In
 the same run the divided clocks started in the stated phase in all 22 reset
 trials and all 24 scan-shift trials.
 
@@ -321,7 +329,9 @@ the pclk, clk_div4, clk_div2 and clk_core registers in that order and ends
 on a clk_core register. A lockup latch (``sg13g2_dllrq_1``) sits at each
 change of branch, three per chain. The two divider flops, the two flops of
 the divider clear synchronizer and the two flops of each reset synchronizer
-are off the chains. The chain lengths of run r07 are given below.
+are off the chains. The six flops added by release 1.1 sit inside chains of
+their own clock branch, so every chain keeps its ends. The chain lengths of
+run r11 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +339,9 @@ are off the chains. The chain lengths of run r07 are given below.
    * - Item
      - Value
    * - Scan flops in all
-     - 5,387
+     - 5,393
    * - Chain length, shortest to longest
-     - 672 to 674
+     - 672 to 676
    * - Lockup latches
      - 24
 
@@ -420,13 +430,13 @@ below.
      - Source
    * - Power on the workload, typical corner
      - 25.6 mW
-     - run r07
+     - run r11
    * - Static IR drop, VDD
-     - 0.049% (0.587 mV)
-     - run r07
+     - 0.051% (0.609 mV)
+     - run r11
    * - Static IR drop, VSS
      - 0.038% (0.455 mV)
-     - run r07
+     - run r11
 
 The chip grid's own drop to the straps comes on top of these figures.
 
@@ -437,9 +447,10 @@ The chip grid's own drop to the straps comes on top of these figures.
 7.1 Timing Models
 ~~~~~~~~~~~~~~~~~
 
-Each Liberty file holds the cell ``trofa_fsync`` at one corner, written from
-the final layout with its extracted parasitics and the func constraints, in
-a session with that corner's libraries alone. It holds the setup and hold
+Each Liberty file holds the cell ``trofa_fsync`` in one mode at one corner,
+written from the final layout with its extracted parasitics and that mode's
+constraints, in a session with that corner's libraries alone. A model of
+mode func holds the setup and hold
 of the carrier inputs and ``m_axis_tready`` against clk_core, the
 clock-to-output delays of the stream outputs, the setup and hold of the APB
 inputs and the clock-to-output delays of the APB outputs against pclk, and
@@ -453,16 +464,22 @@ delays, those of the clock tree paths included, are nominal. The chip
 therefore derates the block instance's delays as it derates cells
 (``set_timing_derate -cell_delay``), and must not derate its timing checks.
 
-The scan ports, ``rst_n`` and ``presetn`` are timed in the block by
-exceptions that a model leaves out, so their arcs are not to be used.
-Scan shift is timed with the netlist and the shift SDC.
+In a model of mode func, the scan ports, ``rst_n`` and ``presetn`` are
+timed in the block by exceptions that the model leaves out, so their arcs
+are not to be used. A model of mode shift (release 1.1) has scan_clk as its
+only clock pin, with every data input, ``rst_n``, ``presetn`` and
+``scan_in`` timed against it and every output, ``scan_out`` included,
+launched by it. clk_core, pclk, ``scan_mode`` and ``scan_en`` are held by
+the shift constraints and carry no arc. The chip's scan timing takes the
+shift models with the hand-off SDC of mode shift.
 
 ``make check-models`` compares each model with the block's own timing at
-the slow and fast corners. The block is timed flat with its final netlist,
-the parasitics of the sign-off extraction and ``constraints/func.sdc``, as
-the sign-off command times it. The model is timed as the only instance of a
-netlist, with the hand-off SDC of its corner. The worst setup and hold
-slack of every carrier, ``m_axis_tready``, stream and APB port must agree
+the slow and fast corners, in both modes. The block is timed flat with its
+final netlist, the parasitics of the sign-off extraction and the mode's own
+SDC, as the sign-off command times it. The model is timed as the only
+instance of a netlist, with the hand-off SDC of its mode and corner. The
+worst setup and hold slack of every carrier, ``m_axis_tready``, stream and
+APB port, and in mode shift also of the resets and scan ports, must agree
 within 20 ps, which is less than half the hold uncertainty of 50 ps. The
 results are given below.
 
@@ -470,22 +487,42 @@ results are given below.
    :header-rows: 1
 
    * - Ports
-     - Largest difference, slow (ps)
-     - Largest difference, fast (ps)
+     - func, slow (ps)
+     - func, fast (ps)
+     - shift, slow (ps)
+     - shift, fast (ps)
    * - Carrier inputs, setup and hold
-     - +4.1
-     - +1.5
-   * - ``m_axis_tready``, setup and hold
-     - +4.0
-     - +1.1
-   * - Stream outputs
-     - +3.0
-     - +0.7
-   * - APB inputs and outputs
-     - +5.3
+     - +4.7
+     - +1.6
+     - +3.6
      - +2.1
+   * - ``m_axis_tready``, setup and hold
+     - +4.7
+     - +1.1
+     - +2.1
+     - +1.4
+   * - Stream outputs
+     - +3.1
+     - -0.8
+     - +3.0
+     - +1.9
+   * - APB inputs and outputs
+     - +5.2
+     - +2.1
+     - +4.3
+     - +1.3
+   * - ``rst_n``, ``presetn``
+     - not in the model
+     - not in the model
+     - +5.3
+     - +1.6
+   * - ``scan_in``, ``scan_out``
+     - not in the model
+     - not in the model
+     - +4.8
+     - +1.7
 
-The figures are those of run r07. Each is the model's slack less the
+The figures are those of run r11. Each is the model's slack less the
 block's, at the port and check of its row where it is largest in size. A
 model gives the chip's driver the whole pin capacitance as one load, while
 the block's timing sees the resistance of the wire behind the pin. A wire
@@ -503,7 +540,7 @@ delays as numbers against the clock at its pin, and reads in any SDC timer.
 Its header gives the early and late arrival of the register that stands
 for the mean. ``make check-models`` also times the flat block with the
 hand-off SDC of each mode, and every port slack must equal that of the
-block's own SDC within 1 ps. In run r07 they differed by at most 0.5 ps.
+block's own SDC within 1 ps. In run r11 they differed by at most 0.5 ps.
 
 The budgets are given below. The chip's registers that drive or take these
 ports must be clocked at the mean arrival of the block's port registers,
@@ -625,7 +662,9 @@ changes wires and vias only. It is made as follows.
 9 Open Items
 -------------
 
-The item below stays open for the hand-off of release 1.0.
+The items below stay open for the hand-off of release 1.1.
 
-- The timing models cover mode func. Scan shift at the chip level is timed
-  with the netlist, the SPEF and the shift SDC.
+- The timing models keep nominal delays, with the 5% OCV in their setup and
+  hold only (section 7.1).
+- The mode func models leave out the resets and scan ports, which the
+  shift models and the hand-off SDC cover.

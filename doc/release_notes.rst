@@ -14,8 +14,10 @@ Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
 routed database of release 1.0, with spare cells for later metal-only
 changes and timing models of mode ``shift``. It is signed off by its own
 configuration, ``signoff/trofa_fsync_eco.toml``, in modes ``func`` and
-``shift`` at the slow, typical and fast corners (the record of the release
-run gives the run and commit).
+``shift`` at the slow, typical and fast corners, by run r11, ``make
+signoff`` from a clean clone of commit 2f8acf5, which ended SIGNOFF PASS
+with every own check of the project passing. The record of run r11 gives
+the checksums of the GDS, the netlists and the SPEF files.
 
 1.1 Changes
 ~~~~~~~~~~~

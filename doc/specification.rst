@@ -21,7 +21,8 @@ slave holds the configuration, the lock status and per-carrier counters.
 
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
 six SRAM macros and about 32,400 placed cells at 120 MHz (32,438 in the
-final layout of run r07). A partition boundary would add a second clock
+final layout of run r07, 33,413 with the ECO and spare cells of release 1.1,
+section 16). A partition boundary would add a second clock
 root inside the insertion budget of section 14, and one level of this size
 places and routes in minutes.
 
@@ -1787,3 +1788,125 @@ No chain ends on a synchronizer stage or on an SRAM capture register
 buffer tree to every scan flop. The scan ports are declared in the RTL,
 with ``scan_out`` tied low until stitching. scan_mode must fall while
 clk_core is low (section 10).
+
+------------------------
+16 Release 1.1 as an ECO
+------------------------
+
+16.1 Change
+~~~~~~~~~~~
+
+Release 1.1 adds the write-stage rule of section 3.4 and the start check of
+section 4.1 to the routed database of release 1.0, whose RTL, bench and
+scripts stay as they are. The RTL, the model, the bench and the test cases
+of release 1.1 are patches in ``eco/`` that ``make eco-sources`` applies to
+a copy. ``make eco-layout`` synthesizes the patched RTL as the flow does and
+compares its registers with the release-1.0 layout. 1,014 registers have a
+new next state and six are new (``u_aligner.far_q``). In the write stages
+the change is confined to 13 nets of the frame-start logic, which are
+driven from copies of the patched logic. The aligner's 217 changed
+registers take copies of their own cones, stopped at nets of the layout
+with the same function, because a smaller patch there did not pass the
+equivalence proof. The copied logic is proved equal to the patched netlist
+before layout. The new flops are scan flops on clk_core leaves, stitched
+into a chain of their own clock branch, so the chain ends do not change.
+The new cells are placed beside their cones with every start cell locked,
+the touched nets are routed incrementally, and the release-1.0 ECO stage
+then repairs timing at the sign-off corners in both modes.
+
+16.2 Size of the Change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The goals on the size of the change were written from the cone step's
+prediction before its layout run, as below. The cone step copies 1,248
+gates, adds six flops and leaves 878 gates without loads. With the 320
+spare gates and their 80 tie cells, 1,654 cells are added before repair,
+and 700 more are allowed for repeaters on the 54 new wires to the write
+stages, hold cells and antenna diodes. The removed count is allowed 60
+cells beyond the swept gates. The start database's repair resized nothing,
+so at most 50 resized cells are allowed, and no start cell may move. The
+rerouted nets are bounded by 1.7 times the 2,527 nets that the patch
+touches plus 700. Fill cells are not counted. A first attempt, which copied
+whole cones, and a first change-point patch, which failed the equivalence
+check, had goals of their own (run r09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Goal
+     - Release 1.1
+     - Source
+   * - Cells added
+     - 1,654 to 2,354
+     - 1,853
+     - sign-off frozen
+   * - Cells removed
+     - 878 to 938
+     - 878
+     - sign-off frozen
+   * - Cells resized
+     - at most 50
+     - 0
+     - sign-off frozen
+   * - Cells moved
+     - 0
+     - 0
+     - sign-off frozen
+   * - Nets rerouted
+     - 2,423 to 5,000
+     - 3,837
+     - sign-off frozen
+
+The pins, pin order, outline, clock tree and the place of every start cell
+are kept, as the frozen check of ``signoff/trofa_fsync_eco.toml`` shows.
+Its exceptions are the six new flops, which are new clock-tree sinks, and
+the 878 swept gates, listed by ``flow/frozen_except.py``.
+
+16.3 Spare Cells
+~~~~~~~~~~~~~~~~
+
+320 spare gates stand in 16 clusters of 20, each of four ``sg13g2_inv_1``,
+three ``sg13g2_buf_1``, four ``sg13g2_nand2_1``, three ``sg13g2_nor2_1``,
+two ``sg13g2_xor2_1``, two ``sg13g2_mux2_1`` and two ``sg13g2_a21o_1``,
+about 1% of the placed cells. Their inputs are tied low through five
+``sg13g2_tielo`` cells a cluster, each taking at most eight inputs, and
+their outputs are open. Every name starts with ``spare_``. The mix holds no
+flop, because a spare flop would sit on no scan chain and get no scan clock
+in mode shift.
+
+Each lane has two clusters, at the centres of the west and east halves of
+its cells. The aligner has two, in its south and north halves, and the
+register file and the clock split one each. The greatest distance from any
+flop to its nearest cluster is 419.1 µm (Manhattan, from
+``u_aligner.rec_entries_q[4][61]`` to the clock-split cluster, run r09),
+measured by ``scripts/spare_distance.py``. With the spares, the channels'
+density is 42.8% (upper) and 47.4% (lower), against the budget of section
+12.4. TROFA-FSYNC Integration, section 8, says how a metal-only change uses
+the spares.
+
+16.4 Timing of the New Paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rd_fn`` and ``rd_known`` reach each write stage as a single-cycle path
+from clk_core to clk_div2, up to about 1.9 mm long. The timing class report
+of the ECO layout (``make eco-path-classes``, mode func) gives them the
+worst slacks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Slow (ns)
+     - Fast (ns)
+   * - Setup
+     - +1.668
+     - +5.477
+   * - Hold
+     - +1.548
+     - +0.598
+
+The SRAM read path stays the worst class (+0.558 ns at the slow corner in
+that report).
