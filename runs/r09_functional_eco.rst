@@ -285,3 +285,6 @@ layout; they follow ``make handoff handoff-views eco-checks``. No whole
 sign-off was run. The search's simulation is thin on the write stages'
 frame-start rule, as noted above; the proof and the equivalence check of the
 configuration cover it.
+
+Release run r11 later ran all of these on the same layout, bit for bit
+(final DEF SHA-256 802f6a71...), and every one passed.
