@@ -71,9 +71,11 @@ Closed:
   beat and count for count with the reference model, reach the rule, the
   join check, start-up above 0x80 with a fade and a resync, and a full wrap
   with two carriers disabled; the first two fail on the release-1.0 RTL.
-- Function: the twelve bench runs pass on the patched RTL, its synthesized
-  netlist and the ECO netlist, with every line and branch covered, and from
-  12 random start states.
+- Function: the twelve bench runs pass on the patched RTL, with every line
+  and branch covered, and from 12 random start states of the RTL
+  (`make eco-bench-random`); the sign-off command's gate-level check ran
+  each of them on the synthesized netlist and on the ECO netlist from three
+  random start states and from all ones, 24 of 24 items passed (run r11).
 - The ECO: the frozen check keeps the pins, pin order, outline, clock tree
   and the place of every release-1.0 cell, with the six new flops and the
   878 swept gates listed; the final netlist is proved equal to the
