@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# synth.tcl  Synthesis of trofa_fsync by gatesyn
+# synth.tcl  Synthesis of a TROFA-FSYNC level by gatesyn
 # ------------------------------------------------------------------------------
 # gatesyn tools/synth.tcl OUT_DIR CARRIERS THREADS RTL_FILES...
 
@@ -43,7 +43,7 @@ set keep_units [expr {!([info exists ::env(SYNTH_FLAT)] && $::env(SYNTH_FLAT))}]
 if {$keep_units} {
     set_keep_hierarchy {fsync_clkrst fsync_packer fsync_correlator fsync_flywheel fsync_writer fsync_aligner fsync_shadow fsync_regs}
 }
-read_rtl -top trofa_fsync -parameter NUM_CARRIERS=$carriers $rtl_files
+read_rtl -top $::env(SYNTH_TOP) -parameter NUM_CARRIERS=$carriers $rtl_files
 
 # Registers keep their RTL names and polarity, so that the sign-off structure
 # check and equivalence checking can pair them.

@@ -14,9 +14,9 @@ PYTHON    ?= python3
 # The equivalence reference leaves out the scan outputs, which the RTL ties
 # low and the chains stitched after placement drive.
 # $(call SYNTHESIZE,OUT_DIR,CARRIERS,THREADS,RTL_FILES)
-SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+SYNTHESIZE = ( PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) SYNTH_TOP=$(DESIGN_TOP) \
     $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) \
-    && $(SYNTH_EXE) ref --top trofa_fsync -G NUM_CARRIERS=$(2) $(addprefix --lib ,$(FLOW_SLOW_LIBS)) \
+    && $(SYNTH_EXE) ref --top $(DESIGN_TOP) -G NUM_CARRIERS=$(2) $(addprefix --lib ,$(FLOW_SLOW_LIBS)) \
         --remove-port scan_out -o $(1)/reference.v $(4) )
 
 # Carrier-count trial: each count synthesized as the flow does, with every
@@ -28,10 +28,10 @@ TRIAL_RTL = $(sort $(wildcard rtl/*.sv))
 carrier-trial:
 	@mkdir -p $(TRIAL_DIR)
 	for carriers in 6 7 8; do \
-	  SYNTH_FLAT=1 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+	  SYNTH_FLAT=1 SYNTH_TOP=trofa_fsync PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
 	    $(SYNTH_EXE) tools/synth.tcl $(TRIAL_DIR)/flat_$$carriers $$carriers 4 $(TRIAL_RTL) \
 	    > $(TRIAL_DIR)/flat_$$carriers.log 2>&1 || exit 1; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
+	  SYNTH_TOP=trofa_fsync PLATFORM_DIR=$(PLATFORM_DIR) SRAM_REF_DIR=$(SRAM_REF_DIR) \
 	    $(SYNTH_EXE) tools/synth.tcl $(TRIAL_DIR)/units_$$carriers $$carriers 4 $(TRIAL_RTL) \
 	    > $(TRIAL_DIR)/units_$$carriers.log 2>&1 || exit 1; \
 	done
@@ -85,7 +85,7 @@ EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
         $(EQUIV_DIR)/in/$(notdir $(1)) \
     && cp -r $(FLOW_BUILD)/synth/stages $(EQUIV_DIR)/in/stages \
     && sed -e 's|@NETLIST@|$(notdir $(1))|' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
-        tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml \
+        -e 's|@TOP@|$(DESIGN_TOP)|' tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml \
     && cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
     || { tail -30 $$(realpath $(EQUIV_DIR))/run.log; exit 1; }
 comma := ,
