@@ -3,6 +3,11 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// Level under test, trofa_fsync unless make names another level
+`ifndef LEVEL_TOP
+`define LEVEL_TOP trofa_fsync
+`endif
+
 module divider_phase_tb;
 
   localparam real CORE_PERIOD = 8.333;
@@ -45,7 +50,7 @@ module divider_phase_tb;
   wire                   pready;
   wire                   pslverr;
 
-  trofa_fsync dut (
+  `LEVEL_TOP dut (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .pclk          (pclk),

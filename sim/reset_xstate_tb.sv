@@ -3,9 +3,18 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
+// Level under test and its carrier count, trofa_fsync unless make names
+// another level
+`ifndef LEVEL_TOP
+`define LEVEL_TOP trofa_fsync
+`endif
+`ifndef LEVEL_CARRIERS
+`define LEVEL_CARRIERS 6
+`endif
+
 module reset_xstate_tb;
 
-  localparam int  CARRIERS    = 6;
+  localparam int  CARRIERS    = `LEVEL_CARRIERS;
   localparam real CORE_PERIOD = 8.333;
   localparam real PCLK_PERIOD = 20.0;
 
@@ -42,7 +51,7 @@ module reset_xstate_tb;
   wire                   pready;
   wire                   pslverr;
 
-  trofa_fsync dut (
+  `LEVEL_TOP dut (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .pclk          (pclk),
