@@ -16,7 +16,12 @@ CHECKS_NETLIST  ?= $(HANDOFF_NETLIST)
 SCAN_NETLIST    ?= $(HANDOFF_NETLIST)
 CHECKS_SEED     ?= 1
 
+# Level under test: its top module and carrier count
+CHECKS_TOP      ?= trofa_fsync
+CHECKS_CARRIERS ?= 6
+
 SIMULATE        := poppy sim --threads $(CHECKS_THREADS) -nospecify +define+FUNCTIONAL \
+                   +define+LEVEL_TOP=$(CHECKS_TOP) +define+LEVEL_CARRIERS=$(CHECKS_CARRIERS) \
                    --seed $(CHECKS_SEED)
 
 # Runs a bench and keeps its log. Arguments: log name, top, sources and options.
