@@ -8,7 +8,7 @@
 ECO_DIR      = build/eco
 ECO_SRC      = $(ECO_DIR)/src
 ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
-ECO_BASE     = $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
+ECO_BASE     = $(RTL_FILES) $(wildcard tb/*) $(wildcard model/*.py) $(wildcard tests/cases/*.*) design.json
 ECO_DESIGN   = $(ECO_SRC)/design.json
 ECO_RTL      = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
@@ -20,8 +20,8 @@ $(ECO_DIR)/stamps/sources.hash: $(ECO_BASE) $(ECO_PATCHES) eco/design_json.py ec
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@ && test -f $(ECO_DESIGN); then rm $@.new; else \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && \
-	  cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ && \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests/cases && \
+	  cp -r rtl tb model $(ECO_SRC)/ && cp tests/cases/*.* $(ECO_SRC)/tests/cases/ && \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	  done && \

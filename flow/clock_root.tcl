@@ -44,8 +44,9 @@ proc place_fixed {inst x y} {
 # Split point
 # ------------------------------------------------------------------------------
 
-# The split point lies just east of the SRAM array, level with the middle
-# macro row, which stands between the two channels.
+# The split point lies just east of the SRAM array, between the two
+# channels: level with the middle row of three macro rows, or with the gap
+# between the back-to-back middle rows of four.
 set array_east [$core xMin]
 set row_bottoms {}
 foreach inst [$block getInsts] {
@@ -55,11 +56,15 @@ foreach inst [$block getInsts] {
     dict set row_bottoms [$box yMin] [$box yMax]
 }
 set bottoms [lsort -integer [dict keys $row_bottoms]]
-if {[llength $bottoms] != 3} {
-    error "clock_root: [llength $bottoms] SRAM rows, 3 expected"
+if {[llength $bottoms] == 3} {
+    set middle_low  [lindex $bottoms 1]
+    set middle_high [dict get $row_bottoms $middle_low]
+} elseif {[llength $bottoms] == 4} {
+    set middle_low  [dict get $row_bottoms [lindex $bottoms 1]]
+    set middle_high [lindex $bottoms 2]
+} else {
+    error "clock_root: [llength $bottoms] SRAM rows, 3 or 4 expected"
 }
-set middle_low  [lindex $bottoms 1]
-set middle_high [dict get $row_bottoms $middle_low]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set split_x [expr {$array_east + [ord::microns_to_dbu $halo_x] + 4 * $site_width}]
 set split_y [expr {($middle_low + $middle_high) / 2}]

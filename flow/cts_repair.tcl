@@ -76,3 +76,33 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# SRAM read clock check
+# ------------------------------------------------------------------------------
+
+# The SRAM read binds setup, and a B_CLK that arrives after the clock of any
+# of its lane's capture registers takes that difference off it, so the step
+# stops there. Arrivals are the functional mode's, at placement estimates.
+set_mode func
+set late_reads {}
+foreach pin [get_pins -hierarchical */u_macro/B_CLK] {
+    set name [get_full_name $pin]
+    if {![regexp {g_lane\[(\d+)\]} $name -> lane]} continue
+    set read_clock [get_property $pin arrival_max_rise]
+    set captures [lmap capture [get_pins -quiet "u_aligner/capture_data\\\[$lane\\\]*/CLK"] {
+        get_property $capture arrival_max_rise
+    }]
+    if {![llength $captures]} {
+        error "cts_repair: no capture registers of lane $lane"
+    }
+    set earliest [tcl::mathfunc::min {*}$captures]
+    puts [format "cts_repair: lane %d B_CLK at %.3f ns, its %d capture clocks from %.3f ns" \
+        $lane $read_clock [llength $captures] $earliest]
+    if {$read_clock > $earliest} {
+        lappend late_reads $lane
+    }
+}
+if {[llength $late_reads]} {
+    error "cts_repair: B_CLK after its capture clocks in lanes [join $late_reads {, }]"
+}

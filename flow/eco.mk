@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 ECO_INPUTS = $(FLOW_SETTINGS) flow/eco.mk flow/eco.tcl flow/global_route.tcl flow/modes.tcl \
-             constraints/func.sdc constraints/shift.sdc
+             constraints/func.sdc constraints/shift.sdc $(LEVEL_ROUTE_INPUTS)
 
 # Slack that the repair aims for, in ns. On the seven-carrier layout the
 # layout tool read the worst hold at the fast corner 31 ps above the sign-off

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
 # Layers and modes as at the global route
-source $::env(FLOW_SCRIPTS)/global_route.tcl
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 set block   [ord::get_db_block]
 set modes   {func shift}

@@ -22,14 +22,31 @@ DIE_MARGIN = (10.08, 7.56)  # um from die to core, x and y
 FLOP = re.compile(r"^sg13g2_s?df")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
 
-# SRAM rows from the north: orientation and channel faced. R0 has its pins on
-# the lower edge, MX on the upper one.
-ROWS = [("R0", 0), ("MX", 0), ("MX", 1)]
+# SRAM arrays by lane count. Rows run from the north, each with its
+# orientation and the channel that its pins face: R0 has its pins on the
+# lower edge, MX on the upper one. Lane slots are (row, column). The upper
+# channel serves lanes 0 to 3, with the even lane above it. With six lanes
+# the bottom row faces the lower channel alone; with eight, rows face each
+# other across both channels, and the middle rows stand back to back.
+ARRAYS = {
+    6: {"rows": [("R0", 0), ("MX", 0), ("MX", 1)],
+        "slots": {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (2, 1)},
+        "channels": [[0, 1, 2, 3], [4, 5]]},
+    8: {"rows": [("R0", 0), ("MX", 0), ("R0", 1), ("MX", 1)],
+        "slots": {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (3, 0), 6: (2, 1), 7: (3, 1)},
+        "channels": [[0, 1, 2, 3], [4, 5, 6, 7]]},
+}
+ROWS = ARRAYS[6]["rows"]
+LANE_SLOTS = ARRAYS[6]["slots"]
+CHANNEL_LANES = ARRAYS[6]["channels"]
 
-# Lane slots as (row, column). The upper channel serves lanes 0 to 3, with
-# the even lane above it, and the lower channel lanes 4 and 5.
-LANE_SLOTS = {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (2, 1)}
-CHANNEL_LANES = [[0, 1, 2, 3], [4, 5]]
+# Channel budget of the eight-lane array. A lane grows by about 11% from its
+# synthesized area with scan flops to its routed area with clock, hold,
+# repair and spare cells (release 1.1: about 68,200 um2 a lane against
+# 61,600 synthesized), and the cells in a channel stay under 70% of it.
+LANE_GROWTH = 1.11
+CHANNEL_LIMIT = 0.70
+LANE_CELL = re.compile(r"^(?:g_lane\[(\d+)\]\.|u_aligner/capture_data\[(\d+)\])")
 
 PIN_PITCH = 4.8             # um between pins of one group
 CARRIER_PITCH = 2.4         # um between carrier pins, which share a channel
@@ -40,9 +57,13 @@ MANUFACTURING_GRID = 0.005
 
 
 def read_config(path):
-    """Exported settings of the flow's make configuration."""
+    """Exported settings of the flow's make configuration and the files it includes."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        match = re.match(r"^include\s+\$\(PROJECT_DIR\)/(\S+)$", line)
+        if match:
+            settings.update(read_config(match.group(1)))
+            continue
         match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -140,6 +161,62 @@ def core_size(totals, site):
 # SRAM array
 # ------------------------------------------------------------------------------
 
+def sram_slots_back_to_back(core, sram, lanes, middle_gap):
+    """Lower-left corner and orientation of each lane's SRAM, in die coordinates.
+
+    Four rows of two. The upper two rows face each other across the upper
+    channel, the lower two across the lower channel, and the middle rows
+    stand back to back, middle_gap apart. The channels share the rest of the
+    height equally.
+    """
+    if sorted(lanes) != sorted(LANE_SLOTS):
+        raise SystemExit(f"floorplan: lanes {sorted(lanes)}, the array has slots for {sorted(LANE_SLOTS)}")
+    x0, y0, x1, y1 = core
+    width, height = sram
+    free = y1 - y0 - len(ROWS) * height - middle_gap
+    upper = snap(free / 2, MANUFACTURING_GRID)
+    lower = free - upper
+    if min(upper, lower) < MIN_CHANNEL:
+        raise SystemExit(f"floorplan: channels of {upper:.1f} and {lower:.1f} um, least {MIN_CHANNEL} um")
+    array_east = x0 + 2 * width + COLUMN_GAP
+    if x1 - array_east < MIN_EAST:
+        raise SystemExit(f"floorplan: {x1 - array_east:.1f} um east of the array, least {MIN_EAST} um")
+
+    row_y = [y1 - height, y1 - 2 * height - upper, y1 - 3 * height - upper - middle_gap, y0]
+    columns = [x0, snap(x0 + width + COLUMN_GAP, 0.48)]
+    slots = {}
+    for lane in lanes:
+        row, column = LANE_SLOTS[lane]
+        slots[lane] = (columns[column], snap(row_y[row], MANUFACTURING_GRID), ROWS[row][0])
+    channels = [(row_y[1] + height, row_y[0]), (row_y[3] + height, row_y[2])]
+    return slots, channels, array_east
+
+
+def channel_budget(instances, sizes, scan_cell, channels, core, array_east):
+    """Estimated density of each channel between the halos, as the layout check counts it."""
+    scan_area = sizes[scan_cell][0] * sizes[scan_cell][1]
+    lane_area = {}
+    for name, master in instances.items():
+        match = LANE_CELL.match(name)
+        if not match or SRAM_INSTANCE.search(name):
+            continue
+        lane = int(match.group(1) or match.group(2))
+        width, height = sizes[master]
+        area = scan_area if FLOP.match(master) else width * height
+        lane_area[lane] = lane_area.get(lane, 0.0) + area
+    lines, over = [], []
+    for index, (low, high) in enumerate(channels):
+        box = (array_east + HALO - core[0]) * (high - low - 2 * HALO)
+        used = LANE_GROWTH * sum(lane_area.get(lane, 0.0) for lane in CHANNEL_LANES[index])
+        density = used / box
+        lines.append(f"{'channel ' + str(index) + ' density (%)':<34}{100 * density:>12.1f}")
+        if density > CHANNEL_LIMIT:
+            over.append(f"channel {index} at {100 * density:.1f}%")
+    if over:
+        raise SystemExit(f"floorplan: {', '.join(over)}, over the {100 * CHANNEL_LIMIT:.0f}% budget")
+    return lines
+
+
 def sram_slots(core, sram, lanes):
     """Lower-left corner and orientation of each lane's SRAM, in die coordinates.
 
@@ -227,7 +304,7 @@ def pin_places(ports, die, core, channels, array_east, carriers):
 # Outputs
 # ------------------------------------------------------------------------------
 
-def write_outputs(out, netlist, totals, die, core, rows, sites, macros, places):
+def write_outputs(out, netlist, totals, die, core, rows, sites, macros, places, budget=()):
     out.mkdir(parents=True, exist_ok=True)
     header = f"# Generated by flow/floorplan.py from {netlist}. Do not edit.\n"
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -261,6 +338,7 @@ def write_outputs(out, netlist, totals, die, core, rows, sites, macros, places):
         f"{'rows x sites':<34}{rows:>12} x {sites}",
         f"{'die (um)':<34}{die[2] - die[0]:>12.2f} x {die[3] - die[1]:.2f}",
         f"{'utilization (%)':<34}{utilization:>12.2f}",
+        *budget,
     ]
     (out / "floorplan.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report[1:]))
@@ -274,7 +352,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    global HALO
+    global HALO, ROWS, LANE_SLOTS, CHANNEL_LANES
     settings = read_config(args.config)
     HALO = float(settings["MACRO_PLACE_HALO"].split()[0])
     sizes, site = read_lef(args.lef)
@@ -289,12 +367,23 @@ def main():
              for name in instances if SRAM_INSTANCE.search(name)}
     if not srams:
         raise SystemExit("floorplan: no SRAM found in the netlist")
+    if len(srams) not in ARRAYS:
+        raise SystemExit(f"floorplan: {len(srams)} SRAMs, arrays are drawn for {sorted(ARRAYS)}")
+    ROWS = ARRAYS[len(srams)]["rows"]
+    LANE_SLOTS = ARRAYS[len(srams)]["slots"]
+    CHANNEL_LANES = ARRAYS[len(srams)]["channels"]
     sram_master = instances[next(iter(srams))]
-    slots, channels, array_east = sram_slots(core, sizes[sram_master], srams.values())
+    budget = []
+    if "SRAM_MIDDLE_GAP" in settings:
+        middle_gap = float(settings["SRAM_MIDDLE_GAP"])
+        slots, channels, array_east = sram_slots_back_to_back(core, sizes[sram_master], srams.values(), middle_gap)
+        budget = channel_budget(instances, sizes, settings["SCAN_CELL"], channels, core, array_east)
+    else:
+        slots, channels, array_east = sram_slots(core, sizes[sram_master], srams.values())
     macros = {name: slots[lane] for name, lane in srams.items()}
 
     places = pin_places(ports, die, core, channels, array_east, len(srams))
-    write_outputs(Path(args.out), args.netlist, totals, die, core, rows, sites, macros, places)
+    write_outputs(Path(args.out), args.netlist, totals, die, core, rows, sites, macros, places, budget)
 
 
 if __name__ == "__main__":

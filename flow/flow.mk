@@ -1,18 +1,22 @@
 # ------------------------------------------------------------------------------
-# flow.mk  Implementation of trofa_fsync from RTL to GDS
+# flow.mk  Implementation of a level from RTL to GDS
 # ------------------------------------------------------------------------------
 
 FLOW_HOME     ?= /opt/orfs/flow
 PDK_ROOT      ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# The level is trofa_fsync unless make's command line names another level's
+# top, settings, sources and build folder (fsync8/level.mk).
+DESIGN_TOP    ?= trofa_fsync
+FLOW_CONFIG   ?= flow/config.mk
 FLOW_BUILD    ?= build/flow
 FLOW_RESULTS   = $(FLOW_BUILD)/results
 FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 FLOORPLAN_DIR  = $(FLOW_BUILD)/floorplan
 FLOW_THREADS   = 8
 NUM_CARRIERS  ?= 6
-RTL_FILES      = $(sort $(wildcard rtl/*.sv))
+RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -21,19 +25,19 @@ FLOW_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
                  $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=base WORK_HOME=$(FLOW_BUILD) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_VARIANT=base WORK_HOME=$(FLOW_BUILD) \
        RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs REPORTS_DIR=$(FLOW_BUILD)/reports \
        OBJECTS_DIR=$(FLOW_BUILD)/objects FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
        NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE)
 
-FLOW_SETTINGS = flow/config.mk flow/flow.mk tools/tools.mk
+FLOW_SETTINGS = $(FLOW_CONFIG) $(LEVEL_SETTINGS) flow/flow.mk tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/tracks.tcl flow/place_pins.tcl flow/tapcell.tcl flow/clock_root.tcl flow/pdn.tcl \
-                   flow/regions.tcl
+                   flow/regions.tcl $(LEVEL_FLOORPLAN_INPUTS)
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/post_global_place.tcl flow/scan_stitch.tcl tools/repair_case_ports.tcl
 CTS_INPUTS   = $(FLOW_SETTINGS) flow/cts_setup.tcl flow/cts_repair.tcl flow/modes.tcl \
                constraints/func.sdc constraints/shift.sdc
-ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/global_route.tcl flow/modes.tcl flow/stage_gate.py $(LEVEL_ROUTE_INPUTS)
 FINAL_INPUTS = $(FLOW_SETTINGS)
 
 .PHONY: synth floorplan place place-timing cts global-route route final gds layout path-classes \
@@ -96,7 +100,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.hash $(FLOW_RESULTS)/1_synth.odb
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_RESULTS)/1_synth.v --lef $(FLOW_LEFS) \
-	    --config flow/config.mk --out $(FLOORPLAN_DIR)
+	    --config $(FLOW_CONFIG) --out $(FLOORPLAN_DIR)
 	set -a && . $(FLOORPLAN_DIR)/floorplan.env && set +a && $(ORFS) do-floorplan
 	$(call SAVE_DEF,2_floorplan)
 
@@ -208,7 +212,7 @@ $(FLOW_BUILD)/reports/path_classes_final_%.txt: $(FLOW_RESULTS)/6_final.def flow
 flow-check: $(FLOW_RESULTS)/3_3_place_gp.def
 	$(call RUN_PNR_SCRIPT,flow/check_placed.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,$(FLOW_BUILD)/logs/check_placed.log)
 	$(PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOW_RESULTS)/2_floorplan.def \
-	    --placed-def $< --global-placement --config flow/config.mk --lef $(FLOW_LEFS)
+	    --placed-def $< --global-placement --config $(FLOW_CONFIG) --lef $(FLOW_LEFS)
 
 # The last netlist of the checked flow against the RTL
 equivalence-placed: $(FLOW_RESULTS)/3_3_place_gp.def

@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
         dict set srams $lane $inst
     }
 }
-if {[dict size $srams] != 6} {
-    error "regions: [dict size $srams] SRAMs, 6 expected"
+if {[dict size $srams] ni {6 8}} {
+    error "regions: [dict size $srams] SRAMs, 6 or 8 expected"
 }
 
 set row_bottoms {}
@@ -34,10 +34,17 @@ dict for {lane inst} $srams {
     set array_east [expr {max($array_east, [$box xMax])}]
 }
 set row_bottoms [lsort -integer -unique $row_bottoms]
-if {[llength $row_bottoms] != 3} {
-    error "regions: [llength $row_bottoms] SRAM rows, 3 expected"
+if {[llength $row_bottoms] != [dict size $srams] / 2} {
+    error "regions: [llength $row_bottoms] SRAM rows for [dict size $srams] SRAMs"
 }
 set east_x [expr {$array_east + $halo}]
+
+# Lanes of the east column may reach past the array into the east region,
+# by LANE_EAST_EXTENSION um, where their channel is crowded.
+set east_extension 0
+if {[info exists ::env(LANE_EAST_EXTENSION)]} {
+    set east_extension [ord::microns_to_dbu $::env(LANE_EAST_EXTENSION)]
+}
 
 # The two columns' regions meet midway across the gap between them.
 set west_column_east [$core xMin]
@@ -57,11 +64,11 @@ set column_split [expr {($west_column_east + $east_column_west) / 2}]
 # ------------------------------------------------------------------------------
 
 # Each lane's registers stay in its channel on the side of its SRAM's pins,
-# within the SRAM's column. In the upper channel the two facing lanes share
-# the height at its middle, and the bottom row's lane takes the whole lower
-# channel. The read-capture registers of the aligner belong to the lane,
-# because the SRAM read leaves about 1 ns for the wire to them.
-proc lane_box {inst row_bottoms core halo column_split east_x} {
+# within the SRAM's column. Where two rows face each other across a channel,
+# their lanes share its height at its middle; a row that faces a channel
+# alone takes all of it. The read-capture registers of the aligner belong to
+# the lane, because the SRAM read leaves about 1 ns for the wire to them.
+proc lane_box {inst srams core halo column_split east_x} {
     set box [$inst getBBox]
     if {[$box xMin] == [$core xMin]} {
         set west [$core xMin]
@@ -70,15 +77,36 @@ proc lane_box {inst row_bottoms core halo column_split east_x} {
         set west $column_split
         set east $east_x
     }
-    lassign $row_bottoms bottom_row middle_row top_row
-    set height [expr {[$box yMax] - [$box yMin]}]
-    set upper_middle [expr {($middle_row + $height + $top_row) / 2}]
-    if {[$box yMin] == $top_row} {
-        return [list $west $upper_middle $east [expr {$top_row - $halo}]]
-    } elseif {[$box yMin] == $middle_row} {
-        return [list $west [expr {$middle_row + $height + $halo}] $east $upper_middle]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+
+    # Nearest row on the pin side, and whether it faces back
+    set facing ""
+    dict for {lane other} $srams {
+        set other_box [$other getBBox]
+        if {$pins_down && [$other_box yMax] <= [$box yMin]} {
+            if {$facing eq "" || [$other_box yMax] > [[$facing getBBox] yMax]} {
+                set facing $other
+            }
+        } elseif {!$pins_down && [$other_box yMin] >= [$box yMax]} {
+            if {$facing eq "" || [$other_box yMin] < [[$facing getBBox] yMin]} {
+                set facing $other
+            }
+        }
     }
-    return [list $west [expr {$bottom_row + $height + $halo}] $east [expr {$middle_row - $halo}]]
+    if {$facing eq ""} {
+        error "regions: no SRAM row across the channel of [$inst getName]"
+    }
+    set facing_box [$facing getBBox]
+    set faces_back [expr {[$facing getOrient] ne [$inst getOrient]}]
+
+    if {$pins_down} {
+        set top [expr {[$box yMin] - $halo}]
+        set bottom [expr {$faces_back ? ([$facing_box yMax] + [$box yMin]) / 2 : [$facing_box yMax] + $halo}]
+    } else {
+        set bottom [expr {[$box yMax] + $halo}]
+        set top [expr {$faces_back ? ([$box yMax] + [$facing_box yMin]) / 2 : [$facing_box yMin] - $halo}]
+    }
+    return [list $west $bottom $east $top]
 }
 
 proc make_region {block name box patterns} {
@@ -106,7 +134,7 @@ proc make_region {block name box patterns} {
 }
 
 dict for {lane inst} $srams {
-    set box [lane_box $inst $row_bottoms $core $halo $column_split $east_x]
+    set box [lane_box $inst $srams $core $halo $column_split [expr {$east_x + $east_extension}]]
     make_region $block lane_$lane $box [list "^g_lane\\\[$lane\\\]\\." "^u_aligner/capture_data\\\[$lane\\\]"]
 }
 
@@ -116,5 +144,5 @@ dict for {lane inst} $srams {
 
 # The aligner, the configuration shadow and the register file lie between the
 # array and the stream and APB pins.
-make_region $block aligner [list [expr {$east_x + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
+make_region $block aligner [list [expr {$east_x + $east_extension + $halo}] [$core yMin] [$core xMax] [$core yMax]] \
     [list {^u_aligner/(?!capture_data)} {^u_shadow/} {^u_regs/}]
