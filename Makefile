@@ -25,6 +25,10 @@ include flow/handoff.mk
 include eco/sources.mk
 include flow/functional_eco.mk
 include eco/checks.mk
+include fsync8/sources.mk
+include fsync8/level.mk
+include fsync8/handoff.mk
+include fsync8/layout_checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
