@@ -60,8 +60,9 @@ Six carriers come nearest 31,000 at every stage, so ``NUM_CARRIERS`` is 6.
 Synthesis keeps each unit whole, so every cell name carries its unit, and
 the trial of run r02 showed that the six-carrier netlist lost no logic.
 Every lane, SRAM, pin group and register scales with the count. The RTL
-builds for 6 to 8 carriers, and the floorplan scripts place six. The
-figures in this document are for six carriers.
+builds for 6 to 8 carriers, and the floorplan scripts place six or eight.
+The figures of sections 1 to 16 are for six carriers. Release 2.0 adds the
+level ``trofa_fsync8`` with eight carriers, which section 17 specifies.
 
 The units are listed below in data-flow order, from the carrier pins on the
 west edge to the stream pins on the east edge. One lane (packer, correlator,
@@ -1910,3 +1911,465 @@ worst slacks below.
 
 The SRAM read path stays the worst class (+0.558 ns at the slow corner in
 that report).
+
+-----------------------------------
+17 Eight-Carrier Level trofa_fsync8
+-----------------------------------
+
+17.1 Level and Sources
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds a second level, ``trofa_fsync8``, for a receiver that
+bonds all eight carriers. It has the function of release 1.1 as sections 1
+to 16 specify it, with ``NUM_CARRIERS`` = 8, eight lanes and eight SRAMs, on
+an outline of its own. ``trofa_fsync`` keeps six carriers and stays at
+release 1.1. Its release-1.0 database is still rebuilt bit for bit, because
+it is the start of the release-1.1 ECO.
+
+The level has no RTL of its own. ``make fsync8-sources`` copies the
+release-1.1 sources, which ``make eco-sources`` builds from ``rtl/`` and the
+patches of ``eco/``, into ``build/fsync8/src/`` together with the testbench
+and the reference model. In the copy the top module is renamed
+``trofa_fsync8`` and its default ``NUM_CARRIERS`` becomes 8, because the
+testbench may not override a parameter. Nothing else changes, so every
+instance path is the same at both levels and the flow's scripts find the
+same cells. ``trofa_fsync8`` is the top cell of every view of the level
+(netlists, LEF, Liberty and GDS), so the views of both blocks can stand in
+one library.
+
+The level runs the flow of ``trofa_fsync`` with its own settings,
+``flow/fsync8/config.mk``. They include the settings of ``trofa_fsync`` and
+change the design name, the gap between the middle SRAM rows, the reach of
+the east column's lanes and the step after the power grid, which sets the
+placement regions and then places the spare cells. The floorplan, region
+and clock-root scripts are shared and choose the array of six or eight
+SRAMs from the netlist. A shared script may change only while the final
+DEF of release 1.0 keeps its SHA-256 (915c332b...). It was checked after
+the scripts were extended for eight SRAMs.
+
+The figures of this section come from the first trial of ``trofa_fsync8``,
+which ran from synthesis to the clock tree with placement estimates, unless
+another source is named.
+
+17.2 Ports and Registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports differ from those of ``trofa_fsync`` only in the width of the
+carrier inputs, as given below. Every other port keeps its width, edge and
+budget (TROFA-FSYNC Interface, section 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - ``trofa_fsync``
+     - ``trofa_fsync8``
+     - Content
+   * - ``car_data``
+     - 48 bits (``[47:0]``)
+     - 64 bits (``[63:0]``)
+     - Symbol of carrier c in bits 8c+7 to 8c
+   * - ``car_valid``
+     - 6 bits (``[5:0]``)
+     - 8 bits (``[7:0]``)
+     - Bit c for carrier c
+   * - Signal ports in all
+     - 201
+     - 219
+     -
+
+The register map already holds eight carriers (TROFA-FSYNC Interface,
+section 4.2). At eight carriers every field exists, and the places that the
+interface gives for carriers 6 and 7 of the six-carrier block behave as
+those of the other carriers. The differences are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Place
+     - ``trofa_fsync``
+     - ``trofa_fsync8``
+   * - THRESHOLD1, reset value
+     - 0x00000E0E
+     - 0x0E0E0E0E
+   * - THRESHOLD1, fields checked on a write
+     - THRESHOLD[4] and [5]
+     - THRESHOLD[4] to [7]
+   * - ENABLE, bits stored
+     - 5:0
+     - 7:0
+   * - STATUS, LOCKED bits
+     - 5:0
+     - 7:0
+   * - COUNT_6 (0x038) and COUNT_7 (0x03C)
+     - Unmapped
+     - Mapped, as every COUNT_c
+
+THRESHOLD1 is the only register whose reset value differs. ENABLE resets
+to 0 at both levels, so every carrier stays disabled until software
+enables it, and STATUS resets to 0x00010000 at both.
+
+17.3 Throughput and Latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each carrier is absorbed at 240 Mb/s, or 1,920 Mb/s for eight carriers. A
+round holds one beat of each carrier in the set, so eight carriers need 8W
+beats per frame time of 4L cycles. That is at most 0.498 beat per cycle (at
+L = 4,094), and the stream drains one beat per cycle while
+``m_axis_tready`` is high. The buffer bounds of sections 6.1 and 6.2 hold
+for each lane and do not depend on the carrier count.
+
+Eight carriers lengthen each round but not the path to the first beat. The
+first beat is word 0 of carrier 0, which heads the first round whatever the
+size of the set. The aligner compares its lanes, applies the release rule,
+steers the reads and selects among the captured words in the same
+registered stages for any carrier count, only wider. Every edge of the
+latency table of section 5 therefore holds at eight carriers, and the
+latency is 31 or 32 cycles. Carrier 0 arriving last stays the worst case,
+for the reason that section 5 gives.
+
+17.4 Core Size
+~~~~~~~~~~~~~~
+
+The core is sized by the formula of section 12.1 with N = 8. The
+synthesized netlist holds 35,675 standard cells. 7,018 of its flops are
+counted as ``sg13g2_sdfrbp_1``, and eight stay plain flops (section 17.9).
+Its cell area is 603,967 µm² as synthesized and 743,806 µm² with scan
+flops, and the eight SRAMs take 1,205,201 µm². The resulting sizes are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core
+     - 2,347.20 µm x 1,564.92 µm, 414 rows of 3.78 µm, 4,890 sites
+   * - Die
+     - 2,367.36 µm x 1,580.04 µm (3.741 mm²)
+   * - Core inset from the die edge
+     - As in section 12.1
+   * - Utilization at the floorplan, flops as scan flops
+     - 53.06%
+
+The die is within the specification's goal of 3.60 to 3.90 mm² on die
+area, which covers about 668,000 to 825,000 µm² of cells with scan flops.
+The specification plans 72,000 cells for the level, twice the 36,000
+synthesized cells estimated for eight carriers, because synthesis settings
+alone can move the count by half. The sign-off size check allows 1.5 times
+the planned cells, which bounds synthesis at 108,000 cells.
+
+17.5 SRAM Array and Lane Channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight SRAMs stand in two columns of four in the western part of the
+core. Rows face each other in pairs across a lane channel. The two upper
+rows serve lanes 0 to 3 across the upper channel, and the two lower rows
+serve lanes 4 to 7 across the lower channel. The rows are given below from
+the north, with the lower edge of each row in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 22 19 19
+
+   * - Row
+     - Orientation
+     - Lower edge (µm)
+     - Faces
+     - West column (x = 10.08 µm)
+     - East column (x = 795.36 µm)
+   * - 1
+     - R0
+     - 1,352.71
+     - Upper channel, from above
+     - Lane 0
+     - Lane 2
+   * - 2
+     - MX
+     - 810.02
+     - Upper channel, from below
+     - Lane 1
+     - Lane 3
+   * - 3
+     - R0
+     - 550.25
+     - Lower channel, from above
+     - Lane 4
+     - Lane 6
+   * - 4
+     - MX
+     - 7.56
+     - Lower channel, from below
+     - Lane 5
+     - Lane 7
+
+Rows 1 and 4 touch the north and south core edges. Rows 2 and 3 turn their
+backs, which have no pins, to each other and stand 40 µm apart, which is
+their two halos and nothing more. The halos and the column gap are those of
+section 12.2. The two channels share the rest of the height
+equally, 322.92 µm between the macros and 282.92 µm between the halos, and
+run 1,490.8 µm from the west core edge to the array's east halo
+(0.4218 mm² each between the halos).
+
+Every micrometre of gap between the middle rows comes out of the two
+channels. The gap is not needed for a clock trunk, since the tree splits
+east of the array (section 17.7), nor for the grid, whose Metal5 stripes
+and TopMetal1 straps cross the macros (section 13).
+
+The channel budget of section 12.4 holds for eight lanes. The floorplan
+script (``flow/floorplan.py``) estimates each channel's density before it
+places anything and stops when either channel would exceed 70%. It sums
+the synthesized area of the channel's four lanes, with scan flops counted
+and the read-capture registers included, and scales the sum by 1.11 for the
+clock, hold, repair and spare cells that later steps add. That is the
+growth of a release-1.1 lane from about 61,600 µm² synthesized to about
+68,200 µm² in its final layout. The estimate is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Upper channel
+     - Lower channel
+   * - Lane cells per lane, synthesized, scan flops counted, including
+       read-capture registers (µm²)
+     - 61,773 to 61,880
+     - 61,686 to 61,867
+   * - Four lanes with the growth of 1.11 (mm²)
+     - 0.2746
+     - 0.2742
+   * - Density estimate
+     - 65.1%
+     - 65.0%
+
+By the same estimate, a gap of 60 µm between the middle rows would give
+67.5% and a gap of 100 µm 72.8%, over the budget. Each lane may grow to
+about 73,800 µm² in its channel before the channel reaches 70%.
+
+The lanes of the east column (2, 3, 6 and 7) may reach 100 µm past the
+array's halo into the east region, which takes some of each channel's cells
+out of it. The estimate does not count that strip. The density measured on
+the layout, clock, hold and tie cells included, is checked by
+``make fsync8-check-channels`` with the script of section 12.4.
+
+17.6 Placement Regions and Pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement regions follow section 12.2. Each lane's region lies in its
+channel on its SRAM's pin side and within its column, and the two facing
+lanes share the channel's height at its middle. The regions of the east
+column end 100 µm east of the array's halo, and the aligner region, which
+also holds the shadow and the register file, starts 20 µm further east. The
+regions are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - Region
+     - Cells
+     - Lower left (µm)
+     - Upper right (µm)
+   * - lane_0
+     - ``g_lane[0]``, ``capture_data[0]``
+     - (10.1, 1,191.2)
+     - (745.5, 1,332.7)
+   * - lane_1
+     - ``g_lane[1]``, ``capture_data[1]``
+     - (10.1, 1,049.8)
+     - (745.5, 1,191.2)
+   * - lane_2
+     - ``g_lane[2]``, ``capture_data[2]``
+     - (745.5, 1,191.2)
+     - (1,600.8, 1,332.7)
+   * - lane_3
+     - ``g_lane[3]``, ``capture_data[3]``
+     - (745.5, 1,049.8)
+     - (1,600.8, 1,191.2)
+   * - lane_4
+     - ``g_lane[4]``, ``capture_data[4]``
+     - (10.1, 388.8)
+     - (745.5, 530.2)
+   * - lane_5
+     - ``g_lane[5]``, ``capture_data[5]``
+     - (10.1, 247.3)
+     - (745.5, 388.8)
+   * - lane_6
+     - ``g_lane[6]``, ``capture_data[6]``
+     - (745.5, 388.8)
+     - (1,600.8, 530.2)
+   * - lane_7
+     - ``g_lane[7]``, ``capture_data[7]``
+     - (745.5, 247.3)
+     - (1,600.8, 388.8)
+   * - aligner
+     - The rest of ``u_aligner``, ``u_shadow`` and ``u_regs``
+     - (1,620.8, 7.6)
+     - (2,357.3, 1,572.5)
+
+The pins are placed by the rules of section 12.3, as given below. Each
+channel's height between the macros is split into four bands of
+80.73 µm, one for each of its lanes in carrier order from the north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Ports
+     - Edge
+     - Placement
+   * - ``car_data``, ``car_valid``
+     - West
+     - Nine pins a carrier, 2.4 µm apart and centred in its band, from
+       ``car_data[0]`` at y = 1,321.9 µm down to ``car_valid[7]`` at
+       y = 258.1 µm
+   * - ``m_axis_*``
+     - East
+     - 4.8 µm apart, centred on the core, from ``m_axis_tdata[0]`` at
+       y = 890.82 µm down to ``m_axis_tready`` at y = 689.22 µm
+   * - APB ports, ``pclk``, ``presetn``
+     - North
+     - As in section 12.3, from x = 1,521.06 µm (``pclk``) to
+       1,914.66 µm (``pslverr``)
+   * - ``clk_core``
+     - South
+     - x = 1,521.06 µm, below the clock split point
+   * - ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - South
+     - As in section 12.3, up to x = 1,617.06 µm
+
+As in section 12.3, the port buffers, 113 at inputs and 74 at outputs, are
+moved to their pins after global placement. This matters most for the
+carriers of lanes 2, 3, 6 and 7, whose regions lie 0.75 to 1.6 mm east of
+their pins, because the timing models would otherwise leave out the wire
+between.
+
+17.7 Clock Tree
+~~~~~~~~~~~~~~~
+
+The root is built by hand from the cells of section 14.1. The split point
+lies just east of the array's halo, level with the middle of the 40 µm gap
+between the back-to-back middle rows, at (1,502.8 µm, 790.0 µm). The
+clk_core pin is on the south edge below it, so the trunk rises 782.4 µm.
+That is less than the rise at which section 14.1 adds a trunk buffer, so
+the root buffer drives the trunk alone. The tree builder builds each branch
+below its branch buffer, and the pclk branch below its mux, with the
+settings of section 14.1.
+
+The farthest sinks lie at the west ends of lanes 0 and 5, about 1,490 µm
+west and 540 µm north or south of the split point. They are about 2.8 mm
+of clock wire from the pin (0.78 mm of trunk and about 2.0 mm from the
+split point). The branches are about as long as those of ``trofa_fsync``,
+and the trunk is 0.22 mm longer. The insertion budget of
+section 14.2 therefore holds for this root, and the floorplan is reworked
+if the first tree exceeds 2.4 ns at the slow corner with the 5% derate.
+
+In the first trial the tree builder gave 0.85 to 1.11 ns of latency below
+the three branch buffers and 0.77 to 0.79 ns below the pclk mux. After the
+tree and its repair, the earliest clock of each lane's read-capture
+registers arrived 2.27 to 2.32 ns after the clk_core pin (mode func, slow
+corner, 5% derate, placement estimates).
+
+Each SRAM's ``B_CLK`` is moved up its branch as in section 14.1. The clock
+script then compares, in every lane, the arrival at ``B_CLK`` with the
+earliest clock of the lane's 32 capture registers (``capture_data[c]``),
+and stops the flow if ``B_CLK`` arrives later. The capture registers stand
+in the lane's region beside its SRAM, so the larger outline does not
+lengthen the wire from ``B_DOUT`` to them, and the SRAM read depends on the
+outline only through the arrival of ``B_CLK``. In the first trial every
+``B_CLK`` arrived 0.15 to 0.22 ns before its capture clocks.
+
+The three branches share the root and have the same gate and buffer, so
+the crossing skew again comes only from the branches below the split
+point.
+
+17.8 Timing at Placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup slack of each clock after detailed placement is given
+below, at the slow corner in mode func with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Slack (ns)
+     - Worst path
+   * - clk_core
+     - +0.176
+     - SRAM read, ``B_DOUT`` of lane 6 to ``capture_data[6]``
+   * - clk_div2
+     - +0.455
+     - Frame length in the shadow to a write stage
+   * - clk_div4
+     - -0.176
+     - Frame length in the shadow to a flywheel, 8 endpoints failing
+   * - pclk
+     - +6.793
+     - Register file to ``prdata``
+
+The SRAM read is the worst clk_core class, as in ``trofa_fsync``. After the
+clock tree, repair in both modes left +0.55 ns of setup slack and +0.10 ns
+of hold slack by the flow's estimate, and hold repair added 835 buffers.
+
+17.9 Scan
+~~~~~~~~~
+
+Scan follows section 15. 7,018 flops become scan flops, and the eight flops
+that section 15 lists stay plain flops off the chains. The eight chains
+keep their ports and grow to 876 to 878 flops each, ordered by clock
+branch with three lockup latches a chain, 24 in all.
+
+17.10 Spare Cells
+~~~~~~~~~~~~~~~~~
+
+The spare gates of section 16.3 are part of ``trofa_fsync8`` from its
+floorplan, not an ECO. 400 gates stand in 20 clusters of 20 in release
+1.1's mix, about 1.1% of the synthesized cells, with five tie cells
+(``sg13g2_tielo``) a cluster, 100 in all. The clusters are placed and fixed
+after the power grid, with the placement regions and before global
+placement (``flow/fsync8/spare_clusters.tcl``), so that placement works
+round them. Each lane has a cluster at a quarter and at three quarters of
+its region's width, at the region's mid-height. The aligner has two, at a
+quarter and at three quarters of its region's height. The register file
+has one 60 µm below the north core edge under the middle of the APB pins,
+and the clock split one 40 µm east of the split gates. The places round
+which each cluster's cells are set down are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Clusters
+     - Places, x and y (µm)
+   * - ``lane_0_west``, ``lane_0_east``
+     - (193.9, 1,262.0), (561.6, 1,262.0)
+   * - ``lane_1_west``, ``lane_1_east``
+     - (193.9, 1,120.5), (561.6, 1,120.5)
+   * - ``lane_2_west``, ``lane_2_east``
+     - (959.3, 1,262.0), (1,387.0, 1,262.0)
+   * - ``lane_3_west``, ``lane_3_east``
+     - (959.3, 1,120.5), (1,387.0, 1,120.5)
+   * - ``lane_4_west``, ``lane_4_east``
+     - (193.9, 459.5), (561.6, 459.5)
+   * - ``lane_5_west``, ``lane_5_east``
+     - (193.9, 318.1), (561.6, 318.1)
+   * - ``lane_6_west``, ``lane_6_east``
+     - (959.3, 459.5), (1,387.0, 459.5)
+   * - ``lane_7_west``, ``lane_7_east``
+     - (959.3, 318.1), (1,387.0, 318.1)
+   * - ``aligner_south``, ``aligner_north``
+     - (1,989.1, 398.8), (1,989.1, 1,181.2)
+   * - ``registers``
+     - (1,722.7, 1,512.5)
+   * - ``clock_split``
+     - (1,542.4, 786.2)
+
+TROFA-FSYNC Integration, section 8, says how a metal-only change uses the
+spares.
