@@ -10,13 +10,14 @@ The plan (TROFA-FSYNC Architecture) was checked against the statement of
 work before design work began, by reviewers who had no part in writing it.
 They worked concrete cases through the plan and recomputed its budgets.
 Findings R1 to R19 come from that review. Cases S1 to S6 came from later
-readings of the plan. Findings C1 to C5 come from the review of the change to
-six carriers, and cases T1 to T7 from the closure of the six-carrier
-design. Findings E1 to E4 come from the review of the functional change
-and the spare cells of release 1.1, made as an ECO on the release-1.0
-layout. The table below gives each failing case, its severity,
-the fix as it now stands in TROFA-FSYNC Specification (or the reason for no
-change), and the test or run that covers it.
+readings of the plan. Findings C1 to C5 come from the review of the change
+to six carriers, and cases T1 to T7 from the closure of the six-carrier
+design. Findings E1 to E4 come from the review of the functional change and
+the spare cells of release 1.1, made as an ECO on the release-1.0 layout.
+Findings D1 to D5 come from the review of the eight-carrier level
+``trofa_fsync8`` of release 2.0. The table below gives each failing case,
+its severity, the fix as it now stands in TROFA-FSYNC Specification (or the
+reason for no change), and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -407,3 +408,69 @@ change), and the test or run that covers it.
      - The spare mix holds gates only: 320 in 16 clusters.
      - ``make eco-sim-scan`` (every scan flop of the ECO netlist on one
        of the eight chains)
+   * - D1
+     - At a core height of about 1,555 µm, four SRAM rows with a middle gap
+       kept for a clock trunk leave two channels of about 270 µm between
+       halos. Four lanes of about 68,200 µm² each, with clock, hold, repair
+       and spare cells, fill 68.3% of a channel with a 60 µm gap and 73.8%
+       with a 100 µm gap, over the 70% budget.
+     - Major
+     - The middle rows stand back to back with only their halos between
+       them, since the clock splits east of the array. The floorplan script
+       estimates each eight-lane channel and stops above 70%, and lanes 2,
+       3, 6 and 7 may reach 100 µm into the east region. The first trial of
+       ``trofa_fsync8`` estimated 65.1% and 65.0% (specification, section
+       17.5).
+     - Floorplan report of the first trial of ``trofa_fsync8``,
+       ``make fsync8-check-channels``
+   * - D2
+     - Extending the frozen flow for eight lanes breaks release 1.1. The
+       floorplan script drew three rows and six lane slots, a wrapper top
+       would add a level to every instance path that the scripts look up,
+       and these scripts rebuild the release-1.0 database that the
+       release-1.1 ECO starts from.
+     - Major
+     - ``make fsync8-sources`` generates the top ``trofa_fsync8`` from the
+       patched release-1.1 top, renamed and with eight carriers as its
+       default, so instance paths are unchanged. The level has its own flow
+       settings, and the shared scripts choose the array by its SRAM count.
+       The release-1.0 final DEF kept its SHA-256 (915c332b...) after the
+       scripts were extended.
+     - ``make signoff`` from a clean checkout, both levels
+   * - D3
+     - The sign-off command compares committed timing models with rebuilt
+       ones, not with the layout. In run r06 the models missed the carrier
+       inputs by 88 ps while their buffers stood up to 1.6 mm from the
+       pins, and the lanes of the east column lie 0.75 to 1.6 mm from the
+       west edge. The level's planned checks also left out the bench from
+       random start states.
+     - Medium
+     - The level's own checks compare its timing models with the block in
+       both modes within 20 ps. Every port buffer is moved to its pin after
+       global placement, 187 in the first trial of ``trofa_fsync8``.
+     - ``make fsync8-check-models``
+   * - D4
+     - The planned fallback for a short SRAM read, a capture register in the
+       lane, misses the binding path. ``capture_data[c]`` already stands in
+       lane c's region beside its SRAM, so the larger outline does not
+       lengthen the wire from ``B_DOUT``. The path depends on each
+       ``B_CLK`` arriving no later than its capture clocks, and one late
+       ``B_CLK`` would leave it negative after a cycle of latency was spent.
+     - Minor
+     - The clock script checks each of the eight ``B_CLK`` arrivals against
+       its lane's capture clocks and stops the flow if one is later. The
+       fallback is dropped. In the first trial of ``trofa_fsync8`` every
+       ``B_CLK`` came 0.15 to 0.22 ns ahead.
+     - Clock script's ``B_CLK`` check, SRAM read class in
+       ``make fsync8-path-classes``
+   * - D5
+     - The planned cells were set at 88,000, twice the placed estimate.
+       The sign-off size check allows 1.5 times the planned cells in
+       synthesized cells, so 132,000 would pass, 3.7 times the expected
+       count.
+     - Minor
+     - The planned cells are 72,000, twice the 36,000 synthesized cells
+       estimated for eight carriers, which bounds synthesis at 108,000. The
+       first trial of ``trofa_fsync8`` synthesized 35,675 cells.
+     - Sign-off size check of ``trofa_fsync8``, synthesis cell count
+       (first trial of ``trofa_fsync8``)
