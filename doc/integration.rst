@@ -14,6 +14,8 @@ release 1.1, an ECO on the routed layout of release 1.0 (TROFA-FSYNC
 Specification, section 16). Its pins, outline and clock tree are those of
 release 1.0. The figures are those of the release-1.1 layout in run r11,
 whose sign-off run ended with SIGNOFF PASS in both modes at every corner.
+Release 2.0 adds the eight-carrier macro ``trofa_fsync8``, which section 10
+describes.
 
 .. figure:: layout.png
    :width: 100%
@@ -668,3 +670,154 @@ The items below stay open for the hand-off of release 1.1.
   hold only (section 7.1).
 - The mode func models leave out the resets and scan ports, which the
   shift models and the hand-off SDC cover.
+
+-------------------------------------
+10 Eight-Carrier Macro trofa_fsync8
+-------------------------------------
+
+10.1 Differences from trofa_fsync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds the hard macro ``trofa_fsync8`` for a receiver that bonds
+all eight carriers, 1,920 Mb/s at 240 Mb/s a carrier. It has the function
+of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on a larger
+outline, and is a layout of its own, not an ECO (TROFA-FSYNC Specification,
+section 17). Both macros can be used in one chip. The figures of this
+section come from the first trial of ``trofa_fsync8``, which ran from
+synthesis to the clock tree. The differences are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``trofa_fsync``
+     - ``trofa_fsync8``
+   * - Carriers (``NUM_CARRIERS``)
+     - 6
+     - 8
+   * - Carrier ports
+     - ``car_data[47:0]``, ``car_valid[5:0]``
+     - ``car_data[63:0]``, ``car_valid[7:0]``
+   * - SRAMs
+     - Six, two columns of three
+     - Eight, two columns of four
+   * - Die
+     - 2,061.12 x 1,375.92 µm (2.836 mm²)
+     - 2,367.36 x 1,580.04 µm (3.741 mm²)
+   * - THRESHOLD1 reset value
+     - 0x00000E0E
+     - 0x0E0E0E0E
+   * - Fields and counters of carriers 6 and 7
+     - Absent (TROFA-FSYNC Interface, section 4.2)
+     - Present, as those of every carrier
+   * - Scan chain length
+     - 672 to 676 flops
+     - 876 to 878 flops
+   * - Spare gates
+     - 320 in 16 clusters, added by the release-1.1 ECO
+     - 400 in 20 clusters, placed before global placement
+   * - Cell name in every view
+     - ``trofa_fsync``
+     - ``trofa_fsync8``
+
+The other ports, the clock and reset pins, the reset rules of section 4,
+the scan protocol of section 5.2 and the port budgets of section 7.2 are
+the same for both macros. The register map is the same, but a write to
+THRESHOLD1 is checked on all four of its fields at eight carriers.
+Software written for six carriers must therefore give THRESHOLD[6] and
+[7] a legal value (1 to 16) in that write, or the write is refused with
+``pslverr``. The supply straps have the width, pitch and offset of
+section 6.1, repeated across the wider core.
+
+10.2 Outline and Pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The core is 2,347.20 x 1,564.92 µm, inset from the die edge as in section
+1.2. The pin groups keep their edges, layers and order, as given below
+with the pin centres set by the floorplan of the first trial of
+``trofa_fsync8``. The exact coordinates are those of the level's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 9 29 16
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Placement
+     - Span
+   * - West
+     - ``car_data[8c+7:8c]``, then ``car_valid[c]``, for c = 0 to 7
+     - Metal3
+     - In carrier order from the north, 2.4 µm apart, each carrier centred
+       in its lane's band of its channel's height
+     - y = 258.1 to 1,321.9 µm
+   * - East
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``,
+       ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
+     - Metal3
+     - From north to south, bit 0 first, 4.8 µm apart, centred on the die
+       height
+     - y = 689.22 to 890.82 µm
+   * - North
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - Metal2
+     - As for ``trofa_fsync``
+     - x = 1,521.06 to 1,914.66 µm
+   * - South
+     - ``clk_core``, ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - As for ``trofa_fsync``, with ``clk_core`` below the clock split point
+     - x = 1,521.06 to 1,617.06 µm
+
+The port buffers are moved to their pins after global placement, as in
+``trofa_fsync``.
+
+10.3 Clocks
+~~~~~~~~~~~
+
+The clock pins and the structure of the tree are those of section 3.1. The
+clk_core trunk rises 782 µm from the pin to the split point at
+(1,502.8 µm, 790.0 µm), between the two back-to-back middle SRAM rows,
+where the three clock gates start the clk_core, clk_div2 and clk_div4
+branches. The farthest sinks are about 2.8 mm of clock wire from the pin,
+against about 2.6 mm in ``trofa_fsync``, so the insertion delays of the two
+macros differ and each is balanced with its own insertion table
+(``insertion_delay.txt`` among the level's views). The divided clocks start
+in the phase of section 3.3, which the RTL sets at both levels.
+
+10.4 Scan
+~~~~~~~~~
+
+The eight chains keep their ports, their order by clock branch and their
+three lockup latches each, and hold 876 to 878 flops each, 7,018 scan
+flops in all. Shifting a full chain takes 878 scan_clk cycles.
+
+10.5 Spare Cells
+~~~~~~~~~~~~~~~~
+
+``trofa_fsync8`` carries 400 spare gates in 20 clusters of the mix and
+names of section 8, with their inputs tied low and their outputs open.
+Each lane has two clusters (``lane_<c>_west``, ``lane_<c>_east``), the
+aligner two (``aligner_south``, ``aligner_north``), and the register file
+and the clock split one each (``registers``, ``clock_split``). Their
+places are given in TROFA-FSYNC Specification, section 17.10. They were
+placed before global placement, so the cells of the layout surround them.
+A metal-only change uses them as section 8 describes, with the release
+database of ``trofa_fsync8`` as its start.
+
+10.6 Views
+~~~~~~~~~~
+
+``make fsync8-handoff`` writes the views of ``trofa_fsync8`` into
+``build/fsync8/handoff/`` from the level's routed layout, with the names of
+section 1.1 and ``trofa_fsync8`` in place of ``trofa_fsync``, and checks
+that each names ``trofa_fsync8`` as its top cell.
+``make fsync8-handoff-views`` copies the small views into
+``handoff/trofa_fsync8/``, apart from those of ``trofa_fsync``, and the
+level's sign-off configuration compares them with a new build.
+``make fsync8-handoff-checksums`` writes the checksums of the GDS, the
+netlists and the SPEF files for the release record.
