@@ -13,7 +13,8 @@ TROFA-FSYNC Interface
 TROFA-FSYNC takes N carriers of demodulated symbols on clk_core, sends
 bonded frames on a 32-bit AXI4-Stream master on clk_core, and is
 configured through an APB slave on pclk. N is ``NUM_CARRIERS``, which is 6
-in this build and may be set from 6 to 8. Every port is listed below.
+in the level ``trofa_fsync`` and 8 in the level ``trofa_fsync8``
+(TROFA-FSYNC Specification, section 17). Every port is listed below.
 Budgets are input and output delays outside the block, counted from the
 mean clock arrival at the port registers.
 
@@ -425,9 +426,10 @@ whose two low bits are not 0 is an unmapped address.
 4.2 Register Map
 ~~~~~~~~~~~~~~~~
 
-The registers are listed below. Reset values are for N = 6. STATUS resets
-with UPDATING high, because a reset schedules an update that carries the
-reset values to the core.
+The registers are listed below. Reset values are for N = 6. At N = 8 only
+THRESHOLD1 resets to another value, 0x0E0E0E0E. STATUS resets with
+UPDATING high, because a reset schedules an update that carries the reset
+values to the core.
 
 .. list-table::
    :header-rows: 1
