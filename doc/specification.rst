@@ -1943,7 +1943,7 @@ change the design name, the gap between the middle SRAM rows, the reach of
 the east column's lanes and the step after the power grid, which sets the
 placement regions and then places the spare cells. The floorplan, region
 and clock-root scripts are shared and choose the array of six or eight
-SRAMs from the netlist. A shared script may change only while the final
+SRAMs by the number of SRAMs in the netlist. A shared script may change only while the final
 DEF of release 1.0 keeps its SHA-256 (915c332b...). It was checked after
 the scripts were extended for eight SRAMs.
 
@@ -1974,7 +1974,7 @@ budget (TROFA-FSYNC Interface, section 1).
      - 6 bits (``[5:0]``)
      - 8 bits (``[7:0]``)
      - Bit c for carrier c
-   * - Signal ports in all
+   * - Ports in all
      - 201
      - 219
      -
