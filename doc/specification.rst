@@ -1939,13 +1939,15 @@ one library.
 
 The level runs the flow of ``trofa_fsync`` with its own settings,
 ``flow/fsync8/config.mk``. They include the settings of ``trofa_fsync`` and
-change the design name, the gap between the middle SRAM rows, the reach of
-the east column's lanes and the step after the power grid, which sets the
-placement regions and then places the spare cells. The floorplan, region
-and clock-root scripts are shared and choose the array of six or eight
-SRAMs by the number of SRAMs in the netlist. A shared script may change only while the final
-DEF of release 1.0 keeps its SHA-256 (915c332b...). It was checked after
-the scripts were extended for eight SRAMs.
+change the design name, the gap between the middle SRAM rows and the reach
+of the east column's lanes. They also change the step after the power grid,
+which sets the placement regions and then places the spare cells, and hold
+back 30% of the Metal3 tracks from global routing instead of the share that
+section 12.4 gives. The floorplan, region and clock-root scripts are shared
+and choose the array of six or eight SRAMs by the number of SRAMs in the
+netlist. A shared script may change only while the final DEF of release 1.0
+keeps its SHA-256 (915c332b...). It was checked after the scripts were
+extended for eight SRAMs.
 
 The figures of this section come from the first trial of ``trofa_fsync8``,
 which ran from synthesis to the clock tree with placement estimates, unless
