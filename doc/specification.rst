@@ -2024,8 +2024,8 @@ L = 4,094), and the stream drains one beat per cycle while
 for each lane and do not depend on the carrier count.
 
 Eight carriers lengthen each round but not the path to the first beat. The
-first beat is word 0 of carrier 0, which heads the first round whatever the
-size of the set. The aligner compares its lanes, applies the release rule,
+first beat is word 0 of the set's first carrier, carrier 0 in the worst
+case of section 5, whatever the size of the set. The aligner compares its lanes, applies the release rule,
 steers the reads and selects among the captured words in the same
 registered stages for any carrier count, only wider. Every edge of the
 latency table of section 5 therefore holds at eight carriers, and the
