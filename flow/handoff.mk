@@ -2,10 +2,13 @@
 # handoff.mk  Hand-off views of the routed block
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR      ?= build/handoff
-HANDOFF_DESIGN    = trofa_fsync
-HANDOFF_THREADS  ?= 4
-HANDOFF_COMMITTED = handoff
+# The level is trofa_fsync unless make's command line names another one, its
+# folders and the target that builds its views (fsync8/handoff.mk).
+HANDOFF_DESIGN    ?= trofa_fsync
+HANDOFF_TARGET    ?= handoff
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_COMMITTED ?= handoff
+HANDOFF_THREADS   ?= 4
 HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     = func shift
 
@@ -42,7 +45,8 @@ CORNER_LIBS_slow_1p08V_125C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C
 CORNER_LIBS_typ_1p20V_25C   = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib  $(SRAM_LIB_PREFIX)_typ_1p20V_25C.lib
 CORNER_LIBS_fast_1p32V_m40C = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_PREFIX)_fast_1p32V_m55C.lib
 
-.PHONY: handoff parasitics handoff-views handoff-checksums check-models check-models-selftest
+.PHONY: handoff parasitics handoff-views handoff-checksums check-models check-models-selftest \
+        check-handoff-cells check-handoff-cells-selftest
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
 	@ls -l $^
@@ -65,7 +69,9 @@ $(HANDOFF_LAYOUT): FORCE | $(HANDOFF_DIR)/work
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(call HANDOFF_STEP,STEP,LOG,VARIABLES)
-HANDOFF_STEP = HANDOFF_STEP=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) $(3) \
+HANDOFF_LEVEL = HANDOFF_DESIGN=$(HANDOFF_DESIGN) HANDOFF_TARGET=$(HANDOFF_TARGET) HANDOFF_DIR=$(HANDOFF_DIR) \
+    HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_STEP = HANDOFF_STEP=$(1) $(HANDOFF_LEVEL) $(3) \
     $(call RUN_PNR_SCRIPT,flow/handoff.tcl,$(HANDOFF_ODB),$(HANDOFF_DIR)/work/$(2).log)
 
 # ------------------------------------------------------------------------------
@@ -87,7 +93,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_power.v: $(HANDOFF_LAYOUT) flow/handoff.tcl
 
 # Parasitics are extracted from the DEF in OpenROAD (see flow/handoff.tcl).
 $(HANDOFF_SPEFS) &: $(HANDOFF_LAYOUT) flow/handoff.tcl
-	HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_STEP=parasitics $(HANDOFF_LEVEL) HANDOFF_DEF=$(HANDOFF_DEF) \
 	HANDOFF_LEFS="$(FLOW_LEFS)" HANDOFF_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	HANDOFF_RC_FACTORS="$(HANDOFF_RC_FACTORS)" openroad -no_init -no_splash -exit flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/work/parasitics.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/parasitics.log; exit 1; }
@@ -119,7 +125,7 @@ $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift_%.lib: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%
 # The static timer resolves the delays, as the sign-off command times them
 # (see flow/handoff.tcl).
 # $(call HANDOFF_SDC_STEP,MODE,CORNER)
-HANDOFF_SDC_STEP = HANDOFF_STEP=constraints HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+HANDOFF_SDC_STEP = HANDOFF_STEP=constraints $(HANDOFF_LEVEL) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
     HANDOFF_LIBS="$(CORNER_LIBS_$(2))" HANDOFF_SOURCE_SDC=constraints/$(1).sdc \
     sta -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/work/constraints_$(1)_$(2).log 2>&1 \
     || { tail -20 $(HANDOFF_DIR)/work/constraints_$(1)_$(2).log; exit 1; }
@@ -147,7 +153,8 @@ HANDOFF_CLOCK_SETTINGS = CHECKS_DIR=$(HANDOFF_CLOCK_DIR) CLOCK_LAYOUT=$(HANDOFF_
 
 $(HANDOFF_TABLE): scripts/insertion_table.py $(HANDOFF_SPEFS) | $(HANDOFF_DIR)/work
 	$(MAKE) --no-print-directory $(HANDOFF_CLOCK_SETTINGS) $(HANDOFF_CLOCK_REPORTS)
-	$(PYTHON) scripts/insertion_table.py --reports $(HANDOFF_CLOCK_DIR) --output $@
+	$(PYTHON) scripts/insertion_table.py --reports $(HANDOFF_CLOCK_DIR) --output $@ \
+	  --design $(HANDOFF_DESIGN) --target $(HANDOFF_TARGET)
 
 # ------------------------------------------------------------------------------
 # Committed views and release checksums
@@ -164,6 +171,26 @@ handoff-checksums: $(HANDOFF_RESULTS)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $^) > $(HANDOFF_DESIGN).sha256
 	@cat $(HANDOFF_DIR)/$(HANDOFF_DESIGN).sha256
 
+# Every view names the level as its top cell.
+HANDOFF_CELLS = $(KLAYOUT_PYTHON) scripts/handoff_cells.py --design $(HANDOFF_DESIGN)
+
+check-handoff-cells: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
+	$(HANDOFF_CELLS) --dir $(HANDOFF_DIR)
+
+# A copy of the views whose LEF names another macro must fail.
+HANDOFF_CELLS_SELFTEST = $(HANDOFF_DIR)/work/cells_selftest
+
+check-handoff-cells-selftest: $(HANDOFF_VIEWS) $(HANDOFF_RESULTS)
+	@rm -rf $(HANDOFF_CELLS_SELFTEST) && mkdir -p $(HANDOFF_CELLS_SELFTEST)
+	@for view in $(filter-out %.lef,$^); do ln -s $(abspath $$view) $(HANDOFF_CELLS_SELFTEST)/; done
+	@sed 's/^MACRO $(HANDOFF_DESIGN)$$/MACRO $(HANDOFF_DESIGN)_other/' $(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef \
+	  > $(HANDOFF_CELLS_SELFTEST)/$(HANDOFF_DESIGN).lef
+	@if $(HANDOFF_CELLS) --dir $(HANDOFF_CELLS_SELFTEST) > $(HANDOFF_CELLS_SELFTEST)/report.txt; then \
+	  echo "handoff_cells passed a LEF of another macro"; exit 1; fi
+	@grep -q "^FAULT $(HANDOFF_DESIGN).lef names $(HANDOFF_DESIGN)_other$$" $(HANDOFF_CELLS_SELFTEST)/report.txt \
+	  || { cat $(HANDOFF_CELLS_SELFTEST)/report.txt; exit 1; }
+	@echo "handoff_cells self-test passed"
+
 # ------------------------------------------------------------------------------
 # Timing models against the block's own timing
 # ------------------------------------------------------------------------------
@@ -175,7 +202,7 @@ handoff-checksums: $(HANDOFF_RESULTS)
 # tolerance of scripts/compare_models.py.
 MODEL_CORNERS   ?= slow_1p08V_125C fast_1p32V_m40C
 MODEL_CHECK_DIR ?= $(HANDOFF_CLOCK_DIR)/models
-MODEL_TIMING     = sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/port_timing.tcl
+MODEL_TIMING     = PORT_DESIGN=$(HANDOFF_DESIGN) sta -no_init -threads $(HANDOFF_THREADS) -exit scripts/port_timing.tcl
 
 # $(call BLOCK_SESSION,CORNER,SDC,OUTPUT)
 BLOCK_SESSION = PORT_VIEW=block PORT_LIBS="$(CORNER_LIBS_$(1))" PORT_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v \
@@ -222,8 +249,9 @@ MODEL_TABLES = $(foreach corner,$(MODEL_CORNERS),$(foreach mode,$(HANDOFF_MODES)
                  $(MODEL_CHECK_DIR)/handoff_$(mode)_$(corner).tsv))
 
 check-models: $(MODEL_TABLES)
-	$(PYTHON) scripts/compare_models.py --dir $(MODEL_CHECK_DIR) --corners $(MODEL_CORNERS) \
-	  --modes $(HANDOFF_MODES) --models $(HANDOFF_DIR) --output $(MODEL_CHECK_DIR)/compare_models.txt
+	$(PYTHON) scripts/compare_models.py --design $(HANDOFF_DESIGN) --dir $(MODEL_CHECK_DIR) \
+	  --corners $(MODEL_CORNERS) --modes $(HANDOFF_MODES) --models $(HANDOFF_DIR) \
+	  --output $(MODEL_CHECK_DIR)/compare_models.txt
 
 # A copy of each mode's slow model with one clock-to-output arc 50 ps late
 # must fail the comparison of that mode.
@@ -241,7 +269,8 @@ check-models-selftest: $(foreach mode,$(HANDOFF_MODES),$(MODEL_CHECK_DIR)/block_
 	done
 	$(call MODEL_SESSION,func,$(MODEL_SLOW),$(MODEL_ALTERED)_func_$(MODEL_SLOW).lib,$(MODEL_SELFTEST)/model_func_$(MODEL_SLOW).tsv)
 	$(call MODEL_SESSION,shift,$(MODEL_SLOW),$(MODEL_ALTERED)_shift_$(MODEL_SLOW).lib,$(MODEL_SELFTEST)/model_shift_$(MODEL_SLOW).tsv)
-	@if $(PYTHON) scripts/compare_models.py --dir $(MODEL_SELFTEST) --corners $(MODEL_SLOW) --modes \
+	@if $(PYTHON) scripts/compare_models.py --design $(HANDOFF_DESIGN) --dir $(MODEL_SELFTEST) \
+	      --corners $(MODEL_SLOW) --modes \
 	      --model-modes $(HANDOFF_MODES) --models $(MODEL_SELFTEST) \
 	      --output $(MODEL_SELFTEST)/compare_models.txt > /dev/null; then \
 	  echo "compare_models passed models with a late m_axis_tvalid"; exit 1; fi

@@ -113,6 +113,7 @@ def compare_groups(mode, block, model, lines, outside):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="trofa_fsync")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="*", default=[],
@@ -125,7 +126,7 @@ def main():
 
     failures = 0
     worst = (0.0, "-")
-    lines = ["Timing models of trofa_fsync against the block's own timing", "",
+    lines = [f"Timing models of {args.design} against the block's own timing", "",
              "Worst port slack (ns) of the flat block with the mode's own SDC and of the mode's model with",
              f"the hand-off SDC of its mode and corner, which must agree within {TOLERANCE_NS * 1000:.0f} ps "
              "at every port.",
@@ -169,7 +170,7 @@ def main():
             failures += failed
             if abs(largest[0]) > abs(worst[0]):
                 worst = (largest[0], f"mode {mode}, {corner}, {largest[1]}")
-            problems = model_problems(os.path.join(args.models, f"trofa_fsync_{mode}_{corner}.lib"), mode)
+            problems = model_problems(os.path.join(args.models, f"{args.design}_{mode}_{corner}.lib"), mode)
             lines += [f"model: {problem}" for problem in problems]
             failures += len(problems)
         if outside:

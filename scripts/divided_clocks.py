@@ -50,13 +50,14 @@ def spread(values):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="trofa_fsync")
     parser.add_argument("--phase-log", required=True)
     parser.add_argument("--reports", nargs="+", required=True)
     parser.add_argument("--output", default="build/checks/divided_clocks.txt")
     args = parser.parse_args()
 
     trials, phase_passed, problem = phase_trials(args.phase_log)
-    lines = ["Divided clocks of trofa_fsync", "",
+    lines = [f"Divided clocks of {args.design}", "",
              "Phase after reset and after scan shift, final netlist, in clk_core edges after the release.",
              "A trial starts from a steady count, some clk_core edges after rst_n rises, or in reset.",
              f"{'trials':<18} {'count':>5} {'div2_first':>11} {'div4_first':>11} {'steady':>7} {'unaligned':>10}"]

@@ -3,12 +3,13 @@
 # ------------------------------------------------------------------------------
 
 set view $::env(PORT_VIEW)
-foreach name {PORT_LIBS PORT_NETLIST PORT_SDC PORT_OUT} {
+foreach name {PORT_DESIGN PORT_LIBS PORT_NETLIST PORT_SDC PORT_OUT} {
   if {![info exists ::env($name)]} {
     puts "port_timing: $name missing"
     exit 2
   }
 }
+set design $::env(PORT_DESIGN)
 
 foreach lib $::env(PORT_LIBS) {
   read_liberty $lib
@@ -19,7 +20,7 @@ foreach lib $::env(PORT_LIBS) {
 # ------------------------------------------------------------------------------
 if {$view eq "block"} {
   read_verilog $::env(PORT_NETLIST)
-  link_design trofa_fsync
+  link_design $design
   read_spef $::env(PORT_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(PORT_SDC)
@@ -49,7 +50,7 @@ if {$view eq "model"} {
   set output [open $wrapper w]
   puts $output "module model_context ([join $ports {, }]);"
   puts -nonewline $output $header
-  puts $output "  trofa_fsync u_model ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);"
+  puts $output "  $design u_model ([join [lmap port $ports {format ".%s(%s)" $port $port}] {, }]);"
   puts $output "endmodule"
   close $output
   read_verilog $wrapper
