@@ -11,6 +11,10 @@ HALO_UM = 20.0
 LIMIT_PCT = 70.0
 SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 SKIPPED = re.compile(r"^sg13g2_(fill|decap)")
+# The SRAM's pins lie on its south edge in orientation N (R0) and on its
+# north edge in FS (MX).
+PINS_SOUTH = "N"
+PINS_NORTH = "FS"
 
 
 def read_sizes(lef_paths):
@@ -72,6 +76,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
+    parser.add_argument("--srams", type=int, default=6, help="SRAMs that the level holds")
+    parser.add_argument("--rows", type=int, default=3, help="SRAM rows that the level holds")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -81,25 +87,41 @@ def main():
         print(f"CHANNEL DENSITY FAIL: no LEF size for {', '.join(missing[:5])}")
         return 1
 
-    # SRAM rows, north to south
-    srams = [box_of(component, sizes) for component in components if component[1] == SRAM_MASTER]
-    if len(srams) != 6:
-        print(f"CHANNEL DENSITY FAIL: {len(srams)} SRAMs found, 6 expected")
+    # SRAM rows, north to south, each with one orientation
+    placed = [component for component in components if component[1] == SRAM_MASTER]
+    if len(placed) != arguments.srams:
+        print(f"CHANNEL DENSITY FAIL: {len(placed)} SRAMs found, {arguments.srams} expected")
         return 1
-    row_tops = sorted({round(box[3], 2) for box in srams}, reverse=True)
-    rows = [[box for box in srams if round(box[3], 2) == top] for top in row_tops]
-    if len(rows) != 3:
-        print(f"CHANNEL DENSITY FAIL: {len(rows)} SRAM rows found, 3 expected")
+    row_tops = sorted({round(box_of(component, sizes)[3], 2) for component in placed}, reverse=True)
+    if len(row_tops) != arguments.rows:
+        print(f"CHANNEL DENSITY FAIL: {len(row_tops)} SRAM rows found, {arguments.rows} expected")
         return 1
+    rows = []
+    for top in row_tops:
+        members = [component for component in placed if round(box_of(component, sizes)[3], 2) == top]
+        orients = {component[4] for component in members}
+        if len(orients) != 1 or not orients <= {PINS_SOUTH, PINS_NORTH}:
+            print(f"CHANNEL DENSITY FAIL: SRAM row at y {top:.2f} has orientations {' '.join(sorted(orients))}")
+            return 1
+        rows.append((orients.pop(), [box_of(component, sizes) for component in members]))
+    srams = [box for _, boxes in rows for box in boxes]
     array_east = max(box[2] for box in srams) + HALO_UM
     core_west = min(box[0] for box in srams)
 
-    # Upper channel between the facing rows, lower one above the bottom row
-    channels = []
-    for label, upper, lower in (("upper", rows[0], rows[1]), ("lower", rows[1], rows[2])):
+    # A gap between two rows is a lane channel where either row's pins face
+    # it. Rows with their pins turned away from each other stand back to back.
+    gaps = []
+    for index, ((upper_orient, upper), (lower_orient, lower)) in enumerate(zip(rows, rows[1:])):
         bottom = max(box[3] for box in lower) + HALO_UM
         top = min(box[1] for box in upper) - HALO_UM
-        channels.append((label, (core_west, bottom, array_east, top)))
+        facing = upper_orient == PINS_SOUTH or lower_orient == PINS_NORTH
+        gaps.append((index, facing, (core_west, bottom, array_east, top)))
+    faced = [gap for gap in gaps if gap[1]]
+    if not faced:
+        print("CHANNEL DENSITY FAIL: no SRAM row faces a channel")
+        return 1
+    names = ["upper", "lower"] if len(faced) == 2 else [f"channel{number}" for number in range(len(faced))]
+    channels = [(name, box) for name, (_, _, box) in zip(names, faced)]
 
     cells = [box_of(component, sizes) for component in components
              if component[1] != SRAM_MASTER and not SKIPPED.match(component[1])]
@@ -114,6 +136,9 @@ def main():
         failed |= verdict == "FAIL"
         print(f"{label:8} {box[2] - box[0]:9.1f} {box[3] - box[1]:9.1f} {area / 1e6:9.4f} "
               f"{used / 1e6:9.4f} {density:7.1f}%  {verdict}")
+    for index, facing, box in gaps:
+        if not facing:
+            print(f"rows {index} and {index + 1} stand back to back, {box[3] - box[1] + 2 * HALO_UM:.1f} um apart")
     print(f"CHANNEL DENSITY {'FAIL' if failed else 'PASS'} (limit {arguments.limit:.0f}%)")
     return 1 if failed else 0
 

@@ -39,9 +39,16 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SYNCHRONIZER = re.compile(r"[/.]u_(sync|rstsync)_[^/]*/u_stage\d$")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
 MIN_EAST = 400.0            # um between the array and the east core edge
-# SRAM rows from the north: DEF orientation and the channel that each faces
-ROWS = [("N", 0), ("FS", 0), ("FS", 1)]
-LANE_CHANNEL = {0: 0, 1: 0, 2: 0, 3: 0, 4: 1, 5: 1}
+# SRAM arrays by lane count. Rows run from the north, each with its DEF
+# orientation and the channel that its pins face: N (R0) has its pins on the
+# lower edge, FS (MX) on the upper one. Each lane's SRAM has a row and a
+# column (0 west, 1 east), and lanes 0 to 3 use the upper channel.
+ARRAYS = {
+    6: {"rows": [("N", 0), ("FS", 0), ("FS", 1)],
+        "slots": {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (2, 1)}},
+    8: {"rows": [("N", 0), ("FS", 0), ("N", 1), ("FS", 1)],
+        "slots": {0: (0, 0), 1: (1, 0), 2: (0, 1), 3: (1, 1), 4: (2, 0), 5: (3, 0), 6: (2, 1), 7: (3, 1)}},
+}
 PIN_SIDES = [
     (re.compile(r"^car_(data|valid)\["), "west"),
     (re.compile(r"^m_axis_"), "east"),
@@ -52,8 +59,13 @@ SUPPLY_PINS = {"VDD", "VSS"}
 
 
 def read_config(path):
+    """Exported settings of a flow configuration and of the files it includes."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        match = re.match(r"^include\s+\$\(PROJECT_DIR\)/(\S+)$", line)
+        if match:
+            settings.update(read_config(match.group(1)))
+            continue
         match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -169,14 +181,28 @@ def check_utilization(floorplan, sizes, config, core_box, faults):
     return utilization
 
 
+def lane_count(placed):
+    """Carriers of the level, from its car_valid pins."""
+    return sum(1 for name in placed.pins if re.match(r"^car_valid\[\d+\]$", name))
+
+
 def check_srams(placed, sizes, core_box, halo, legal, faults):
+    lanes = lane_count(placed)
+    if lanes not in ARRAYS:
+        faults.append(f"{lanes} carriers, SRAM arrays are set for {sorted(ARRAYS)}")
+        return {}
+    rows, slots = ARRAYS[lanes]["rows"], ARRAYS[lanes]["slots"]
     srams = {name: c for name, c in placed.components.items() if SRAM_INSTANCE.search(name)}
     if not srams:
         faults.append("no SRAM in the placed design")
         return {}
+    found = sorted(int(SRAM_INSTANCE.search(name).group(1)) for name in srams)
+    if found != sorted(slots):
+        faults.append(f"SRAMs of lanes {found}, {lanes} carriers want lanes {sorted(slots)}")
     boxes = {name: placed_box(c, sizes) for name, c in srams.items()}
     x0, y0, x1, y1 = core_box
     tops = sorted({round(b[3], 3) for b in boxes.values()}, reverse=True)
+    wests = sorted({round(b[0], 3) for b in boxes.values()})
     for name, component in srams.items():
         lane = int(SRAM_INSTANCE.search(name).group(1))
         box = boxes[name]
@@ -185,14 +211,20 @@ def check_srams(placed, sizes, core_box, halo, legal, faults):
         if x1 - box[2] < MIN_EAST - 1e-3:
             faults.append(f"{name}: less than {MIN_EAST} um east of it")
         row = tops.index(round(box[3], 3))
-        if row >= len(ROWS):
-            faults.append(f"{name}: in SRAM row {row}, the array has {len(ROWS)}")
+        column = wests.index(round(box[0], 3))
+        if row >= len(rows):
+            faults.append(f"{name}: in SRAM row {row}, the array has {len(rows)}")
             continue
-        want, channel = ROWS[row]
+        want, channel = rows[row]
         if component[4] != want:
             faults.append(f"{name}: orientation {component[4]}, row {row} wants {want} ({'R0' if want == 'N' else 'MX'})")
-        if LANE_CHANNEL.get(lane) != channel:
-            faults.append(f"{name}: lane {lane} faces channel {channel}, not {LANE_CHANNEL.get(lane)}")
+        if lane in slots and (row, column) != slots[lane]:
+            faults.append(f"{name}: in row {row} column {column}, lane {lane} belongs in row {slots[lane][0]} "
+                          f"column {slots[lane][1]}")
+        if lane in slots and rows[slots[lane][0]][1] != channel:
+            faults.append(f"{name}: lane {lane} faces channel {channel}, not {rows[slots[lane][0]][1]}")
+    if len(tops) != len(rows):
+        faults.append(f"{len(tops)} SRAM rows, {lanes} carriers want {len(rows)}")
     if tops and abs(tops[0] - y1) > 1e-3:
         faults.append("the top SRAM row does not touch the core's north edge")
     if boxes and abs(min(b[1] for b in boxes.values()) - y0) > 1e-3:

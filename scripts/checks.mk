@@ -8,10 +8,14 @@ KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 CHECK_PYTHON    ?= python3
 
 # The layout checks read the layout that the hand-off views come from
-# (flow/handoff.mk), so that they agree with its parasitics.
+# (flow/handoff.mk), so that they agree with its parasitics. That file is
+# included later, and the rules below name its parasitics, so its level and
+# folder get their defaults here.
+HANDOFF_DESIGN  ?= trofa_fsync
+HANDOFF_DIR     ?= build/handoff
 CLOCK_LAYOUT    ?= $(HANDOFF_DEF)
-CLOCK_SPEF_slow ?= build/handoff/trofa_fsync_slow_1p08V_125C.spef
-CLOCK_SPEF_fast ?= build/handoff/trofa_fsync_fast_1p32V_m40C.spef
+CLOCK_SPEF_slow ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_slow_1p08V_125C.spef
+CLOCK_SPEF_fast ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_fast_1p32V_m40C.spef
 CLOCK_MODES     ?= func shift
 CLOCK_CORNERS   ?= slow fast
 CLOCK_SDC_DIR   ?= constraints
@@ -21,8 +25,8 @@ SYNTH_NETLIST   ?= $(LAYOUT_RESULTS)/1_synth.v
 SLOW_LIBERTY    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: check-clock check-tm2 check-tm2-selftest check-utilization check-utilization-selftest layout-checks \
-        check-channels check-channels-selftest \
-        divided-clocks
+        check-channels check-channels-selftest check-spares check-spares-selftest \
+        check-floorplan check-floorplan-selftest divided-clocks
 
 # ------------------------------------------------------------------------------
 # Clock insertion, skew and slew
@@ -97,20 +101,83 @@ check-utilization-selftest:
 # ------------------------------------------------------------------------------
 # The lane channels between the paired SRAM rows, clock, hold and tie cells
 # included, against the specification's 70% budget.
-CHANNEL_DEF  ?= $(HANDOFF_DEF)
-CHANNEL_LEFS  = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CHANNEL_DEF    ?= $(HANDOFF_DEF)
+CHANNEL_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_REF_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CHANNEL_SRAMS  ?= 6
+CHANNEL_ROWS   ?= 3
+CHANNEL_DENSITY = $(CHECK_PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) --lef $(CHANNEL_LEFS) \
+                  --srams $(CHANNEL_SRAMS) --rows $(CHANNEL_ROWS)
 
 check-channels:
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) --lef $(CHANNEL_LEFS) \
-	  | tee $(CHECKS_DIR)/channel_density_$(notdir $(basename $(CHANNEL_DEF))).txt
+	$(CHANNEL_DENSITY) | tee $(CHECKS_DIR)/channel_density_$(notdir $(basename $(CHANNEL_DEF))).txt
 
+# The layout must fail against a tight limit and against a wrong row count.
 check-channels-selftest:
 	@mkdir -p $(CHECKS_DIR)/selftest
-	@if $(CHECK_PYTHON) scripts/channel_density.py --def $(CHANNEL_DEF) --lef $(CHANNEL_LEFS) --limit 30 \
-	      > $(CHECKS_DIR)/selftest/channel_density_tight.txt; then \
+	@if $(CHANNEL_DENSITY) --limit 30 > $(CHECKS_DIR)/selftest/channel_density_tight.txt; then \
 	  echo "channel_density passed channels against a 30 percent limit"; exit 1; fi
+	@grep -q "FAIL$$" $(CHECKS_DIR)/selftest/channel_density_tight.txt \
+	  || { cat $(CHECKS_DIR)/selftest/channel_density_tight.txt; exit 1; }
+	@if $(CHANNEL_DENSITY) --rows $$(( $(CHANNEL_ROWS) + 1 )) > $(CHECKS_DIR)/selftest/channel_density_rows.txt; then \
+	  echo "channel_density passed a layout with another number of SRAM rows"; exit 1; fi
+	@grep -q "SRAM rows found" $(CHECKS_DIR)/selftest/channel_density_rows.txt \
+	  || { cat $(CHECKS_DIR)/selftest/channel_density_rows.txt; exit 1; }
 	@echo "channel_density self-test passed"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Clusters, their mix and the greatest distance from a flop to a cluster
+SPARE_DEF ?= $(HANDOFF_DEF)
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/spare_distance.py $(SPARE_DEF) | tee $(CHECKS_DIR)/spare_distance.txt
+
+# The layout's spare cells under another prefix leave it with none, and a
+# limit below its greatest distance must fail.
+check-spares-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@if $(CHECK_PYTHON) scripts/spare_distance.py $(SPARE_DEF) --prefix unused_ \
+	      > $(CHECKS_DIR)/selftest/spare_none.txt 2>&1; then \
+	  echo "spare_distance passed a layout without spare cells"; exit 1; fi
+	@grep -q "no spare cells" $(CHECKS_DIR)/selftest/spare_none.txt || { cat $(CHECKS_DIR)/selftest/spare_none.txt; exit 1; }
+	@if $(CHECK_PYTHON) scripts/spare_distance.py $(SPARE_DEF) --limit 50 \
+	      > $(CHECKS_DIR)/selftest/spare_limit.txt; then \
+	  echo "spare_distance passed a 50 um limit"; exit 1; fi
+	@grep -q "^SPARE CELLS FAIL" $(CHECKS_DIR)/selftest/spare_limit.txt \
+	  || { cat $(CHECKS_DIR)/selftest/spare_limit.txt; exit 1; }
+	@echo "spare_distance self-test passed"
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets of the placed design
+# ------------------------------------------------------------------------------
+# The check of every landing, on the globally placed design
+FLOORPLAN_CONFIG ?= flow/config.mk
+PLACED_DEF       ?= $(LAYOUT_RESULTS)/3_3_place_gp.def
+CHECK_FLOORPLAN   = $(CHECK_PYTHON) scripts/check_floorplan.py --floorplan-def $(FLOORPLAN_DEF) \
+                    --global-placement --lef $(FLOW_LEFS)
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --placed-def $(PLACED_DEF) --config $(FLOORPLAN_CONFIG)
+
+# Each altered copy of the placed design or its settings must fail with its
+# own fault.
+FLOORPLAN_FAULTS = $(CHECKS_DIR)/selftest/floorplan
+
+check-floorplan-selftest:
+	@rm -rf $(FLOORPLAN_FAULTS) && mkdir -p $(FLOORPLAN_FAULTS)
+	$(CHECK_PYTHON) tests/cases/floorplan_faults.py --placed-def $(PLACED_DEF) --config $(FLOORPLAN_CONFIG) \
+	  --out $(FLOORPLAN_FAULTS)
+	@while IFS=$$'\t' read -r name placed config fault; do \
+	  if $(CHECK_FLOORPLAN) --placed-def $$placed --config $$config > $(FLOORPLAN_FAULTS)/$$name.txt; then \
+	    echo "check_floorplan passed case $$name"; exit 1; fi; \
+	  grep -q "^FAULT .*$$fault" $(FLOORPLAN_FAULTS)/$$name.txt \
+	    || { cat $(FLOORPLAN_FAULTS)/$$name.txt; echo "case $$name: no fault '$$fault'"; exit 1; }; \
+	  echo "case $$name: $$(grep -m1 "^FAULT .*$$fault" $(FLOORPLAN_FAULTS)/$$name.txt)"; \
+	done < $(FLOORPLAN_FAULTS)/cases.txt
+	@echo "check_floorplan self-test passed"
 
 layout-checks: check-utilization check-clock check-tm2 check-channels
 
@@ -119,7 +186,7 @@ layout-checks: check-utilization check-clock check-tm2 check-channels
 # ------------------------------------------------------------------------------
 # Crossing skew is reported at the typical corner too. That report serves
 # here alone, and check-clock judges insertion and slew at slow and fast.
-CLOCK_SPEF_typ  ?= build/handoff/trofa_fsync_typ_1p20V_25C.spef
+CLOCK_SPEF_typ  ?= $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_typ_1p20V_25C.spef
 DIVIDED_REPORTS  = $(foreach corner,slow typ fast,$(CHECKS_DIR)/clock_report_func_$(corner).txt)
 
 $(CHECKS_DIR)/clock_report_func_typ.txt: scripts/clock_report.tcl $(CLOCK_SPEF_typ) $(CLOCK_SDC_DIR)/func.sdc
@@ -139,5 +206,5 @@ $(CHECKS_DIR)/clock_report_func_typ.txt: scripts/clock_report.tcl $(CLOCK_SPEF_t
 divided-clocks: $(DIVIDED_REPORTS)
 	@rm -f $(CHECKS_DIR)/sim_phase_netlist.log
 	@$(MAKE) --no-print-directory sim-phase-netlist > $(CHECKS_DIR)/divided_clocks_sim.log 2>&1 || true
-	$(CHECK_PYTHON) scripts/divided_clocks.py --phase-log $(CHECKS_DIR)/sim_phase_netlist.log \
+	$(CHECK_PYTHON) scripts/divided_clocks.py --design $(HANDOFF_DESIGN) --phase-log $(CHECKS_DIR)/sim_phase_netlist.log \
 	  --reports $(DIVIDED_REPORTS) --output $(CHECKS_DIR)/divided_clocks.txt
