@@ -80,12 +80,17 @@ sim-checks: sim-phase sim-xstate
 # Every bench run from each seed's random start state of the design; a run
 # passes only with its BENCH PASS line. BENCH_DESIGN names the design
 # description whose RTL and bench are run, such as the patched copy's
-# build/eco/src/design.json, which make eco-sources writes.
+# build/eco/src/design.json, which make eco-sources writes. The bench top,
+# the design top that starts in a random state and the clock period come
+# from that description.
 RANDOM_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
 BENCH_DESIGN  ?= design.json
 BENCH_QUERY    = $(PYTHON) -c "import json; design = json.load(open('$(BENCH_DESIGN)')); print(' '.join($(1)))"
 BENCH_TESTS    = $(shell $(call BENCH_QUERY,a.split('=')[1] for a in design['bench']['plusargs']))
 BENCH_SOURCES  = $(shell $(call BENCH_QUERY,design['bench']['files'] + design['files']))
+BENCH_TOP      = $(shell $(call BENCH_QUERY,[design['bench']['top']]))
+BENCH_DUT      = $(shell $(call BENCH_QUERY,[design['top']]))
+BENCH_PERIOD   = $(shell $(call BENCH_QUERY,[str(design['clocks'][0]['period_ns'])]))
 RANDOM_DIR    ?= $(CHECKS_DIR)/random_start$(if $(filter design.json,$(BENCH_DESIGN)),,_$(subst /,_,$(patsubst %/design.json,%,$(BENCH_DESIGN))))
 
 .PHONY: bench-random
@@ -93,9 +98,9 @@ bench-random:
 	@test -f $(BENCH_DESIGN) || { echo "bench-random: no design description $(BENCH_DESIGN)"; exit 1; }
 	@mkdir -p $(RANDOM_DIR)
 	@for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do echo "$$seed $$test"; done; done \
-	  | xargs -P 4 -n 2 sh -c 'poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top trofa_fsync_tb \
+	  | xargs -P 4 -n 2 sh -c 'poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) \
 	      --timescale 1ns/1ps $(BENCH_SOURCES) $(CELL_MODELS) $(SRAM_MODELS) \
-	      +test=$$1 +period_ns=8.3333 --two-state=random:$$0 --two-state-module trofa_fsync \
+	      +test=$$1 +period_ns=$(BENCH_PERIOD) --two-state=random:$$0 --two-state-module $(BENCH_DUT) \
 	      > $(RANDOM_DIR)/$$1_$$0.log 2>&1; \
 	    if grep -q "BENCH PASS" $(RANDOM_DIR)/$$1_$$0.log; then echo "pass seed $$0 $$1"; else echo "FAIL seed $$0 $$1"; fi' \
 	  | sort -k3 | tee $(RANDOM_DIR)/summary.txt
