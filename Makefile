@@ -6,9 +6,11 @@ SHELL       := /bin/bash
 BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 ECO_CONFIG  := signoff/trofa_fsync_eco.toml
+FSYNC8_CONFIG := signoff/trofa_fsync8.toml
 PYTHON      ?= python3
 
 .PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
+        check-release10-def fsync8-bench-ci fsync8-early \
         readme-picture clean
 
 all: bench
@@ -68,35 +70,63 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-# The two function runs spend most of their time in one compiler process
-# each, so they run beside each other and beside the layout steps.
-ci: model-test cases-check
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-parallel
+# The same on trofa_fsync8
+fsync8-bench-ci: fsync8-sources
+	signoff run $(FSYNC8_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels
+# trofa_fsync8 through global placement: the floorplan and scan check, the
+# equivalence of its placed netlist, and its constraints and taps
+fsync8-early: fsync8-ci-flow
+	signoff run $(FSYNC8_CONFIG) --early $(FSYNC8_RESULTS)/3_3_place_gp.def --out $(FSYNC8_DIR)/signoff/early
+
+# The function runs spend most of their time in one compiler process each,
+# so they run beside each other and beside the layout steps.
+ci: model-test cases-check
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
+
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is the ECO on the release-1.0 layout, so both are built. Every
-# step after them runs even when an earlier one fails, so that one run lists
-# all that is still missing, and the target fails at the end.
-SIGNOFF_STEPS = $(ECO_CHECK_STEPS) eco-bench-random
+# The release-1.0 routed database is the start of the release-1.1 ECO and its
+# frozen check, so the shared flow must still rebuild it bit for bit.
+RELEASE10_DEF        ?= $(FLOW_RESULTS)/6_final.def
+RELEASE10_DEF_SHA256  = 915c332bd52a7ce29b19c42ce4b464fedbe422bd86dcd8a3d4c1fec90c5e3506
 
-SIGNOFF_CHECKS = $(HANDOFF_CLOCK_DIR)
-SIGNOFF_FAILED = $(SIGNOFF_CHECKS)/signoff_failed.txt
+check-release10-def:
+	@test -f $(RELEASE10_DEF) || { echo "check-release10-def: no $(RELEASE10_DEF)"; exit 1; }
+	@echo "$(RELEASE10_DEF_SHA256)  $(RELEASE10_DEF)" | sha256sum --check --quiet \
+	  && echo "check-release10-def: $(RELEASE10_DEF) is release 1.0's (SHA-256 $(RELEASE10_DEF_SHA256))" \
+	  || { echo "check-release10-def: FAIL, $(RELEASE10_DEF) differs from release 1.0's"; exit 1; }
 
-# The hand-off views are built ahead of the sign-off command, which compares
+# Both levels are built and signed off: trofa_fsync at release 1.1, the ECO
+# on the release-1.0 layout, and trofa_fsync8. Every step after the layouts
+# runs even when an earlier one fails, so that one run lists all that is
+# still missing, and the target fails at the end. One sign-off command runs
+# at a time.
+SIGNOFF_STEPS   = check-release10-def $(ECO_CHECK_STEPS) eco-bench-random
+FSYNC8_STEPS    = $(FSYNC8_CHECK_STEPS) fsync8-bench-random
+
+SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
+SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
+FSYNC8_SIGNOFF  = $(FSYNC8_DIR)/checks/signoff.log
+
+# The hand-off views are built ahead of each sign-off command, which compares
 # them with the committed ones.
 signoff:
-	$(MAKE) --no-print-directory layout
-	@mkdir -p $(SIGNOFF_CHECKS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@mkdir -p $(SIGNOFF_CHECKS) $(dir $(FSYNC8_SIGNOFF)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory layout || echo layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
-	@for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory fsync8-layout || echo fsync8-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory fsync8-handoff || echo fsync8-handoff >> $(SIGNOFF_FAILED)
+	signoff run $(FSYNC8_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
+	@grep -q '^SIGNOFF PASS' $(FSYNC8_SIGNOFF) || echo fsync8-signoff >> $(SIGNOFF_FAILED)
+	@for step in $(SIGNOFF_STEPS) $(FSYNC8_STEPS); do \
 	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
