@@ -10,3 +10,5 @@ r08,2026-12-26,4875c2b,6,sign-off from a clean clone,0.540,0.000,0.042,0,0,62027
 r09,2026-12-26,456d198,6,ECO on the release-1.0 layout (layout checks),0.538,0.000,0.044,0,0,629138,33413,r09_functional_eco.rst
 r10,2026-12-26,335ad0c,6,sign-off of the release-1.0 database,0.540,0.000,0.042,0,0,620278,32438,r10_release10_signoff.rst
 r11,2026-12-26,2f8acf5,6,sign-off (release 1.1),0.538,0.000,0.044,0,0,629138,33413,r11_release11.rst
+r12,2026-12-26,40bf483,8,synthesis and floorplan of trofa_fsync8,,,,,,743806,35675,r12_fsync8_trial.rst
+r13,2026-12-26,38099b6,8,GDS of trofa_fsync8 and sign-off timing,0.637,0.000,0.055,0,0,827517,44107,r13_fsync8_first_layout.rst
