@@ -128,12 +128,15 @@ check-channels-selftest:
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
-# Clusters, their mix and the greatest distance from a flop to a cluster
-SPARE_DEF ?= $(HANDOFF_DEF)
+# Clusters, their mix and the greatest distance from a flop to a cluster,
+# held to SPARE_LIMIT (um) where that is set
+SPARE_DEF   ?= $(HANDOFF_DEF)
+SPARE_LIMIT ?=
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	$(CHECK_PYTHON) scripts/spare_distance.py $(SPARE_DEF) | tee $(CHECKS_DIR)/spare_distance.txt
+	$(CHECK_PYTHON) scripts/spare_distance.py $(SPARE_DEF) $(if $(SPARE_LIMIT),--limit $(SPARE_LIMIT)) \
+	  | tee $(CHECKS_DIR)/spare_distance.txt
 
 # The layout's spare cells under another prefix leave it with none, and a
 # limit below its greatest distance must fail.
