@@ -75,9 +75,11 @@ fsync8-bench-ci: fsync8-sources
 	signoff run $(FSYNC8_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
 # trofa_fsync8 through global placement: the floorplan and scan check, the
-# equivalence of its placed netlist, and its constraints and taps
+# equivalence of its placed netlist, its constraints and taps, and the
+# floorplan's channel budget seen to stop narrowed channels
 fsync8-early: fsync8-ci-flow
 	signoff run $(FSYNC8_CONFIG) --early $(FSYNC8_RESULTS)/3_3_place_gp.def --out $(FSYNC8_DIR)/signoff/early
+	$(MAKE) --no-print-directory fsync8-floorplan-selftest
 
 # The function runs spend most of their time in one compiler process each,
 # so they run beside each other and beside the layout steps.
@@ -107,7 +109,7 @@ check-release10-def:
 # still missing, and the target fails at the end. One sign-off command runs
 # at a time.
 SIGNOFF_STEPS   = check-release10-def $(ECO_CHECK_STEPS) eco-bench-random
-FSYNC8_STEPS    = $(FSYNC8_CHECK_STEPS) fsync8-bench-random
+FSYNC8_STEPS    = $(FSYNC8_CHECK_STEPS) fsync8-floorplan-selftest fsync8-bench-random
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
