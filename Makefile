@@ -10,7 +10,7 @@ FSYNC8_CONFIG := signoff/trofa_fsync8.toml
 PYTHON      ?= python3
 
 .PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
-        check-release10-def fsync8-bench-ci fsync8-early \
+        check-release10-def fsync8-bench-ci fsync8-early fsync8-readme-picture \
         readme-picture clean
 
 all: bench
@@ -147,9 +147,13 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-# The picture shows release 1.1, the ECO layout
+# Release 1.1's ECO layout, which the integration notes show, and
+# trofa_fsync8's, which the README shows
 readme-picture: $(ECO_RESULTS)/eco_final.def flow/layout_picture.tcl
 	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO_RESULTS)/eco_final.def,doc/layout.png)
+
+fsync8-readme-picture: $(FSYNC8_RESULTS)/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_RESULTS)/6_final.def,doc/layout_fsync8.png)
 
 clean:
 	rm -rf $(BUILD)/*
