@@ -1949,9 +1949,11 @@ netlist. A shared script may change only while the final DEF of release 1.0
 keeps its SHA-256 (915c332b...). It was checked after the scripts were
 extended for eight SRAMs.
 
-The figures of this section come from the first trial of ``trofa_fsync8``,
-which ran from synthesis to the clock tree with placement estimates, unless
-another source is named.
+The figures of this section are those of the final layout of
+``trofa_fsync8`` (final DEF SHA-256 76b96b5b...), measured in run r14,
+``make signoff`` from a clean clone of commit 63e14c9, unless another run
+is named. Run r12 is the trial synthesis from which the outline was sized,
+and run r13 the first placement and route.
 
 17.2 Ports and Registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2025,18 +2027,24 @@ for each lane and do not depend on the carrier count.
 
 Eight carriers lengthen each round but not the path to the first beat. The
 first beat is word 0 of the set's first carrier, carrier 0 in the worst
-case of section 5, whatever the size of the set. The aligner compares its lanes, applies the release rule,
-steers the reads and selects among the captured words in the same
-registered stages for any carrier count, only wider. Every edge of the
+case of section 5, whatever the size of the set. The aligner compares its
+lanes, applies the release rule, steers the reads and selects among the
+captured words in the same registered stages for any carrier count, only
+wider. Every edge of the
 latency table of section 5 therefore holds at eight carriers, and the
 latency is 31 or 32 cycles. Carrier 0 arriving last stays the worst case,
 for the reason that section 5 gives.
+
+In the bench, the workload run bonds all eight carriers at 1,920 Mb/s with
+a worst latency of 21 cycles, and the largest latency that any run
+measures is 32 cycles, within the specification's 36.
 
 17.4 Core Size
 ~~~~~~~~~~~~~~
 
 The core is sized by the formula of section 12.1 with N = 8. The
-synthesized netlist holds 35,675 standard cells. 7,018 of its flops are
+synthesized netlist holds 35,675 standard cells in runs r12 and r14. As
+the floorplan script counts them in run r12, 7,018 of its flops are
 counted as ``sg13g2_sdfrbp_1``, and eight stay plain flops (section 17.9).
 Its cell area is 603,967 µm² as synthesized and 743,806 µm² with scan
 flops, and the eight SRAMs take 1,205,201 µm². The resulting sizes are
@@ -2055,14 +2063,20 @@ given below.
    * - Core inset from the die edge
      - As in section 12.1
    * - Utilization at the floorplan, flops as scan flops
-     - 53.06%
+     - 53.06% (runs r12 and r14)
 
 The die is within the specification's goal of 3.60 to 3.90 mm² on die
 area, which covers about 668,000 to 825,000 µm² of cells with scan flops.
 The specification plans 72,000 cells for the level, twice the 36,000
 synthesized cells estimated for eight carriers, because synthesis settings
 alone can move the count by half. The sign-off size check allows 1.5 times
-the planned cells, which bounds synthesis at 108,000 cells.
+the planned cells, which bounds synthesis at 108,000 cells. It counts
+34,079 cells, buffers and ties aside. ``make fsync8-check-utilization``
+holds the starting utilization to 52 to 54%.
+
+The final layout holds 44,099 standard cells besides fill cells,
+or 44,107 placed instances with the eight SRAMs. The plan (TROFA-FSYNC
+Architecture, section 13) estimated about 44,000.
 
 17.5 SRAM Array and Lane Channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2149,14 +2163,36 @@ growth of a release-1.1 lane from about 61,600 µm² synthesized to about
      - 65.0%
 
 By the same estimate, a gap of 60 µm between the middle rows would give
-67.5% and a gap of 100 µm 72.8%, over the budget. Each lane may grow to
-about 73,800 µm² in its channel before the channel reaches 70%.
+67.5%. With a gap of 100 µm the floorplan script stops at 72.8% and 72.7%,
+over the budget. ``make fsync8-floorplan-selftest`` runs it with that gap
+in CI and in ``make signoff``, and fails if the floorplan stands. Each lane
+may grow to about 73,800 µm² in its channel before the channel reaches 70%.
 
 The lanes of the east column (2, 3, 6 and 7) may reach 100 µm past the
 array's halo into the east region, which takes some of each channel's cells
-out of it. The estimate does not count that strip. The density measured on
-the layout, clock, hold and tie cells included, is checked by
-``make fsync8-check-channels`` with the script of section 12.4.
+out of it. The estimate does not count that strip.
+``make fsync8-check-channels`` measures each channel of the final layout
+with the script of section 12.4, clock, hold and tie cells included. Its
+readings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Final layout
+     - Upper channel
+     - Lower channel
+   * - Cells between the halos (mm²)
+     - 0.2591
+     - 0.2581
+   * - Density
+     - 61.4%
+     - 61.2%
+
+The upper and lower channels are 3.7 and 3.8 points below the estimate.
+The measurement counts only the cells inside the channel, while the
+estimate counts every cell of the four lanes, including those that the
+lanes of the east column place in the strip east of the array.
 
 17.6 Placement Regions and Pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2245,6 +2281,10 @@ channel's height between the macros is split into four bands of
      - South
      - As in section 12.3, up to x = 1,617.06 µm
 
+Each pin then stands on the routing track nearest its place, within
+0.2 µm of it. TROFA-FSYNC Integration, section 10.2, gives the pin
+centres of the abstract.
+
 As in section 12.3, the port buffers, 113 at inputs and 74 at outputs, are
 moved to their pins after global placement. This matters most for the
 carriers of lanes 2, 3, 6 and 7, whose regions lie 0.75 to 1.6 mm east of
@@ -2271,11 +2311,75 @@ and the trunk is 0.22 mm longer. The insertion budget of
 section 14.2 therefore holds for this root, and the floorplan is reworked
 if the first tree exceeds 2.4 ns at the slow corner with the 5% derate.
 
-In the first trial the tree builder gave 0.85 to 1.11 ns of latency below
-the three branch buffers and 0.77 to 0.79 ns below the pclk mux. After the
-tree and its repair, the earliest clock of each lane's read-capture
-registers arrived 2.27 to 2.32 ns after the clk_core pin (mode func, slow
-corner, 5% derate, placement estimates).
+The insertion delays measured on the final layout by
+``make fsync8-check-clock`` are given below, with extracted parasitics and
+the 5% derate at the slow corner. Domains clk_core to pclk are in mode
+func, and scan_clk in mode shift, which has no typical-corner report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 10 16 10 16 10
+
+   * - Domain
+     - Sinks
+     - Slow (ns)
+     - Skew (ns)
+     - Typical (ns)
+     - Skew (ns)
+     - Fast (ns)
+     - Skew (ns)
+   * - clk_core
+     - 2,883
+     - 1.592 to 2.135
+     - 0.543
+     - 1.030 to 1.379
+     - 0.349
+     - 0.708 to 0.951
+     - 0.243
+   * - clk_div2
+     - 1,792
+     - 1.796 to 2.007
+     - 0.211
+     - 1.161 to 1.284
+     - 0.123
+     - 0.798 to 0.877
+     - 0.079
+   * - clk_div4
+     - 1,872
+     - 1.801 to 1.902
+     - 0.100
+     - 1.162 to 1.221
+     - 0.060
+     - 0.793 to 0.831
+     - 0.038
+   * - pclk
+     - 519
+     - 0.898 to 0.940
+     - 0.042
+     - 0.581 to 0.615
+     - 0.034
+     - 0.405 to 0.434
+     - 0.029
+   * - scan_clk
+     - 7,066
+     - 1.890 to 2.433
+     - 0.543
+     - Not measured
+     -
+     - 0.796 to 1.039
+     - 0.243
+
+The latest arrival in mode func, 2.135 ns, is below the 2.4 ns at which the
+floorplan would be reworked, so the floorplan stood. In mode shift,
+scan_clk reaches 2.433 ns, 33 ps over that figure, because it enters
+through the scan clock buffer ahead of the clock mux (section 14.1). The
+rework rule and the specification's 2.7 ns limit are set for the clk_core
+pin, and scan_clk is within 2.7 ns as well.
+
+The clk_core skew at the slow corner leaves 57 ps to the specification's
+0.6 ns. Its earliest sinks are the eight SRAM ``B_CLK`` pins, which are
+moved up their branch as described below, and the ``B_CLK`` of lane 1 sets
+the minimum. Every clk_core register's clock arrives after all eight.
 
 Each SRAM's ``B_CLK`` is moved up its branch as in section 14.1. The clock
 script then compares, in every lane, the arrival at ``B_CLK`` with the
@@ -2283,18 +2387,62 @@ earliest clock of the lane's 32 capture registers (``capture_data[c]``),
 and stops the flow if ``B_CLK`` arrives later. The capture registers stand
 in the lane's region beside its SRAM, so the larger outline does not
 lengthen the wire from ``B_DOUT`` to them, and the SRAM read depends on the
-outline only through the arrival of ``B_CLK``. In the first trial every
-``B_CLK`` arrived 0.15 to 0.22 ns before its capture clocks.
+outline only through the arrival of ``B_CLK``. At placement estimates after
+the tree's repair, every ``B_CLK`` arrived 0.057 ns (lane 0) to 0.364 ns
+(lane 1) before the earliest of its capture clocks.
 
 The three branches share the root and have the same gate and buffer, so
 the crossing skew again comes only from the branches below the split
-point.
+point. It is measured as in section 14.2 by ``make fsync8-divided-clocks``,
+with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Crossing
+     - Pairs
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clk_core to clk_div2
+     - 61,408
+     - -0.264 to -0.029
+     - -0.169 to -0.054
+     - -0.133 to -0.037
+   * - clk_div2 to clk_core
+     - 800
+     - 0.050 to 0.251
+     - 0.063 to 0.167
+     - 0.046 to 0.130
+   * - clk_core to clk_div4
+     - 20,424
+     - -0.301 to -0.144
+     - -0.195 to -0.107
+     - -0.151 to -0.082
+   * - clk_div4 to clk_core
+     - 8
+     - 0.160 to 0.205
+     - 0.133 to 0.155
+     - 0.114 to 0.128
+
+The largest crossing skew, 0.301 ns, is about half the specification's
+limit. In the same check the divided clocks started in the phase of
+section 7.3 in all 22 reset trials and all 24 scan-shift trials on the
+final netlist.
+
+The worst slew on the clock tree in mode func is 0.228 ns at the slow
+corner, 0.167 ns at the typical corner and 0.133 ns at the fast corner,
+each at the ``B_CLK`` of lane 7. In mode shift it is 0.293 ns at the slow
+corner and 0.167 ns at the fast corner, at the input of
+``clock_scan_delay``. The SDC sets no clock-path slew limit, and the
+sign-off command's slew checks pass at every corner.
 
 17.8 Timing at Placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The worst setup slack of each clock after detailed placement is given
-below, at the slow corner in mode func with ideal clocks.
+The worst setup slack of each clock after detailed placement in run r13
+is given below, at the slow corner in mode func with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -2316,16 +2464,118 @@ below, at the slow corner in mode func with ideal clocks.
      - +6.793
      - Register file to ``prdata``
 
-The SRAM read is the worst clk_core class, as in ``trofa_fsync``. After the
-clock tree, repair in both modes left +0.55 ns of setup slack and +0.10 ns
-of hold slack by the flow's estimate, and hold repair added 835 buffers.
+At placement the SRAM read is the worst clk_core class, as in
+``trofa_fsync``. After the clock tree, repair in both modes left +0.53 ns of
+setup slack and +0.10 ns of hold slack by the flow's estimate. The routing
+ECO stage, at the sign-off corners with extracted parasitics, inserted one
+buffer, resized one cell and rerouted three nets, and left every worst
+slack as it was.
+
+The sign-off command's worst slack on the final layout is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, func (ns)
+     - Hold, func (ns)
+     - Setup, shift (ns)
+     - Hold, shift (ns)
+   * - Slow
+     - +0.637
+     - +0.197
+     - +16.247
+     - +0.173
+   * - Typical
+     - +2.110
+     - +0.128
+     - +17.702
+     - +0.108
+   * - Fast
+     - +2.935
+     - +0.055
+     - +18.495
+     - +0.084
+
+The worst path of each timing class in mode func is given below, from the
+timing class report of the final layout (``make fsync8-path-classes``),
+which takes the extraction's nominal capacitance. Setup is read at the
+slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Class
+     - Setup (ns)
+     - Hold (ns)
+     - Worst setup path
+   * - Input ports
+     - +0.660
+     - +0.162
+     - ``m_axis_tready`` to ``m_axis_tkeep[3]``
+   * - SRAM read
+     - +0.687
+     - +2.089
+     - ``B_DOUT[16]`` of lane 3 to ``capture_data[3][16]``
+   * - clk_div2 to clk_core
+     - +1.571
+     - +0.109
+     - Lockup latch to ``rec_entries_q[7][9]``, scan input
+   * - ``rd_fn``, ``rd_known`` to the write stages
+     - +1.871
+     - +0.593
+     - ``rd_fn_q[4][1]`` to the write stage of lane 4
+   * - clk_core to clk_div4
+     - +2.495
+     - +0.611
+     - Core reset synchronizer to a correlator of lane 6
+   * - clk_core to clk_div2
+     - +2.512
+     - +0.595
+     - Core reset synchronizer to a write stage of lane 0
+   * - clk_core registers
+     - +2.531
+     - +0.173
+     - Core reset synchronizer to ``rec_entries_q[2][61]``
+   * - Output ports
+     - +2.720
+     - +0.133
+     - ``m_axis_tdata[20]``
+   * - clk_div4 registers
+     - +3.347
+     - +0.139
+     - Correlator of lane 3 to a lockup latch
+   * - clk_div2 registers
+     - +3.424
+     - +0.083
+     - Write stage of lane 6 to a lockup latch
+   * - SRAM write and address
+     - +4.317
+     - +0.069
+     - ``b_ren[0]`` to ``B_MEN`` of lane 0
+   * - clk_div4 to clk_core
+     - +5.442
+     - +0.299
+     - ``locked`` of lane 4 to ``locked_q[4]``
+   * - pclk registers
+     - +16.215
+     - +0.584
+     - APB reset synchronizer to ``drop_count[3][13]``
+
+The SRAM read is the tightest path inside the block. Only the
+``m_axis_tready`` input, with the specification's 3.75 ns input delay, is
+tighter, by 27 ps. The sign-off figures above take the nominal capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast corner
+(TROFA-FSYNC Integration, section 7.2).
 
 17.9 Scan
 ~~~~~~~~~
 
 Scan follows section 15. 7,018 flops become scan flops, and the eight flops
 that section 15 lists stay plain flops off the chains. The eight chains
-keep their ports and grow to 876 to 878 flops each, ordered by clock
+keep their ports and grow to 877 or 878 flops each, ordered by clock
 branch with three lockup latches a chain, 24 in all.
 
 17.10 Spare Cells
@@ -2373,5 +2623,35 @@ which each cluster's cells are set down are given below.
    * - ``clock_split``
      - (1,542.4, 786.2)
 
+No flop of the final layout is more than 644.1 µm (Manhattan) from its
+nearest cluster. The farthest is ``u_aligner/buffer_q[5][13]``, to
+``aligner_south``, in the aligner region, which is the largest region and
+has two clusters. That is farther than in release 1.1 (section 16.3). No
+limit is set on the distance.
+
 TROFA-FSYNC Integration, section 8, says how a metal-only change uses the
 spares.
+
+17.11 Power and IR Drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of section 13, repeated across the wider core, and draws
+no TopMetal2. The sign-off command analyses it at the typical corner with
+the power of the bench's workload run, every carrier at full rate. The
+results are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Power on the workload, typical corner
+     - 33.08 mW, of which 9.52 mW in the clock network
+   * - Static IR drop, VDD
+     - 0.036% (0.426 mV), at the clk_core clock gate
+   * - Static IR drop, VSS
+     - 0.033% (0.399 mV)
+
+The drops are far inside the specification's 3% per rail. The activity
+comes from a simulation without cell delays, so glitch power is left out.
