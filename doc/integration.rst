@@ -683,8 +683,9 @@ all eight carriers, 1,920 Mb/s at 240 Mb/s a carrier. It has the function
 of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on a larger
 outline, and is a layout of its own, not an ECO (TROFA-FSYNC Specification,
 section 17). Both macros can be used in one chip. The figures of this
-section come from the first trial of ``trofa_fsync8``, which ran from
-synthesis to the clock tree. The differences are given below.
+section are those of its final layout, measured in run r14,
+``make signoff`` from a clean clone of commit 63e14c9. The differences are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +706,9 @@ synthesis to the clock tree. The differences are given below.
    * - Die
      - 2,061.12 x 1,375.92 µm (2.836 mm²)
      - 2,367.36 x 1,580.04 µm (3.741 mm²)
+   * - Placed cells, fill excluded, SRAMs included
+     - 33,413
+     - 44,107
    * - THRESHOLD1 reset value
      - 0x00000E0E
      - 0x0E0E0E0E
@@ -713,7 +717,7 @@ synthesis to the clock tree. The differences are given below.
      - Present, as those of every carrier
    * - Scan chain length
      - 672 to 676 flops
-     - 876 to 878 flops
+     - 877 or 878 flops
    * - Spare gates
      - 320 in 16 clusters, added by the release-1.1 ECO
      - 400 in 20 clusters, placed before global placement
@@ -734,9 +738,10 @@ section 6.1, repeated across the wider core.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core is 2,347.20 x 1,564.92 µm, inset from the die edge as in section
-1.2. The pin groups keep their edges, layers and order, as given below
-with the pin centres set by the floorplan of the first trial of
-``trofa_fsync8``. The exact coordinates are those of the level's LEF.
+1.2, and holds eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in two columns of
+four. It has 221 ports, 219 for signals and ``VDD`` and ``VSS``. The pin
+groups keep their edges, layers and order, as given below with the spans
+of pin centres in the level's LEF, which holds the exact coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +757,7 @@ with the pin centres set by the floorplan of the first trial of
      - Metal3
      - In carrier order from the north, 2.4 µm apart, each carrier centred
        in its lane's band of its channel's height
-     - y = 258.1 to 1,321.9 µm
+     - y = 258.30 to 1,321.74 µm
    * - East
      - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``,
        ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
@@ -765,13 +770,13 @@ with the pin centres set by the floorplan of the first trial of
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``
      - Metal2
      - As for ``trofa_fsync``
-     - x = 1,521.06 to 1,914.66 µm
+     - x = 1,521.12 to 1,914.72 µm
    * - South
      - ``clk_core``, ``scan_clk``, ``scan_mode``, ``rst_n``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal2
      - As for ``trofa_fsync``, with ``clk_core`` below the clock split point
-     - x = 1,521.06 to 1,617.06 µm
+     - x = 1,521.12 to 1,617.12 µm
 
 The port buffers are moved to their pins after global placement, as in
 ``trofa_fsync``.
@@ -786,17 +791,120 @@ where the three clock gates start the clk_core, clk_div2 and clk_div4
 branches. The farthest sinks are about 2.8 mm of clock wire from the pin,
 against about 2.6 mm in ``trofa_fsync``, so the insertion delays of the two
 macros differ and each is balanced with its own insertion table
-(``insertion_delay.txt`` among the level's views). The divided clocks start
-in the phase of section 3.3, which the RTL sets at both levels.
+(``insertion_delay.txt`` among the level's views). The insertion delays of
+``trofa_fsync8`` are given below in the form of section 3.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock pin
+     - Sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - clk_core
+     - clk_core
+     - 2,883
+     - 1.592 to 2.135
+     - 0.708 to 0.951
+   * - clk_div2
+     - clk_core
+     - 1,792
+     - 1.796 to 2.007
+     - 0.798 to 0.877
+   * - clk_div4
+     - clk_core
+     - 1,872
+     - 1.801 to 1.902
+     - 0.793 to 0.831
+   * - pclk
+     - pclk
+     - 519
+     - 0.898 to 0.940
+     - 0.405 to 0.434
+   * - scan_clk (mode shift)
+     - scan_clk
+     - 7,066
+     - 1.890 to 2.433
+     - 0.796 to 1.039
+
+The earliest clk_core sinks are the eight SRAM read clocks (``B_CLK``),
+which are moved up the tree to arrive ahead of their capture registers.
+They widen the clk_core range at the slow corner to 0.543 ns, within the
+specification's 0.6 ns skew limit (TROFA-FSYNC Specification, section
+17.7).
+
+The divided clocks start in the phase of section 3.3, which the RTL sets
+at both levels. In run r14 they did so in all 22 reset trials and all 24
+scan-shift trials on the final netlist, and the crossing skew at every
+corner stayed within the limit (TROFA-FSYNC Specification, section 17.7).
 
 10.4 Scan
 ~~~~~~~~~
 
 The eight chains keep their ports, their order by clock branch and their
-three lockup latches each, and hold 876 to 878 flops each, 7,018 scan
+three lockup latches each, and hold 877 or 878 flops each, 7,018 scan
 flops in all. Shifting a full chain takes 878 scan_clk cycles.
 
-10.5 Spare Cells
+10.5 Power
+~~~~~~~~~~
+
+Measured as in section 6.2, on the workload with all eight carriers at
+full rate, the block draws 33.08 mW at the typical corner. Its static IR
+drop is 0.036% (0.426 mV) on VDD and 0.033% (0.399 mV) on VSS.
+
+10.6 Timing Models
+~~~~~~~~~~~~~~~~~~
+
+The timing models of ``trofa_fsync8`` are made and used as those of
+section 7.1, with nominal delays and the 5% OCV in their setup and hold
+only. ``make fsync8-check-models`` compares them with the block's own
+timing as section 7.1 describes, with the results below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func, slow (ps)
+     - func, fast (ps)
+     - shift, slow (ps)
+     - shift, fast (ps)
+   * - Carrier inputs, setup and hold
+     - +2.9
+     - +1.8
+     - +3.4
+     - +1.4
+   * - ``m_axis_tready``, setup and hold
+     - +1.5
+     - +0.9
+     - +1.9
+     - +1.2
+   * - Stream outputs
+     - -1.1
+     - +0.6
+     - +2.3
+     - +2.0
+   * - APB inputs and outputs
+     - +5.1
+     - +1.3
+     - +5.2
+     - +1.3
+   * - ``rst_n``, ``presetn``
+     - not in the model
+     - not in the model
+     - +4.7
+     - -0.9
+   * - ``scan_in``, ``scan_out``
+     - not in the model
+     - not in the model
+     - +5.7
+     - +2.1
+
+Each figure is the model's slack less the block's, as in section 7.1, and
+every one is within the 20 ps allowed. With the hand-off SDC in place of
+the mode's own, the flat block's port slacks differed by at most 0.5 ps.
+
+10.7 Spare Cells
 ~~~~~~~~~~~~~~~~
 
 ``trofa_fsync8`` carries 400 spare gates in 20 clusters of the mix and
@@ -806,10 +914,13 @@ aligner two (``aligner_south``, ``aligner_north``), and the register file
 and the clock split one each (``registers``, ``clock_split``). Their
 places are given in TROFA-FSYNC Specification, section 17.10. They were
 placed before global placement, so the cells of the layout surround them.
-A metal-only change uses them as section 8 describes, with the release
-database of ``trofa_fsync8`` as its start.
+No flop is more than 644.1 µm (Manhattan) from its nearest cluster, against
+419 µm in ``trofa_fsync`` (section 8). The farthest flop lies in the
+aligner region, the largest region, which has two clusters. A metal-only
+change uses them as section 8 describes, with the release database of
+``trofa_fsync8`` as its start.
 
-10.6 Views
+10.8 Views
 ~~~~~~~~~~
 
 ``make fsync8-handoff`` writes the views of ``trofa_fsync8`` into
