@@ -418,11 +418,13 @@ reason for no change), and the test or run that covers it.
      - The middle rows stand back to back with only their halos between
        them, since the clock splits east of the array. The floorplan script
        estimates each eight-lane channel and stops above 70%, and lanes 2,
-       3, 6 and 7 may reach 100 µm into the east region. The first trial of
-       ``trofa_fsync8`` estimated 65.1% and 65.0% (specification, section
-       17.5).
-     - Floorplan report of the first trial of ``trofa_fsync8``,
-       ``make fsync8-check-channels``
+       3, 6 and 7 may reach 100 µm into the east region. The trial
+       synthesis of ``trofa_fsync8`` (run r12) gave estimates of 65.1% and
+       65.0%.
+     - ``make fsync8-check-channels``, 61.4% and 61.2% on the final layout
+       (run r14). ``make fsync8-floorplan-selftest``, in which the
+       floorplan stops at 72.8% and 72.7% with the middle rows 100 µm
+       apart.
    * - D2
      - Extending the frozen flow for eight lanes breaks release 1.1. The
        floorplan script drew three rows and six lane slots, a wrapper top
@@ -436,7 +438,8 @@ reason for no change), and the test or run that covers it.
        settings, and the shared scripts choose the array by its SRAM count.
        The release-1.0 final DEF kept its SHA-256 (915c332b...) after the
        scripts were extended.
-     - ``make signoff`` from a clean checkout, both levels
+     - ``make check-release10-def`` within ``make signoff``, which rebuilds
+       both levels from a clean checkout (run r14)
    * - D3
      - The sign-off command compares committed timing models with rebuilt
        ones, not with the layout. In run r06 the models missed the carrier
@@ -447,8 +450,11 @@ reason for no change), and the test or run that covers it.
      - Medium
      - The level's own checks compare its timing models with the block in
        both modes within 20 ps. Every port buffer is moved to its pin after
-       global placement, 187 in the first trial of ``trofa_fsync8``.
-     - ``make fsync8-check-models``
+       global placement, 187 at eight carriers (run r14). The level's
+       random-start bench runs in ``make signoff``.
+     - ``make fsync8-check-models``, largest difference 5.7 ps over both
+       modes at the slow and fast corners (run r14).
+       ``make fsync8-bench-random``.
    * - D4
      - The planned fallback for a short SRAM read, a capture register in the
        lane, misses the binding path. ``capture_data[c]`` already stands in
@@ -459,10 +465,11 @@ reason for no change), and the test or run that covers it.
      - Minor
      - The clock script checks each of the eight ``B_CLK`` arrivals against
        its lane's capture clocks and stops the flow if one is later. The
-       fallback is dropped. In the first trial of ``trofa_fsync8`` every
-       ``B_CLK`` came 0.15 to 0.22 ns ahead.
-     - Clock script's ``B_CLK`` check, SRAM read class in
-       ``make fsync8-path-classes``
+       fallback is dropped.
+     - The clock script's ``B_CLK`` check, every ``B_CLK`` 0.057 to
+       0.364 ns ahead at placement estimates (run r14). SRAM read class in
+       ``make fsync8-path-classes``, +0.687 ns at the slow corner
+       (run r14).
    * - D5
      - The planned cells were set at 88,000, twice the placed estimate.
        The sign-off size check allows 1.5 times the planned cells in
@@ -470,7 +477,7 @@ reason for no change), and the test or run that covers it.
        count.
      - Minor
      - The planned cells are 72,000, twice the 36,000 synthesized cells
-       estimated for eight carriers, which bounds synthesis at 108,000. The
-       first trial of ``trofa_fsync8`` synthesized 35,675 cells.
-     - Sign-off size check of ``trofa_fsync8``, synthesis cell count
-       (first trial of ``trofa_fsync8``)
+       estimated for eight carriers, which bounds synthesis at 108,000.
+     - Sign-off size check of ``trofa_fsync8``, 34,079 cells (buffers and
+       ties aside) against the 72,000 planned, from 35,675 synthesized
+       cells (runs r12 and r14)
