@@ -2438,8 +2438,8 @@ corner and 0.167 ns at the fast corner, at the input of
 ``clock_scan_delay``. The SDC sets no clock-path slew limit, and the
 sign-off command's slew checks pass at every corner.
 
-17.8 Timing at Placement
-~~~~~~~~~~~~~~~~~~~~~~~~
+17.8 Timing
+~~~~~~~~~~~
 
 The worst setup slack of each clock after detailed placement in run r13
 is given below, at the slow corner in mode func with ideal clocks.
