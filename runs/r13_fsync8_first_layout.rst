@@ -106,8 +106,8 @@ Result
      - 43,367
      - 44,107
 
-The timing class report of the third run (``make fsync8-path-classes``,
-extracted, slow corner) names the SRAM read as the binding class at +0.687
-ns (lane 3, B_DOUT[16] to ``capture_data[3][16]``), then the stream ready
-input at +0.660 ns. Function, equivalence, layout and the rest of
+In the timing class report of the third run (``make fsync8-path-classes``,
+extracted, slow corner) the two tightest classes are the stream ready
+input at +0.660 ns and the SRAM read at +0.687 ns (lane 3, B_DOUT[16] to
+``capture_data[3][16]``), the tightest path inside the block. Function, equivalence, layout and the rest of
 sign-off were not run in r13.
