@@ -31,6 +31,7 @@ include fsync8/sources.mk
 include fsync8/level.mk
 include fsync8/handoff.mk
 include fsync8/layout_checks.mk
+include fsync8/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
