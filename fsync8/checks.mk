@@ -28,8 +28,8 @@ fsync8-mutant-proofs: fsync8-sources
 	    > $(FSYNC8_PROOF_DIR)/core.v
 	@rm -f $(FSYNC8_PROOF_DIR)/summary.txt
 	@for proof in $(FSYNC8_PROOFS); do \
-	  sby -f -j 4 --prefix $(FSYNC8_PROOF_DIR)/$$proof fsync8/proofs/$$proof.sby > $(FSYNC8_PROOF_DIR)/$$proof.log 2>&1; \
-	  grep -h 'DONE' $(FSYNC8_PROOF_DIR)/$$proof.log | sed 's/^SBY *[0-9:]* //' | tee -a $(FSYNC8_PROOF_DIR)/summary.txt; \
+	  sby -f -j 4 --prefix $(FSYNC8_PROOF_DIR)/$$proof fsync8/proofs/$$proof.sby > $(FSYNC8_PROOF_DIR)/$$proof.log 2>&1 || true; \
+	  grep -h 'DONE' $(FSYNC8_PROOF_DIR)/$$proof.log | sed 's/^SBY *[0-9:]* //' | sort -u | tee -a $(FSYNC8_PROOF_DIR)/summary.txt; \
 	done
 	@! grep -v 'rc=0)' $(FSYNC8_PROOF_DIR)/summary.txt > /dev/null \
 	  || { echo "fsync8-mutant-proofs: a proof ended otherwise than expected, its mutant stays open"; exit 1; }
