@@ -102,7 +102,7 @@ Result
    * - Routing DRC after the ECO stage
      - 0
      - 0
-   * - Placed cells, fill excluded
+   * - Placed cells and SRAMs, fill excluded
      - 43,367
      - 44,107
 

@@ -11,4 +11,7 @@ r09,2026-12-26,456d198,6,ECO on the release-1.0 layout (layout checks),0.538,0.0
 r10,2026-12-26,335ad0c,6,sign-off of the release-1.0 database,0.540,0.000,0.042,0,0,620278,32438,r10_release10_signoff.rst
 r11,2026-12-26,2f8acf5,6,sign-off (release 1.1),0.538,0.000,0.044,0,0,629138,33413,r11_release11.rst
 r12,2026-12-26,40bf483,8,synthesis and floorplan of trofa_fsync8,,,,,,743806,35675,r12_fsync8_trial.rst
-r13,2026-12-26,38099b6,8,GDS of trofa_fsync8 and sign-off timing,0.637,0.000,0.055,0,0,827517,44107,r13_fsync8_first_layout.rst
+r13,2026-12-26,38099b6,8,GDS of trofa_fsync8 and sign-off timing,0.637,0.000,0.055,0,0,827517,44099,r13_fsync8_first_layout.rst
+r14,2026-12-26,148c98a,6,sign-off of release 1.1 in the release-2.0 run,0.538,0.000,0.044,0,0,629138,33413,r14_release20.rst
+r14,2026-12-26,148c98a,8,sign-off of trofa_fsync8 (release 2.0),0.637,0.000,0.055,0,0,827517,44099,r14_release20.rst
+r15,2026-12-26,7013731,8,mutant proofs of trofa_fsync8 (outside CI),,,,,,,,r15_fsync8_mutant_proofs.rst
