@@ -454,7 +454,8 @@ reason for no change), and the test or run that covers it.
        random-start bench runs in ``make signoff``.
      - ``make fsync8-check-models``, largest difference 5.7 ps over both
        modes at the slow and fast corners (run r14).
-       ``make fsync8-bench-random``.
+       ``make fsync8-bench-random``, 144 of 144 runs from 12 random
+       start states (run r15).
    * - D4
      - The planned fallback for a short SRAM read, a capture register in the
        lane, misses the binding path. ``capture_data[c]`` already stands in
@@ -468,8 +469,8 @@ reason for no change), and the test or run that covers it.
        fallback is dropped.
      - The clock script's ``B_CLK`` check, every ``B_CLK`` 0.057 to
        0.364 ns ahead at placement estimates (run r14). SRAM read class in
-       ``make fsync8-path-classes``, +0.687 ns at the slow corner
-       (run r14).
+       ``make fsync8-path-classes``, +0.687 ns at the slow corner on the
+       same layout (run r13).
    * - D5
      - The planned cells were set at 88,000, twice the placed estimate.
        The sign-off size check allows 1.5 times the planned cells in

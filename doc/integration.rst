@@ -684,7 +684,7 @@ of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on a larger
 outline, and is a layout of its own, not an ECO (TROFA-FSYNC Specification,
 section 17). Both macros can be used in one chip. The figures of this
 section are those of its final layout, measured in run r14,
-``make signoff`` from a clean clone of commit 63e14c9. The differences are
+``make signoff`` from a clean clone of commit 148c98a. The differences are
 given below.
 
 .. list-table::
@@ -706,9 +706,9 @@ given below.
    * - Die
      - 2,061.12 x 1,375.92 µm (2.836 mm²)
      - 2,367.36 x 1,580.04 µm (3.741 mm²)
-   * - Placed cells, fill excluded, SRAMs included
+   * - Placed cells, fill and SRAMs excluded
      - 33,413
-     - 44,107
+     - 44,099
    * - THRESHOLD1 reset value
      - 0x00000E0E
      - 0x0E0E0E0E

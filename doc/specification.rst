@@ -1951,7 +1951,7 @@ extended for eight SRAMs.
 
 The figures of this section are those of the final layout of
 ``trofa_fsync8`` (final DEF SHA-256 76b96b5b...), measured in run r14,
-``make signoff`` from a clean clone of commit 63e14c9, unless another run
+``make signoff`` from a clean clone of commit 148c98a, unless another run
 is named. Run r12 is the trial synthesis from which the outline was sized,
 and run r13 the first placement and route.
 
