@@ -81,6 +81,16 @@ eight pins a tie cell as in release 1.0.
 Result
 ------
 
+The third run's routed layout is shown below, with the supply straps and
+fill left out (``make fsync8-readme-picture``).
+
+.. figure:: ../doc/layout_fsync8.png
+   :width: 600
+
+   Routed layout of trofa_fsync8, final DEF SHA-256 76b96b5b...
+
+The figures of the second and third runs are compared below.
+
 .. list-table::
    :header-rows: 1
 
