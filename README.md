@@ -67,8 +67,9 @@ rebuilt the release-1.0 database bit for bit (final DEF SHA-256
 sources to GDS, built both levels' hand-off views and ended SIGNOFF PASS
 for `trofa_fsync-eco` and for `trofa_fsync8`, with every own check of both
 levels passing, in 92 minutes. The commits after 148c98a change only
-documents, run records and this README. CI passed in a fresh clone with an
-empty HOME in 14 minutes (commit 63e14c9, before the mutant proofs).
+documents, run records, this README and the mutant-proof target, which
+runs outside CI and `make signoff`. CI passed in a fresh clone with an
+empty HOME in 16 minutes (commit 70d1941).
 
 Closed:
 - `trofa_fsync8` at eight carriers: the twelve bench runs pass at 1,920
