@@ -25,9 +25,9 @@ This is release 2.0 ([doc/release_notes.rst](doc/release_notes.rst)).
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. Every figure comes from release run r14, `make signoff` from a clean clone
-of commit 148c98a, which gave the figures of run r11 again for
-`trofa_fsync`, unless a row names another run.
+final layout. Every figure comes from release run r14, `make signoff`
+from a clean clone of commit 148c98a, which gave the figures of run r11
+again for `trofa_fsync`, unless a row names another run.
 [runs/](runs/) holds the run table and the records.
 
 | Target | Limit | trofa_fsync 1.1 | trofa_fsync8 | Source |
@@ -54,7 +54,7 @@ of commit 148c98a, which gave the figures of run r11 again for
 | DRC and LVS | no violation | 0 and clean | 0 and clean | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
-| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned synthesized) | 33,413 | 44,099 (35,675 synthesized) | sign-off placement, size |
+| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 33,413 | 44,099 (35,675 synthesized) | sign-off placement, size |
 | Timing models against the block, both modes | within 20 ps | 5.3 ps worst | 5.7 ps worst | `make check-models`, `make fsync8-check-models` |
 | Spare gates, greatest distance from a flop | none set | 320 gates, 419.1 µm | 400 gates, 644.1 µm | own spare check |
 
