@@ -102,3 +102,13 @@ max = 36
 figure = "die_area_um2"
 min = 3600000
 max = 3900000
+
+# power: the workload run, every carrier at full rate, whole run, typical corner
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "typ_1p20V_25C"
+
+[[goal]]
+figure = "power_mw"
+max = 26.5                          # release 2.1: a fifth below release 2.0's 33.08 mW
