@@ -2655,3 +2655,236 @@ results are given below.
 
 The drops are far inside the specification's 3% per rail. The activity
 comes from a simulation without cell delays, so glitch power is left out.
+
+---------------------------------
+18 Power Recovery of trofa_fsync8
+---------------------------------
+
+Release 2.1 lowers the power of ``trofa_fsync8`` on the bench's workload
+run by gating the clocks of register banks that seldom load. Only registers
+that already have a load enable in the RTL are gated. The function, the
+ports, the outline and every timing target of release 2.0 stay.
+
+18.1 Power of Release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power is the sign-off command's power of each instance of the final
+layout at the typical corner, with the activity of the workload run (run
+r14). ``scripts/power_groups.py`` places every instance in one group by its
+connections in the final netlist (run r16). A cell belongs to the clock
+network when its output reaches a flop, latch or SRAM clock pin through
+buffers, inverters, clock muxes and clock gates. The clock root holds the
+cells from the clock ports to the three split gates and their branch
+buffers, with both clock muxes and the scan clock's buffer and delay cell.
+The tree builder's buffers and leaf inverters lie below the branch nets.
+The groups are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Group
+     - Cells
+     - Power (mW)
+     - Share
+   * - Flops (7,026 flops and 24 lockup latches)
+     - 7,050
+     - 21.569
+     - 65.2%
+   * - Clock root, split gates and branch buffers
+     - 11
+     - 0.126
+     - 0.4%
+   * - Clock tree buffers and leaf inverters
+     - 1,463
+     - 9.404
+     - 28.4%
+   * - Bank clock gates
+     - 0
+     - 0
+     - 0%
+   * - Other logic
+     - 35,575
+     - 1.626
+     - 4.9%
+   * - SRAMs
+     - 8
+     - 0.350
+     - 1.1%
+   * - Total (fill cells not counted)
+     - 44,107
+     - 33.076
+     - 100%
+
+The clock network takes 9.531 mW. The sign-off command reports 9.52 mW,
+because it counts only cells that carry a clock of mode func. The scan
+clock toggles during the workload run, so ``clock_scan_buffer`` and
+``clock_scan_delay`` take 0.011 mW there, and the command counts them as
+other logic. 4,455 of the 7,026 flops change their output on fewer than 1%
+of the edges of their clock and take 14.081 mW.
+
+A bank is one RTL register of one instance path: the flop name without its
+bit indices and its synthesis tag. The clock domain is found by tracing the
+clock pin back to a branch net. The enable duty of a bank is the share of
+the workload run in which its hold multiplexer selects the new value. The
+select is found in the fan-in of the D pin as the net under which D equals
+the flop's own output and does not depend on it otherwise. The bits of a
+counter depend on their own output also while they load, and for them the
+net is the one that every bit of the word shares. In release 2.1 the duty
+is read at the GATE pin of the bank's gate. The toggle rate counts output
+transitions per edge of the domain. The arrival is the latest rise arrival
+at the flops' clock pins at the slow corner in mode func, with the 5%
+derate, on the final layout and its slow parasitics. The banks with the
+most flop power, summed over the eight lanes, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 8 8 9 9 10 15
+
+   * - Bank
+     - Domain
+     - Width
+     - Enable
+     - Duty
+     - Toggle
+     - Power (mW)
+     - Arrival (ns)
+   * - ``u_aligner.rec_entries_q``
+     - clk_core
+     - 608
+     - no
+     -
+     - 0.000
+     - 3.130
+     - 2.038 to 2.135
+   * - ``u_aligner.buffer_q``
+     - clk_core
+     - 312
+     - yes
+     - 0.042
+     - 0.019
+     - 1.651
+     - 2.037 to 2.062
+   * - ``u_writer.rec_entries``
+     - clk_div2
+     - 608
+     - yes
+     - 0.000
+     - 0.000
+     - 1.561
+     - 1.839 to 2.002
+   * - ``u_correlator.history``
+     - clk_div4
+     - 960
+     - yes
+     - 0.187
+     - 0.106
+     - 1.250
+     - 1.801 to 1.901
+   * - ``u_aligner.capture_data``
+     - clk_core
+     - 256
+     - no
+     -
+     - 0.018
+     - 1.025
+     - 2.035 to 2.134
+   * - ``u_packer.word_data``
+     - clk_core
+     - 256
+     - yes
+     - 0.062
+     - 0.027
+     - 0.961
+     - 2.043 to 2.130
+   * - ``u_packer.byte_hold``
+     - clk_core
+     - 128
+     - yes
+     - 0.250
+     - 0.117
+     - 0.643
+     - 2.045 to 2.130
+   * - ``u_writer.partial``
+     - clk_div2
+     - 192
+     - yes
+     - 0.094
+     - 0.093
+     - 0.528
+     - 1.830 to 1.998
+   * - ``u_writer.a_din``
+     - clk_div2
+     - 256
+     - yes
+     - 0.047
+     - 0.040
+     - 0.525
+     - 1.829 to 2.007
+   * - ``u_packer.sym_seq``
+     - clk_core
+     - 104
+     - yes
+     - not traced
+     - 0.038
+     - 0.419
+     - 2.042 to 2.125
+   * - ``u_packer.sym_data``
+     - clk_core
+     - 64
+     - yes
+     - 0.250
+     - 0.117
+     - 0.360
+     - 2.045 to 2.130
+   * - ``u_aligner.rd_word_q``
+     - clk_core
+     - 80
+     - yes
+     - 0.191
+     - 0.009
+     - 0.344
+     - 2.035 to 2.074
+   * - ``u_correlator.hit_word``
+     - clk_div4
+     - 256
+     - yes
+     - 0.187
+     - 0.106
+     - 0.341
+     - 1.833 to 1.896
+   * - ``u_aligner.next_lane_q``
+     - clk_core
+     - 64
+     - yes
+     - 0.001
+     - 0.000
+     - 0.321
+     - 2.044 to 2.063
+
+The lane units stand for all eight lanes (``g_lane[*]``). The full table,
+with every bank of each lane, is written by ``make fsync8-power-groups``.
+The clock pins trace to the domains that the RTL gives the units: the
+packers, the aligner and the shadow registers on clk_core, the write stages
+on clk_div2, the correlators and flywheels on clk_div4 and the register file
+on pclk. Six flops of ``u_clkrst`` are on clk_core, its ``presetn``
+synchronizer is on pclk, and each lockup latch is on the branch of the
+flop that feeds it.
+
+5,223 flops have a load enable, and the select of 4,464 of them is traced.
+The other 759 take 1.852 mW. Among them are 88 correlator
+``word_index_n`` flops whose D pin has no path from their own output, so
+they load on every edge in the netlist, and counters whose clear and
+saturation logic leave no single select net (``u_packer.sym_seq``,
+``u_regs.slip_count``, ``u_regs.drop_count``, ``u_flywheel.idle_count``).
+
+The latest arrivals of the domains are 2.135 ns (clk_core), 2.007 ns
+(clk_div2), 1.901 ns (clk_div4) and 0.940 ns (pclk). 45 banks have a load
+enable, at least eight flops and a duty below 0.25. They hold 4,756 flops
+and take 12.284 mW. None of them arrives 0.30 ns or more below the latest
+sink of its domain, because the tree builder has balanced the flops of
+each domain within 0.11 ns. The larger clk_core skew of 0.543 ns comes
+from the early ``B_CLK`` taps of the SRAMs (1.592 ns at the earliest). The
+room for a bank gate therefore has to come from a trial tree of the gated
+netlist in the floorplan of release 2.0, and cannot be read from the
+layout of release 2.0.

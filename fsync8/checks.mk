@@ -34,3 +34,32 @@ fsync8-mutant-proofs: fsync8-sources
 	@! grep -v 'rc=0)' $(FSYNC8_PROOF_DIR)/summary.txt > /dev/null \
 	  || { echo "fsync8-mutant-proofs: a proof ended otherwise than expected, its mutant stays open"; exit 1; }
 	@echo "fsync8-mutant-proofs: every proof ended as expected"
+
+# ------------------------------------------------------------------------------
+# Workload power by group and register bank
+# ------------------------------------------------------------------------------
+# Power and activity come from a sign-off folder of the level, and the clock
+# arrival of every register at the slow corner in mode func from its final
+# layout. A sign-off folder of another run can be named on the command line.
+FSYNC8_POWER_SIGNOFF ?= build/signoff/trofa_fsync8
+FSYNC8_POWER_DIR      = $(FSYNC8_DIR)/power
+FSYNC8_POWER_ARRIVAL  = $(FSYNC8_POWER_DIR)/arrival_func_slow.tsv
+
+.PHONY: fsync8-power-groups fsync8-power-groups-selftest
+
+fsync8-power-groups:
+	@mkdir -p $(FSYNC8_POWER_DIR)
+	@rm -f $(FSYNC8_POWER_ARRIVAL)
+	ARRIVAL_LAYOUT=$(FSYNC8_POWER_SIGNOFF)/layout/final.odb ARRIVAL_SDC=constraints/func.sdc \
+	ARRIVAL_SPEF=$(FSYNC8_POWER_SIGNOFF)/parasitics/slow_1p08V_125C.spef ARRIVAL_CORNER=slow \
+	ARRIVAL_OUT=$(FSYNC8_POWER_ARRIVAL) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/bank_arrival.tcl > $(FSYNC8_POWER_DIR)/arrival.log 2>&1 \
+	  || { tail -n 20 $(FSYNC8_POWER_DIR)/arrival.log; exit 1; }
+	@test -s $(FSYNC8_POWER_ARRIVAL) || { tail -n 20 $(FSYNC8_POWER_DIR)/arrival.log; exit 1; }
+	$(PYTHON) scripts/power_groups.py $(FSYNC8_POWER_SIGNOFF) --out $(FSYNC8_POWER_DIR) \
+	  --arrival $(FSYNC8_POWER_ARRIVAL)
+
+# Broken copies of the sign-off folder's power, activity and netlist must fail.
+fsync8-power-groups-selftest:
+	@mkdir -p $(FSYNC8_POWER_DIR)
+	$(PYTHON) scripts/power_groups.py $(FSYNC8_POWER_SIGNOFF) --out $(FSYNC8_POWER_DIR) --selftest

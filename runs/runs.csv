@@ -15,3 +15,4 @@ r13,2026-12-26,38099b6,8,GDS of trofa_fsync8 and sign-off timing,0.637,0.000,0.0
 r14,2026-12-26,148c98a,6,sign-off of release 1.1 in the release-2.0 run,0.538,0.000,0.044,0,0,629138,33413,r14_release20.rst
 r14,2026-12-26,148c98a,8,sign-off of trofa_fsync8 (release 2.0),0.637,0.000,0.055,0,0,827517,44099,r14_release20.rst
 r15,2026-12-26,7013731,8,mutant proofs of trofa_fsync8 (outside CI),,,,,,,,r15_fsync8_mutant_proofs.rst
+r16,2026-12-26,6fd1a34,8,power by group and register bank of release 2.0 (r14 sign-off folder),,,,,,,,r16_fsync8_power_baseline.rst
