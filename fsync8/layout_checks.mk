@@ -8,7 +8,7 @@
 # beside its insertion table's clock reports.
 FSYNC8_CHECK = $(FSYNC8_HANDOFF) CHECKS_DIR=$(FSYNC8_CHECKS_DIR) LAYOUT_RESULTS=$(FSYNC8_RESULTS) \
     FLOORPLAN_CONFIG=flow/fsync8/config.mk CHECKS_TOP=trofa_fsync8 CHECKS_CARRIERS=8 \
-    CHANNEL_SRAMS=8 CHANNEL_ROWS=4
+    CHANNEL_SRAMS=8 CHANNEL_ROWS=4 SPARE_LIMIT=450
 
 # Insertion, skew and slew per domain at slow and fast in both modes; crossing
 # skew at slow, typical and fast with the divided-clock phase on the final
