@@ -23,6 +23,34 @@ foreach gate {u_icg_core u_icg_div2 u_icg_div4} {
 }
 lappend tree_nets [get_full_name [driven_net [get_pins u_clkrst/u_pclk_mux/u_cell/X]]]
 
+# Each bank clock gate moves to the centre of its flops and drives them
+# through a buffer beside it, since the flops of one gate stand where their
+# data logic is, up to a few hundred micrometres apart. The builder counts
+# the time behind gate and buffer when it balances the trees above them.
+set bank_gates 0
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    if {[string match u_clkrst/* [get_full_name $cell]]} continue
+    set net   [driven_net [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
+    set sinks [get_pins -of_objects $net -filter "direction == input"]
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+        lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+    }
+    set count  [llength $sinks]
+    set centre [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    [sta::sta_to_db_inst $cell] setLocation {*}$centre
+    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 \
+        -location [lmap value $centre {ord::dbu_to_microns $value}] \
+        -buffer_name clock_bank_buffer -net_name clock_bank
+    incr bank_gates
+}
+if {$bank_gates > 0} {
+    detailed_placement
+}
+
 # The kit's fanout limit of 8 holds on clock nets too. Skew is bounded, or the
 # builder spends it on data paths; that bound comes with the tool's own words.
 set tool_args {}
@@ -31,4 +59,4 @@ if {[info exists ::env(CTS_TOOL_ARGS)]} {
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8 \
     -root_buf sg13g2_buf_16 {*}$tool_args]
-puts "cts_setup: trees on [join $tree_nets {, }]"
+puts "cts_setup: trees on [join $tree_nets {, }], $bank_gates bank gates buffered"

@@ -34,6 +34,12 @@ set data_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable
 set data_outputs [get_ports {m_axis_* prdata[*] pready pslverr}]
 set head_number  [get_cells {u_aligner/rd_fn_q* u_aligner/rd_known_q*}]
 
+# Enables of the bank clock gates; the branch gates at the split point are
+# left out
+set bank_gates   [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set bank_gates   [lsearch -all -inline -not -glob [lmap cell $bank_gates {get_full_name $cell}] u_clkrst/*]
+set gate_enables [lmap cell $bank_gates {get_pins $cell/GATE}]
+
 proc worst {label delay args} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
     if {[llength $paths] == 0} {
@@ -61,4 +67,23 @@ foreach delay {max min} {
     worst "clk_div2 registers"        $delay -from [get_clocks clk_div2] -to [get_clocks clk_div2]
     worst "clk_div4 registers"        $delay -from [get_clocks clk_div4] -to [get_clocks clk_div4]
     worst "pclk registers"            $delay -from [get_clocks pclk] -to [get_clocks pclk]
+    if {[llength $gate_enables] > 0} {
+        worst "clock gating"              $delay -to $gate_enables
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock gating in shift
+# ------------------------------------------------------------------------------
+
+# In shift every bank gate is held open by scan_en, so its check is timed
+# from the shift clock alone.
+if {[llength $gate_enables] > 0} {
+    set_mode shift
+    read_sdc -mode shift constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    puts "corner $corner, parasitics $::env(CLASS_PARASITICS), mode shift"
+    foreach delay {max min} {
+        worst "clock gating"              $delay -to $gate_enables
+    }
 }

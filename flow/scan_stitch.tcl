@@ -24,7 +24,7 @@ proc plain_name {inst} {
 }
 
 # The branch of a register: its clock net is followed back through buffers
-# to one of the branch gates or the pclk mux.
+# and bank clock gates to one of the branch gates or the pclk mux.
 proc clock_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -39,10 +39,31 @@ proc clock_branch {inst} {
         if {[dict exists $::branch_roots $name]} {
             return [dict get $::branch_roots $name]
         }
-        if {![regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} break
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            set net [[$driver findITerm CLK] getNet]
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|clkbuf|inv|clkinv)_} $master]} break
         set net [[$driver findITerm A] getNet]
     }
     error "scan_stitch: no clock branch found for [plain_name $inst]"
+}
+
+# The clock net ahead of a bank clock gate. A lockup latch takes it, because
+# the gate already drives as many flops as it may, and in shift the gate is
+# open, so the latch closes no later than the gated flop launches.
+proc ungated_clock {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" &&
+                ![dict exists $::branch_roots [plain_name $driver]]} {
+                return [[$driver findITerm CLK] getNet]
+            }
+        }
+    }
+    return $net
 }
 
 proc center {inst} {
@@ -227,7 +248,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                 [$tie findITerm L_HI] connect $high
                 [$latch findITerm RESET_B] connect $high
                 [$latch findITerm D] connect $previous_net
-                [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+                [$latch findITerm GATE_N] connect [ungated_clock [[$previous_flop findITerm CLK] getNet]]
                 set previous_net [odb::dbNet_create $block "${name}_out"]
                 [$latch findITerm Q] connect $previous_net
                 place_near $latch [center $previous_flop]

@@ -35,6 +35,7 @@ LOCKUP = re.compile(r"^sg13g2_dllrq_\d$")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate|dlyb|clkbuf)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$")
+BANK_GATE = "sg13g2_slgcp_1"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 SYNCHRONIZER = re.compile(r"[/.]u_(sync|rstsync)_[^/]*/u_stage\d$")
 SRAM_INSTANCE = re.compile(r"g_lane\[(\d+)\]\.u_sram/u_macro$")
@@ -317,7 +318,8 @@ def driver(placed, net):
 
 
 def clock_branch(placed, inst):
-    """Branch of a register or latch, from its clock pin back through the tree."""
+    """Branch of a register or latch, from its clock pin back through the tree
+    and any bank clock gate."""
     pin = "GATE_N" if LOCKUP.match(placed.components[inst][0]) else "CLK"
     net = placed.pin_net.get((inst, pin))
     for _ in range(64):
@@ -326,7 +328,11 @@ def clock_branch(placed, inst):
             return None
         if source[0] in BRANCH_ROOTS:
             return BRANCH_ROOTS[source[0]]
-        if not CLOCK_CELL.match(placed.components[source[0]][0]):
+        master = placed.components[source[0]][0]
+        if master == BANK_GATE:
+            net = placed.pin_net.get((source[0], "CLK"))
+            continue
+        if not CLOCK_CELL.match(master):
             return None
         net = placed.pin_net.get((source[0], "A"))
     return None
