@@ -20,6 +20,7 @@ all: bench
 # ------------------------------------------------------------------------------
 include tools/tools.mk
 include tools/checks.mk
+include tools/gate_proofs.mk
 include scripts/checks.mk
 include flow/flow.mk
 include flow/eco.mk
