@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 0.828 ns, late 0.917 ns at g_lane[5].u_writer/a_din[2]$_DFFE_PN0P_/CLK
+#   scan_clk  early 0.836 ns, late 0.926 ns at u_regs/drop_count[4][15]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 10.917 $shift_inputs
-set_input_delay -clock scan_clk -min 0.828 $shift_inputs
-set_output_delay -clock scan_clk -max 9.083 $shift_outputs
-set_output_delay -clock scan_clk -min -0.828 $shift_outputs
+set_input_delay -clock scan_clk -max 10.926 $shift_inputs
+set_input_delay -clock scan_clk -min 0.836 $shift_inputs
+set_output_delay -clock scan_clk -max 9.074 $shift_outputs
+set_output_delay -clock scan_clk -min -0.836 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation
