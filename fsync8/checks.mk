@@ -63,3 +63,28 @@ fsync8-power-groups:
 fsync8-power-groups-selftest:
 	@mkdir -p $(FSYNC8_POWER_DIR)
 	$(PYTHON) scripts/power_groups.py $(FSYNC8_POWER_SIGNOFF) --out $(FSYNC8_POWER_DIR) --selftest
+
+# ------------------------------------------------------------------------------
+# Lock count mutants
+# ------------------------------------------------------------------------------
+# k-induction over one lane with invariants that bound the locks the write
+# stage has not taken, and miters of the lane against mutants 4 and 24 that
+# take those invariants as given. Every task must end as lock_pending.sby
+# expects (short_frames and miter_stuck fail), and a task without a result
+# fails the target.
+LOCK_PENDING_TASKS = proof short_frames miter_24 miter_4 miter_stuck
+LOCK_PENDING_DIR   = $(FSYNC8_PROOF_DIR)/lock_pending
+
+.PHONY: fsync8-lock-count-proof
+
+fsync8-lock-count-proof: fsync8-sources
+	@mkdir -p $(FSYNC8_PROOF_DIR)
+	@rm -f $(LOCK_PENDING_DIR).summary
+	sby -f -j 4 --prefix $(LOCK_PENDING_DIR) fsync8/proofs/lock_pending.sby $(LOCK_PENDING_TASKS) \
+	    > $(LOCK_PENDING_DIR).log 2>&1 || true
+	@{ grep -h 'DONE' $(LOCK_PENDING_DIR).log || true; } | sed 's/^SBY *[0-9:]* //' | sort -u | tee $(LOCK_PENDING_DIR).summary
+	@for task in $(LOCK_PENDING_TASKS); do \
+	  grep -q "_$$task\] DONE (.*, rc=0)" $(LOCK_PENDING_DIR).summary \
+	    || { echo "fsync8-lock-count-proof: $$task did not end as expected, mutants 4 and 24 stay open"; exit 1; }; \
+	done
+	@echo "fsync8-lock-count-proof: every task ended as expected"
