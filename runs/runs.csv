@@ -16,4 +16,5 @@ r14,2026-12-26,148c98a,6,sign-off of release 1.1 in the release-2.0 run,0.538,0.
 r14,2026-12-26,148c98a,8,sign-off of trofa_fsync8 (release 2.0),0.637,0.000,0.055,0,0,827517,44099,r14_release20.rst
 r15,2026-12-26,7013731,8,mutant proofs of trofa_fsync8 (outside CI),,,,,,,,r15_fsync8_mutant_proofs.rst
 r16,2026-12-26,6fd1a34,8,power by group and register bank of release 2.0 (r14 sign-off folder),,,,,,,,r16_fsync8_power_baseline.rst
+r17,2026-12-26,46a1de7,8,lock count proof of trofa_fsync8 (outside CI),,,,,,,,r17_fsync8_lock_count_proof.rst
 r18,2026-12-26,a3cd12b,8,trial trees of the gated netlist; trial 5 is the release-2.1 layout,0.595,0.000,0.059,,,,,r18_fsync8_trial_trees.rst
