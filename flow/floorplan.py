@@ -157,6 +157,15 @@ def core_size(totals, site):
     return sites * site[0], rows * site[1], rows, sites
 
 
+def fixed_core(size, site):
+    """A core of a given outline, which must hold whole rows and sites."""
+    width, height = size
+    rows, sites = round(height / site[1]), round(width / site[0])
+    if abs(rows * site[1] - height) > 1e-6 or abs(sites * site[0] - width) > 1e-6:
+        raise SystemExit(f"floorplan: core {width} x {height} um is not whole rows and sites")
+    return width, height, rows, sites
+
+
 # ------------------------------------------------------------------------------
 # SRAM array
 # ------------------------------------------------------------------------------
@@ -350,6 +359,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core of an earlier outline in um, in place of the one the netlist gives")
     args = parser.parse_args()
 
     global HALO, ROWS, LANE_SLOTS, CHANNEL_LANES
@@ -359,7 +370,10 @@ def main():
     instances, ports = read_netlist(args.netlist, sizes)
     totals = cell_area(instances, sizes, settings["SCAN_CELL"], settings["SCAN_EXCLUDE"].split())
 
-    width, height, rows, sites = core_size(totals, site)
+    if args.core_size:
+        width, height, rows, sites = fixed_core(args.core_size, site)
+    else:
+        width, height, rows, sites = core_size(totals, site)
     core = (DIE_MARGIN[0], DIE_MARGIN[1], DIE_MARGIN[0] + width, DIE_MARGIN[1] + height)
     die = (0.0, 0.0, core[2] + DIE_MARGIN[0], core[3] + DIE_MARGIN[1])
 

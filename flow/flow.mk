@@ -98,9 +98,12 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.hash
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 
+# CORE_SIZE (width and height in um) on the command line keeps the core of an
+# earlier outline in place of the one the netlist gives, for a trial in a
+# build folder of its own.
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_STAMPS)/floorplan.hash $(FLOW_RESULTS)/1_synth.odb
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_RESULTS)/1_synth.v --lef $(FLOW_LEFS) \
-	    --config $(FLOW_CONFIG) --out $(FLOORPLAN_DIR)
+	    --config $(FLOW_CONFIG) --out $(FLOORPLAN_DIR) $(if $(CORE_SIZE),--core-size $(CORE_SIZE))
 	set -a && . $(FLOORPLAN_DIR)/floorplan.env && set +a && $(ORFS) do-floorplan
 	$(call SAVE_DEF,2_floorplan)
 
