@@ -88,7 +88,8 @@ fsync8-early: fsync8-ci-flow
 ci: model-test cases-check
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-gate-proofs \
+             fsync8-gate-proofs-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout

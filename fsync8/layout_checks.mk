@@ -42,7 +42,8 @@ fsync8-check-selftests:
 FSYNC8_CHECK_STEPS = fsync8-check-clock fsync8-divided-clocks fsync8-check-tm2 fsync8-check-channels \
                      fsync8-check-utilization fsync8-check-spares fsync8-check-floorplan fsync8-sim-xstate \
                      fsync8-sim-xstate-netlist fsync8-sim-scan fsync8-check-models fsync8-check-selftests \
-                     fsync8-check-models-selftest fsync8-check-handoff-cells fsync8-check-handoff-cells-selftest
+                     fsync8-check-models-selftest fsync8-check-handoff-cells fsync8-check-handoff-cells-selftest \
+                     fsync8-gate-proofs fsync8-gate-proofs-selftest
 
 fsync8-checks:
 	@failed=""; \
