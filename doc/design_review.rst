@@ -15,7 +15,8 @@ to six carriers, and cases T1 to T7 from the closure of the six-carrier
 design. Findings E1 to E4 come from the review of the functional change and
 the spare cells of release 1.1, made as an ECO on the release-1.0 layout.
 Findings D1 to D5 come from the review of the eight-carrier level
-``trofa_fsync8`` of release 2.0. The table below gives each failing case,
+``trofa_fsync8`` of release 2.0, and P1 to P3 from the review of its power
+recovery in release 2.1. The table below gives each failing case,
 its severity, the fix as it now stands in TROFA-FSYNC Specification (or the
 reason for no change), and the test or run that covers it.
 
@@ -482,3 +483,59 @@ reason for no change), and the test or run that covers it.
      - Sign-off size check of ``trofa_fsync8``, 34,079 cells (buffers and
        ties aside) against the 72,000 planned, from 35,675 synthesized
        cells (runs r12 and r14)
+   * - P1
+     - A bank gate is slower than the tree level that it was to replace:
+       ``sg13g2_slgcp_1`` takes 0.285 ns into eight flops at the slow
+       corner, where a leaf inverter takes 0.091 ns, and it cannot drive a
+       19-flop entry or a 32-flop word within the sign-off clock slew. A
+       gated packer word at the west end of a lane would have raised the
+       clk_core skew to 0.74 to 0.84 ns, or with a balanced tree the
+       insertion past 2.4 ns and the shift insertion past 2.7 ns.
+     - Critical
+     - Each gate drives at most eight flops, and the packers stay ungated.
+       The gate is a line of its own in the insertion budget
+       (TROFA-FSYNC Specification, section 18.3). On the layout of release
+       2.0 no bank lay 0.30 ns below the latest sink of its domain, because
+       the tree builder balances each domain within 0.11 ns (run r16), so
+       the banks were chosen on trial trees of the gated netlist in release
+       2.0's floorplan. Each gate moves to the centre of its flops and
+       drives them through one buffer, and the builder taps it that much
+       earlier. No ``B_CLK`` tap had to move lower.
+     - Trial trees 1 to 5 (run r18), the fifth being the layout of release
+       2.1: ``make fsync8-check-clock`` and ``make fsync8-divided-clocks``,
+       insertion 1.805 to 2.119 ns in func and 2.414 ns in shift at the
+       slow corner, clk_core skew 0.282 ns, crossing skew 0.225, 0.127 and
+       0.107 ns at the slow, typical and fast corners; the sign-off
+       command's clocks, slack and electrical checks (runs r18 and r19).
+   * - P2
+     - New enables on registers that sample on every edge (the aligner's
+       608 record-entry copies and the SRAM capture registers) would load
+       a cycle late, or would need an enable from clk_div2 into a clk_core
+       gate, and could not be proved equal to release 2.0 by a
+       combinational check.
+     - Major
+     - Only registers that have a load enable in release 2.0's RTL are
+       gated, with that enable. Registers that sample on every edge stay
+       ungated. The gates are ``fsync_icg`` instances in the level's RTL,
+       and no other line of function changes.
+     - ``make fsync8-gate-proofs``, the five gated units equal to release
+       2.0's with each gate taken as its flops' enable, and its self-test
+       with a wrong enable. The flow's equivalence of the synthesized,
+       placed and final netlists with the gated RTL. The locked bench, 17
+       of 17 on the RTL and on the synthesized and final netlists (runs
+       r18 and r19).
+   * - P3
+     - The stitching script and the floorplan and chain check stop at a
+       bank gate, so stitching fails and the chain check reports a flop
+       with no clock branch. A lockup latch between gated and ungated flops
+       of one branch would itself be a fault.
+     - Major
+     - Both scripts pass through a bank gate's clock pin. No latch stands
+       within a branch, and a latch behind a gated flop takes the clock
+       ahead of the gate. Hold on gated hops is repaired in mode shift.
+     - ``make fsync8-check-floorplan`` (eight chains of 877 to 878 flops,
+       24 lockup latches, 0 faults) and its self-test, hold in shift at
+       the slow and fast corners in the sign-off slack check, ``make
+       fsync8-sim-scan`` through every chain, and ``make
+       check-release10-def`` (release 1.0's final DEF unchanged, SHA-256
+       915c332b...).

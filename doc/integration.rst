@@ -678,13 +678,16 @@ The items below stay open for the hand-off of release 1.1.
 10.1 Differences from trofa_fsync
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 adds the hard macro ``trofa_fsync8`` for a receiver that bonds
-all eight carriers, 1,920 Mb/s at 240 Mb/s a carrier. It has the function
-of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on a larger
-outline, and is a layout of its own, not an ECO (TROFA-FSYNC Specification,
-section 17). Both macros can be used in one chip. The figures of this
-section are those of its final layout, measured in run r14,
-``make signoff`` from a clean clone of commit 148c98a. The differences are
+Release 2.0 added the hard macro ``trofa_fsync8`` for a receiver that
+bonds all eight carriers, 1,920 Mb/s at 240 Mb/s a carrier. It has the
+function of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on
+a larger outline, and is a layout of its own, not an ECO (TROFA-FSYNC
+Specification, section 17). Release 2.1 keeps that function, its ports,
+outline and pins, and gates the clocks of the register banks that seldom
+load, which lowers its power on the workload from 33.08 to 25.02 mW
+(section 10.5). Both macros can be used in one chip. The figures of this
+section are those of the release-2.1 layout, measured in run r20, ``make
+signoff`` from a clean clone of the release commit. The differences are
 given below.
 
 .. list-table::
@@ -705,10 +708,13 @@ given below.
      - Eight, two columns of four
    * - Die
      - 2,061.12 x 1,375.92 µm (2.836 mm²)
-     - 2,367.36 x 1,580.04 µm (3.741 mm²)
+     - 2,344.80 x 1,564.92 µm (3.669 mm²; release 2.0: 2,367.36 x 1,580.04 µm)
    * - Placed cells, fill and SRAMs excluded
      - 33,413
-     - 44,099
+     - 37,144 (44,099 in release 2.0)
+   * - Bank clock gates
+     - None
+     - 538 (``sg13g2_slgcp_1``), each with one clock buffer
    * - THRESHOLD1 reset value
      - 0x00000E0E
      - 0x0E0E0E0E
@@ -720,7 +726,7 @@ given below.
      - 877 or 878 flops
    * - Spare gates
      - 320 in 16 clusters, added by the release-1.1 ECO
-     - 400 in 20 clusters, placed before global placement
+     - 560 in 28 clusters, placed before global placement
    * - Cell name in every view
      - ``trofa_fsync``
      - ``trofa_fsync8``
@@ -737,7 +743,7 @@ section 6.1, repeated across the wider core.
 10.2 Outline and Pins
 ~~~~~~~~~~~~~~~~~~~~~
 
-The core is 2,347.20 x 1,564.92 µm, inset from the die edge as in section
+The core is 2,324.64 x 1,549.80 µm, inset from the die edge as in section
 1.2, and holds eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` in two columns of
 four. It has 221 ports, 219 for signals and ``VDD`` and ``VSS``. The pin
 groups keep their edges, layers and order, as given below with the spans
@@ -757,14 +763,14 @@ of pin centres in the level's LEF, which holds the exact coordinates.
      - Metal3
      - In carrier order from the north, 2.4 µm apart, each carrier centred
        in its lane's band of its channel's height
-     - y = 258.30 to 1,321.74 µm
+     - y = 257.04 to 1,307.88 µm
    * - East
      - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``,
        ``m_axis_tuser``, ``m_axis_tvalid``, ``m_axis_tready``
      - Metal3
      - From north to south, bit 0 first, 4.8 µm apart, centred on the die
        height
-     - y = 689.22 to 890.82 µm
+     - y = 681.66 to 883.26 µm
    * - North
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``
@@ -779,14 +785,20 @@ of pin centres in the level's LEF, which holds the exact coordinates.
      - x = 1,521.12 to 1,617.12 µm
 
 The port buffers are moved to their pins after global placement, as in
-``trofa_fsync``.
+``trofa_fsync``. Release 2.1 has a smaller outline than release 2.0,
+because its bank clock gates took the hold multiplexers out of the netlist
+and the outline follows the netlist at 53% starting utilization
+(TROFA-FSYNC Specification, section 18.7). The pins keep their edges,
+layers and order. Those of the north and south edges keep their places,
+those of the west and east edges move by up to 13.9 µm, and a chip that
+placed release 2.0 must take the new LEF.
 
 10.3 Clocks
 ~~~~~~~~~~~
 
 The clock pins and the structure of the tree are those of section 3.1. The
-clk_core trunk rises 782 µm from the pin to the split point at
-(1,502.8 µm, 790.0 µm), between the two back-to-back middle SRAM rows,
+clk_core trunk rises 775 µm from the pin to the split point at
+(1,502.8 µm, 782.5 µm), between the two back-to-back middle SRAM rows,
 where the three clock gates start the clk_core, clk_div2 and clk_div4
 branches. The farthest sinks are about 2.8 mm of clock wire from the pin,
 against about 2.6 mm in ``trofa_fsync``, so the insertion delays of the two
@@ -805,53 +817,92 @@ macros differ and each is balanced with its own insertion table
    * - clk_core
      - clk_core
      - 2,883
-     - 1.592 to 2.135
-     - 0.708 to 0.951
+     - 1.805 to 2.087
+     - 0.784 to 0.884
    * - clk_div2
      - clk_core
      - 1,792
-     - 1.796 to 2.007
-     - 0.798 to 0.877
+     - 1.958 to 2.119
+     - 0.852 to 0.942
    * - clk_div4
      - clk_core
      - 1,872
-     - 1.801 to 1.902
-     - 0.793 to 0.831
+     - 1.820 to 1.906
+     - 0.797 to 0.842
    * - pclk
      - pclk
      - 519
-     - 0.898 to 0.940
-     - 0.405 to 0.434
+     - 1.029 to 1.109
+     - 0.441 to 0.486
    * - scan_clk (mode shift)
      - scan_clk
      - 7,066
-     - 1.890 to 2.433
-     - 0.796 to 1.039
+     - 2.094 to 2.414
+     - 0.870 to 1.028
 
 The earliest clk_core sinks are the eight SRAM read clocks (``B_CLK``),
 which are moved up the tree to arrive ahead of their capture registers.
-They widen the clk_core range at the slow corner to 0.543 ns, within the
-specification's 0.6 ns skew limit (TROFA-FSYNC Specification, section
-17.7).
+They set the clk_core range at the slow corner, 0.282 ns against the
+specification's 0.6 ns skew limit. Release 2.1 changed the insertion
+delays from those of release 2.0 (1.592 to 2.135 ns in func and 2.433 ns
+in shift at the slow corner): the 3,832 gated flops lie behind a bank gate
+and a buffer, which the tree taps 0.28 to 0.45 ns earlier on its branch
+(TROFA-FSYNC Specification, section 18.3). A chip that balances its own
+clock against the macro must take the new ``insertion_delay.txt``.
 
 The divided clocks start in the phase of section 3.3, which the RTL sets
-at both levels. In run r14 they did so in all 22 reset trials and all 24
-scan-shift trials on the final netlist, and the crossing skew at every
-corner stayed within the limit (TROFA-FSYNC Specification, section 17.7).
+at both levels. In run r20 they did so in all 22 reset trials and all 24
+scan-shift trials on the final netlist. The crossing skew was 0.225,
+0.127 and 0.107 ns at the slow, typical and fast corners, within the
+0.6 ns limit.
 
 10.4 Scan
 ~~~~~~~~~
 
 The eight chains keep their ports, their order by clock branch and their
 three lockup latches each, and hold 877 or 878 flops each, 7,018 scan
-flops in all. Shifting a full chain takes 878 scan_clk cycles.
+flops in all. Shifting a full chain takes 878 scan_clk cycles. The bank
+clock gates take ``scan_en`` as their test enable, so in shift every flop
+gets scan_clk on every edge, as before. In capture (``scan_mode`` high,
+``scan_en`` low) a bank gate passes the clock only where its enable is
+high, which test pattern generation must model as the gate's function.
 
 10.5 Power
 ~~~~~~~~~~
 
 Measured as in section 6.2, on the workload with all eight carriers at
-full rate, the block draws 33.08 mW at the typical corner. Its static IR
-drop is 0.036% (0.426 mV) on VDD and 0.033% (0.399 mV) on VSS.
+full rate, the block draws 25.02 mW at the typical corner, against 33.08 mW
+in release 2.0. Its static IR drop is 0.067% (0.805 mV) on VDD and 0.050% (0.594 mV) on
+VSS. The power by group is given
+below (run r18 for release 2.1, run r16 for release 2.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0 (mW)
+     - Release 2.1 (mW)
+   * - Flops and lockup latches
+     - 21.57
+     - 14.30
+   * - Clock root, split gates and branch buffers
+     - 0.13
+     - 0.13
+   * - Clock tree buffers and leaf inverters (with the bank buffers)
+     - 9.40
+     - 8.21
+   * - Bank clock gates
+     - 0
+     - 0.79
+   * - Other logic
+     - 1.63
+     - 1.24
+   * - SRAMs
+     - 0.35
+     - 0.35
+   * - Total
+     - 33.08
+     - 25.02
 
 10.6 Timing Models
 ~~~~~~~~~~~~~~~~~~
@@ -870,53 +921,56 @@ timing as section 7.1 describes, with the results below.
      - shift, slow (ps)
      - shift, fast (ps)
    * - Carrier inputs, setup and hold
-     - +2.9
-     - +1.8
-     - +3.4
-     - +1.4
+     - +2.8
+     - +1.0
+     - +3.2
+     - +2.1
    * - ``m_axis_tready``, setup and hold
-     - +1.5
+     - +2.6
      - +0.9
-     - +1.9
-     - +1.2
+     - +1.4
+     - +1.0
    * - Stream outputs
-     - -1.1
+     - -1.6
      - +0.6
-     - +2.3
-     - +2.0
+     - +3.3
+     - +1.8
    * - APB inputs and outputs
-     - +5.1
-     - +1.3
-     - +5.2
-     - +1.3
+     - +4.8
+     - +1.4
+     - +4.5
+     - +1.5
    * - ``rst_n``, ``presetn``
      - not in the model
      - not in the model
-     - +4.7
-     - -0.9
+     - +4.1
+     - +1.0
    * - ``scan_in``, ``scan_out``
      - not in the model
      - not in the model
-     - +5.7
-     - +2.1
+     - +4.9
+     - +1.6
 
-Each figure is the model's slack less the block's, as in section 7.1, and
-every one is within the 20 ps allowed. With the hand-off SDC in place of
-the mode's own, the flat block's port slacks differed by at most 0.5 ps.
+Each figure is the largest difference of its group, the model's slack
+less the block's, as in section 7.1, and every one is within the 20 ps
+allowed. With the hand-off SDC in place of the mode's own, the flat block's
+port slacks differed by at most 0.5 ps. The models of release 2.1 were
+written from its layout, so their clock latencies follow the new insertion
+delays of section 10.3.
 
 10.7 Spare Cells
 ~~~~~~~~~~~~~~~~
 
-``trofa_fsync8`` carries 400 spare gates in 20 clusters of the mix and
+``trofa_fsync8`` carries 560 spare gates in 28 clusters of the mix and
 names of section 8, with their inputs tied low and their outputs open.
 Each lane has two clusters (``lane_<c>_west``, ``lane_<c>_east``), the
-aligner two (``aligner_south``, ``aligner_north``), and the register file
-and the clock split one each (``registers``, ``clock_split``). Their
-places are given in TROFA-FSYNC Specification, section 17.10. They were
-placed before global placement, so the cells of the layout surround them.
-No flop is more than 644.1 µm (Manhattan) from its nearest cluster, against
-419 µm in ``trofa_fsync`` (section 8). The farthest flop lies in the
-aligner region, the largest region, which has two clusters. A metal-only
+aligner ten (``aligner_south``, ``aligner_north`` and a grid of eight,
+``aligner_grid_<column>_<row>``), and the register file and the clock
+split one each (``registers``, ``clock_split``). Their places are given in
+TROFA-FSYNC Specification, section 17.10. They were placed before global
+placement, so the cells of the layout surround them. No flop is more than
+360.8 µm (Manhattan) from its nearest cluster, within the 450 µm that the
+level's spare check allows, against 419 µm in ``trofa_fsync`` (section 8). A metal-only
 change uses them as section 8 describes, with the release database of
 ``trofa_fsync8`` as its start.
 

@@ -1916,6 +1916,11 @@ that report).
 17 Eight-Carrier Level trofa_fsync8
 -----------------------------------
 
+This section gives the level as release 2.0 built it, with the figures of
+its layout. Release 2.1 added clock gates, a smaller outline and more spare
+clusters, and section 18 gives what changed and the new figures. Section
+17.10 gives the spare clusters of release 2.1 and 17.11 its power.
+
 17.1 Level and Sources
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2582,16 +2587,21 @@ branch with three lockup latches a chain, 24 in all.
 ~~~~~~~~~~~~~~~~~
 
 The spare gates of section 16.3 are part of ``trofa_fsync8`` from its
-floorplan, not an ECO. 400 gates stand in 20 clusters of 20 in release
-1.1's mix, about 1.1% of the synthesized cells, with five tie cells
-(``sg13g2_tielo``) a cluster, 100 in all. The clusters are placed and fixed
+floorplan, not an ECO. 560 gates stand in 28 clusters of 20 in release
+1.1's mix, about 1.6% of the synthesized cells, with five tie cells
+(``sg13g2_tielo``) a cluster, 140 in all. The clusters are placed and fixed
 after the power grid, with the placement regions and before global
 placement (``flow/fsync8/spare_clusters.tcl``), so that placement works
 round them. Each lane has a cluster at a quarter and at three quarters of
-its region's width, at the region's mid-height. The aligner has two, at a
-quarter and at three quarters of its region's height. The register file
-has one 60 µm below the north core edge under the middle of the APB pins,
-and the clock split one 40 µm east of the split gates. The places round
+its region's width, at the region's mid-height. The aligner region keeps
+two clusters at a quarter and at three quarters of its height and holds a
+grid of eight more: the region is cut into tiles no more than 400 µm on a
+side (two columns by four rows of 368 by 391 µm), with a cluster at the
+centre of each, so that no point of the region is more than 380 µm from a
+grid cluster. The register file has one 60 µm below the north core edge
+under the middle of the APB pins, and the clock split one 40 µm east of
+the split gates. Every cluster that serves a region lies inside it, and
+none stands on an SRAM, its halo or a placement blockage. The places round
 which each cluster's cells are set down are given below.
 
 .. list-table::
@@ -2618,16 +2628,21 @@ which each cluster's cells are set down are given below.
      - (959.3, 318.1), (1,387.0, 318.1)
    * - ``aligner_south``, ``aligner_north``
      - (1,989.1, 398.8), (1,989.1, 1,181.2)
+   * - ``aligner_grid_1_1`` to ``aligner_grid_1_4``
+     - (1,805.0, 203.2), (1,805.0, 594.4), (1,805.0, 985.6), (1,805.0, 1,376.9)
+   * - ``aligner_grid_2_1`` to ``aligner_grid_2_4``
+     - (2,173.2, 203.2), (2,173.2, 594.4), (2,173.2, 985.6), (2,173.2, 1,376.9)
    * - ``registers``
      - (1,722.7, 1,512.5)
    * - ``clock_split``
      - (1,542.4, 786.2)
 
-No flop of the final layout is more than 644.1 µm (Manhattan) from its
-nearest cluster. The farthest is ``u_aligner/buffer_q[5][13]``, to
-``aligner_south``, in the aligner region, which is the largest region and
-has two clusters. That is farther than in release 1.1 (section 16.3). No
-limit is set on the distance.
+No flop may be more than 450 µm (Manhattan) from the centre of its
+nearest cluster, and the layout's spare check fails above that. The grid
+was added in release 2.1. Release 2.0, with only the two aligner clusters,
+had a flop 644.1 µm from its nearest cluster (``u_aligner/buffer_q[5][13]``
+to ``aligner_south``), and the check fails on that layout. The release-2.1
+figure is given in section 18.7.
 
 TROFA-FSYNC Integration, section 8, says how a metal-only change uses the
 spares.
@@ -2647,11 +2662,12 @@ results are given below.
    * - Item
      - Value
    * - Power on the workload, typical corner
-     - 33.08 mW, of which 9.52 mW in the clock network
+     - 25.02 mW, of which 9.12 mW in the clock network (release 2.0: 33.08
+       and 9.52 mW)
    * - Static IR drop, VDD
-     - 0.036% (0.426 mV), at the clk_core clock gate
+     - 0.067% (0.805 mV)
    * - Static IR drop, VSS
-     - 0.033% (0.399 mV)
+     - 0.050% (0.594 mV)
 
 The drops are far inside the specification's 3% per rail. The activity
 comes from a simulation without cell delays, so glitch power is left out.
@@ -2888,3 +2904,348 @@ from the early ``B_CLK`` taps of the SRAMs (1.592 ns at the earliest). The
 room for a bank gate therefore has to come from a trial tree of the gated
 netlist in the floorplan of release 2.0, and cannot be read from the
 layout of release 2.0.
+
+18.2 Gated Banks
+~~~~~~~~~~~~~~~~
+
+A bank is gated only if its register has a load enable in the RTL of
+release 2.0, the bank is at least eight flops wide, and its enable is high
+on well under half of its clock edges on the workload (0.25 at most, after
+run r16). Registers that sample on every edge stay ungated, among them the
+aligner's copies of the record entries (``rec_entries_q``), the SRAM read
+capture registers and the stream register ``m_axis_tdata``, whose load is
+high on about half of the edges. No gate stands on a synchronizer, a reset
+synchronizer, the divider counter or a lockup latch. The packers at the west
+ends of the channels stay ungated, as do the flywheels, whose wide
+registers share one block with the lock state.
+
+Each gate is an instance of ``fsync_icg`` (``sg13g2_slgcp_1``) in the RTL of
+the level, added by ``fsync8/clock_gates.patch``. Its enable is the load
+condition of release 2.0, and its test enable is ``scan_en``. A gate drives
+at most eight flops, so a wide bank has one gate for each slice of it. The
+flops behind a gate load the new value on every edge that the gate passes,
+and the enable no longer appears in their data logic. Register names are
+those of release 2.0. The gated banks, with their enables and the enable
+duty measured at the gates on the workload run (run r18), are given below.
+The lane banks stand for all eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 10 31 9 8 15
+
+   * - Bank
+     - Domain
+     - Enable
+     - Flops
+     - Gates
+     - Enable duty
+   * - ``u_writer.rec_entries`` (each of 4 entries)
+     - clk_div2
+     - ``push`` at the entry's write pointer
+     - 608
+     - 96
+     - 0.0000
+   * - ``u_writer.a_din``, ``a_addr``
+     - clk_div2
+     - ``write_word``
+     - 328
+     - 48
+     - 0.047
+   * - ``u_writer.partial``, ``payload_count``
+     - clk_div2
+     - ``begin_frame | busy & symbol_new``
+     - 288
+     - 40
+     - 0.187
+   * - ``u_writer.next_start``, ``next_fn``
+     - clk_div2
+     - ``new_lock | at_start``
+     - 168
+     - 24
+     - 0.0009
+   * - ``u_writer.wr_fn``
+     - clk_div2
+     - ``begin_frame``
+     - 64
+     - 8
+     - 0.0008
+   * - ``u_correlator.history``, ``hit_word``, ``word_index_n``
+     - clk_div4
+     - ``word_changed``
+     - 1,304
+     - 168
+     - 0.187
+   * - ``u_aligner.buffer_q`` (each of 8 entries)
+     - clk_core
+     - ``select_valid_q`` at the entry's write pointer
+     - 312
+     - 40
+     - 0.042
+   * - ``u_aligner.rd_ptr_q`` (each lane)
+     - clk_core
+     - ``advance | flush | follow | take_start``
+     - 80
+     - 16
+     - 0.245
+   * - ``u_aligner.rd_word_q`` (each lane)
+     - clk_core
+     - ``served | discard | flush | take_start | implied_start | frame_end``
+     - 80
+     - 16
+     - 0.191
+   * - ``u_aligner.rd_fn_q`` (each lane)
+     - clk_core
+     - ``take_start | implied_start | frame_end``
+     - 64
+     - 8
+     - 0.0008
+   * - ``u_aligner.next_lane_q`` (each lane)
+     - clk_core
+     - ``setup_q``
+     - 64
+     - 8
+     - 0.0007
+   * - ``u_aligner.round_q``
+     - clk_core
+     - ``setup_q | go & at_last``
+     - 10
+     - 2
+     - 0.043
+   * - ``u_shadow`` shadows (``enable_shadow``, ``threshold``, ``frame_len_pending``)
+     - clk_core
+     - ``load``
+     - 60
+     - 8
+     - 0.0001
+   * - ``u_shadow`` applied length (``frame_len``, ``frame_words``, ``last_keep``)
+     - clk_core
+     - ``apply``
+     - 26
+     - 5
+     - 0.0000
+   * - ``u_regs.slip_count``, ``drop_count`` (each carrier)
+     - pclk
+     - a clear or a counted event
+     - 256
+     - 32
+     - 0.0000
+   * - ``u_regs`` configuration (``carrier_enable``, ``frame_len``, ``threshold``)
+     - pclk
+     - an APB write to the register
+     - 60
+     - 11
+     - 0.0000
+   * - ``u_regs`` holding register (``cfg_enable``, ``cfg_frame_len``, ``cfg_threshold``)
+     - pclk
+     - ``update_start``
+     - 60
+     - 8
+     - 0.0014
+   * - Total
+     -
+     -
+     - 3,832
+     - 538
+     -
+
+The enables of the write stages and the correlators read ``sym_seq`` and
+``word_seq``, which the packers launch on clk_core. These paths already
+existed as the load enables of release 2.0 and are timed as before, since
+clk_div2 and clk_div4 are generated from clk_core with aligned rising edges.
+The thresholds of the register file load one carrier field of five bits
+each, under one enable for carriers 0 to 3 and one for carriers 4 to 7.
+
+18.3 Clock Tree with Bank Gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flops of one gate stand where their data logic places them, up to
+about 500 µm apart, and ``sg13g2_slgcp_1`` cannot drive that within the
+sign-off clock slew. Before the tree is built, each bank gate therefore
+moves to the centre of its flops and drives them through a ``sg13g2_buf_4``
+beside it (``flow/cts_setup.tcl``). The trees are built on the branch nets
+only, and the builder counts the delay behind each gate and its buffer, so
+it taps each gate that much earlier on its branch. The hand-built root, the
+three branch gates at the split point and the pclk mux are those of release
+2.0. The lines of the insertion budget at the slow corner in mode func are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Line
+     - Ungated flop (ns)
+     - Gated flop (ns)
+   * - clk_core pin to the split gates (mux, root buffer)
+     - 0.37
+     - 0.37
+   * - Split gate and branch tree to the sink or bank gate
+     - 1.4 to 1.7
+     - 0.9 to 1.3
+   * - Bank gate (``sg13g2_slgcp_1`` into its buffer)
+     - none
+     - 0.13 to 0.20
+   * - Bank buffer and its wires to the flops
+     - none
+     - 0.13 to 0.27
+   * - Latest arrival, clk_core, clk_div2, clk_div4
+     - 2.119
+     - 2.119
+
+The arrivals are the clock report's late arrivals with the 5% derate.
+Release 2.0 had its latest sink at 2.135 ns. With bank gates the latest
+arrival is 2.119 ns in func (clk_div2) and 2.414 ns in shift, against 2.4
+ns at which the floorplan would be reworked and 2.7 ns allowed. The
+insertion, skew and crossing skew of the tree in both modes at every corner
+are given in the section on the clock report below and in TROFA-FSYNC
+Integration, section 10.
+
+Each ``B_CLK`` is still moved up the tree ahead of its capture registers,
+and the clock script checks all eight lanes. The skew did not call for a
+lower ``B_CLK`` tap: clk_core's skew, which the early ``B_CLK`` taps set,
+is 0.282 ns at the slow corner (0.543 ns in release 2.0).
+
+The tree was chosen on trial trees of the gated netlist (run r18). The
+same tree in release 2.0's floorplan passed the same clock checks (18.7). A gate that drove its flops directly gave clock
+slews up to 0.96 ns at the slow corner. Trees built below each gate by the
+tree builder were not balanced against the branches, and the timer put
+0.76 to 0.93 ns between the flops of a domain. A buffer beside each flop
+group, with the gate where placement had left it, passed the sign-off
+command's clock checks but reached 2.392 ns in func and 0.584 ns of scan
+skew. The gate beside its buffer at the centre of its flops gave the
+figures above.
+
+18.4 Scan
+~~~~~~~~~
+
+A bank gate's test enable is ``scan_en``, so in mode shift every gated flop
+gets scan_clk on every edge. The stitching script and the floorplan and
+chain check find a flop's clock branch by walking back through buffers,
+inverters and bank gates to the split gates or the pclk mux. Gated and
+ungated flops of one branch share a chain segment without a lockup latch.
+A lockup latch behind a gated flop takes the clock ahead of its bank gate,
+because the gate's net already drives as many flops as the fanout limit
+allows. The gate is open in shift, so the latch still closes no later than
+the gated flop launches. Hold on every shift hop is repaired in mode shift.
+Release 1.0 and 1.1 have no bank gates, and their final DEF is unchanged.
+
+18.5 Timing
+~~~~~~~~~~~
+
+Each bank gate adds a clock-gating check on its enable: setup at the slow
+corner with the 5% derate, and hold at the slow and fast corners, in both
+modes. The enable must arrive before the gate's clock, which comes 0.28 to
+0.45 ns ahead of its flops' clocks. The timing class report
+(``make fsync8-path-classes``) has a class for these checks, in func and in
+shift. The figures are given in TROFA-FSYNC Integration, section 10.
+
+18.6 Equivalence
+~~~~~~~~~~~~~~~~
+
+The gates are instances in the RTL of the level, so every netlist
+(synthesized, placed and final) is proved equal to the gated RTL by the
+flow's equivalence jobs, as in release 2.0. ``make fsync8-gate-proofs``
+proves each of the five gated units equal to the same unit of release 2.0,
+with each library clock gate taken as the enable of its flops and
+``scan_en`` held low. Its self-test opens the gate of ``wr_fn`` on every
+frame start, taken or not, and the proof then fails.
+
+18.7 Outline
+~~~~~~~~~~~~
+
+The outline follows the rule of section 17.4, a 3:2 core at 53% starting
+utilization with every flop counted as its scan flop, from the netlist of
+the release. Each gated flop lost its hold multiplexer, so release 2.1 has
+29,252 synthesized cells against 35,675, and its outline is smaller than
+release 2.0's. In release 2.0's core the gated netlist starts at 51.95%,
+below the 52% that the utilization check allows, although its clock tree
+there passed every clock check (run r18, trial 6). The outlines are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Die (µm)
+     - 2,367.36 x 1,580.04
+     - 2,344.80 x 1,564.92
+   * - Die area (mm²)
+     - 3.741
+     - 3.669
+   * - Core (µm)
+     - 2,347.20 x 1,564.92
+     - 2,324.64 x 1,549.80
+   * - Starting utilization, scan flops counted
+     - 53.06%
+     - 52.96%
+   * - Lane channels, final density
+     - 61.4%, 61.2%
+     - 59.9%, 59.7%
+
+The SRAM array, the placement regions, the pin edges and order, the clock
+root and the split point are drawn by the same scripts as in release 2.0.
+The split point moves 7.6 µm south with the core, and the pins of the west
+and east edges move with their channels and the die's centre line
+(TROFA-FSYNC Integration, section 10.2).
+
+18.8 Spare Cells
+~~~~~~~~~~~~~~~~
+
+Section 17.10 gives the 28 clusters. In the final layout no flop is more
+than 360.8 µm from the centre of its nearest cluster
+(``u_aligner/buffer_q[6][12]`` to ``aligner_grid_2_3``), within the 450 µm
+allowed.
+
+18.9 Power of Release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of release 2.1 on the workload run at the typical corner is
+25.02 mW, against 33.08 mW in release 2.0 and the specification's 26.5 mW
+at most. The groups, from the same command's power of each instance, are
+given below (runs r16 and r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Group
+     - Release 2.0 (mW)
+     - Release 2.1 (mW)
+     - Change (mW)
+   * - Flops and lockup latches
+     - 21.569
+     - 14.303
+     - -7.266
+   * - Clock root, split gates and branch buffers
+     - 0.126
+     - 0.127
+     - +0.001
+   * - Clock tree buffers, leaf inverters and bank buffers
+     - 9.404
+     - 8.213
+     - -1.191
+   * - Bank clock gates
+     - 0
+     - 0.794
+     - +0.794
+   * - Other logic
+     - 1.626
+     - 1.235
+     - -0.391
+   * - SRAMs
+     - 0.350
+     - 0.350
+     - 0
+   * - Total
+     - 33.076
+     - 25.023
+     - -8.053
+
+The 3,832 gated flops took 9.10 mW in release 2.0 and take 2.14 mW. The
+other logic lost the hold multiplexers. The 538 gates and their buffers
+cost 0.79 mW and part of the tree's 8.21 mW, and the tree above them drives
+one gate where it drove eight flops. The flywheels, the packers and the
+registers that sample on every edge keep 12.16 mW of flop power.

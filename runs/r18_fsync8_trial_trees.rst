@@ -2,13 +2,18 @@
 r18 Trial Trees of the Gated trofa_fsync8
 ==========================================
 
-Run r18 built the clock tree of the gated netlist of ``trofa_fsync8`` in
-the floorplan of release 2.0, five times, before the list of bank gates was
-fixed. Each trial ran ``make fsync8-layout`` in a build folder of its own
-(eight threads, 1.5 to 2 minutes to GDS), with the gated RTL applied as a
-patch on top of commit e145aed. The last trial is the layout of release
-2.1: the working tree's ``make fsync8-layout`` at commit a3cd12b gave the
-same final DEF (SHA-256 a091a10f...). The table below gives the trials.
+Run r18 built the clock tree of the gated netlist of ``trofa_fsync8`` six
+times before the list of bank gates was fixed. Each trial ran ``make
+fsync8-layout`` in a build folder of its own (eight threads, 1.5 to 3.5
+minutes to GDS), with the gated RTL applied as a patch on top of commit
+e145aed. Trials 1 to 5 took the floorplan that the flow derives from each
+gated netlist with release 2.0's scripts and settings. The gates remove the
+hold multiplexers of 3,832 flops, so for the full set that core is 22.56 µm
+narrower and 15.12 µm lower than release 2.0's. Trial 6 kept release 2.0's
+core exactly (``CORE_SIZE="2347.20 1564.92"``, commit a26e90f). Trial 5 is
+the layout of release 2.1: the working tree's ``make fsync8-layout`` at
+commit a3cd12b gave the same final DEF (SHA-256 a091a10f...). The table
+below gives the trials.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +37,9 @@ same final DEF (SHA-256 a091a10f...). The table below gives the trials.
    * - 5
      - gate and buffer together at the centre of the flops
      - every check below passes: the layout of release 2.1
+   * - 6
+     - as trial 5, in release 2.0's core of 2,347.20 x 1,564.92 µm
+     - the clock checks pass; starting utilization 51.95%
 
 Trial 1 gated the banks of the write stages alone, the largest group. The
 tree placed the gates' clock pins up to 0.46 ns ahead of their branches'
@@ -143,3 +151,41 @@ with release 2.0 (figures of r14 and of this run).
 
 Not checked in this run: DRC, LVS, IR drop, the bench on the netlists, the
 mutants and the hand-off views, which the sign-off runs r19 and r20 cover.
+
+Trial 6, Release 2.0's Floorplan
+--------------------------------
+
+Trial 6 took the gated netlist through release 2.0's floorplan, with its
+outline, pins, regions and clock root unchanged. The tree passed the same
+checks as trial 5 (setup +0.564 ns and hold +0.064 ns by the sign-off
+command, with its clocks and electrical checks passing):
+
+.. code-block:: text
+
+   mode func  corner slow
+   clk_core      2883    1.812    2.062    1.984    0.250  pass
+   clk_div2      1792    1.918    2.090    2.048    0.172  pass
+   clk_div4      1872    1.995    2.151    2.082    0.156  pass
+   pclk           519    1.089    1.137    1.115    0.048  pass
+   mode shift  corner slow
+   scan_clk      7066    2.088    2.427    2.293    0.339  pass
+   crossing skew 0.225 / 0.149 / 0.095 ns (slow / typical / fast)
+
+The starting utilization, however, fell below the specification's rule of
+a 3:2 outline at 53%, which the own check holds to 52 to 54%:
+
+.. code-block:: text
+
+   utilization with scan flops         51.95 %  (limit 52 to 54 %)
+   UTILIZATION FAIL
+
+Each gated flop lost its hold multiplexer, so the gated design has fewer
+cells: 29,252 synthesized cells against 35,675, and 785,833 µm² of cell
+area in the final layout against 827,517 µm². Release 2.1 therefore
+takes the outline that the floorplan script derives from its netlist, as
+for every new layout of the project: die 2,344.80 x 1,564.92 µm
+(3.669 mm², within the limits' 3.60 to 3.90 mm²), starting utilization
+52.96%. The pins keep their edges, layers and order, the lanes keep their
+channels and the split point moves 7.6 µm south. The LEF of release 2.1
+gives the new pin places, and TROFA-FSYNC Integration, section 10.2, the
+spans.

@@ -18,3 +18,4 @@ r15,2026-12-26,7013731,8,mutant proofs of trofa_fsync8 (outside CI),,,,,,,,r15_f
 r16,2026-12-26,6fd1a34,8,power by group and register bank of release 2.0 (r14 sign-off folder),,,,,,,,r16_fsync8_power_baseline.rst
 r17,2026-12-26,46a1de7,8,lock count proof of trofa_fsync8 (outside CI),,,,,,,,r17_fsync8_lock_count_proof.rst
 r18,2026-12-26,a3cd12b,8,trial trees of the gated netlist; trial 5 is the release-2.1 layout,0.595,0.000,0.059,,,,,r18_fsync8_trial_trees.rst
+r19,2026-12-26,46a1de7,8,whole sign-off of the gated layout (mutants 25 of 30),0.595,0.000,0.059,0,0,785833,37144,r19_fsync8_gated_signoff.rst
