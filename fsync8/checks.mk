@@ -12,12 +12,19 @@ fsync8-bench-random: fsync8-sources
 # Proofs of surviving mutants
 # ------------------------------------------------------------------------------
 # Each proof compares the design with one mutant that the bench cannot reach
-# at the ports. A task ends as its file expects, or the target fails and the
-# mutant stays open. The macro's behavioural model is copied without its
-# time stamps and cell markers, which the proof front end cannot read.
-FSYNC8_PROOF_DIR = $(FSYNC8_DIR)/proofs
-FSYNC8_PROOFS    = cfg_req_reset b_men lane_properties
-SRAM_MODEL_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# at the ports. Every task listed must end as its file expects, or the
+# target fails and the mutant stays open. A task without a result, such as
+# one stopped by its file's time limit or by FSYNC8_PROOF_WALL, fails too.
+# The macro's behavioural model is copied without its time stamps and cell
+# markers, which the proof front end cannot read.
+FSYNC8_PROOF_DIR   = $(FSYNC8_DIR)/proofs
+FSYNC8_PROOFS      = cfg_req_reset b_men lane_properties next_start
+FSYNC8_PROOF_TASKS = cfg_req_reset_proof cfg_req_reset_short_reset \
+                     b_men_func b_men_reads b_men_shift \
+                     lane_properties_timeout_hit lane_properties_short_frames \
+                     next_start_proof next_start_stale_cover next_start_free_lock next_start_seen_kept
+FSYNC8_PROOF_WALL  = 3600
+SRAM_MODEL_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 .PHONY: fsync8-mutant-proofs
 
@@ -28,8 +35,14 @@ fsync8-mutant-proofs: fsync8-sources
 	    > $(FSYNC8_PROOF_DIR)/core.v
 	@rm -f $(FSYNC8_PROOF_DIR)/summary.txt
 	@for proof in $(FSYNC8_PROOFS); do \
-	  sby -f -j 4 --prefix $(FSYNC8_PROOF_DIR)/$$proof fsync8/proofs/$$proof.sby > $(FSYNC8_PROOF_DIR)/$$proof.log 2>&1 || true; \
-	  grep -h 'DONE' $(FSYNC8_PROOF_DIR)/$$proof.log | sed 's/^SBY *[0-9:]* //' | sort -u | tee -a $(FSYNC8_PROOF_DIR)/summary.txt; \
+	  timeout $(FSYNC8_PROOF_WALL) sby -f -j 4 --prefix $(FSYNC8_PROOF_DIR)/$$proof fsync8/proofs/$$proof.sby \
+	    > $(FSYNC8_PROOF_DIR)/$$proof.log 2>&1 || true; \
+	  { grep -h 'DONE' $(FSYNC8_PROOF_DIR)/$$proof.log || true; } | sed 's/^SBY *[0-9:]* //' | sort -u \
+	    | tee -a $(FSYNC8_PROOF_DIR)/summary.txt; \
+	done
+	@for task in $(FSYNC8_PROOF_TASKS); do \
+	  grep -q "/$$task\] DONE (.*, rc=0)" $(FSYNC8_PROOF_DIR)/summary.txt \
+	    || { echo "fsync8-mutant-proofs: $$task did not end as expected, its mutant stays open"; exit 1; }; \
 	done
 	@! grep -v 'rc=0)' $(FSYNC8_PROOF_DIR)/summary.txt > /dev/null \
 	  || { echo "fsync8-mutant-proofs: a proof ended otherwise than expected, its mutant stays open"; exit 1; }

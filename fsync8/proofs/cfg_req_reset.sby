@@ -9,6 +9,7 @@ short_reset
 [options]
 mode prove
 multiclock on
+timeout 900
 proof: expect pass
 short_reset: expect fail
 
@@ -17,7 +18,7 @@ abc pdr
 
 [script]
 read_verilog -sv cells.v
-read_slang --top fsync_shadow fsync_sync.sv fsync_shadow.sv
+read_slang --top fsync_shadow fsync_sync.sv fsync_icg.sv icg_cell.v fsync_shadow.sv
 proc
 flatten
 copy fsync_shadow fsync_shadow_mutant
@@ -35,5 +36,7 @@ opt_clean
 [files]
 fsync8/proofs/cells.v
 build/fsync8/src/rtl/fsync_sync.sv
+build/fsync8/src/rtl/fsync_icg.sv
 build/fsync8/src/rtl/fsync_shadow.sv
+fsync8/proofs/icg_cell.v
 fsync8/proofs/shadow_miter.sv

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// lane_check.sv  Properties of one lane that close lock count mutants
+// lane_check.sv  Symbol timeout against new correlator results
 // ----------------------------------------------------------------------------
 
 module lane_check (
@@ -71,34 +71,25 @@ module lane_check (
   end
 
   // Lane
-  logic       idle_expired;
-  logic       hit_new;
-  logic [1:0] lock_count;
-  logic [1:0] lock_seen;
+  logic idle_expired;
+  logic hit_new;
 
-  fsync_lane u_lane (
+  lock_pending_lane u_lane (
     .clk_core (clk_core), .clk_div2 (clk_div2), .clk_div4 (clk_div4), .rst_n (rst_n),
     .car_data (car_data), .car_valid (car_valid), .threshold (threshold), .frame_len (frame_len),
     .restart (restart), .enable (enable), .rd_ptr (rd_ptr), .rec_rd_ptr (rec_rd_ptr), .rd_fn (rd_fn),
     .rd_known (rd_known), .resync (resync),
     .locked (), .slip_toggle (), .wr_ptr (), .wr_fn (), .busy (), .rec_wr_ptr (), .rec_entries (),
     .drop_toggle (), .overrun (), .a_men (), .a_wen (), .a_addr (), .a_din (),
-    .probe_idle_expired (idle_expired), .probe_hit_new (hit_new),
-    .probe_lock_count (lock_count), .probe_lock_seen (lock_seen)
+    .probe_idle_expired (idle_expired), .probe_hit_new (hit_new)
   );
 
-  // Properties
-  // TIMEOUT_HIT: a new correlator result never meets an expired symbol
-  // timeout, so the timeout branch and a lock acquisition never meet.
-  // PENDING: the write stage takes every lock acquisition before the next.
+  // Property
+  // A new correlator result never meets an expired symbol timeout, so the
+  // timeout branch and a lock acquisition never meet.
   always @* begin
     if (rst_n) begin
-`ifdef TIMEOUT_HIT
       assert (!(idle_expired && hit_new));
-`endif
-`ifdef PENDING
-      assert (2'(lock_count - lock_seen) <= 2'd1);
-`endif
     end
   end
 

@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------------------
-# lane_properties.sby  Lane properties behind the lock count mutants
+# lane_properties.sby  Symbol timeout property behind the timeout mutant
 # ------------------------------------------------------------------------------
 
+# The former task pending (at most one lock ahead of the write stage) is
+# replaced by task proof of lock_pending.sby, which proves it by induction.
 [tasks]
 timeout_hit
 short_frames
-pending
 
 [options]
 mode prove
@@ -17,19 +18,16 @@ short_frames: expect fail
 abc pdr
 
 [script]
-read_slang --top fsync_lane fsync_packer.sv fsync_correlator.sv fsync_flywheel.sv fsync_writer.sv lane.sv
+read_slang --top lock_pending_lane fsync_packer.sv fsync_correlator.sv fsync_flywheel.sv fsync_writer.sv fsync_icg.sv icg_cell.v lock_pending_lane.sv
 proc
 flatten
-cd fsync_lane
+cd lock_pending_lane
 rename u_flywheel.idle_expired probe_idle_expired
 rename u_correlator.hit_new probe_hit_new
-rename u_flywheel.lock_count probe_lock_count
-rename u_writer.lock_seen probe_lock_seen
 expose w:probe_*
 cd
-timeout_hit: read_verilog -sv -formal -D TIMEOUT_HIT lane_check.sv
-short_frames: read_verilog -sv -formal -D TIMEOUT_HIT -D SHORT_FRAMES lane_check.sv
-pending: read_verilog -sv -formal -D PENDING lane_check.sv
+timeout_hit: read_verilog -sv -formal lane_check.sv
+short_frames: read_verilog -sv -formal -D SHORT_FRAMES lane_check.sv
 hierarchy -top lane_check
 proc
 flatten
@@ -40,5 +38,7 @@ build/fsync8/src/rtl/fsync_packer.sv
 build/fsync8/src/rtl/fsync_correlator.sv
 build/fsync8/src/rtl/fsync_flywheel.sv
 build/fsync8/src/rtl/fsync_writer.sv
-fsync8/proofs/lane.sv
+build/fsync8/src/rtl/fsync_icg.sv
+fsync8/proofs/icg_cell.v
+fsync8/proofs/lock_pending_lane.sv
 fsync8/proofs/lane_check.sv

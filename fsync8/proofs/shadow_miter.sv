@@ -23,7 +23,7 @@ module shadow_miter (
   logic        busy_design,      busy_mutant;
 
   fsync_shadow u_design (
-    .clk (clk), .rst_n (rst_n), .cfg_req (cfg_req), .cfg_enable (cfg_enable),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .cfg_req (cfg_req), .cfg_enable (cfg_enable),
     .cfg_frame_len (cfg_frame_len), .cfg_threshold (cfg_threshold), .aligner_idle (aligner_idle),
     .cfg_ack (ack_design), .reload_request (reload_design), .enable (enable_design), .frame_len (frame_len_design),
     .frame_words (words_design), .last_keep (keep_design), .threshold (threshold_design), .restart (restart_design),
@@ -31,7 +31,7 @@ module shadow_miter (
   );
 
   fsync_shadow_mutant u_mutant (
-    .clk (clk), .rst_n (rst_n), .cfg_req (cfg_req), .cfg_enable (cfg_enable),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .cfg_req (cfg_req), .cfg_enable (cfg_enable),
     .cfg_frame_len (cfg_frame_len), .cfg_threshold (cfg_threshold), .aligner_idle (aligner_idle),
     .cfg_ack (ack_mutant), .reload_request (reload_mutant), .enable (enable_mutant), .frame_len (frame_len_mutant),
     .frame_words (words_mutant), .last_keep (keep_mutant), .threshold (threshold_mutant), .restart (restart_mutant),
