@@ -3137,7 +3137,44 @@ corner with the 5% derate, and hold at the slow and fast corners, in both
 modes. The enable must arrive before the gate's clock, which comes 0.28 to
 0.45 ns ahead of its flops' clocks. The timing class report
 (``make fsync8-path-classes``) has a class for these checks, in func and in
-shift. The figures are given in TROFA-FSYNC Integration, section 10.
+shift. Its worst gating checks and the binding classes on the final layout
+are given below (extracted parasitics, 5% OCV, run r19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - Clock gating, func
+     - +1.980
+     - +0.890
+     - +5.579
+     - +0.332
+   * - Clock gating, shift
+     - +30.969
+     - +0.852
+     - +36.191
+     - +0.328
+   * - SRAM read, func
+     - +0.625
+     - +5.982
+     - +5.344
+     - +2.154
+   * - Input ports, func
+     - +1.578
+     - +0.332
+     - +3.194
+     - +0.095
+
+The worst func gating setup is a read-pointer gate of the aligner, whose
+enable comes from the frame release state, and it keeps 1.98 ns. The SRAM
+read still binds setup, at +0.625 ns against +0.687 ns in release 2.0, and
+the sign-off command's worst setup at the slow corner is +0.595 ns, above
+the floor of +0.3 ns.
 
 18.6 Equivalence
 ~~~~~~~~~~~~~~~~

@@ -47,7 +47,8 @@ and a new lock comes, with the writer idle, before any frame can start:
 after a reset ``lock_count`` and ``lock_seen`` are both 0, and the
 flywheel's lock raises both ``locked`` and ``lock_count``. So the value
 that the mutant leaves in ``next_start`` after a reset in mid-run is
-overwritten before it can reach a port. That is reasoning, not a proof.
+overwritten before it can reach a port. Run r21 later proved this at RTL
+for the write stage with the reset free at any time.
 The bench and its cases are locked, and no test can catch a mutant that
 changes no port, so the bar stays missed and is listed in
 ``signoff/pending``. The same draw also ran in a trial folder with the
