@@ -19,4 +19,6 @@ r16,2026-12-26,6fd1a34,8,power by group and register bank of release 2.0 (r14 si
 r17,2026-12-26,46a1de7,8,lock count proof of trofa_fsync8 (outside CI),,,,,,,,r17_fsync8_lock_count_proof.rst
 r18,2026-12-26,a3cd12b,8,trial trees of the gated netlist; trial 5 is the release-2.1 layout,0.595,0.000,0.059,,,,,r18_fsync8_trial_trees.rst
 r19,2026-12-26,46a1de7,8,whole sign-off of the gated layout (mutants 25 of 30),0.595,0.000,0.059,0,0,785833,37144,r19_fsync8_gated_signoff.rst
+r20,2026-12-26,68fd987,6,sign-off of release 1.1 in the release-2.1 run,0.538,0.000,0.044,0,0,629138,33413,r20_release21.rst
+r20,2026-12-26,68fd987,8,release 2.1 sign-off of trofa_fsync8 (SIGNOFF OPEN on mutants),0.595,0.000,0.059,0,0,785833,37144,r20_release21.rst
 r21,2026-12-26,925ea2b,8,mutant proofs of the gated trofa_fsync8 (outside CI),,,,,,,,r21_fsync8_mutant_proofs_21.rst

@@ -36,17 +36,17 @@ trofa_fsync-eco,wire_length_um,2.57366e+06
 trofa_fsync8,bench_carriers,8
 trofa_fsync8,bench_latency_cycles,21
 trofa_fsync8,bench_throughput_mbps,1920
-trofa_fsync8,cell_area_um2,827517
-trofa_fsync8,core_area_um2,3.67318e+06
-trofa_fsync8,die_area_um2,3.74052e+06
+trofa_fsync8,cell_area_um2,785833
+trofa_fsync8,core_area_um2,3.60273e+06
+trofa_fsync8,die_area_um2,3.66942e+06
 trofa_fsync8,excepted_endpoints,224
 trofa_fsync8,exceptions,10
-trofa_fsync8,hold_slack_ns,0.054657
+trofa_fsync8,hold_slack_ns,0.058837
 trofa_fsync8,max_delays_ns,12.3333
 trofa_fsync8,period_ns,8.3333
-trofa_fsync8,power_mw,33.0757
-trofa_fsync8,setup_slack_ns,0.636833
-trofa_fsync8,synth_cells,35675
+trofa_fsync8,power_mw,25.0228
+trofa_fsync8,setup_slack_ns,0.594794
+trofa_fsync8,synth_cells,29252
 trofa_fsync8,throughput_per_carrier_mbps,240
-trofa_fsync8,timed_endpoints,42660
-trofa_fsync8,wire_length_um,3.49718e+06
+trofa_fsync8,timed_endpoints,43734
+trofa_fsync8,wire_length_um,3.13612e+06
