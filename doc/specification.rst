@@ -3096,9 +3096,9 @@ The arrivals are the clock report's late arrivals with the 5% derate.
 Release 2.0 had its latest sink at 2.135 ns. With bank gates the latest
 arrival is 2.119 ns in func (clk_div2) and 2.414 ns in shift, against 2.4
 ns at which the floorplan would be reworked and 2.7 ns allowed. The
-insertion, skew and crossing skew of the tree in both modes at every corner
-are given in the section on the clock report below and in TROFA-FSYNC
-Integration, section 10.
+insertion and skew of the tree in both modes are given in TROFA-FSYNC
+Integration, section 10.3. The crossing skew is at most 0.225, 0.127 and
+0.107 ns at the slow, typical and fast corners (run r20).
 
 Each ``B_CLK`` is still moved up the tree ahead of its capture registers,
 and the clock script checks all eight lanes. The skew did not call for a
