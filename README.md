@@ -80,7 +80,7 @@ passing, and `make signoff: FAIL in fsync8-signoff` for that one open row.
 The commits after 68fd987 change documents, run records, the reason text
 of the pending row, the tool notes and the mutant proofs, which run outside
 CI and `make signoff`. CI passed in a fresh clone of 68fd987 with an empty
-HOME in 18 minutes.
+HOME in 18 minutes, and again at ce0b87d in 15 minutes.
 
 Closed:
 - Power: 25.02 mW on the workload at the typical corner, against 26.5 mW
