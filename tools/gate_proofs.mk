@@ -4,9 +4,11 @@
 # Each unit that gained bank clock gates is synthesized inside a wrapper that
 # holds scan_en low, and eqcheck proves it equal to the same unit of release
 # 2.0, which is release 1.1's, with each gate taken as the enable of its
-# flops. The netlists of the level are proved against the gated RTL by the
+# flops. A later release names its own gated and ungated sources. The netlists of the level are proved against the gated RTL by the
 # flow's own equivalence jobs.
-GATE_PROOF_DIR    = $(FSYNC8_DIR)/gate_proofs
+GATE_PROOF_DIR       ?= $(FSYNC8_DIR)/gate_proofs
+GATE_PROOF_REFERENCE ?= $(ECO_SRC)
+GATE_PROOF_GATED     ?= $(FSYNC8_SRC)
 GATE_PROOF_UNITS  = fsync_writer fsync_correlator fsync_aligner fsync_shadow fsync_regs
 GATE_PROOF_COMMON = rtl/fsync_sync.sv rtl/fsync_icg.sv
 GATE_PROOF_LIB    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -36,25 +38,25 @@ fsync8-gate-proofs: fsync8-sources eco-sources
 	@rm -f $(GATE_PROOF_DIR)/summary.txt
 	@for unit in $(GATE_PROOF_UNITS); do \
 	  status=0; \
-	  ( $(call GATE_PROOF,$${unit},$(ECO_SRC)/rtl/$${unit}.sv,$(FSYNC8_SRC)/rtl/$${unit}.sv,$(GATE_PROOF_DIR)/$${unit}) ) \
+	  ( $(call GATE_PROOF,$${unit},$(GATE_PROOF_REFERENCE)/rtl/$${unit}.sv,$(GATE_PROOF_GATED)/rtl/$${unit}.sv,$(GATE_PROOF_DIR)/$${unit}) ) \
 	    || status=$$?; \
 	  echo "$$unit exit $$status: $$(grep -h -o 'Verdict: [A-Z]*' $(GATE_PROOF_DIR)/$$unit/run.log 2>/dev/null)" \
 	    | tee -a $(GATE_PROOF_DIR)/summary.txt; \
 	done
 	@test $$(grep -c 'exit 0: Verdict: EQUIVALENT' $(GATE_PROOF_DIR)/summary.txt) -eq $(words $(GATE_PROOF_UNITS)) \
 	  || { echo "fsync8-gate-proofs: FAIL"; exit 1; }
-	@echo "fsync8-gate-proofs: PASS, $(words $(GATE_PROOF_UNITS)) units equal to release 2.0"
+	@echo "fsync8-gate-proofs: PASS, $(words $(GATE_PROOF_UNITS)) units of $(GATE_PROOF_GATED) equal to $(GATE_PROOF_REFERENCE)"
 
 # A write stage whose frame-number gate opens on a frame start that is not
 # taken must be told apart from release 2.0.
 fsync8-gate-proofs-selftest: fsync8-sources eco-sources
 	@mkdir -p $(GATE_PROOF_DIR)/selftest
 	sed -e '/u_icg_wr_fn (/,/);/s/\.enable      (begin_frame)/.enable      (at_start)/' \
-	    $(FSYNC8_SRC)/rtl/fsync_writer.sv > $(GATE_PROOF_DIR)/selftest/fsync_writer.sv
-	@! cmp -s $(GATE_PROOF_DIR)/selftest/fsync_writer.sv $(FSYNC8_SRC)/rtl/fsync_writer.sv \
+	    $(GATE_PROOF_GATED)/rtl/fsync_writer.sv > $(GATE_PROOF_DIR)/selftest/fsync_writer.sv
+	@! cmp -s $(GATE_PROOF_DIR)/selftest/fsync_writer.sv $(GATE_PROOF_GATED)/rtl/fsync_writer.sv \
 	  || { echo "fsync8-gate-proofs-selftest: the bad write stage was not made"; exit 1; }
 	@status=0; \
-	( $(call GATE_PROOF,fsync_writer,$(ECO_SRC)/rtl/fsync_writer.sv,$(GATE_PROOF_DIR)/selftest/fsync_writer.sv,$(GATE_PROOF_DIR)/selftest/fsync_writer) ) \
+	( $(call GATE_PROOF,fsync_writer,$(GATE_PROOF_REFERENCE)/rtl/fsync_writer.sv,$(GATE_PROOF_DIR)/selftest/fsync_writer.sv,$(GATE_PROOF_DIR)/selftest/fsync_writer) ) \
 	  || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q 'Verdict: NOT-EQUIVALENT' $(GATE_PROOF_DIR)/selftest/fsync_writer/run.log; then \
 	  echo "fsync8-gate-proofs-selftest: FAIL, exit $$status on a bad gate"; exit 1; fi
