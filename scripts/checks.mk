@@ -211,3 +211,22 @@ divided-clocks: $(DIVIDED_REPORTS)
 	@$(MAKE) --no-print-directory sim-phase-netlist > $(CHECKS_DIR)/divided_clocks_sim.log 2>&1 || true
 	$(CHECK_PYTHON) scripts/divided_clocks.py --design $(HANDOFF_DESIGN) --phase-log $(CHECKS_DIR)/sim_phase_netlist.log \
 	  --reports $(DIVIDED_REPORTS) --output $(CHECKS_DIR)/divided_clocks.txt
+
+# ------------------------------------------------------------------------------
+# Masks of a metal-only change
+# ------------------------------------------------------------------------------
+# A layout compared with itself must differ on no mask, and a copy with one
+# longer Metal3 wire and a moved via cell on exactly Metal1, Via1, Metal2 and
+# Metal3.
+.PHONY: mask-diff-selftest
+mask-diff-selftest:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	$(KLAYOUT_PYTHON) tests/cases/mask_layouts.py $(CHECKS_DIR)/selftest
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py --before $(CHECKS_DIR)/selftest/mask_before.gds \
+	  --after $(CHECKS_DIR)/selftest/mask_before.gds --out $(CHECKS_DIR)/selftest/mask_same.txt
+	@grep -qx "masks: none" $(CHECKS_DIR)/selftest/mask_same.txt || { cat $(CHECKS_DIR)/selftest/mask_same.txt; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py --before $(CHECKS_DIR)/selftest/mask_before.gds \
+	  --after $(CHECKS_DIR)/selftest/mask_after.gds --out $(CHECKS_DIR)/selftest/mask_changed.txt
+	@grep -qx "masks: Metal1 Via1 Metal2 Metal3" $(CHECKS_DIR)/selftest/mask_changed.txt \
+	  || { cat $(CHECKS_DIR)/selftest/mask_changed.txt; exit 1; }
+	@echo "mask_diff self-test passed"
