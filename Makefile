@@ -6,7 +6,9 @@ SHELL       := /bin/bash
 BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 ECO_CONFIG  := signoff/trofa_fsync_eco.toml
+ECO12_CONFIG := signoff/trofa_fsync_eco12.toml
 FSYNC8_CONFIG := signoff/trofa_fsync8.toml
+FSYNC8_22_CONFIG := signoff/trofa_fsync8_eco22.toml
 PYTHON      ?= python3
 
 .PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
@@ -33,6 +35,9 @@ include fsync8/level.mk
 include fsync8/handoff.mk
 include fsync8/layout_checks.mk
 include fsync8/checks.mk
+include eco12/sources.mk
+include flow/metal_eco.mk
+include eco12/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -60,9 +65,10 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# The same on the patched copy of release 1.1
-bench-ci-eco: eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+# The same on the patched copy of release 1.2, whose bench holds release
+# 1.1's tests and the register-file reset cases
+bench-ci-eco: eco12-sources
+	signoff run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
 
 # Constraints and taps on the globally placed design
 early: ci-flow
@@ -72,9 +78,9 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-# The same on trofa_fsync8
-fsync8-bench-ci: fsync8-sources
-	signoff run $(FSYNC8_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
+# The same on trofa_fsync8 at release 2.2
+fsync8-bench-ci: fsync8-eco22-sources
+	signoff run $(FSYNC8_22_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
 # trofa_fsync8 through global placement: the floorplan and scan check, the
 # equivalence of its placed netlist, its constraints and taps, and the
@@ -88,8 +94,8 @@ fsync8-early: fsync8-ci-flow
 ci: model-test cases-check
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-gate-proofs \
-             fsync8-gate-proofs-selftest
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco22-gate-proofs \
+             fsync8-eco22-gate-proofs-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -106,17 +112,18 @@ check-release10-def:
 	  && echo "check-release10-def: $(RELEASE10_DEF) is release 1.0's (SHA-256 $(RELEASE10_DEF_SHA256))" \
 	  || { echo "check-release10-def: FAIL, $(RELEASE10_DEF) differs from release 1.0's"; exit 1; }
 
-# Both levels are built and signed off: trofa_fsync at release 1.1, the ECO
-# on the release-1.0 layout, and trofa_fsync8. Every step after the layouts
-# runs even when an earlier one fails, so that one run lists all that is
-# still missing, and the target fails at the end. One sign-off command runs
-# at a time.
-SIGNOFF_STEPS   = check-release10-def $(ECO_CHECK_STEPS) eco-bench-random
-FSYNC8_STEPS    = $(FSYNC8_CHECK_STEPS) fsync8-floorplan-selftest fsync8-bench-random
+# Both levels are built and signed off: trofa_fsync at release 1.2, the
+# metal-only ECO on release 1.1's layout, which is the ECO on release 1.0's,
+# and trofa_fsync8 at release 2.2, the metal-only ECO on release 2.1's
+# layout. Every step after the layouts runs even when an earlier one fails,
+# so that one run lists all that is still missing, and the target fails at
+# the end. One sign-off command runs at a time.
+SIGNOFF_STEPS   = check-release10-def eco12-checks eco12-check-spares eco12-bench-random mask-diff-selftest
+FSYNC8_STEPS    = fsync8-eco22-checks fsync8-floorplan-selftest fsync8-eco22-bench-random
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
-FSYNC8_SIGNOFF  = $(FSYNC8_DIR)/checks/signoff.log
+FSYNC8_SIGNOFF  = $(FSYNC8_CHECKS_DIR)/signoff.log
 
 # The hand-off views are built ahead of each sign-off command, which compares
 # them with the committed ones.
@@ -124,12 +131,14 @@ signoff:
 	@mkdir -p $(SIGNOFF_CHECKS) $(dir $(FSYNC8_SIGNOFF)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory layout || echo layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco12-layout || echo eco12-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
+	signoff run $(ECO12_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory fsync8-layout || echo fsync8-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory fsync8-eco22-layout || echo fsync8-eco22-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory fsync8-handoff || echo fsync8-handoff >> $(SIGNOFF_FAILED)
-	signoff run $(FSYNC8_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
+	signoff run $(FSYNC8_22_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
 	@grep -q '^SIGNOFF PASS' $(FSYNC8_SIGNOFF) || echo fsync8-signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS) $(FSYNC8_STEPS); do \
 	  echo "==== $$step"; \
@@ -150,13 +159,13 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-# Release 1.1's ECO layout, which the integration notes show, and
-# trofa_fsync8's, which the README shows
-readme-picture: $(ECO_RESULTS)/eco_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO_RESULTS)/eco_final.def,doc/layout.png)
+# Release 1.2's layout, which the integration notes show, and trofa_fsync8's,
+# which the README shows
+readme-picture: $(ECO12_BUILD)/results/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO12_BUILD)/results/6_final.def,doc/layout.png)
 
-fsync8-readme-picture: $(FSYNC8_RESULTS)/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_RESULTS)/6_final.def,doc/layout_fsync8.png)
+fsync8-readme-picture: $(FSYNC8_22_BUILD)/results/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_22_BUILD)/results/6_final.def,doc/layout_fsync8.png)
 
 clean:
 	rm -rf $(BUILD)/*

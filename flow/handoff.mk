@@ -12,17 +12,18 @@ HANDOFF_THREADS   ?= 4
 HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     = func shift
 
-# The views of release 1.1 come from the ECO layout. Another routed layout,
-# such as release 1.0's, is taken by naming its folder and file stem.
-HANDOFF_LAYOUT_DIR ?= build/eco/results
-HANDOFF_STEM       ?= eco_final
+# The views of release 1.2 come from its metal-only ECO layout. Another
+# routed layout, such as release 1.1's (build/eco/results, eco_final), is
+# taken by naming its folder and file stem.
+HANDOFF_LAYOUT_DIR ?= build/eco12/results
+HANDOFF_STEM       ?= 6_final
 HANDOFF_ODB        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).odb
 HANDOFF_DEF        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).def
 HANDOFF_GDS        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).gds
 HANDOFF_NETLIST    ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).v
 
 # Clock reports of the same layout, for the insertion table
-HANDOFF_CLOCK_DIR  ?= build/eco/checks
+HANDOFF_CLOCK_DIR  ?= build/eco12/checks
 
 HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)
 HANDOFF_LIBS      = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

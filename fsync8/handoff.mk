@@ -2,15 +2,16 @@
 # handoff.mk  Hand-off views of the eight-carrier level
 # ------------------------------------------------------------------------------
 
-# The views of trofa_fsync8 come from its routed layout by the rules of
-# flow/handoff.mk, run in a second make with the level's name and folders.
-# Its small views are committed in their own folder beside trofa_fsync's.
+# The views of trofa_fsync8 come from release 2.2's metal-only ECO layout by
+# the rules of flow/handoff.mk, run in a second make with the level's name
+# and folders. Its small views are committed in their own folder beside
+# trofa_fsync's.
 FSYNC8_HANDOFF_DIR = $(FSYNC8_DIR)/handoff
-FSYNC8_CHECKS_DIR  = $(FSYNC8_DIR)/checks
+FSYNC8_CHECKS_DIR  = $(FSYNC8_22_DIR)/checks
 
 FSYNC8_LEVEL = HANDOFF_DESIGN=trofa_fsync8 HANDOFF_TARGET=fsync8-handoff \
     HANDOFF_DIR=$(FSYNC8_HANDOFF_DIR) HANDOFF_COMMITTED=handoff/trofa_fsync8 \
-    HANDOFF_LAYOUT_DIR=$(FSYNC8_RESULTS) HANDOFF_STEM=6_final HANDOFF_CLOCK_DIR=$(FSYNC8_CHECKS_DIR)
+    HANDOFF_LAYOUT_DIR=$(FSYNC8_22_DIR)/results HANDOFF_STEM=6_final HANDOFF_CLOCK_DIR=$(FSYNC8_CHECKS_DIR)
 
 FSYNC8_HANDOFF = $(MAKE) --no-print-directory $(FSYNC8_LEVEL)
 
