@@ -36,7 +36,7 @@ $(2)/stamps/metal_start.hash: $(3).odb $(3).sdc $(3).def $(3).gds $$(METAL_ECO_S
 $(2)/objects/metal_eco_cut.def: $(2)/stamps/metal_start.hash
 	@mkdir -p $(2)/objects $(2)/reports $(2)/logs $(2)/results
 	ECO_START_ODB=$(3).odb ECO_CHANGES=$(2)/objects/metal_eco_changes.txt \
-	ECO_PATCHED_DEF=$(2)/objects/metal_eco_patched.def \
+	ECO_PATCHED_DEF=$(2)/objects/metal_eco_patched.def ECO_PATCHED_ODB=$(2)/objects/metal_eco_patched.odb \
 	    $$(call RUN_PNR_SCRIPT,flow/metal_eco.tcl,$(3).odb,$(2)/logs/metal_eco_edit.log)
 	$$(PYTHON) flow/metal_eco_def.py cut --input $(2)/objects/metal_eco_patched.def \
 	    --changes $(2)/objects/metal_eco_changes.txt --lef $$(FLOW_LEFS) --output $$@.new \
@@ -63,8 +63,9 @@ $(2)/objects/metal_eco_routed.def: $(2)/objects/metal_eco_cut.def
 $(2)/results/6_1_fill.odb: $(2)/objects/metal_eco_routed.def
 	$$(PYTHON) flow/metal_eco_def.py splice --input $(2)/objects/metal_eco_cut.def --routed $$< \
 	    --changes $(2)/objects/metal_eco_changes.txt --lef $$(FLOW_LEFS) \
-	    --output $(2)/objects/metal_eco_spliced.def > $(2)/reports/metal_eco_splice.txt
-	ECO_LEFS="$$(FLOW_LEFS)" ECO_SPLICED_DEF=$(2)/objects/metal_eco_spliced.def \
+	    --output $(2)/objects/metal_eco_spliced.def --tcl $(2)/objects/metal_eco_wires.tcl \
+	    > $(2)/reports/metal_eco_splice.txt
+	ECO_PATCHED_ODB=$(2)/objects/metal_eco_patched.odb ECO_WIRES=$(2)/objects/metal_eco_wires.tcl \
 	ECO_ANTENNA_REPORT=$(2)/reports/metal_eco_antennas.txt ECO_FINAL_ODB=$$@ \
 	    $$(PNR_EXE) -exit -no_splash flow/metal_eco_final.tcl > $(2)/logs/metal_eco_final.log 2>&1 \
 	    || { tail -20 $(2)/logs/metal_eco_final.log; exit 1; }

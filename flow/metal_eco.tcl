@@ -339,5 +339,6 @@ foreach line $cuts {
 }
 close $changes
 
+write_db $::env(ECO_PATCHED_ODB)
 write_def $::env(ECO_PATCHED_DEF)
 puts "metal_eco: [expr {3 + [llength $tie_nets]}] nets changed"

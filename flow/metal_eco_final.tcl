@@ -1,11 +1,49 @@
 # ------------------------------------------------------------------------------
-# metal_eco_final.tcl  Database of the spliced metal-only ECO layout
+# metal_eco_final.tcl  Database of the metal-only ECO layout
 # ------------------------------------------------------------------------------
 
-foreach lef $::env(ECO_LEFS) {
-    read_lef $lef
+# The edited database keeps the released one's order and attributes, and the
+# changed nets take their spliced wiring from the generated script.
+read_db $::env(ECO_PATCHED_ODB)
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+proc eco_wire {name elements} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal_eco_final: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach element $elements {
+        lassign $element kind layer_name x y
+        set layer [$::tech findLayer $layer_name]
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        switch $kind {
+            segment {
+                $encoder addPoint [lindex $element 4] [lindex $element 5]
+            }
+            via {
+                set via [$::tech findVia [lindex $element 4]]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    $encoder addVia [$::block findVia [lindex $element 4]]
+                }
+            }
+            rect {
+                $encoder addRect {*}[lrange $element 4 7]
+            }
+        }
+    }
+    $encoder end
 }
-read_def $::env(ECO_SPLICED_DEF)
+
+source $::env(ECO_WIRES)
 
 # Connections and antennas of the whole layout, before the final report
 check_placement -verbose

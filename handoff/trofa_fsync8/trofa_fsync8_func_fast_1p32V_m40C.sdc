@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 0.759 ns, late 0.840 ns at u_aligner/behind_q[5]$_DFF_PN0_/CLK
-#   pclk      early 0.410 ns, late 0.455 ns at u_regs/threshold[22]$_DFF_PN1_/CLK
+#   pclk      early 0.410 ns, late 0.455 ns at u_regs/drop_count[2][12]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 1.781 ns, late 1.970 ns at u_aligner/rec_rd_ptr_q[6][1]$_DFFE_PN0P_/CLK
-#   pclk      early 0.950 ns, late 1.054 ns at u_regs/pwdata_low_q[4]$_DFF_PN0_/CLK
+#   pclk      early 0.950 ns, late 1.054 ns at u_regs/drop_count[6][11]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

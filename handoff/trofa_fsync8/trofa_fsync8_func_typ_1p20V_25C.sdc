@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 1.132 ns, late 1.254 ns at u_aligner/buffer_q[5][11]$_DFF_PN0_/CLK
-#   pclk      early 0.604 ns, late 0.671 ns at u_regs/slip_count[1][12]$_DFF_PN0_/CLK
+#   pclk      early 0.604 ns, late 0.671 ns at u_regs/drop_count[4][11]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
