@@ -18,7 +18,8 @@ def main():
     parser.add_argument("--design", required=True, help="design description of the release patched")
     parser.add_argument("--old-root", required=True, help="folder of that release's sources")
     parser.add_argument("--root", required=True, help="folder of the patched copy, from the project root")
-    parser.add_argument("--test", action="append", default=[], help="bench test added by the patches")
+    parser.add_argument("--join", action="append", default=[], metavar="RUN:TESTS",
+                        help="tests added by the patches, run after the named run's own test")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -28,11 +29,15 @@ def main():
     design["bench"]["files"] = [relocate(path) for path in design["bench"]["files"]]
     design["bench"]["data"] = [relocate(path) for path in design["bench"]["data"]]
     design["model"] = relocate(design["model"])
-    for test in arguments.test:
-        plusarg = f"+test={test}"
-        if plusarg in design["bench"]["plusargs"]:
-            raise SystemExit(f"design_json: {plusarg} is already in {arguments.design}")
-        design["bench"]["plusargs"].append(plusarg)
+    # The sign-off command takes twelve bench runs at most, so new tests run
+    # in an existing run, one after the other, each from its own power-up.
+    for join in arguments.join:
+        run, tests = join.split(":")
+        entries = [entry for entry in design["bench"]["plusargs"] if entry.split(",")[0] == f"+test={run}"]
+        if len(entries) != 1:
+            raise SystemExit(f"design_json: no single bench run +test={run} in {arguments.design}")
+        index = design["bench"]["plusargs"].index(entries[0])
+        design["bench"]["plusargs"][index] = entries[0] + "," + tests
     design["generated_by"] = f"eco12/design_json.py from {arguments.design}, by make"
 
     for path in design["files"] + design["bench"]["files"] + [design["model"]]:

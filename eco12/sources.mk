@@ -4,13 +4,13 @@
 
 # Release 1.2 is release 1.1's sources with the patches below, and release
 # 2.2 is release 2.1's with the same RTL patch and the bench patch. Both
-# copies get a design description that names the copied files and the
+# copies get a design description that names the copied files and runs the
 # bench tests that the patches add.
 ECO12_DIR       = build/eco12
 ECO12_SRC       = $(ECO12_DIR)/src
 ECO12_DESIGN    = $(ECO12_SRC)/design.json
 ECO12_PATCHES   = $(wildcard eco12/rtl.patch eco12/tb.patch)
-ECO12_TESTS     = reset_handshake reset_idle
+ECO12_TESTS     = reset_apb:reset_handshake,reset_idle
 ECO12_RTL       = $(patsubst $(ECO_SRC)/%,$(ECO12_SRC)/%,$(ECO_RTL))
 
 FSYNC8_22_DIR    = $(FSYNC8_DIR)/eco22
@@ -21,7 +21,7 @@ FSYNC8_22_RTL    = $(patsubst $(FSYNC8_SRC)/%,$(FSYNC8_22_SRC)/%,$(FSYNC8_RTL))
 .PHONY: eco12-sources fsync8-eco22-sources
 
 # $(1) stamp, $(2) base folder, $(3) base description, $(4) copy, $(5) description,
-# $(6) patches, $(7) bench tests added, $(8) scenario files added
+# $(6) patches, $(7) bench tests added to existing runs, $(8) scenario files added
 define patched_copy
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(filter-out FORCE,$^); } | sha256sum > $(1).new
@@ -33,7 +33,7 @@ define patched_copy
 	  done && \
 	  if [ -n "$(8)" ]; then cp $(8) $(4)/tests/cases/ && ( cd $(4) && $(PYTHON) model/make_cases.py > /dev/null ); fi && \
 	  $(PYTHON) eco12/design_json.py --design $(3) --old-root $(2) --root $(4) \
-	      $(addprefix --test ,$(7)) --out $(5) && \
+	      $(addprefix --join ,$(7)) --out $(5) && \
 	  mv $(1).new $(1) && echo "patched copy: $(4)"; \
 	fi
 endef
