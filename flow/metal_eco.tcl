@@ -208,7 +208,9 @@ foreach load $kept {
 # ------------------------------------------------------------------------------
 
 # The qualifier is the register file's reset from the leaf that clears the
-# request, so the holding register stops with the request's clear.
+# request, so the holding register stops with the request's clear. A leaf
+# already at the library's fanout limit of 8 gives the branch to the net
+# that drives its buffer, which switches earlier still.
 set request NULL
 foreach inst [$block getInsts] {
     if {[regexp {^u_regs/cfg_req\$} [plain [$inst getName]]]} {
@@ -218,8 +220,17 @@ foreach inst [$block getInsts] {
 if {$request eq "NULL"} {
     error "metal_eco: no request flop u_regs/cfg_req"
 }
+set fanout_limit 8
 set reset [[$request findITerm RESET_B] getNet]
-puts "metal_eco: reset leaf [$reset getName], driven by [[[driver_of $reset] getInst] getName]"
+while {[llength [$reset getITerms]] - 1 >= $fanout_limit} {
+    set buffer [[driver_of $reset] getInst]
+    if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+        error "metal_eco: the reset net [$reset getName] is full and not driven by a buffer"
+    }
+    puts "metal_eco: reset net [$reset getName] has [expr {[llength [$reset getITerms]] - 1}] loads, taking its buffer's input"
+    set reset [[$buffer findITerm A] getNet]
+}
+puts "metal_eco: reset net [$reset getName], driven by [[[driver_of $reset] getInst] getName]"
 
 # The two-input AND is an a21o with its third input left tied low. The
 # spare of the register-file cluster nearest the pins that it joins is used.

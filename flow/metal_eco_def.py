@@ -259,10 +259,29 @@ def wire_script(name, elements):
     return "\n".join(lines)
 
 
+def branch_elements(name, old_elements, new_elements, vias, cut_pitch):
+    """A branch's elements without those that repeat an old one. The router
+    saw the old wires as another net's, so a via that it put on an old via's
+    place is the same via, and one nearer than the cut pitch is a fault."""
+    kept = [element for element in new_elements if element not in old_elements]
+    old_vias = [element for element in old_elements if element[0] == "via"]
+    for element in kept:
+        if element[0] != "via":
+            continue
+        for other in old_vias:
+            shared = set(vias[element[3]]) & set(vias[other[3]])
+            distance = max(abs(element[2][0] - other[2][0]), abs(element[2][1] - other[2][1]))
+            if len(shared) == 2 and distance < cut_pitch:
+                raise SystemExit(f"metal_eco_def: branch via {element[3]} of {name} at {element[2]} is "
+                                 f"{distance} from the old via {other[3]} at {other[2]}")
+    return kept
+
+
 def command_splice(arguments):
     text = open(arguments.input).read()
     routed_text = open(arguments.routed).read()
     vias = via_layers(arguments.lef, routed_text)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
     _, nets = read_changes(arguments.changes)
     spans = net_statements(text)
     routed_spans = net_statements(routed_text)
@@ -280,6 +299,9 @@ def command_splice(arguments):
             replacements[name] = head + routing_text(new_elements) + " ;"
         else:
             old_elements = parse_routing(routing, name, vias) if routing else []
+            routed_count = len(new_elements)
+            new_elements = branch_elements(name, old_elements, new_elements, vias, round(arguments.cut_pitch * units))
+            report.append(f"{name}: {routed_count - len(new_elements)} routed elements repeat old ones and are dropped")
             replacements[name] = head + routing_text(old_elements + new_elements) + " ;"
         layers = sorted({element[1] if element[0] != "via" else element[3] for element in new_elements})
         report.append(f"{'routed' if name in nets['route'] else 'branched'} {name}: {len(new_elements)} elements on {' '.join(layers)}")
@@ -314,6 +336,8 @@ def main():
     splicing.add_argument("--changes", required=True)
     splicing.add_argument("--lef", nargs="+", required=True)
     splicing.add_argument("--tcl", required=True, help="script that draws the changed nets' wiring")
+    splicing.add_argument("--cut-pitch", type=float, default=0.41,
+                          help="um between the centres of two cuts of one layer, the cut and its spacing")
     splicing.add_argument("--output", required=True)
     arguments = parser.parse_args()
     {"cut": command_cut, "splice": command_splice}[arguments.command](arguments)

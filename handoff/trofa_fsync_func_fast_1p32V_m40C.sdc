@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 0.648 ns, late 0.717 ns at u_aligner/rec_entries_q[3][19]$_DFF_PN0_/CLK
-#   pclk      early 0.367 ns, late 0.407 ns at u_regs/drop_count[1][5]$_DFFE_PN0P_/CLK
+#   pclk      early 0.367 ns, late 0.407 ns at u_regs/cfg_frame_len[11]$_DFFE_PP_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
