@@ -16,7 +16,9 @@ design. Findings E1 to E4 come from the review of the functional change and
 the spare cells of release 1.1, made as an ECO on the release-1.0 layout.
 Findings D1 to D5 come from the review of the eight-carrier level
 ``trofa_fsync8`` of release 2.0, and P1 to P3 from the review of its power
-recovery in release 2.1. The table below gives each failing case,
+recovery in release 2.1. Faults F1 and F2 come from a review of the
+released function of both levels, and M1 to M5 from the review of the plan
+for their fixes (releases 1.2, 2.2, 1.3 and 2.3). The table below gives each failing case,
 its severity, the fix as it now stands in TROFA-FSYNC Specification (or the
 reason for no change), and the test or run that covers it.
 
@@ -539,3 +541,90 @@ reason for no change), and the test or run that covers it.
        fsync8-sim-scan`` through every chain, and ``make
        check-release10-def`` (release 1.0's final DEF unchanged, SHA-256
        915c332b...).
+   * - F1
+     - THRESHOLD0 written from 0x0D0D0D0D to 0x0C0C0C0C, and ``presetn``
+       asserted for three pclk cycles 7 to 11 ns after the request rises:
+       the holding register loads the reset values at the first pclk edge
+       of the reset, since its load is high during reset, and the core's
+       load takes neither the old nor the carried set.
+     - Minor
+     - The holding register's load is qualified by the register file's own
+       reset (``update_start = update_ready & rst_n``), as a metal-only
+       change with one spare gate in release 1.2 and 2.2 (TROFA-FSYNC
+       Specification, section 19).
+     - Bench case ``reset_handshake`` at 56 offsets: 4 and 5 failures on
+       releases 1.1 and 2.1 (run r22), none on releases 1.2 and 2.2, on the
+       RTL and the final netlists (run r24); the sign-off equivalence and
+       frozen checks (run r23)
+   * - F2
+     - Eight carriers, L = 256, skews of 0 to 95 symbols,
+       ``m_axis_tready`` low for 4,096 cycles and then high: the stream
+       idles 3 to 5 cycles between frames while the next frame is stored in
+       every lane, 0.97% of the drain rate (4.88% at L = 64), against one
+       beat per cycle while ready is high.
+     - Major
+     - Open in releases 1.2 and 2.2 (TROFA-FSYNC Interface, section 8). The
+       next release is to be prepared while a frame drains (release 1.3 and
+       2.3).
+     - Bench test ``drain_gaps`` with eight scenarios at each level, failing
+       on releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22)
+   * - M1
+     - A qualifier taken from ``pready``: with ``presetn`` alone for three
+       pclk cycles far from any handshake, the request logic starts a
+       handshake with the old set at the third pclk edge after the release,
+       while ``pready`` still holds the holding register, so the core keeps
+       the old set and nothing is left pending.
+     - Major
+     - The qualifier is the register file's reset itself, from the reset
+       tree that clears the request, and the request and pending logic keep
+       the unqualified term.
+     - Bench case ``reset_idle``, seen to fail on a scratch copy with a
+       ``pready`` qualifier and passing on releases 1.2 and 2.2 (run r22)
+   * - M2
+     - The metal-only procedure of TROFA-FSYNC Integration, section 8,
+       destroyed the changed nets' wires and ran the router, which rips up
+       neighbours on any layer and moves clock trunks (release 1.1's ECO
+       rerouted 1.64 times the nets it touched), so no upper layer could be
+       kept.
+     - Major
+     - The changed nets are routed alone in a scratch session from the DEF,
+       with every other net held as special wiring and the router limited
+       to Metal1 and Metal2, and spliced into the edited database. A net
+       that gains a pin keeps its wires and gets a branch, and a net that
+       loses one loses only the via onto it. The integration notes give
+       the procedure.
+     - The sign-off frozen check with Via2 to TopMetal1 named and 4 nets
+       rerouted for 4 changed at each level, and the masks read from the
+       GDS (Metal1, Via1, Metal2) (run r23)
+   * - M3
+     - Preparing only frame F+1: after a stall past the buffers' capacity
+       every lane cuts a frame and drops the next ones, no lane holds F+1
+       at the end of the drain, and the stream idles 8 to 10 cycles while
+       the candidate moves to the oldest head.
+     - Major
+     - Open with F2. The prepared release is to take each lane's next head,
+       the entry after a CUT record included, and set the candidate as the
+       release-1.1 rules would after the frame ends.
+     - Scenarios ``drain_overrun`` and ``drain_overrun_skew`` of
+       ``drain_gaps``, failing with 8-cycle gaps on releases 1.2 and 2.2
+       (run r22)
+   * - M4
+     - A ``pready`` qualifier that falls later than the reset tree's clear
+       of ``cfg_req`` lets the load pulse across the first pclk edge of the
+       reset, and in ``trofa_fsync8`` the bank gate's latch passes it.
+     - Minor
+     - The qualifier of M1 comes from the reset net ahead of the request's
+       own leaf (release 1.2) or that leaf (release 2.2), so it falls no
+       later than the clear.
+     - ``reset_handshake`` on the RTL and the final netlists of both
+       levels (run r24)
+   * - M5
+     - The plan called release 1.1 the last change that may add cells
+       before tape-out, and justified a metal-only release by chips that had
+       taken release 1.1, while release 1.3 adds cells.
+     - Minor
+     - No release has reached tape-out. Release 1.2 is metal-only because
+       its fix fits the spares, and release 1.3 adds cells, so a chip on
+       the base layers of release 1.1 or 1.2 could not take it on metal
+       masks. The integration notes say so.
+     - TROFA-FSYNC Integration, section 8

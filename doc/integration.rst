@@ -10,18 +10,20 @@ The block is delivered as the hard macro ``trofa_fsync``, built flat with
 six carriers (``NUM_CARRIERS`` = 6) in IHP SG13G2. It uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. clk_core runs at 120 MHz and
 pclk at 50 MHz, and scan_clk drives every flop in scan shift. This is
-release 1.1, an ECO on the routed layout of release 1.0 (TROFA-FSYNC
-Specification, section 16). Its pins, outline and clock tree are those of
-release 1.0. The figures are those of the release-1.1 layout in run r11,
-whose sign-off run ended with SIGNOFF PASS in both modes at every corner.
-Release 2.0 adds the eight-carrier macro ``trofa_fsync8``, which section 10
-describes.
+release 1.2, a metal-only change (section 8) on the routed layout of release
+1.1, which is an ECO on the routed layout of release 1.0 (TROFA-FSYNC
+Specification, sections 16 and 19). Its pins, outline and clock tree are
+those of release 1.0. The figures are those of the release-1.1 layout in
+run r11, whose sign-off run ended with SIGNOFF PASS in both modes at every
+corner, and release 1.2 keeps them unless section 8 says otherwise. The
+eight-carrier macro ``trofa_fsync8``, at release 2.2, is described in
+section 10.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of release 1.0 (run r07), north up. The release-1.1 ECO
-   keeps every cell of it in place. The carrier pins (west) and the
+   Final layout of release 1.0 (run r07), north up. The ECOs of releases
+   1.1 and 1.2 keep every cell of it in place. The carrier pins (west) and the
    stream pins (east) are green, and the APB pins (north) and the clock,
    reset and scan pins (south) are red. The six SRAMs stand in two columns
    of three.
@@ -642,29 +644,65 @@ no scan chain and get no scan clock in mode shift. A change that needs new
 state therefore needs new cells, not a metal-only change.
 
 A metal-only change keeps every cell, fill cell and tie cell in place and
-changes wires and vias only. It is made as follows.
+changes wires and vias only. No release has reached tape-out. Release 1.2
+(and 2.2 of ``trofa_fsync8``) is a metal-only change because its fix fits
+the spares, and it is the first use of the procedure below. Release 1.3
+will add cells, so a chip built on the base layers of release 1.1 or 1.2
+could not take it on metal masks. The router rips up neighbouring wires on
+any layer and moves clock trunks, whatever their wire type, so the changed
+nets are routed in a session of their own. The procedure, scripted in
+``flow/metal_eco.mk`` and run by ``make eco12-layout`` and ``make
+fsync8-eco22-layout``, is given below.
 
 1. Choose spares from the cluster nearest the logic to be changed, and
    keep a buffer spare in reserve for each new wire of more than about
-   300 µm, since every spare has drive strength 1.
-2. Take each used input off its tie net and connect it to its new net.
-   Connect the spare's output to the loads that it is to drive, taking
-   those pins off their old net. A tie cell left with no load stays in
-   place.
-3. Reroute only the changed nets: start an incremental global route,
-   destroy the wires of every net whose pins changed, end the incremental
-   global route and run the detailed router. Antenna faults are mended by
-   layer jumpers, since a diode is a new cell.
-4. Sign off the changed layout with a configuration whose ``[frozen]``
-   table names the release database as its start and keeps
-   ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``,
-   ``placement`` and ``clock_tree``.
+   300 µm, since every spare has drive strength 1. A spare's output drives
+   existing buffering, never many loads.
+2. On the released database, take each used input off its tie net and
+   connect it to its new net, and move the pins that change net. A tie
+   cell left with fewer loads stays in place. Write the DEF.
+3. Cut the old wires. A net that loses pins keeps its wires and loses only
+   the vias onto those pins. A wire that ended on such a via is drawn back
+   by 0.7 µm, where at least 0.72 µm of it stays for the minimum area, so
+   that the pin can be reached again.
+4. Route in a separate session read from that DEF. Every other net is made
+   special, with its wires near the change held as special wires. A net
+   that gains a pin keeps its wires, held on a stand-in net, and the router
+   draws only a branch from the new pin to the net's nearest old pin. A new
+   net is routed whole. The router is limited to Metal1 and Metal2 first,
+   and only if that leaves a violation to Metal3, then Metal4. The route
+   fails on any violation but those between a branched net's old wires,
+   its pins and its branch, which are one net in the layout.
+5. Splice the router's wiring of the changed nets into the cut DEF, read it
+   into a new database, check the antennas (a fault is mended by a layer
+   jumper, since a diode is a new cell) and write the final views and GDS
+   with the flow's final report.
+6. Compare the GDS with the released one layer by layer
+   (``scripts/mask_diff.py``), which gives the masks to be made, and sign
+   off with a configuration whose ``[frozen]`` table names the released
+   database as its start, keeps ``base_layers``, ``placement``,
+   ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and
+   lists every layer above the changed ones. Its count of rerouted nets
+   must equal the nets changed.
+
+Releases 1.2 and 2.2 made the change of TROFA-FSYNC Specification, section
+19, this way, with spare ``spare_registers_20`` of the register-file
+cluster at each level. For the chip, the LEF, the SDC and the insertion
+tables are those of releases 1.1 and 2.1. The Liberty views differ by up
+to 0.04 ns in the pclk minimum period and some pclk-to-output arcs. The
+netlist, the parasitics and the GDS are new, and the GDS differs from
+release 1.1's or 2.1's on the Metal1, Via1 and Metal2 masks alone.
 
 -------------
 9 Open Items
 -------------
 
-The items below stay open for the hand-off of release 1.1.
+The items below stay open for the hand-off of releases 1.2 and 2.2.
+
+- Between frames, after ``m_axis_tready`` has been low, the stream idles 3
+  to 5 cycles while the next frame is stored, and 8 cycles after a stall
+  past the buffers' capacity (TROFA-FSYNC Interface, section 8). Releases
+  1.3 and 2.3 are to remove this.
 
 - The timing models keep nominal delays, with the 5% OCV in their setup and
   hold only (section 7.1).
@@ -682,13 +720,16 @@ Release 2.0 added the hard macro ``trofa_fsync8`` for a receiver that
 bonds all eight carriers, 1,920 Mb/s at 240 Mb/s a carrier. It has the
 function of ``trofa_fsync`` release 1.1 with eight lanes and eight SRAMs on
 a larger outline, and is a layout of its own, not an ECO (TROFA-FSYNC
-Specification, section 17). Release 2.1 keeps that function, its ports,
-outline and pins, and gates the clocks of the register banks that seldom
-load, which lowers its power on the workload from 33.08 to 25.02 mW
-(section 10.5). Both macros can be used in one chip. The figures of this
-section are those of the release-2.1 layout, measured in run r20, ``make
-signoff`` from a clean clone of the release commit. The differences are
-given below.
+Specification, section 17). Release 2.1 keeps that function and its
+ports, and gates the clocks of the register banks that seldom load, which
+lowers its power on the workload from 33.08 to 25.02 mW (section 10.5). Its
+outline follows the smaller netlist, and the west and east pins moved by up
+to 13.9 µm with their edges and order kept (section 10.2). Release 2.2 is
+the metal-only change of section 8 on release 2.1's layout. Both macros can
+be used in one chip. The figures of this section are those of the
+release-2.1 layout, measured in run r20, ``make signoff`` from a clean clone
+of the release commit, and release 2.2 keeps them unless section 8 says
+otherwise. The differences are given below.
 
 .. list-table::
    :header-rows: 1

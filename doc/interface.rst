@@ -619,6 +619,12 @@ discards from the buffers. An event appears in its counter at most five
 pclk cycles after it occurs in the core. A counter stops at 0xFFFF until it
 is cleared.
 
+At frame lengths above about 2,065 symbols a frame has more than 512 words
+and does not fit in a carrier's SRAM, so it can only be stored while it is
+being sent. A carrier that locks one frame ahead of the others at start-up
+fills its SRAM with that frame before the frame can be released, cuts it
+and counts one drop. This is a drop as defined above, not a fault.
+
 4.5 Configuration Updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -693,7 +699,11 @@ The first beat after the reset is the first beat of a frame, with
 When ``presetn`` asserts during an APB transfer that has not completed,
 the transfer has no effect. A configuration handshake cut by ``presetn``
 leaves the core with either its previous configuration or the whole set
-that the handshake carried, never a mix, and the reset values follow.
+that the handshake carried, never a mix, and the reset values follow once
+the handshake after the release has ended (TROFA-FSYNC Specification,
+section 8, gives each phase). Releases 1.1 and 2.1 break this rule: a
+``presetn`` that starts while the core loads can hand it a mix of the
+carried set and the reset values (section 8).
 
 An APB access may start in the first cycle after either reset. After
 ``rst_n`` it completes with no wait state and sees the values above. After
@@ -850,3 +860,44 @@ is given below, or the order is stated to be free.
    * - The final round of a frame
      - Every beat of the round has the same partial keep (low r bits), not
        only the last beat
+
+-------------------
+8 Known Limitations
+-------------------
+
+Releases 1.2 and 2.2 break the rule of section 3.2 between frames. After
+``m_axis_tready`` has been low and frames are stored, the stream idles for
+3 to 5 cycles between a frame's last beat and the next frame's first beat,
+while the next frame is stored in every lane, because the aligner decides
+the next release only after the drained frame has ended. The loss is given
+below for skews of 0 to 95 symbols and ``m_axis_tready`` low for 4,096
+cycles (TROFA-FSYNC run r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carriers
+     - L
+     - Idle cycles between frames
+     - Drain rate lost
+   * - 8
+     - 256
+     - 3 to 5
+     - 0.97%
+   * - 8
+     - 64
+     - 3 to 5
+     - 4.88%
+   * - 6
+     - 256
+     - 3 to 5
+     - 1.28%
+   * - 6
+     - 64
+     - 3 to 5
+     - 6.38%
+
+After a stall past the buffers' capacity, when every lane has cut a frame
+and dropped the next ones, the first boundary idles 8 cycles. With
+``m_axis_tready`` held high the drain is idle about half of the time at full
+rate and the gaps cost nothing. Release 1.3 and 2.3 will remove them.

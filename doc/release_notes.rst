@@ -6,18 +6,75 @@
 TROFA-FSYNC Release Notes
 =============================
 
+-----------------------
+1 Releases 1.2 and 2.2
+-----------------------
+
+Releases 1.2 of ``trofa_fsync`` and 2.2 of ``trofa_fsync8`` fix fault F1
+of TROFA-FSYNC Design Review, section 7: a ``presetn`` that cut a
+configuration handshake could hand the core a mix of the carried set and
+the reset values. The holding register now loads only while the register
+file is out of reset. Each level takes the change as a metal-only ECO on
+its released routed database, with one spare gate and new wires on Metal1,
+Via1 and Metal2. Every cell, the clock tree, the ports, the pins, the
+outline and every layer from Via2 up are those of releases 1.1 and 2.1, and
+every target of those releases stays. Release 1.1 is rebuilt from its
+release commit, 2f8acf5, and release 2.1 from 68fd987, and ``make
+eco-layout`` and ``make fsync8-layout`` still build both at this release,
+as the start of its ECO.
+
+1.1 Changes
+~~~~~~~~~~~
+
+- ``fsync_regs`` loads its holding register on ``update_start =
+  update_ready & rst_n``, where ``update_ready`` is release 1.1's term,
+  which still drives the request and the pending update
+  (``eco12/rtl.patch``, one patch for both levels). TROFA-FSYNC
+  Specification, sections 8 and 19, gives what the core holds after a reset
+  in each phase of a handshake.
+- The spare ``sg13g2_a21o_1`` ``spare_registers_20`` of each level's
+  register-file cluster is the AND. Four nets change at each level, and the
+  sign-off command counts four nets rerouted. The masks to be made are
+  Metal1, Via1 and Metal2 (run r23).
+- The metal-only procedure of TROFA-FSYNC Integration, section 8, is new:
+  the changed nets are routed alone in a scratch session with every other
+  net held, and spliced into the edited database (``flow/metal_eco.mk``).
+- The bench has two more cases, ``reset_handshake`` and ``reset_idle``,
+  which run in the ``reset_apb`` run. The first fails on releases 1.1 and
+  2.1 (run r22).
+- The hand-off LEF, SDC and insertion tables are those of releases 1.1 and
+  2.1, but for a comment that names one of several pins of equal latency.
+  In the Liberty views the pclk minimum period and some pclk-to-output arcs
+  grew by up to 0.04 ns, since the new wires load the register file's
+  logic, and the netlists, parasitics and GDS follow the new wiring. No release has
+  reached tape-out, but a chip built on the base layers of release 1.1 or
+  2.1 could take release 1.2 or 2.2 on three new masks.
+
+1.2 Known Limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+- Fault F2 of the design review stays open: after a stall the stream idles
+  3 to 5 cycles between frames while the next frame is stored, about 1% of
+  the drain rate at L = 256 and 5% at L = 64, and 8 cycles after a stall
+  past the buffers' capacity (TROFA-FSYNC Interface, section 8, run r22).
+  Releases 1.3 and 2.3 are to remove it.
+- The limitations of releases 1.1 and 2.1 stand, the mutant bar of
+  ``trofa_fsync8`` among them (section 2.2).
+
 -------------
-1 Release 2.1
+2 Release 2.1
 -------------
 
 Release 2.1 lowers the power of ``trofa_fsync8`` on the workload, every
 carrier at full rate, from 33.08 mW to 25.02 mW at the typical corner, by
 gating the clocks of the register banks that seldom load. The function, the
-ports, the outline, the pins and every target of release 2.0 stay.
+ports and every target of release 2.0 stay. The outline follows the smaller
+netlist, and the pins of the west and east edges moved by up to 13.9 µm
+with their edges and order kept (section 2.2).
 ``trofa_fsync`` stays at release 1.1, and release 2.0 is rebuilt from its
 release commit, 148c98a.
 
-1.1 Changes
+2.1 Changes
 ~~~~~~~~~~~
 
 - 538 bank clock gates (``fsync_icg``, ``sg13g2_slgcp_1``) on 3,832 flops
@@ -62,7 +119,7 @@ release commit, 148c98a.
      - 33.08
      - 25.02
 
-1.2 Known Limitations
+2.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r20.
@@ -85,7 +142,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r20.
   hold only, as in release 2.0.
 
 -------------
-2 Release 2.0
+3 Release 2.0
 -------------
 
 Release 2.0 adds a second hard macro, ``trofa_fsync8``, for a receiver that
@@ -95,7 +152,7 @@ function of release 1.1 with eight carriers, eight
 ``trofa_fsync`` stays at release 1.1, and its release-1.0 database is
 still rebuilt bit for bit.
 
-2.1 Changes
+3.1 Changes
 ~~~~~~~~~~~
 
 - The level ``trofa_fsync8`` (TROFA-FSYNC Specification, section 17). Its
@@ -119,7 +176,7 @@ still rebuilt bit for bit.
   ``trofa_fsync8`` as the top cell of every view (TROFA-FSYNC Integration,
   section 10).
 
-2.2 Known Limitations
+3.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r14.
@@ -144,7 +201,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r14.
   hold only, as in release 1.1.
 
 -------------
-3 Release 1.1
+4 Release 1.1
 -------------
 
 Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
@@ -156,7 +213,7 @@ signoff`` from a clean clone of commit 2f8acf5, which ended SIGNOFF PASS
 with every own check of the project passing. The record of run r11 gives
 the checksums of the GDS, the netlists and the SPEF files.
 
-3.1 Changes
+4.1 Changes
 ~~~~~~~~~~~
 
 - The frame numbers stored in each buffer now stay within 127 of the frame
@@ -176,7 +233,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   release-1.0 files with the patches of ``eco/``, built by
   ``make eco-sources``.
 
-3.2 Known Limitations
+4.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - With the new rule a buffer that still has room may drop a frame while
@@ -192,7 +249,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   ``func``.
 
 -------------
-4 Release 1.0
+5 Release 1.0
 -------------
 
 Release 1.0 is the first hand-off of ``trofa_fsync`` to chip integration:
@@ -202,7 +259,7 @@ IHP SG13G2 at 120 MHz. It is signed off in modes ``func`` and ``shift`` at
 the slow, typical and fast corners by run r07 at commit 5df8127, which ended SIGNOFF PASS with every own check
 of the project passing.
 
-4.1 Contents
+5.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the items below. The large views are rebuilt by
@@ -230,7 +287,7 @@ run r07.
    * - Specification and interface
      - TROFA-FSYNC Specification, TROFA-FSYNC Interface
 
-4.2 Changes Since the Seven-Carrier Layout
+5.2 Changes Since the Seven-Carrier Layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carrier count is 6, set by the completed carrier-count trial (run
@@ -242,7 +299,7 @@ port buffers stand at their pins, and an ECO stage runs on the routed
 layout. The bench checks the clk_core edge of the first bonded beat that
 the divided clocks' phase sets, and passes from random start states.
 
-4.3 Known Limitations
+5.3 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below are not met in full or were not checked. None of them is

@@ -963,7 +963,33 @@ clk_core, and the acknowledge is a clk_core register, synchronized back.
 The holding register is stable from the rise of the request to the rise of
 the acknowledge, and the register file raises a request only while the
 synchronized acknowledge is low. The holding register is not cleared by
-``presetn``, so a reset in mid-handshake cannot change it under the core.
+``presetn``, and from release 1.2 on it loads only while the register
+file's own reset (``rst_n`` of ``fsync_regs``, the synchronized
+``presetn``) is high, so a reset in mid-handshake cannot change it under the
+core. A reset sets the pending update and clears the request and the
+synchronized acknowledge, which in releases 1.1 and 2.1 let the holding
+register load the reset values at every pclk edge of the reset (section
+19.1). After the release the request, the pending update and the holding
+register act as before, so the first handshake after the reset carries the
+reset values. What the core holds after a reset in each phase of a
+handshake is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``presetn`` asserted
+     - Core configuration after the reset
+     - Then
+   * - With no handshake in flight
+     - Its previous set
+     - The reset values, by the handshake that follows the release
+   * - After the request rises, before the core takes it
+     - Its previous set
+     - The reset values, as above
+   * - After the core takes the request, until its acknowledge falls
+     - The whole set that the handshake carried
+     - The reset values, as above
 A write during an update leaves one more update pending, which carries the
 newest values. The shadow raises ``config_busy`` within one clk_core cycle of
 its acknowledge while it holds a new L, so the register file's update flag
@@ -3286,3 +3312,136 @@ other logic lost the hold multiplexers. The 538 gates and their buffers
 cost 0.79 mW and part of the tree's 8.21 mW, and the tree above them drives
 one gate where it drove eight flops. The flywheels, the packers and the
 registers that sample on every edge keep 12.16 mW of flop power.
+
+-----------------------------------------------------------
+19 Releases 1.2 and 2.2: Configuration Hand-Over in Reset
+-----------------------------------------------------------
+
+Releases 1.2 of ``trofa_fsync`` and 2.2 of ``trofa_fsync8`` change one
+gate's worth of logic in the register file, with spare gates and new wires
+only, on the routed databases of releases 1.1 and 2.1.
+
+19.1 Fault and Fix
+~~~~~~~~~~~~~~~~~~
+
+In releases 1.1 and 2.1 the holding register loads on ``update_start =
+update_pending & ~cfg_req & ~ack_sync``. The register file's reset sets
+``update_pending`` and clears ``cfg_req`` and ``ack_sync``, so the load is
+high for as long as the reset lasts and the holding register, which has no
+reset, takes the reset values at every pclk edge of it. When ``presetn``
+asserts after the core's synchronizer has seen the request but before the
+core's load edge, the core loads a mix of the carried set and the reset
+values. The bench case ``reset_handshake`` sees this at 4 of its 56
+offsets on release 1.1 and 5 on release 2.1, from 8.25 to 18.25 ns after
+the request rises (run r22).
+
+The fix qualifies the holding register's load with the register file's own
+reset. The request and the pending update keep the unqualified term, now
+``update_ready``, and ``update_start = update_ready & rst_n`` loads the
+holding register only. Both come from one patch of ``fsync_regs``
+(``eco12/rtl.patch``), applied to release 1.1's and release 2.1's sources.
+A qualifier taken from ``pready`` would not serve: ``pready`` rises at the
+third pclk edge after the release, after the unqualified request logic has
+started a handshake with the old set, and it may fall after the reset
+tree's clear of ``cfg_req``. Section 8 gives what the core holds for a
+reset in each phase of a handshake.
+
+19.2 Netlists
+~~~~~~~~~~~~~
+
+In both released netlists the load enable is a net of its own. The table
+below gives its driver and loads, found by ``flow/metal_eco.tcl`` as the
+logic net nearest the holding flops that reaches every one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``trofa_fsync`` release 1.1
+     - ``trofa_fsync8`` release 2.1
+   * - Holding flops
+     - 48
+     - 60, behind 8 bank gates
+   * - Enable driver
+     - ``sg13g2_and3_1`` ``u_regs/_2460_``
+     - ``sg13g2_nor3_1`` ``u_regs/_2145_``
+   * - Loads of the holding register
+     - The inverter ``u_regs/_2463_``, ahead of a tree of 96 pins
+     - Two bank gates directly and six through ``rebuffer2299``
+   * - Other loads
+     - None
+     - The ``cfg_req`` logic (``u_regs/_2147_``, an ``o21ai``)
+   * - Reset net taken
+     - ``net6468``, which drives the buffer of ``cfg_req``'s leaf
+     - ``net7827``, the leaf of ``cfg_req``
+
+The leaf that clears ``cfg_req`` in release 1.1 already drives 8 pins, the
+library's fanout limit, so the branch takes the net that drives that leaf's
+buffer, which switches before the leaf does. In release 2.1 the leaf of
+``cfg_req`` has room. Either way the qualifier falls no later than the
+clear of ``cfg_req``, from which the unqualified load rises through a flop
+and a gate.
+
+19.3 Metal-Only Change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two-input AND is the spare ``sg13g2_a21o_1`` ``spare_registers_20`` of
+the register-file cluster, with ``B1`` left on its tie net. Its output
+takes over the enable net and its wires, so it drives the holding register
+through the existing inverter or bank gates and buffer. The enable's old
+driver, and in ``trofa_fsync8`` the ``cfg_req`` logic, move to a new net,
+``eco_update_ready``, with the spare's ``A1``, and ``A2`` takes a branch of
+the reset net. No cell is added, moved, resized or removed, and fill and
+tie cells stay. The changes are given below (run r23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 2.2
+   * - Spare used, place
+     - ``spare_registers_20`` at (1706.88, 1247.40) µm
+     - ``spare_registers_20`` at (1751.52, 1496.88) µm
+   * - Nets changed
+     - 4: ``u_regs/_1152_``, ``net6468``, ``spare_registers_tie_net_75``,
+       ``eco_update_ready`` (new)
+     - 4: ``u_regs/_0866_``, ``net7827``, ``spare_registers_tie_net_95``,
+       ``eco_update_ready`` (new)
+   * - Nets rerouted (sign-off frozen check)
+     - 4
+     - 4
+   * - Old wiring removed
+     - Three ``Via1`` onto the pins that left
+     - Four ``Via1``, and two ``Metal2`` stubs drawn back by 0.7 µm
+   * - New wiring
+     - Branches of 143.7 and 115.9 µm to the nearest old pins and the new
+       net, on Metal1, Via1 and Metal2
+     - Branches of 179.7 and 241.3 µm and the new net, on the same layers
+   * - Layers and masks changed
+     - Metal1, Via1, Metal2
+     - Metal1, Via1, Metal2
+   * - Layers unchanged
+     - Via2 to TopMetal1 (TopMetal2 is unused)
+     - Via2 to TopMetal1
+
+The masks are read from the GDS against the released one, layer by layer,
+by ``scripts/mask_diff.py``. The scratch routing session of TROFA-FSYNC
+Integration, section 8, holds every other net, and its route on Metal1 and
+Metal2 was clean on each level, so no higher layer was tried. The new path
+runs from the reset net through the spare to the holding register in the
+pclk domain, at 50 MHz. In release 1.2 it has 14.1 ns of setup slack and
+1.6 ns of hold slack at the slow corner.
+
+19.4 Checks
+~~~~~~~~~~~
+
+The equivalence checks of the sign-off command prove the final netlists
+equal to the synthesized patched RTL and to the patched RTL itself. Its
+frozen check keeps the base layers, placement, clock tree, ports, pins,
+pin order, outline and the layers from Via2 up of each released database.
+The bench's ``reset_handshake`` and ``reset_idle`` run on the RTL and the
+final netlists of both levels, inside the ``reset_apb`` run, since the
+command takes twelve runs at most.

@@ -22,3 +22,7 @@ r19,2026-12-26,46a1de7,8,whole sign-off of the gated layout (mutants 25 of 30),0
 r20,2026-12-26,68fd987,6,sign-off of release 1.1 in the release-2.1 run,0.538,0.000,0.044,0,0,629138,33413,r20_release21.rst
 r20,2026-12-26,68fd987,8,release 2.1 sign-off of trofa_fsync8 (SIGNOFF OPEN on mutants),0.595,0.000,0.059,0,0,785833,37144,r20_release21.rst
 r21,2026-12-26,925ea2b,8,mutant proofs of the gated trofa_fsync8 (outside CI),,,,,,,,r21_fsync8_mutant_proofs_21.rst
+r22,2026-12-26,342bcf8,6,bench cases of F1 and F2 on the RTL of releases 1.1 and 1.2,,,,,,,,r22_reset_handover_tests.rst
+r22,2026-12-26,342bcf8,8,bench cases of F1 and F2 on the RTL of releases 2.1 and 2.2,,,,,,,,r22_reset_handover_tests.rst
+r23,2026-12-26,342bcf8,6,metal-only ECO of release 1.2 and its sign-off in the working tree (only the record open),0.538,0.000,0.044,0,0,629140,33413,r23_metal_only_eco.rst
+r23,2026-12-26,342bcf8,8,metal-only ECO of release 2.2 and its timing and layout sign-off in the working tree,0.595,0.000,0.059,0,0,785830,37144,r23_metal_only_eco.rst
