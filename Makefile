@@ -37,6 +37,7 @@ include fsync8/layout_checks.mk
 include fsync8/checks.mk
 include eco12/sources.mk
 include eco13/sources.mk
+include eco13/layout.mk
 include flow/metal_eco.mk
 include eco12/checks.mk
 
