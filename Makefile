@@ -38,6 +38,7 @@ include fsync8/checks.mk
 include eco12/sources.mk
 include eco13/sources.mk
 include eco13/layout.mk
+include eco13/layout23.mk
 include flow/metal_eco.mk
 include eco12/checks.mk
 

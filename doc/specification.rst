@@ -990,6 +990,7 @@ handshake is given below.
    * - After the core takes the request, until its acknowledge falls
      - The whole set that the handshake carried
      - The reset values, as above
+
 A write during an update leaves one more update pending, which carries the
 newest values. The shadow raises ``config_busy`` within one clk_core cycle of
 its acknowledge while it holds a new L, so the register file's update flag
