@@ -26,3 +26,7 @@ r22,2026-12-26,342bcf8,6,bench cases of F1 and F2 on the RTL of releases 1.1 and
 r22,2026-12-26,342bcf8,8,bench cases of F1 and F2 on the RTL of releases 2.1 and 2.2,,,,,,,,r22_reset_handover_tests.rst
 r23,2026-12-26,342bcf8,6,metal-only ECO of release 1.2 and its sign-off in the working tree (only the record open),0.538,0.000,0.044,0,0,629140,33413,r23_metal_only_eco.rst
 r23,2026-12-26,342bcf8,8,metal-only ECO of release 2.2 and its timing and layout sign-off in the working tree,0.595,0.000,0.059,0,0,785830,37144,r23_metal_only_eco.rst
+r24,2026-12-27,428af86,6,release 1.2 sign-off (SIGNOFF PASS),0.538,0.000,0.044,0,0,629138,33413,r24_release12_22.rst
+r24,2026-12-27,428af86,8,release 2.2 sign-off (SIGNOFF OPEN on mutants),0.595,0.000,0.059,0,0,785833,37144,r24_release12_22.rst
+r25,2026-12-27,e618bb8,6,trial of release 1.3 as an ECO on release 1.2 (logic timing and function groups),0.453,0.000,0.045,0,,654013,,r25_release13_trial.rst
+r26,2026-12-27,d2d5dac,8,trial of release 2.3 in release 2.2's floorplan (logic timing and function groups),0.571,0.000,0.050,0,0,,,r26_release23_trial.rst

@@ -33,6 +33,23 @@ trofa_fsync-eco,synth_cells,27119
 trofa_fsync-eco,throughput_per_carrier_mbps,240
 trofa_fsync-eco,timed_endpoints,32826
 trofa_fsync-eco,wire_length_um,2.57366e+06
+trofa_fsync-eco12,bench_carriers,6
+trofa_fsync-eco12,bench_latency_cycles,21
+trofa_fsync-eco12,bench_throughput_mbps,1440
+trofa_fsync-eco12,cell_area_um2,629138
+trofa_fsync-eco12,core_area_um2,2.77734e+06
+trofa_fsync-eco12,die_area_um2,2.83594e+06
+trofa_fsync-eco12,excepted_endpoints,188
+trofa_fsync-eco12,exceptions,10
+trofa_fsync-eco12,hold_slack_ns,0.043842
+trofa_fsync-eco12,max_delays_ns,12.3333
+trofa_fsync-eco12,period_ns,8.3333
+trofa_fsync-eco12,power_mw,25.6323
+trofa_fsync-eco12,setup_slack_ns,0.537919
+trofa_fsync-eco12,synth_cells,27142
+trofa_fsync-eco12,throughput_per_carrier_mbps,240
+trofa_fsync-eco12,timed_endpoints,32826
+trofa_fsync-eco12,wire_length_um,2.5741e+06
 trofa_fsync8,bench_carriers,8
 trofa_fsync8,bench_latency_cycles,21
 trofa_fsync8,bench_throughput_mbps,1920
@@ -50,3 +67,20 @@ trofa_fsync8,synth_cells,29252
 trofa_fsync8,throughput_per_carrier_mbps,240
 trofa_fsync8,timed_endpoints,43734
 trofa_fsync8,wire_length_um,3.13612e+06
+trofa_fsync8-eco22,bench_carriers,8
+trofa_fsync8-eco22,bench_latency_cycles,21
+trofa_fsync8-eco22,bench_throughput_mbps,1920
+trofa_fsync8-eco22,cell_area_um2,785833
+trofa_fsync8-eco22,core_area_um2,3.60273e+06
+trofa_fsync8-eco22,die_area_um2,3.66942e+06
+trofa_fsync8-eco22,excepted_endpoints,224
+trofa_fsync8-eco22,exceptions,10
+trofa_fsync8-eco22,hold_slack_ns,0.058837
+trofa_fsync8-eco22,max_delays_ns,12.3333
+trofa_fsync8-eco22,period_ns,8.3333
+trofa_fsync8-eco22,power_mw,25.0227
+trofa_fsync8-eco22,setup_slack_ns,0.594794
+trofa_fsync8-eco22,synth_cells,29432
+trofa_fsync8-eco22,throughput_per_carrier_mbps,240
+trofa_fsync8-eco22,timed_endpoints,43734
+trofa_fsync8-eco22,wire_length_um,3.13684e+06
