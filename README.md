@@ -87,7 +87,7 @@ levels' hand-off views and ran every own check of both levels, in
 106 minutes. It ended SIGNOFF PASS for `trofa_fsync-eco12` (30
 passed), SIGNOFF OPEN for `trofa_fsync8-eco22` (29 passed, open: mutants), and `make signoff: FAIL in fsync8-signoff` for
 that one open row. CI passed in a fresh clone of 428af86 with an empty HOME
-in 14 minutes. The commits after 428af86 add run records, this README and
+in 14 minutes, and again at f105c4c in 24 minutes on a busier machine. The commits after 428af86 add run records, this README and
 the patches and layout steps of releases 1.3 and 2.3, which are in
 development and run neither in `make signoff` nor in CI.
 
