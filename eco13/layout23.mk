@@ -62,28 +62,13 @@ fsync8-eco23-floorplan-match-selftest:
 # Own checks on the layout
 # ------------------------------------------------------------------------------
 
-# The level's layout checks run with release 2.3's layout, parasitics,
-# netlist and report folders in place of release 2.2's. Its views stay in
-# the build folder, so that no rule here can replace the committed views of
-# release 2.2.
-FSYNC8_23_CHECK = $(FSYNC8_CHECK) HANDOFF_TARGET=fsync8-eco23-handoff HANDOFF_DIR=$(FSYNC8_23_DIR)/handoff \
-    HANDOFF_COMMITTED=$(FSYNC8_23_DIR)/handoff/views \
-    HANDOFF_LAYOUT_DIR=$(FSYNC8_23_RESULTS) HANDOFF_CLOCK_DIR=$(FSYNC8_23_CHECKS) \
-    CHECKS_DIR=$(FSYNC8_23_CHECKS) LAYOUT_RESULTS=$(FSYNC8_23_RESULTS)
-
-.PHONY: fsync8-eco23-parasitics $(addprefix fsync8-eco23-,$(FSYNC8_LAYOUT_CHECKS))
-
-fsync8-eco23-parasitics:
-	$(FSYNC8_23_CHECK) parasitics
-
-$(addprefix fsync8-eco23-,$(FSYNC8_LAYOUT_CHECKS)): fsync8-eco23-%:
-	$(FSYNC8_23_CHECK) $*
-
-# Every check runs, and the target fails at the end if any did. Release
-# 2.3 starts above the utilization that the floorplan check allows, since it
-# keeps release 2.2's core with a larger aligner.
+# Release 2.3 is the level's hand-off release, so the level's layout checks
+# and hand-off views (fsync8/layout_checks.mk, fsync8/handoff.mk) read its
+# layout. Every check runs, and the target fails at the end if any did.
+# Release 2.3 starts above the utilization that the floorplan check allows,
+# since it keeps release 2.2's core with a larger aligner.
 FSYNC8_23_CHECK_STEPS = fsync8-eco23-floorplan-match fsync8-eco23-floorplan-match-selftest \
-                        $(addprefix fsync8-eco23-,$(FSYNC8_LAYOUT_CHECKS))
+                        $(addprefix fsync8-,$(FSYNC8_LAYOUT_CHECKS))
 
 .PHONY: fsync8-eco23-checks
 
@@ -95,17 +80,3 @@ fsync8-eco23-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "fsync8-eco23-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "fsync8-eco23-checks: PASS"
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# The views of release 2.3 are built in its own folder, and the copy in its
-# views folder is what its sign-off configuration holds a new build to.
-.PHONY: fsync8-eco23-handoff fsync8-eco23-handoff-views
-
-fsync8-eco23-handoff:
-	$(FSYNC8_23_CHECK) handoff check-handoff-cells
-
-fsync8-eco23-handoff-views:
-	$(FSYNC8_23_CHECK) handoff-views

@@ -27,22 +27,40 @@ lappend tree_nets [get_full_name [driven_net [get_pins u_clkrst/u_pclk_mux/u_cel
 # through a buffer beside it, since the flops of one gate stand where their
 # data logic is, up to a few hundred micrometres apart. The builder counts
 # the time behind gate and buffer when it balances the trees above them.
+# A bank whose flops span more than 650 um (half-perimeter of their bounding
+# box) gets sg13g2_buf_8, because sg13g2_buf_4 over 971 um of such a bank
+# gave 172 ps of clock slew at the typical corner, above the 150 ps limit.
+set wide_bank_span 650
 set bank_gates 0
+set wide_banks 0
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     if {[string match u_clkrst/* [get_full_name $cell]]} continue
     set net   [driven_net [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]
     set sinks [get_pins -of_objects $net -filter "direction == input"]
     set x 0.0
     set y 0.0
+    set sink_xs {}
+    set sink_ys {}
     foreach sink $sinks {
         lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] sink_x sink_y
         set x [expr {$x + $sink_x}]
         set y [expr {$y + $sink_y}]
+        lappend sink_xs $sink_x
+        lappend sink_ys $sink_y
     }
     set count  [llength $sinks]
     set centre [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
     [sta::sta_to_db_inst $cell] setLocation {*}$centre
-    insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 \
+
+    set span [ord::dbu_to_microns [expr {
+        [tcl::mathfunc::max {*}$sink_xs] - [tcl::mathfunc::min {*}$sink_xs] +
+        [tcl::mathfunc::max {*}$sink_ys] - [tcl::mathfunc::min {*}$sink_ys]}]]
+    set bank_buffer sg13g2_buf_4
+    if {$span > $wide_bank_span} {
+        set bank_buffer sg13g2_buf_8
+        incr wide_banks
+    }
+    insert_buffer -net [get_full_name $net] -buffer_cell $bank_buffer \
         -location [lmap value $centre {ord::dbu_to_microns $value}] \
         -buffer_name clock_bank_buffer -net_name clock_bank
     incr bank_gates
@@ -59,4 +77,4 @@ if {[info exists ::env(CTS_TOOL_ARGS)]} {
 }
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 8 \
     -root_buf sg13g2_buf_16 {*}$tool_args]
-puts "cts_setup: trees on [join $tree_nets {, }], $bank_gates bank gates buffered"
+puts "cts_setup: trees on [join $tree_nets {, }], $bank_gates bank gates buffered, $wide_banks with sg13g2_buf_8"

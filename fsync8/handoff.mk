@@ -2,16 +2,29 @@
 # handoff.mk  Hand-off views of the eight-carrier level
 # ------------------------------------------------------------------------------
 
-# The views of trofa_fsync8 come from release 2.2's metal-only ECO layout by
-# the rules of flow/handoff.mk, run in a second make with the level's name
+# The views of trofa_fsync8 come from release 2.3's layout (eco13/layout23.mk)
+# by the rules of flow/handoff.mk, run in a second make with the level's name
 # and folders. Its small views are committed in their own folder beside
 # trofa_fsync's.
-FSYNC8_HANDOFF_DIR = $(FSYNC8_DIR)/handoff
-FSYNC8_CHECKS_DIR  = $(FSYNC8_22_DIR)/checks
+FSYNC8_HANDOFF_DIR    ?= $(FSYNC8_DIR)/handoff
+FSYNC8_COMMITTED      ?= handoff/trofa_fsync8
+FSYNC8_HANDOFF_LAYOUT ?= $(FSYNC8_23_RESULTS)
+FSYNC8_CHECKS_DIR     ?= $(FSYNC8_23_CHECKS)
 
 FSYNC8_LEVEL = HANDOFF_DESIGN=trofa_fsync8 HANDOFF_TARGET=fsync8-handoff \
-    HANDOFF_DIR=$(FSYNC8_HANDOFF_DIR) HANDOFF_COMMITTED=handoff/trofa_fsync8 \
-    HANDOFF_LAYOUT_DIR=$(FSYNC8_22_DIR)/results HANDOFF_STEM=6_final HANDOFF_CLOCK_DIR=$(FSYNC8_CHECKS_DIR)
+    HANDOFF_DIR=$(FSYNC8_HANDOFF_DIR) HANDOFF_COMMITTED=$(FSYNC8_COMMITTED) \
+    HANDOFF_LAYOUT_DIR=$(FSYNC8_HANDOFF_LAYOUT) HANDOFF_STEM=6_final HANDOFF_CLOCK_DIR=$(FSYNC8_CHECKS_DIR)
+
+# Release 2.2's own checks keep its metal-only layout on release 2.1's
+# floorplan. Its views are built in a folder of their own, so that they
+# replace neither the hand-off views nor their committed copy.
+FSYNC8_22_HANDOFF_TARGETS = fsync8-eco22-checks
+
+$(FSYNC8_22_HANDOFF_TARGETS): export FSYNC8_HANDOFF_LAYOUT = $(FSYNC8_22_DIR)/results
+$(FSYNC8_22_HANDOFF_TARGETS): export FSYNC8_LAYOUT_RESULTS = $(FSYNC8_RESULTS)
+$(FSYNC8_22_HANDOFF_TARGETS): export FSYNC8_CHECKS_DIR     = $(FSYNC8_22_DIR)/checks
+$(FSYNC8_22_HANDOFF_TARGETS): export FSYNC8_HANDOFF_DIR    = $(FSYNC8_22_DIR)/handoff
+$(FSYNC8_22_HANDOFF_TARGETS): export FSYNC8_COMMITTED      = $(FSYNC8_22_DIR)/handoff/views
 
 FSYNC8_HANDOFF = $(MAKE) --no-print-directory $(FSYNC8_LEVEL)
 

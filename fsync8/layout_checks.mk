@@ -5,8 +5,11 @@
 # The checks of scripts/checks.mk, tools/checks.mk and flow/handoff.mk run in
 # a second make with the level's hand-off settings (fsync8/handoff.mk), so
 # they read its final layout and hand-off parasitics and write their reports
-# beside its insertion table's clock reports.
-FSYNC8_CHECK = $(FSYNC8_HANDOFF) CHECKS_DIR=$(FSYNC8_CHECKS_DIR) LAYOUT_RESULTS=$(FSYNC8_RESULTS) \
+# beside its insertion table's clock reports. The floorplan and synthesized
+# netlist are those of the same layout.
+FSYNC8_LAYOUT_RESULTS ?= $(FSYNC8_23_RESULTS)
+
+FSYNC8_CHECK = $(FSYNC8_HANDOFF) CHECKS_DIR=$(FSYNC8_CHECKS_DIR) LAYOUT_RESULTS=$(FSYNC8_LAYOUT_RESULTS) \
     FLOORPLAN_CONFIG=flow/fsync8/config.mk CHECKS_TOP=trofa_fsync8 CHECKS_CARRIERS=8 \
     CHANNEL_SRAMS=8 CHANNEL_ROWS=4 SPARE_LIMIT=450
 

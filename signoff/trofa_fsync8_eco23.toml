@@ -138,27 +138,25 @@ reason = "holding register, stable from request to acknowledge; loaded under the
 # ------------------------------------------------------------------------------
 # Hand-off views, committed and rebuilt
 # ------------------------------------------------------------------------------
-# Release 2.3's views are built apart from release 2.2's committed ones, and
-# make fsync8-eco23-handoff-views keeps the copy that a new build is held to.
 [[rebuilt]]
-committed = "build/fsync8/eco23/handoff/views/trofa_fsync8.lef"
-built     = "build/fsync8/eco23/handoff/trofa_fsync8.lef"
+committed = "handoff/trofa_fsync8/trofa_fsync8.lef"
+built     = "build/fsync8/handoff/trofa_fsync8.lef"
 
 [[rebuilt]]
-committed = "build/fsync8/eco23/handoff/views/trofa_fsync8_func_*.lib"
-built     = "build/fsync8/eco23/handoff/trofa_fsync8_func_*.lib"
+committed = "handoff/trofa_fsync8/trofa_fsync8_func_*.lib"
+built     = "build/fsync8/handoff/trofa_fsync8_func_*.lib"
 
 [[rebuilt]]
-committed = "build/fsync8/eco23/handoff/views/trofa_fsync8_shift_*.lib"
-built     = "build/fsync8/eco23/handoff/trofa_fsync8_shift_*.lib"
+committed = "handoff/trofa_fsync8/trofa_fsync8_shift_*.lib"
+built     = "build/fsync8/handoff/trofa_fsync8_shift_*.lib"
 
 [[rebuilt]]
-committed = "build/fsync8/eco23/handoff/views/trofa_fsync8_*.sdc"
-built     = "build/fsync8/eco23/handoff/trofa_fsync8_*.sdc"
+committed = "handoff/trofa_fsync8/trofa_fsync8_*.sdc"
+built     = "build/fsync8/handoff/trofa_fsync8_*.sdc"
 
 [[rebuilt]]
-committed = "build/fsync8/eco23/handoff/views/insertion_delay.txt"
-built     = "build/fsync8/eco23/handoff/insertion_delay.txt"
+committed = "handoff/trofa_fsync8/insertion_delay.txt"
+built     = "build/fsync8/handoff/insertion_delay.txt"
 
 # ------------------------------------------------------------------------------
 # Release-2.2 floorplan kept

@@ -5,8 +5,8 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.759 ns, late 0.840 ns at u_aligner/behind_q[5]$_DFF_PN0_/CLK
-#   pclk      early 0.410 ns, late 0.455 ns at u_regs/drop_count[2][12]$_DFF_PN0_/CLK
+#   clk_core  early 0.730 ns, late 0.809 ns at u_aligner/rec_entries_q[0][72]$_DFF_PN0_/CLK
+#   pclk      early 0.408 ns, late 0.452 ns at u_regs/threshold[26]$_DFF_PN1_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.590 $carrier_inputs
-set_input_delay -clock clk_core -min 0.759 $carrier_inputs
-set_output_delay -clock clk_core -max 3.360 $stream_outputs
-set_output_delay -clock clk_core -min -0.759 $stream_outputs
+set_input_delay -clock clk_core -max 4.559 $carrier_inputs
+set_input_delay -clock clk_core -min 0.730 $carrier_inputs
+set_output_delay -clock clk_core -max 3.391 $stream_outputs
+set_output_delay -clock clk_core -min -0.730 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -70,10 +70,10 @@ set_output_delay -clock clk_core -min -0.759 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 8.455 $apb_inputs
-set_input_delay -clock pclk -min 0.410 $apb_inputs
-set_output_delay -clock pclk -max 7.545 $apb_outputs
-set_output_delay -clock pclk -min -0.410 $apb_outputs
+set_input_delay -clock pclk -max 8.452 $apb_inputs
+set_input_delay -clock pclk -min 0.408 $apb_inputs
+set_output_delay -clock pclk -max 7.548 $apb_outputs
+set_output_delay -clock pclk -min -0.408 $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports (clk_core)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.410 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 4.840 $scan_inputs
-set_input_delay -clock clk_core -min 0.759 $scan_inputs
-set_output_delay -clock clk_core -max 3.160 $scan_outputs
-set_output_delay -clock clk_core -min -0.759 $scan_outputs
+set_input_delay -clock clk_core -max 4.809 $scan_inputs
+set_input_delay -clock clk_core -min 0.730 $scan_inputs
+set_output_delay -clock clk_core -max 3.191 $scan_outputs
+set_output_delay -clock clk_core -min -0.730 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

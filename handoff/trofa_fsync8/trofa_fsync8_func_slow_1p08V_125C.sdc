@@ -5,8 +5,8 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 1.781 ns, late 1.970 ns at u_aligner/rec_rd_ptr_q[6][1]$_DFFE_PN0P_/CLK
-#   pclk      early 0.950 ns, late 1.054 ns at u_regs/drop_count[6][11]$_DFF_PN0_/CLK
+#   clk_core  early 1.720 ns, late 1.903 ns at u_aligner/buffer_q[0][18]$_DFF_PN0_/CLK
+#   pclk      early 0.921 ns, late 1.022 ns at u_regs/drop_count[0][8]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 5.720 $carrier_inputs
-set_input_delay -clock clk_core -min 1.781 $carrier_inputs
-set_output_delay -clock clk_core -max 2.230 $stream_outputs
-set_output_delay -clock clk_core -min -1.781 $stream_outputs
+set_input_delay -clock clk_core -max 5.653 $carrier_inputs
+set_input_delay -clock clk_core -min 1.720 $carrier_inputs
+set_output_delay -clock clk_core -max 2.297 $stream_outputs
+set_output_delay -clock clk_core -min -1.720 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -70,10 +70,10 @@ set_output_delay -clock clk_core -min -1.781 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 9.054 $apb_inputs
-set_input_delay -clock pclk -min 0.950 $apb_inputs
-set_output_delay -clock pclk -max 6.946 $apb_outputs
-set_output_delay -clock pclk -min -0.950 $apb_outputs
+set_input_delay -clock pclk -max 9.022 $apb_inputs
+set_input_delay -clock pclk -min 0.921 $apb_inputs
+set_output_delay -clock pclk -max 6.978 $apb_outputs
+set_output_delay -clock pclk -min -0.921 $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports (clk_core)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.950 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.970 $scan_inputs
-set_input_delay -clock clk_core -min 1.781 $scan_inputs
-set_output_delay -clock clk_core -max 2.030 $scan_outputs
-set_output_delay -clock clk_core -min -1.781 $scan_outputs
+set_input_delay -clock clk_core -max 5.903 $scan_inputs
+set_input_delay -clock clk_core -min 1.720 $scan_inputs
+set_output_delay -clock clk_core -max 2.097 $scan_outputs
+set_output_delay -clock clk_core -min -1.720 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

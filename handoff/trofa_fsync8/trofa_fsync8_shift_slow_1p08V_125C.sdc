@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 2.014 ns, late 2.228 ns at u_aligner/buffer_q[6][6]$_DFF_PN0_/CLK
+#   scan_clk  early 2.022 ns, late 2.237 ns at g_lane[3].u_packer/car_valid_q$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 12.228 $shift_inputs
-set_input_delay -clock scan_clk -min 2.014 $shift_inputs
-set_output_delay -clock scan_clk -max 7.772 $shift_outputs
-set_output_delay -clock scan_clk -min -2.014 $shift_outputs
+set_input_delay -clock scan_clk -max 12.237 $shift_inputs
+set_input_delay -clock scan_clk -min 2.022 $shift_inputs
+set_output_delay -clock scan_clk -max 7.763 $shift_outputs
+set_output_delay -clock scan_clk -min -2.022 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

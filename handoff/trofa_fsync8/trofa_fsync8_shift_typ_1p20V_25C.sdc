@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.258 ns, late 1.393 ns at u_shadow/u_sync_cfg_req/u_stage2/CLK
+#   scan_clk  early 1.257 ns, late 1.392 ns at g_lane[6].u_writer/rec_entries[11]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 11.393 $shift_inputs
-set_input_delay -clock scan_clk -min 1.258 $shift_inputs
-set_output_delay -clock scan_clk -max 8.607 $shift_outputs
-set_output_delay -clock scan_clk -min -1.258 $shift_outputs
+set_input_delay -clock scan_clk -max 11.392 $shift_inputs
+set_input_delay -clock scan_clk -min 1.257 $shift_inputs
+set_output_delay -clock scan_clk -max 8.608 $shift_outputs
+set_output_delay -clock scan_clk -min -1.257 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation
