@@ -90,7 +90,7 @@ def main():
     copied = [entry for entry in classes['added'] if entry.startswith('eco_')]
 
     with open(args.out, 'w') as out:
-        out.write('functional_eco.rpt  Release 1.1 ECO on the release-1.0 layout, '
+        out.write('functional_eco.rpt  Functional ECO on a routed layout, '
                   'written by flow/eco_changes.py\n\n')
         out.write(f'Start layout  {args.start}\nFinal layout  {args.final}\n\n')
         rows = [('Cells added', len(classes['added'])),

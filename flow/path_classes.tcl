@@ -34,6 +34,13 @@ set data_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable
 set data_outputs [get_ports {m_axis_* prdata[*] pready pslverr}]
 set head_number  [get_cells {u_aligner/rd_fn_q* u_aligner/rd_known_q*}]
 
+# Registers of the prepared release, from release 1.3 and 2.3 on
+set prepared     [get_cells -quiet {u_aligner/end_ptr_q* u_aligner/next_ptr_q* u_aligner/next_valid_q* u_aligner/set_new_q*}]
+
+# Registered compares, qualify and join flags of the release
+set compares     [get_cells {u_aligner/behind_q* u_aligner/level_q* u_aligner/snap_fn_q* u_aligner/snap_valid_q*
+                             u_aligner/moved_q* u_aligner/qualify_q* u_aligner/joins_q*}]
+
 # Enables of the bank clock gates; the branch gates at the split point are
 # left out
 set bank_gates   [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -46,7 +53,14 @@ proc worst {label delay args} {
         puts [format "%-28s %-5s %9s  %s" $label $delay - "no path"]
         return
     }
+    # One path comes back for each path group (clock, asynchronous, gating),
+    # so the class takes the worst of them.
     set path [lindex $paths 0]
+    foreach candidate $paths {
+        if {[get_property $candidate slack] < [get_property $path slack]} {
+            set path $candidate
+        }
+    }
     puts [format "%-28s %-5s %9.3f  %s -> %s" $label $delay [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
@@ -67,6 +81,11 @@ foreach delay {max min} {
     worst "clk_div2 registers"        $delay -from [get_clocks clk_div2] -to [get_clocks clk_div2]
     worst "clk_div4 registers"        $delay -from [get_clocks clk_div4] -to [get_clocks clk_div4]
     worst "pclk registers"            $delay -from [get_clocks pclk] -to [get_clocks pclk]
+    worst "release compares"          $delay -to $compares
+    if {[llength $prepared] > 0} {
+        worst "prepared release, from"    $delay -from $prepared
+        worst "prepared release, to"      $delay -to $prepared
+    }
     if {[llength $gate_enables] > 0} {
         worst "clock gating"              $delay -to $gate_enables
     }

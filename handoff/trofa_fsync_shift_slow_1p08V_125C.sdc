@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.750 ns, late 1.938 ns at u_aligner/set_q[2]$_DFFE_PN0P_/CLK
+#   scan_clk  early 1.756 ns, late 1.945 ns at u_aligner/capture_data[1][8]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 11.938 $shift_inputs
-set_input_delay -clock scan_clk -min 1.750 $shift_inputs
-set_output_delay -clock scan_clk -max 8.062 $shift_outputs
-set_output_delay -clock scan_clk -min -1.750 $shift_outputs
+set_input_delay -clock scan_clk -max 11.945 $shift_inputs
+set_input_delay -clock scan_clk -min 1.756 $shift_inputs
+set_output_delay -clock scan_clk -max 8.055 $shift_outputs
+set_output_delay -clock scan_clk -min -1.756 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

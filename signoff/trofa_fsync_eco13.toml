@@ -1691,3 +1691,52 @@ except = [
 ]
 # --- end of generated block ---
 reason = "release 1.3 is an all-layer ECO on the release-1.2 routed layout; the except list is written from the ECO run by flow/frozen_except.py (make eco13-frozen-except)"
+
+# ------------------------------------------------------------------------------
+# Setup floor of the release
+# ------------------------------------------------------------------------------
+# The prepared release adds logic ahead of the read-steering loop's registers,
+# so the loop must keep at least 0.3 ns of setup at the slow corner in func.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.3
+
+# ------------------------------------------------------------------------------
+# Size of the change
+# ------------------------------------------------------------------------------
+# From the cone step, proved equal to the patched netlist before the layout
+# run: the aligner's 347 changed endpoints get their own cones and 28 more
+# are corrected at 4 change points, 2,842 gates are copied, 79 flops are new
+# and 1,398 gates of the layout are left without loads. The spare clusters
+# are already placed, so 2,921 cells are added before repair, and 700 more
+# are allowed as in release 1.1 (clock leaves for the new flops, repeaters,
+# hold cells and antenna diodes). Removed cells are allowed 60 beyond the
+# swept gates. The routed repair now sizes start cells on the read-steering
+# loop, whose registers drive the copied cones as well, and the legalization
+# shifts some of their neighbours, so 100 may be resized and 40 moved. The
+# patch touches 4,729 nets that stay in the layout, and the new flops' clock
+# and scan links about 200 more. With release 1.1's factor of 1.7 for the
+# neighbours that the router moves and 700 repair nets, at most 9,100 nets
+# may be rerouted. Fill cells are not counted.
+[[goal]]
+figure = "cells_added"
+min    = 2921
+max    = 3621
+
+[[goal]]
+figure = "cells_removed"
+min    = 1398
+max    = 1458
+
+[[goal]]
+figure = "cells_resized"
+max    = 100
+
+[[goal]]
+figure = "cells_moved"
+max    = 40
+
+[[goal]]
+figure = "nets_rerouted"
+min    = 4729
+max    = 9100
