@@ -7,12 +7,14 @@ BUILD       := build
 CONFIG      := signoff/trofa_fsync.toml
 ECO_CONFIG  := signoff/trofa_fsync_eco.toml
 ECO12_CONFIG := signoff/trofa_fsync_eco12.toml
+ECO13_CONFIG := signoff/trofa_fsync_eco13.toml
 FSYNC8_CONFIG := signoff/trofa_fsync8.toml
 FSYNC8_22_CONFIG := signoff/trofa_fsync8_eco22.toml
+FSYNC8_23_CONFIG := signoff/trofa_fsync8_eco23.toml
 PYTHON      ?= python3
 
-.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco early signoff signoff-1.0 \
-        check-release10-def fsync8-bench-ci fsync8-early fsync8-readme-picture \
+.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco13-model-test early signoff signoff-1.0 \
+        check-release10-def check-release21-def fsync8-bench-ci fsync8-early fsync8-readme-picture \
         readme-picture clean
 
 all: bench
@@ -41,6 +43,8 @@ include eco13/layout.mk
 include eco13/layout23.mk
 include flow/metal_eco.mk
 include eco12/checks.mk
+include eco13/checks.mk
+include eco13/checks23.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -68,10 +72,14 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# The same on the patched copy of release 1.2, whose bench holds release
-# 1.1's tests and the register-file reset cases
-bench-ci-eco: eco12-sources
-	signoff run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+# The same on the patched copy of release 1.3, whose bench holds release
+# 1.1's tests, the register-file reset cases and the drain test
+bench-ci-eco: eco13-sources
+	signoff run $(ECO13_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+
+# The patched model's tests, which hold the drain without gaps
+eco13-model-test: eco13-sources
+	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q model
 
 # Constraints and taps on the globally placed design
 early: ci-flow
@@ -81,9 +89,9 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-# The same on trofa_fsync8 at release 2.2
-fsync8-bench-ci: fsync8-eco22-sources
-	signoff run $(FSYNC8_22_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
+# The same on trofa_fsync8 at release 2.3
+fsync8-bench-ci: fsync8-eco23-sources
+	signoff run $(FSYNC8_23_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
 # trofa_fsync8 through global placement: the floorplan and scan check, the
 # equivalence of its placed netlist, its constraints and taps, and the
@@ -94,11 +102,11 @@ fsync8-early: fsync8-ci-flow
 
 # The function runs spend most of their time in one compiler process each,
 # so they run beside each other and beside the layout steps.
-ci: model-test cases-check
+ci: model-test cases-check eco13-sources fsync8-eco23-sources eco13-model-test
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco22-gate-proofs \
-             fsync8-eco22-gate-proofs-selftest
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco23-gate-proofs \
+             fsync8-eco23-gate-proofs-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -115,14 +123,29 @@ check-release10-def:
 	  && echo "check-release10-def: $(RELEASE10_DEF) is release 1.0's (SHA-256 $(RELEASE10_DEF_SHA256))" \
 	  || { echo "check-release10-def: FAIL, $(RELEASE10_DEF) differs from release 1.0's"; exit 1; }
 
-# Both levels are built and signed off: trofa_fsync at release 1.2, the
-# metal-only ECO on release 1.1's layout, which is the ECO on release 1.0's,
-# and trofa_fsync8 at release 2.2, the metal-only ECO on release 2.1's
-# layout. Every step after the layouts runs even when an earlier one fails,
-# so that one run lists all that is still missing, and the target fails at
-# the end. One sign-off command runs at a time.
-SIGNOFF_STEPS   = check-release10-def eco12-checks eco12-check-spares eco12-bench-random mask-diff-selftest
-FSYNC8_STEPS    = fsync8-eco22-checks fsync8-floorplan-selftest fsync8-eco22-bench-random
+# Release 2.1's routed database is the start of the release-2.2 metal-only
+# change, and release 2.3 keeps its floorplan, so it too must come back bit
+# for bit from the shared flow.
+RELEASE21_DEF        ?= $(FSYNC8_RESULTS)/6_final.def
+RELEASE21_DEF_SHA256  = a091a10f24fc8d615b9f27323eba20c71624fbbff706a7f4871e51db132cf564
+
+check-release21-def:
+	@test -f $(RELEASE21_DEF) || { echo "check-release21-def: no $(RELEASE21_DEF)"; exit 1; }
+	@echo "$(RELEASE21_DEF_SHA256)  $(RELEASE21_DEF)" | sha256sum --check --quiet \
+	  && echo "check-release21-def: $(RELEASE21_DEF) is release 2.1's (SHA-256 $(RELEASE21_DEF_SHA256))" \
+	  || { echo "check-release21-def: FAIL, $(RELEASE21_DEF) differs from release 2.1's"; exit 1; }
+
+# Every release of both levels is built, and the new ones are signed off:
+# trofa_fsync at release 1.3, the all-layer ECO on release 1.2's layout
+# (the metal-only change on release 1.1's, which is the ECO on release
+# 1.0's), and trofa_fsync8 at release 2.3, laid out again in release 2.2's
+# floorplan (release 2.2 being the metal-only change on release 2.1). Every
+# step after the layouts runs even when an earlier one fails, so that one
+# run lists all that is still missing, and the target fails at the end. One
+# sign-off command runs at a time.
+SIGNOFF_STEPS   = check-release10-def eco13-checks eco13-check-spares eco13-bench-random eco13-check-kept \
+                  eco13-check-kept-selftest mask-diff-selftest
+FSYNC8_STEPS    = check-release21-def fsync8-eco23-checks fsync8-floorplan-selftest fsync8-eco23-bench-random
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
@@ -132,16 +155,15 @@ FSYNC8_SIGNOFF  = $(FSYNC8_CHECKS_DIR)/signoff.log
 # them with the committed ones.
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS) $(dir $(FSYNC8_SIGNOFF)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory layout || echo layout >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco12-layout || echo eco12-layout >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	signoff run $(ECO12_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
+	@for step in layout eco-layout eco12-layout eco13-layout handoff; do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+	signoff run $(ECO13_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory fsync8-layout || echo fsync8-layout >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory fsync8-eco22-layout || echo fsync8-eco22-layout >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory fsync8-handoff || echo fsync8-handoff >> $(SIGNOFF_FAILED)
-	signoff run $(FSYNC8_22_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
+	@for step in fsync8-layout fsync8-eco22-layout fsync8-eco23-layout fsync8-handoff; do \
+	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+	signoff run $(FSYNC8_23_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
 	@grep -q '^SIGNOFF PASS' $(FSYNC8_SIGNOFF) || echo fsync8-signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS) $(FSYNC8_STEPS); do \
 	  echo "==== $$step"; \

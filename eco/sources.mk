@@ -18,15 +18,15 @@ eco-sources: $(ECO_DIR)/stamps/sources.hash
 
 $(ECO_DIR)/stamps/sources.hash: $(ECO_BASE) $(ECO_PATCHES) eco/design_json.py eco/sources.mk FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@ && test -f $(ECO_DESIGN); then rm $@.new; else \
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $@ && test -f $(ECO_DESIGN); then rm $$new; else \
 	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests/cases && \
 	  cp -r rtl tb model $(ECO_SRC)/ && cp tests/cases/*.* $(ECO_SRC)/tests/cases/ && \
 	  for patch in $(ECO_PATCHES); do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	  done && \
 	  $(PYTHON) eco/design_json.py --root $(ECO_SRC) --out $(ECO_DESIGN) && \
-	  mv $@.new $@ && echo "eco-sources: $(ECO_SRC) from $(ECO_PATCHES)"; \
+	  mv $$new $@ && echo "eco-sources: $(ECO_SRC) from $(ECO_PATCHES)"; \
 	fi
 
 eco-model-test: eco-sources

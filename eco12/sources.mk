@@ -24,8 +24,8 @@ FSYNC8_22_RTL    = $(patsubst $(FSYNC8_SRC)/%,$(FSYNC8_22_SRC)/%,$(FSYNC8_RTL))
 # $(6) patches, $(7) bench tests added to existing runs, $(8) scenario files added
 define patched_copy
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(filter-out FORCE,$^); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1) && test -f $(5); then rm $(1).new; else \
+	@new=$(1).$$$$.new; { sha256sum $(filter-out FORCE,$^); } | sha256sum > $$new; \
+	if cmp -s $$new $(1) && test -f $(5); then rm $$new; else \
 	  rm -rf $(4) && mkdir -p $(4) && \
 	  cp -r $(2)/rtl $(2)/tb $(2)/model $(2)/tests $(4)/ && \
 	  for patch in $(6); do \
@@ -34,7 +34,7 @@ define patched_copy
 	  if [ -n "$(8)" ]; then cp $(8) $(4)/tests/cases/ && ( cd $(4) && $(PYTHON) model/make_cases.py > /dev/null ); fi && \
 	  $(PYTHON) eco12/design_json.py --design $(3) --old-root $(2) --root $(4) \
 	      $(addprefix --join ,$(7)) --out $(5) && \
-	  mv $(1).new $(1) && echo "patched copy: $(4)"; \
+	  mv $$new $(1) && echo "patched copy: $(4)"; \
 	fi
 endef
 
