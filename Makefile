@@ -184,13 +184,13 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-# Release 1.2's layout, which the integration notes show, and trofa_fsync8's,
-# which the README shows
-readme-picture: $(ECO12_BUILD)/results/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO12_BUILD)/results/6_final.def,doc/layout.png)
+# Release 1.3's layout, which the integration notes show, and trofa_fsync8's
+# release 2.3, which the README shows
+readme-picture: $(ECO13_BUILD)/results/eco_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO13_BUILD)/results/eco_final.def,doc/layout.png)
 
-fsync8-readme-picture: $(FSYNC8_22_BUILD)/results/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_22_BUILD)/results/6_final.def,doc/layout_fsync8.png)
+fsync8-readme-picture: $(FSYNC8_23_RESULTS)/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_23_RESULTS)/6_final.def,doc/layout_fsync8.png)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -68,7 +68,9 @@ fsync8-eco23-floorplan-match-selftest:
 # Release 2.3 starts above the utilization that the floorplan check allows,
 # since it keeps release 2.2's core with a larger aligner.
 FSYNC8_23_CHECK_STEPS = fsync8-eco23-floorplan-match fsync8-eco23-floorplan-match-selftest \
-                        $(addprefix fsync8-,$(FSYNC8_LAYOUT_CHECKS))
+                        $(addprefix fsync8-,$(FSYNC8_LAYOUT_CHECKS)) fsync8-eco23-sim-xstate \
+                        fsync8-check-selftests fsync8-check-handoff-cells fsync8-check-handoff-cells-selftest \
+                        fsync8-eco23-gate-proofs fsync8-eco23-gate-proofs-selftest
 
 .PHONY: fsync8-eco23-checks
 
