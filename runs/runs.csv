@@ -30,3 +30,7 @@ r24,2026-12-27,428af86,6,release 1.2 sign-off (SIGNOFF PASS),0.538,0.000,0.044,0
 r24,2026-12-27,428af86,8,release 2.2 sign-off (SIGNOFF OPEN on mutants),0.595,0.000,0.059,0,0,785833,37144,r24_release12_22.rst
 r25,2026-12-27,e618bb8,6,trial of release 1.3 as an ECO on release 1.2 (logic timing and function groups),0.453,0.000,0.045,0,,654013,,r25_release13_trial.rst
 r26,2026-12-27,d2d5dac,8,trial of release 2.3 in release 2.2's floorplan (logic timing and function groups),0.571,0.000,0.050,0,0,,,r26_release23_trial.rst
+r27,2026-12-27,a6bce10,8,release 2.3 with the bank-buffer rule (logic timing power layout and deck groups),0.608,0.000,0.051,0,0,817224,39710,r27_release23_bank_buffer.rst
+r28,2026-12-27,6cc007d,6,release 1.3 own checks hand-off views goals and layout and deck groups,0.453,0.000,0.045,0,0,654013,35459,r28_release13_checks.rst
+r29,2026-12-27,c2a8a29,6,bench cases for the aligner's cut mutants (function group),,,,,,,,r29_cut_mutant_cases.rst
+r29,2026-12-27,c2a8a29,8,bench cases for the aligner's cut mutants (function group),,,,,,,,r29_cut_mutant_cases.rst
