@@ -563,11 +563,13 @@ reason for no change), and the test or run that covers it.
        every lane, 0.97% of the drain rate (4.88% at L = 64), against one
        beat per cycle while ready is high.
      - Major
-     - Open in releases 1.2 and 2.2 (TROFA-FSYNC Interface, section 8). The
-       next release is to be prepared while a frame drains (release 1.3 and
-       2.3).
+     - The next release is prepared while a frame drains and made in the
+       cycle of its last read, in releases 1.3 and 2.3 (TROFA-FSYNC
+       Specification, section 20). Open in releases 1.2 and 2.2.
      - Bench test ``drain_gaps`` with eight scenarios at each level, failing
-       on releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22)
+       on releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22) and
+       idling no cycle on the RTL and final netlists of releases 1.3 and
+       2.3 (run r29)
    * - M1
      - A qualifier taken from ``pready``: with ``presetn`` alone for three
        pclk cycles far from any handshake, the request logic starts a
@@ -602,12 +604,14 @@ reason for no change), and the test or run that covers it.
        at the end of the drain, and the stream idles 8 to 10 cycles while
        the candidate moves to the oldest head.
      - Major
-     - Open with F2. The prepared release is to take each lane's next head,
-       the entry after a CUT record included, and set the candidate as the
-       release-1.1 rules would after the frame ends.
+     - The prepared release takes each lane's next head, the START record
+       after a CUT record included, and the candidate moves to the oldest
+       head during the drain when every lane has passed F+1, as the
+       release-1.1 rules move it after the frame ends (releases 1.3 and
+       2.3).
      - Scenarios ``drain_overrun`` and ``drain_overrun_skew`` of
        ``drain_gaps``, failing with 8-cycle gaps on releases 1.2 and 2.2
-       (run r22)
+       (run r22) and with none on releases 1.3 and 2.3 (run r29)
    * - M4
      - A ``pready`` qualifier that falls later than the reset tree's clear
        of ``cfg_req`` lets the load pulse across the first pclk edge of the
@@ -626,5 +630,8 @@ reason for no change), and the test or run that covers it.
      - No release has reached tape-out. Release 1.2 is metal-only because
        its fix fits the spares, and release 1.3 adds cells, so a chip on
        the base layers of release 1.1 or 1.2 could not take it on metal
-       masks. The integration notes say so.
-     - TROFA-FSYNC Integration, section 8
+       masks. The integration notes say so, and release 1.3 was built as
+       an all-layer ECO on release 1.2's routed database.
+     - TROFA-FSYNC Integration, section 8, and the frozen check of release
+       1.3, which keeps ports, pins, pin order, outline, placement and
+       clock tree with the new and moved cells excepted (runs r25 and r28)

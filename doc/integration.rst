@@ -10,20 +10,21 @@ The block is delivered as the hard macro ``trofa_fsync``, built flat with
 six carriers (``NUM_CARRIERS`` = 6) in IHP SG13G2. It uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. clk_core runs at 120 MHz and
 pclk at 50 MHz, and scan_clk drives every flop in scan shift. This is
-release 1.2, a metal-only change (section 8) on the routed layout of release
-1.1, which is an ECO on the routed layout of release 1.0 (TROFA-FSYNC
-Specification, sections 16 and 19). Its pins, outline and clock tree are
-those of release 1.0. The figures are those of the release-1.1 layout in
-run r11, whose sign-off run ended with SIGNOFF PASS in both modes at every
-corner, and release 1.2 keeps them unless section 8 says otherwise. The
-eight-carrier macro ``trofa_fsync8``, at release 2.2, is described in
-section 10.
+release 1.3, an all-layer ECO on the routed layout of release 1.2, which is
+a metal-only change on release 1.1, itself an ECO on release 1.0
+(TROFA-FSYNC Specification, sections 16, 19 and 20). Its pins and outline
+are those of release 1.0. The figures are those of the release-1.1 layout
+in run r11, whose sign-off run ended with SIGNOFF PASS in both modes at
+every corner, and releases 1.2 and 1.3 keep them unless section 8 says
+otherwise. The eight-carrier macro ``trofa_fsync8``, at release 2.3, is
+described in section 10.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of release 1.0 (run r07), north up. The ECOs of releases
-   1.1 and 1.2 keep every cell of it in place. The carrier pins (west) and the
+   Final layout of release 1.3, north up. The ECOs of releases 1.1 to 1.3
+   keep every cell of release 1.0 in place but the few that they resize or
+   move and the gates that they remove. The carrier pins (west) and the
    stream pins (east) are green, and the APB pins (north) and the clock,
    reset and scan pins (south) are red. The six SRAMs stand in two columns
    of three.
@@ -36,8 +37,8 @@ section 10.
 ~~~~~~~~~
 
 ``make handoff`` writes every view into ``build/handoff/`` from the
-release-1.1 layout (``build/eco/results/eco_final.*``, written by
-``make eco-layout``). It reads the layout as it
+release-1.3 layout (``build/eco13/results/eco_final.*``, written by
+``make eco13-layout``). It reads the layout as it
 stands and fails when a file of it is missing, so it never starts a layout
 run. ``make handoff-views`` copies the small views into ``handoff/``, where
 they are committed. The sign-off command compares the committed views with
@@ -647,8 +648,9 @@ A metal-only change keeps every cell, fill cell and tie cell in place and
 changes wires and vias only. No release has reached tape-out. Release 1.2
 (and 2.2 of ``trofa_fsync8``) is a metal-only change because its fix fits
 the spares, and it is the first use of the procedure below. Release 1.3
-will add cells, so a chip built on the base layers of release 1.1 or 1.2
-could not take it on metal masks. The router rips up neighbouring wires on
+adds flops to the aligner, which no spare can supply, so a chip built on
+the base layers of release 1.1 or 1.2 cannot take it on metal masks, and
+it needs a full mask set (section 8.1). The router rips up neighbouring wires on
 any layer and moves clock trunks, whatever their wire type, so the changed
 nets are routed in a session of their own. The procedure, scripted in
 ``flow/metal_eco.mk`` and run by ``make eco12-layout`` and ``make
@@ -693,16 +695,64 @@ to 0.04 ns in the pclk minimum period and some pclk-to-output arcs. The
 netlist, the parasitics and the GDS are new, and the GDS differs from
 release 1.1's or 2.1's on the Metal1, Via1 and Metal2 masks alone.
 
+8.1 Releases 1.3 and 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.3 and 2.3 drain stored frames back to back (TROFA-FSYNC
+Specification, section 20). They add flops to the aligner, so they need a
+full mask set: a chip built on the base layers of release 1.1 or 1.2, or
+2.1 or 2.2, cannot take them on metal masks. Ports, pins, outline and the
+function at the ports are unchanged, except that the stream no longer
+idles between stored frames. What changed for the chip is given below
+(runs r27 and r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``trofa_fsync`` 1.3
+     - ``trofa_fsync8`` 2.3
+   * - Layout
+     - ECO on release 1.2: cells kept in place, 3,444 added, 1,398
+       removed, 55 resized, 22 moved
+     - New layout in release 2.2's outline, pins, SRAM places, clock root
+       and spare clusters
+   * - LEF
+     - Unchanged
+     - Same outline and pins, new obstructions
+   * - Placed cells
+     - 35,459 (33,413)
+     - 39,710 (37,144)
+   * - clk_core insertion, func, slow
+     - 1.455 to 1.811 ns (1.454 to 1.794)
+     - 1.749 to 2.003 ns (1.805 to 2.087)
+   * - scan_clk insertion, shift, slow
+     - 1.752 to 2.108 ns (1.751 to 2.091)
+     - 2.054 to 2.424 ns (2.094 to 2.414)
+   * - Scan chains
+     - 8 chains of 674 to 702 flops
+     - 8 chains of 890 or 891 flops
+   * - Bank clock gates
+     - None
+     - 554 (538)
+   * - Workload power, typical corner
+     - 26.21 mW (25.63)
+     - 25.38 mW (25.02)
+   * - Setup and hold slack, sign-off
+     - +0.453 ns, +0.045 ns
+     - +0.608 ns, +0.051 ns
+
+Figures in parentheses are those of releases 1.2 and 2.2. The Liberty
+views, SDC files and insertion tables are new at both levels, and the
+netlists, parasitics and GDS follow the new layouts. The SDC's clk_core
+reference latency of ``trofa_fsync`` moved by 12 ps.
+
 -------------
 9 Open Items
 -------------
 
-The items below stay open for the hand-off of releases 1.2 and 2.2.
-
-- Between frames, after ``m_axis_tready`` has been low, the stream idles 3
-  to 5 cycles while the next frame is stored, and 8 cycles after a stall
-  past the buffers' capacity (TROFA-FSYNC Interface, section 8). Releases
-  1.3 and 2.3 are to remove this.
+The items below stay open for the hand-off of releases 1.3 and 2.3.
 
 - The timing models keep nominal delays, with the 5% OCV in their setup and
   hold only (section 7.1).
@@ -725,11 +775,12 @@ ports, and gates the clocks of the register banks that seldom load, which
 lowers its power on the workload from 33.08 to 25.02 mW (section 10.5). Its
 outline follows the smaller netlist, and the west and east pins moved by up
 to 13.9 µm with their edges and order kept (section 10.2). Release 2.2 is
-the metal-only change of section 8 on release 2.1's layout. Both macros can
-be used in one chip. The figures of this section are those of the
+the metal-only change of section 8 on release 2.1's layout, and release 2.3
+a new layout in release 2.2's floorplan (section 8.1). Both macros can be
+used in one chip. The figures of this section are those of the
 release-2.1 layout, measured in run r20, ``make signoff`` from a clean clone
-of the release commit, and release 2.2 keeps them unless section 8 says
-otherwise. The differences are given below.
+of the release commit, and releases 2.2 and 2.3 keep them unless section 8
+says otherwise. The differences are given below.
 
 .. list-table::
    :header-rows: 1

@@ -250,8 +250,13 @@ Specification) with the rules below, which are complete for this block.
 - ``m_axis_tvalid`` may be low between beats of a frame while a round waits
   for a carrier's next word.
 - While ``m_axis_tready`` is high and words are stored, one beat transfers
-  per cycle. ``m_axis_tready`` may fall at any edge without a beat being
-  lost or repeated.
+  per cycle, within a frame and from a frame's last beat to the next
+  frame's first beat. The stream idles only while no frame is releasable
+  (no frame held by every active carrier, or a resynchronization flushing
+  the lanes), while the released frame's next word is not yet written, or
+  within the latency limit after a frame becomes releasable with none in
+  drain. ``m_axis_tready`` may fall at any edge without a beat being lost
+  or repeated.
 - Frames follow each other in frame-number order, except across a
   resynchronization (section 3.5). A frame that no active carrier holds is
   not sent.
@@ -865,7 +870,8 @@ is given below, or the order is stated to be free.
 8 Known Limitations
 -------------------
 
-Releases 1.2 and 2.2 break the rule of section 3.2 between frames. After
+Releases 1.3 and 2.3 have no known limitation. Releases 1.2 and 2.2, and
+every earlier release, break the rule of section 3.2 between frames. After
 ``m_axis_tready`` has been low and frames are stored, the stream idles for
 3 to 5 cycles between a frame's last beat and the next frame's first beat,
 while the next frame is stored in every lane, because the aligner decides
@@ -900,4 +906,5 @@ cycles (TROFA-FSYNC run r22).
 After a stall past the buffers' capacity, when every lane has cut a frame
 and dropped the next ones, the first boundary idles 8 cycles. With
 ``m_axis_tready`` held high the drain is idle about half of the time at full
-rate and the gaps cost nothing. Release 1.3 and 2.3 will remove them.
+rate and the gaps cost nothing. Releases 1.3 and 2.3 remove them
+(TROFA-FSYNC Specification, section 20).

@@ -7,7 +7,70 @@ TROFA-FSYNC Release Notes
 =============================
 
 -----------------------
-1 Releases 1.2 and 2.2
+1 Releases 1.3 and 2.3
+-----------------------
+
+Releases 1.3 of ``trofa_fsync`` and 2.3 of ``trofa_fsync8`` fix fault F2
+of TROFA-FSYNC Design Review, section 7: after ``m_axis_tready`` had been
+low, the stream idled 3 to 6 cycles between stored frames, and 8 after a
+stall past the buffers' capacity. The aligner now prepares the next
+release while a frame drains and makes it in the cycle of the frame's last
+read, so stored frames leave back to back. Every release rule, bound and
+port behaviour of release 1.1 stays, and the latency limit of 36 cycles
+holds (32 in the worst bench run, as before). Release 1.3 is an all-layer
+ECO on release 1.2's routed database, and release 2.3 a new layout in
+release 2.2's floorplan. Releases 1.2 and 2.2 are built at this release by
+``make eco12-layout`` and ``make fsync8-eco22-layout``, and from their
+release commit, 428af86.
+
+1.1 Changes
+~~~~~~~~~~~
+
+- The aligner judges each lane of the drained set from the head it will
+  have at the frame end, registers the compares against it, and releases
+  the next frame in the cycle of ``drain_done`` (``eco13/rtl.patch``, one
+  patch for both levels; TROFA-FSYNC Specification, section 20). The
+  read-steering loop keeps one cycle. New flops: 79 in ``trofa_fsync``, 105
+  in ``trofa_fsync8``, where ``end_ptr_q`` has 16 bank gates
+  (``eco13/fsync8_gates.patch``).
+- The model releases the next frame in the cycle after a frame's last read
+  (``eco13/model.patch``). The expected beats of every case are written
+  again and equal release 1.2's.
+- The bench test ``drain_gaps`` fails on any cycle in which ready is high,
+  a releasable frame is stored and no beat transfers. It runs ten
+  scenarios at each level in the ``backpressure`` run: eight that fail on
+  releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22) and two that
+  catch mutants of the new cut logic (run r29).
+- ``trofa_fsync`` release 1.3: 3,444 cells added and 1,398 removed on
+  release 1.2's layout, 7,423 nets rerouted, 35,459 placed cells. Ports,
+  pins, outline, placement of the kept cells, the clock tree, the spare
+  clusters and release 1.2's spare wiring stay (runs r25 and r28). Setup
+  +0.453 ns, hold +0.045 ns, 26.21 mW on the workload.
+- ``trofa_fsync8`` release 2.3: a new layout in release 2.2's floorplan,
+  with the outline, pins, SRAMs, clock root and spare clusters of release
+  2.2 (runs r26 and r27). A bank gate whose flops span more than 650 µm
+  now drives them through ``sg13g2_buf_8``. Setup +0.608 ns, hold
+  +0.051 ns, 25.38 mW on the workload (limit 26.5 mW).
+- Hand-off views come from releases 1.3 and 2.3. The LEF of
+  ``trofa_fsync`` is unchanged; its Liberty, SDC and insertion table
+  changed (clk_core 1.455 to 1.811 ns at the slow corner, against 1.454 to
+  1.794 ns). Every view of ``trofa_fsync8`` is new (TROFA-FSYNC Integration,
+  section 8.1).
+- A chip built on the base layers of release 1.1 or 1.2, or 2.1 or 2.2,
+  cannot take these releases on metal masks.
+
+1.2 Known Limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.3's floorplan counts 54.01% utilization with every cell, spares
+  and tie cells included, over the 54% that the project's floorplan check
+  allows, because the outline is kept while the aligner grows. The
+  synthesized netlist with scan flops gives 53.76% (run r27).
+- The limitations of releases 1.1 and 2.1 stand but the mutant bar of
+  ``trofa_fsync8``, which release 2.3 meets (run r29).
+
+-----------------------
+2 Releases 1.2 and 2.2
 -----------------------
 
 Releases 1.2 of ``trofa_fsync`` and 2.2 of ``trofa_fsync8`` fix fault F1
@@ -23,7 +86,7 @@ release commit, 2f8acf5, and release 2.1 from 68fd987, and ``make
 eco-layout`` and ``make fsync8-layout`` still build both at this release,
 as the start of its ECO.
 
-1.1 Changes
+2.1 Changes
 ~~~~~~~~~~~
 
 - ``fsync_regs`` loads its holding register on ``update_start =
@@ -50,7 +113,7 @@ as the start of its ECO.
   reached tape-out, but a chip built on the base layers of release 1.1 or
   2.1 could take release 1.2 or 2.2 on three new masks.
 
-1.2 Known Limitations
+2.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Fault F2 of the design review stays open: after a stall the stream idles
@@ -59,10 +122,10 @@ as the start of its ECO.
   past the buffers' capacity (TROFA-FSYNC Interface, section 8, run r22).
   Releases 1.3 and 2.3 are to remove it.
 - The limitations of releases 1.1 and 2.1 stand, the mutant bar of
-  ``trofa_fsync8`` among them (section 2.2).
+  ``trofa_fsync8`` among them (section 3.2).
 
 -------------
-2 Release 2.1
+3 Release 2.1
 -------------
 
 Release 2.1 lowers the power of ``trofa_fsync8`` on the workload, every
@@ -70,11 +133,11 @@ carrier at full rate, from 33.08 mW to 25.02 mW at the typical corner, by
 gating the clocks of the register banks that seldom load. The function, the
 ports and every target of release 2.0 stay. The outline follows the smaller
 netlist, and the pins of the west and east edges moved by up to 13.9 µm
-with their edges and order kept (section 2.2).
+with their edges and order kept (section 3.2).
 ``trofa_fsync`` stays at release 1.1, and release 2.0 is rebuilt from its
 release commit, 148c98a.
 
-2.1 Changes
+3.1 Changes
 ~~~~~~~~~~~
 
 - 538 bank clock gates (``fsync_icg``, ``sg13g2_slgcp_1``) on 3,832 flops
@@ -119,7 +182,7 @@ release commit, 148c98a.
      - 33.08
      - 25.02
 
-2.2 Known Limitations
+3.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r20.
@@ -142,7 +205,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r20.
   hold only, as in release 2.0.
 
 -------------
-3 Release 2.0
+4 Release 2.0
 -------------
 
 Release 2.0 adds a second hard macro, ``trofa_fsync8``, for a receiver that
@@ -152,7 +215,7 @@ function of release 1.1 with eight carriers, eight
 ``trofa_fsync`` stays at release 1.1, and its release-1.0 database is
 still rebuilt bit for bit.
 
-3.1 Changes
+4.1 Changes
 ~~~~~~~~~~~
 
 - The level ``trofa_fsync8`` (TROFA-FSYNC Specification, section 17). Its
@@ -176,7 +239,7 @@ still rebuilt bit for bit.
   ``trofa_fsync8`` as the top cell of every view (TROFA-FSYNC Integration,
   section 10).
 
-3.2 Known Limitations
+4.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r14.
@@ -201,7 +264,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r14.
   hold only, as in release 1.1.
 
 -------------
-4 Release 1.1
+5 Release 1.1
 -------------
 
 Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
@@ -213,7 +276,7 @@ signoff`` from a clean clone of commit 2f8acf5, which ended SIGNOFF PASS
 with every own check of the project passing. The record of run r11 gives
 the checksums of the GDS, the netlists and the SPEF files.
 
-4.1 Changes
+5.1 Changes
 ~~~~~~~~~~~
 
 - The frame numbers stored in each buffer now stay within 127 of the frame
@@ -233,7 +296,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   release-1.0 files with the patches of ``eco/``, built by
   ``make eco-sources``.
 
-4.2 Known Limitations
+5.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - With the new rule a buffer that still has room may drop a frame while
@@ -249,7 +312,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   ``func``.
 
 -------------
-5 Release 1.0
+6 Release 1.0
 -------------
 
 Release 1.0 is the first hand-off of ``trofa_fsync`` to chip integration:
@@ -259,7 +322,7 @@ IHP SG13G2 at 120 MHz. It is signed off in modes ``func`` and ``shift`` at
 the slow, typical and fast corners by run r07 at commit 5df8127, which ended SIGNOFF PASS with every own check
 of the project passing.
 
-5.1 Contents
+6.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the items below. The large views are rebuilt by
@@ -287,7 +350,7 @@ run r07.
    * - Specification and interface
      - TROFA-FSYNC Specification, TROFA-FSYNC Interface
 
-5.2 Changes Since the Seven-Carrier Layout
+6.2 Changes Since the Seven-Carrier Layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carrier count is 6, set by the completed carrier-count trial (run
@@ -299,7 +362,7 @@ port buffers stand at their pins, and an ECO stage runs on the routed
 layout. The bench checks the clk_core edge of the first bonded beat that
 the divided clocks' phase sets, and passes from random start states.
 
-5.3 Known Limitations
+6.3 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below are not met in full or were not checked. None of them is

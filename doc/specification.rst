@@ -22,7 +22,7 @@ slave holds the configuration, the lock status and per-carrier counters.
 The block is the level ``trofa_fsync`` in IHP SG13G2, hardened flat with
 six SRAM macros and about 32,400 placed cells at 120 MHz (32,438 in the
 final layout of run r07, 33,413 with the ECO and spare cells of release 1.1,
-section 16). A partition boundary would add a second clock
+section 16, and 35,459 with the aligner of release 1.3, section 20). A partition boundary would add a second clock
 root inside the insertion budget of section 14, and one level of this size
 places and routes in minutes.
 
@@ -757,7 +757,8 @@ bits) with no symbol lost or reordered, or 6 x 240 = 1,440 Mb/s for six
 carriers. The stream carries the payload share (L-17)/L of that rate.
 Six carriers need 6W beats per frame time of 4L cycles, at most 0.37
 beat per cycle, and the stream drains one beat per cycle while
-``m_axis_tready`` is high.
+``m_axis_tready`` is high. From release 1.3 on this holds across frame
+boundaries too (section 20.3).
 
 --------
 7 Clocks
@@ -3089,7 +3090,9 @@ The flops of one gate stand where their data logic places them, up to
 about 500 µm apart, and ``sg13g2_slgcp_1`` cannot drive that within the
 sign-off clock slew. Before the tree is built, each bank gate therefore
 moves to the centre of its flops and drives them through a ``sg13g2_buf_4``
-beside it (``flow/cts_setup.tcl``). The trees are built on the branch nets
+beside it (``flow/cts_setup.tcl``), or a ``sg13g2_buf_8`` where the flops
+span more than 650 µm, which first happened in release 2.3 (section 20.6).
+The trees are built on the branch nets
 only, and the builder counts the delay behind each gate and its buffer, so
 it taps each gate that much earlier on its branch. The hand-built root, the
 three branch gates at the split point and the pclk mux are those of release
@@ -3446,3 +3449,281 @@ pin order, outline and the layers from Via2 up of each released database.
 The bench's ``reset_handshake`` and ``reset_idle`` run on the RTL and the
 final netlists of both levels, inside the ``reset_apb`` run, since the
 command takes twelve runs at most.
+
+---------------------------------------------------------
+20 Releases 1.3 and 2.3: Back-to-Back Frames in the Drain
+---------------------------------------------------------
+
+Releases 1.3 of ``trofa_fsync`` and 2.3 of ``trofa_fsync8`` drain stored
+frames back to back. In releases 1.2 and 2.2 the stream idled 3 to 6
+cycles between a frame's last beat and the next frame's first beat while
+the next frame was stored in every lane, and 8 cycles after a stall past
+the buffers' capacity (run r22).
+
+20.1 Release Timing
+~~~~~~~~~~~~~~~~~~~
+
+In releases 1.2 and 2.2 a release needs an empty carrier set. The set
+clears at ``drain_done``, its lanes take their frame end in the next cycle,
+and the registered compares, qualify and join flags, ``setup_q`` and
+``cursor_q`` follow before the next frame's first read. Releases 1.3 and
+2.3 prepare the next release while frame F drains. Each lane of the set is
+judged from the head it will have when F ends, held in ``snap_fn_q``:
+
+- the START record at the head of the queue, when its address equals the
+  frame's end address (``end_ptr_q``, loaded at word 0, nine bits since a
+  START record lies less than 512 words past it),
+- the START record behind F's CUT record, when F was cut and one is queued,
+- else F+1, at word 0 with the read pointer past F's last word.
+
+The queue position after these pops (``next_ptr_q``), whether an entry
+stands there (``next_valid_q``) and whether that entry is a CUT record at
+word 0 of the next frame are registered as well, so that the lane's first
+word after the frame end is read or sent empty as it would be after a frame
+end in release 1.2. The lanes outside the set work against the candidate
+during the drain, as before. The compares, qualify and join flags are
+registered against the prepared heads, so the candidate F+1 qualifies while
+F drains by the rules of section 4.2. If every active lane has passed F+1
+(F+1 was dropped, or cut before its start, as after a stall past the
+buffers' capacity), the candidate moves to the oldest head during the
+drain, as section 4.2 moves it after one. When a frame qualifies, the release
+(``restart``) is made in the cycle of ``drain_done``: the set, degraded
+flag, order table and cursor take the new frame, the candidate steps by
+one and the lanes of F's set take their prepared heads. The next frame's
+first read follows F's last read in the next cycle. ``set_new_q`` marks the
+cycle after a release, in which the prepared heads of the new set are not
+yet registered, so that no lane joins on a stale compare.
+
+A resynchronization during the drain cancels the prepared release, since a
+release needs ``resync`` low. A lane whose queue changes in the last cycles
+of the drain is judged again from its registered pointers. Where its view
+moves in the cycle before ``drain_done``, its compare is not yet valid and
+it holds the release, which then follows the release-1.2 timing. The
+read-steering loop of section 4.4 keeps one cycle and takes no new compare.
+The prepared heads feed it only through the order table, as the compares
+did.
+
+20.2 Bounds
+~~~~~~~~~~~
+
+The rules of sections 4.1, 4.2 and 4.6 stand. A frame is released only when
+every active lane holds it or has passed it, the candidate steps by one at
+a release, and a lane that becomes active holds the release until its
+first frame is published. The bounds of section 4.6 follow again with one
+further way to reach a head.
+
+1. F never decreases. A release in the cycle of ``drain_done`` steps it by
+   one, as any release does.
+2. A lane with h before F holds every release, since a lane of the set is
+   judged from its prepared head and a lane outside it from ``rd_fn``.
+3. A lane of F's set takes at the frame end F+1 or the number of a START
+   record stored behind F. That lane keeps ``rd_known`` high through the
+   drain, so by step 5 of section 4.6 its write stage stores only frames
+   from F to F+63, and the prepared head lies from F+1 to F+63. The
+   candidate C at the release is F+1, or the oldest head when every
+   active lane has passed F+1, so C-1 <= h <= C+62 once the release has
+   stepped C by one. Heads reached from START records taken by
+   lanes outside the set are checked as in section 4.1, and heads reached
+   by reading or discarding are bounded as in step 3 of section 4.6.
+4. Every head therefore still lies from C-64 to C+63 of the candidate C,
+   and every stored frame from C-64 to C+126. The compares never wrap.
+
+The prepared release takes the decision that release 1.2 would take once F
+had ended, from the same heads, so no frame is released that release 1.2
+would not release, and the expected beats of every bench case are those of
+release 1.2 (section 20.4).
+
+20.3 Throughput and Latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``m_axis_tready`` high the stream idles only in cycles in which no
+frame is releasable under the rules of section 4.2 (no frame held by every
+active lane, or a resynchronization flushing the lanes), in which the
+released frame's next word has not yet been written, or within the latency
+of section 5 after a frame becomes releasable with no frame in drain. No
+other exception applies. The latency limit of 36 cycles stands. The largest
+latency of any bench run is 32 cycles, as in release 1.2.
+
+20.4 Tests
+~~~~~~~~~~
+
+The bench test ``drain_gaps`` (``eco13/tb.patch``) fails on any cycle in
+which ``m_axis_tready`` is high, a releasable frame is stored and no beat
+transfers, and gives the largest gap of each scenario as a FIGURE line. It
+runs ten scenarios at each level (``tests/cases/release13`` and
+``release23``), inside the ``backpressure`` run since the command takes
+twelve runs at most. The table below gives the largest gap of each
+scenario (runs r22 and r29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12 12
+
+   * - Scenario
+     - Setting
+     - 1.2 / 2.2
+     - 1.3
+     - 2.3
+   * - ``drain_l256``
+     - L = 256, skews 0 to 95 symbols, ready low 4,096 cycles
+     - 5 / 5
+     - 0
+     - 0
+   * - ``drain_l64``
+     - L = 64, skews 0 to 95, ready low 4,096 cycles
+     - 5 / 5
+     - 0
+     - 0
+   * - ``drain_skew``
+     - L = 64, skews up to 2,000 symbols, leading buffer nearly full
+     - 5 / 5
+     - 0
+     - 0
+   * - ``drain_overrun``
+     - L = 256, no skew, stall past capacity, every lane cuts a frame
+     - 8 / 8
+     - 0
+     - 0
+   * - ``drain_overrun_skew``
+     - L = 64, skews 0 to 95, stall past capacity
+     - 8 / 8
+     - 0
+     - 0
+   * - ``drain_ahead``
+     - L = 64, one carrier about 550 symbols ahead, only it cuts
+     - 6 / 6
+     - 0
+     - 0
+   * - ``drain_join_leave``
+     - L = 64, a carrier leaves inside a frame and joins again
+     - 5 / 5
+     - 0
+     - 0
+   * - ``drain_resync``
+     - L = 64, a resynchronization during a drain
+     - 5 / 5
+     - 0
+     - 0
+   * - ``drain_lead_cut``
+     - L = 64, leading carriers wait at word 0 of a cut frame behind a
+       lagging carrier
+     - not run
+     - 0
+     - 0
+   * - ``drain_cut_first``
+     - Two carriers, the first lane of a set released at a frame end
+       begins with a CUT record
+     - not run
+     - 0
+     - 0
+
+The model (``eco13/model.patch``) releases the next frame in the cycle
+after the last read of a drained frame. Its expected beats were written
+again for every scenario at both levels and equal those of release 1.2's
+model in every case, old and new: the drain without gaps changes when
+frames leave, not which frames find room in these cases. Three model tests
+(L = 256 and 64 after a stall of 4,096 cycles, and a stall of 10,100
+cycles) require the stored frames to leave with no gap, and fail on
+release 1.2's model. The last two scenarios catch faults of the new cut
+logic: a lane outside the drained set that waits at word 0 of a cut frame,
+and the first lane of a set released at a frame end whose next frame
+begins with a CUT record (run r29).
+
+20.5 Release 1.3 Layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new flops cannot come from spares, so release 1.3 is an all-layer ECO on
+release 1.2's routed database by the steps of release 1.1 (section 16),
+with release 1.2's synthesized netlist as the old netlist
+(``eco13/layout.mk``). The cone step copies the cones of the 347 changed
+aligner endpoints and 28 more at 4 change points, and a proof shows the
+result equal to the patched netlist. The spare clusters and the clock root
+stay in place, and the four nets of release 1.2's metal-only change are
+held as special wiring around every detailed route, so that their wiring
+is release 1.2's. ``make eco13-check-kept`` compares them, and every spare
+and fixed cell, with release 1.2's DEF. The change is given below (runs r25
+and r28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Cells added
+     - 3,444: 2,777 copied gates, 79 new flops, 10 clock leaves, 578
+       repair cells
+   * - Cells removed, resized, moved
+     - 1,398 (the gates left without loads), 55, 22
+   * - Nets rerouted (sign-off frozen check)
+     - 7,423
+   * - Placed cells
+     - 35,459
+   * - Starting utilization, scan flops counted
+     - 53.82% of release 1.0's core
+   * - Setup and hold slack
+     - +0.453 ns (func, slow), +0.045 ns (worst)
+   * - Workload power, typical corner
+     - 26.21 mW (release 1.2: 25.63 mW)
+
+The 79 flops are ``end_ptr_q`` (9 bits a lane), ``next_ptr_q`` (3 bits a
+lane), ``next_valid_q`` (one a lane) and ``set_new_q``, on clk_core leaves
+with room or on new ones. The routed repair aims at a setup margin of
+0.5 ns, since the start cells of the read-steering loop now drive the
+copied cones too. The worst path runs from ``rec_rd_ptr_q`` of lane 3
+through the prepared head to ``qualify_q``, and no path into, out of or
+through the new logic is below +0.45 ns at the slow corner. A chip built on
+the base layers of release 1.1 or 1.2 cannot take release 1.3 on metal
+masks.
+
+20.6 Release 2.3 Layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is a new layout of ``trofa_fsync8`` in release 2.2's floorplan,
+since its 105 new flops need bank gates and tree sinks among cells that an
+ECO would have to move. ``CORE_SIZE`` keeps the core of releases 2.1 and
+2.2, and ``scripts/floorplan_match.py`` shows the outline, the 221 pins,
+the eight SRAMs, the 11 cells of the clock root and the 700 spare cells
+equal to release 2.2's, on the floorplan and on the final layout. Every
+other setting is release 2.1's.
+
+The new flops are ``end_ptr_q`` (72, behind 16 bank gates of five and four
+flops, with the load enable ``word_zero``), and ``next_ptr_q`` (24),
+``next_valid_q`` (8) and ``set_new_q``, which load at every edge and stay
+ungated (``eco13/fsync8_gates.patch``). ``make fsync8-eco23-gate-proofs``
+proves each gated unit of release 2.3 equal to release 1.3's ungated unit.
+
+A bank gate drives its flops through one buffer (section 18.3). In release
+2.3 timing-driven placement spread the six flops of ``frame_len[11:6]``
+over 971 µm, and ``sg13g2_buf_4`` gave them 172 ps of clock slew at the
+typical corner, over the limit of 150 ps. The tree setup now takes
+``sg13g2_buf_8`` for a bank whose flops span more than 650 µm
+(half-perimeter), which gives 100 ps. No bank of releases 1.0 and 2.1 spans
+that much (2.1's widest: 591 µm), and both rebuild bit for bit (run r27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Synthesized cells, flops
+     - 31,568, 7,131
+   * - Placed cells
+     - 39,710
+   * - Bank gates
+     - 554 (release 2.1: 538)
+   * - Setup and hold slack
+     - +0.608 ns (func, slow), +0.051 ns (worst)
+   * - Workload power, typical corner
+     - 25.38 mW (release 2.2: 25.02 mW, limit 26.5 mW)
+   * - Starting utilization, synthesized netlist with scan flops
+     - 53.76%
+   * - Utilization of the floorplan, every cell counted
+     - 54.01%, over the 54% that ``check-floorplan`` allows
+
+The outline was sized for release 2.1's netlist, and release 2.3 keeps it
+with a larger aligner. The floorplan check counts the spares and tie cells
+as well (0.25 points more than the netlist), and fails by 0.01 point.
+A chip that placed release 2.2 must take release 2.3 as a new macro with
+the same outline and pins.

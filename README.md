@@ -10,25 +10,24 @@ SystemVerilog RTL to GDS in IHP SG13G2 at 120 MHz as two levels, each built
 flat and signed off in modes `func` and `shift` at the slow, typical and
 fast corners:
 
-- `trofa_fsync`, six carriers (1,440 Mb/s), six SRAM macros and 33,413
-  placed cells, at release 1.2: a metal-only change on the routed database
-  of release 1.1, which is an ECO on that of release 1.0, with 320 spare
-  gates for such changes.
-- `trofa_fsync8`, at release 2.2: the function of `trofa_fsync` with eight
+- `trofa_fsync`, six carriers (1,440 Mb/s), six SRAM macros and 35,459
+  placed cells, at release 1.3: an all-layer ECO on the routed database of
+  release 1.2, which is a metal-only change on release 1.1, itself an ECO
+  on release 1.0, with 320 spare gates for such changes.
+- `trofa_fsync8`, at release 2.3: the function of `trofa_fsync` with eight
   carriers (1,920 Mb/s) and eight SRAM macros on its own outline, for the
-  full-rate receiver, with 538 clock gates on the register banks that
-  seldom load, 25.02 mW on the workload (33.08 mW in release 2.0) and 560
-  spare gates. Release 2.2 is a metal-only change on release 2.1's routed
-  database.
+  full-rate receiver, with 554 clock gates on the register banks that
+  seldom load, 25.38 mW on the workload (33.08 mW in release 2.0) and 560
+  spare gates. Release 2.3 is a new layout in release 2.2's floorplan.
 
-This is release 1.2 and 2.2 ([doc/release_notes.rst](doc/release_notes.rst)).
-Both fix a register-file reset that could hand the core a mix of two
-configurations, with one spare gate and new wires on Metal1, Via1 and
-Metal2. Releases 1.1 and 2.1, the databases that they change, are built at
-this commit by `make eco-layout` and `make fsync8-layout`, and from their
-own release commits by `git checkout 2f8acf5 && make eco-layout` and `git
-checkout 68fd987 && make fsync8-layout` (`make signoff` there signs them
-off). Release 2.0 is built the same way from 148c98a.
+This is release 1.3 and 2.3 ([doc/release_notes.rst](doc/release_notes.rst)).
+Both drain stored frames back to back: after `m_axis_tready` has been low,
+the next frame's first beat follows the last beat of the frame before it,
+where releases 1.2 and 2.2 idled 3 to 8 cycles. Releases 1.2 and 2.2 are
+built at this commit by `make eco12-layout` and `make fsync8-eco22-layout`,
+and from their release commit by `git checkout 428af86 && make signoff`.
+Releases 1.1, 2.1 and 2.0 are built the same way from 2f8acf5, 68fd987 and
+148c98a.
 
 ![Routed layout of trofa_fsync8](doc/layout_fsync8.png)
 
@@ -36,126 +35,89 @@ off). Release 2.0 is built the same way from 148c98a.
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from release run r24, `make signoff` from a
-clean clone of commit 428af86, unless a row names another run. The
-metal-only change left every figure of releases 1.1 (run r11) and 2.1 (run
-r20) as it was, and r24 measured them again. [runs/](runs/) holds the run
+final layout. The figures come from runs r27 (release 2.3), r28 (release
+1.3) and r29 (bench cases), made on the working tree of the commits that
+record them, unless a row names another run. [runs/](runs/) holds the run
 table and the records.
 
-| Target | Limit | trofa_fsync 1.2 | trofa_fsync8 2.2 | Source |
+| Target | Limit | trofa_fsync 1.3 | trofa_fsync8 2.3 | Source |
 |---|---|---|---|---|
 | Carriers | 6 to 8 (trofa_fsync8: 8) | 6 | 8 | bench |
 | Throughput per carrier | at least 240 Mb/s (trofa_fsync8: 1,920 Mb/s in all) | 240 Mb/s, 1,440 in all | 240 Mb/s, 1,920 in all | bench run workload |
 | Latency, last UW symbol to first beat | at most 36 cycles | 32 cycles (worst run) | 32 cycles (worst run) | bench, all runs |
-| One beat per cycle while ready is high | also between stored frames | **not met**: 3 to 5 idle cycles between frames after a stall, 8 after one past the buffers' capacity (run r22) | **not met**: the same | bench test `drain_gaps` |
-| Configuration hand-over cut by `presetn` | old set or whole new set | met at 56 reset offsets (releases 1.1 and 2.1 failed at 4 and 5) | met at 56 offsets | bench case `reset_handshake` (run r22) |
-| Workload power, typical corner | trofa_fsync8: at most 26.5 mW | 25.6 mW (no limit) | 25.02 mW (release 2.0: 33.08) | sign-off power |
-| clk_core setup, slow corner, 5% OCV | 8.333 ns, 250 ps uncertainty | +0.538 ns | +0.595 ns | sign-off slack |
-| Hold, slow, typical and fast, both modes | 50 ps uncertainty | +0.044 ns (shift, fast) | +0.059 ns (func, fast) | sign-off slack |
-| Setup in shift, slow | 40 ns | +17.21 ns | +17.22 ns | sign-off slack |
-| Insertion delay from the clk_core pin | at most 2.7 ns | 1.45 to 1.79 ns (func, slow), 2.09 ns in shift | 1.81 to 2.12 ns (func, slow), 2.41 ns in shift | `make eco12-checks`, `make fsync8-eco22-checks` |
-| Skew within a domain | at most 0.6 ns | 0.340 ns (clk_core, slow) | 0.282 ns (clk_core, slow) | the same |
-| Skew clk_core to divided clocks at crossings | at most 0.6 ns | 0.163 / 0.100 / 0.067 ns (slow / typical / fast) | 0.225 / 0.127 / 0.107 ns | the same |
+| One beat per cycle while ready is high | also between stored frames | met: 0 idle cycles in all 10 scenarios (releases 1.2 and 2.2: up to 8, run r22) | met: the same | bench test `drain_gaps` |
+| Configuration hand-over cut by `presetn` | old set or whole new set | met at 56 reset offsets | met at 56 offsets | bench case `reset_handshake` |
+| Workload power, typical corner | trofa_fsync8: at most 26.5 mW | 26.21 mW (no limit) | 25.38 mW (release 2.0: 33.08) | sign-off power |
+| clk_core setup, slow corner, 5% OCV | 8.333 ns, 250 ps uncertainty; +0.3 ns floor for these releases | +0.453 ns | +0.608 ns | sign-off slack |
+| Hold, slow, typical and fast, both modes | 50 ps uncertainty | +0.045 ns | +0.051 ns (func, fast) | sign-off slack |
+| Insertion delay from the clk_core pin | at most 2.7 ns | 1.455 to 1.811 ns (func, slow), 2.108 ns in shift | 1.749 to 2.003 ns (func, slow), 2.424 ns in shift | `make eco13-checks`, `make fsync8-eco23-checks` |
+| Skew within a domain | at most 0.6 ns | 0.356 ns (clk_core, slow) | 0.253 ns (clk_core, slow) | the same |
+| Skew clk_core to divided clocks at crossings | at most 0.6 ns | 0.155 / 0.100 / 0.069 ns (slow / typical / fast) | 0.263 ns (slow) | the same |
 | Divided clocks in fixed phase | after reset and scan shift | 46 of 46 trials, final netlist | 46 of 46 trials, final netlist | the same |
-| Input delay, carriers and ready | 3.75 ns | in the SDC, met | in the SDC, met | sign-off sdc, slack |
-| Output delay, stream | 4.2 ns | in the SDC, met | in the SDC, met | sign-off sdc, slack |
-| APB input and output delay | 8 ns | in the SDC, met | in the SDC, met | sign-off sdc, slack |
-| Static IR drop per rail | at most 3% | 0.051% at 25.6 mW | 0.067% at 25.0 mW | sign-off power, ir |
-| Starting utilization | 53% | 53.02% | 52.98% | `make eco12-checks`, `make fsync8-eco22-checks` |
-| Outline, 3:2 | die 2.74 to 3.00 mm² (trofa_fsync8: 3.60 to 3.90) | die 2,061.12 x 1,375.92 µm (2.836 mm²) | die 2,344.80 x 1,564.92 µm (3.669 mm²) | sign-off goals |
+| Clock-pin slew, typical | at most 150 ps | within | 100.45 ps (172.4 before the bank-buffer rule, run r26) | sign-off clocks |
+| Input and output delays | 3.75 ns in, 4.2 ns out, 8 ns APB | in the SDC, met | in the SDC, met | sign-off sdc, slack |
+| Static IR drop per rail | at most 3% | 0.05% | 0.047% | sign-off ir |
+| Starting utilization | 53% | 53.82% of release 1.0's core | 53.76% (netlist); **54.01%** counting spares and ties, over the own check's 54% | `make eco13-checks`, `make fsync8-eco23-checks` |
+| Outline, 3:2 | die 2.74 to 3.00 mm² (trofa_fsync8: 3.60 to 3.90) | die 2,061.12 x 1,375.92 µm (2.836 mm²) | die 2,344.80 x 1,564.92 µm (3.669 mm²), release 2.2's | sign-off goals |
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | sign-off routing, own TopMetal2 check |
-| Pin sides | carriers west, stream east, APB north | as release 1.0 | as planned, checked in CI | sign-off, `scripts/check_floorplan.py` |
-| Channel density | below 70% | 42.8% upper, 47.4% lower | 59.9% upper, 59.7% lower | own channel check |
+| Pin sides | carriers west, stream east, APB north | as release 1.0 | as release 2.2 | sign-off, `scripts/floorplan_match.py` |
+| Channel density | below 70% | 42.8% upper, 47.4% lower | 60.1% upper, 60.3% lower | own channel check |
 | DRC and LVS | no violation | 0 and clean | 0 and clean | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | **25 of 30**, 19 of 20 | sign-off mutants |
-| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 33,413 | 37,144 (29,252 synthesized) | sign-off placement, size |
-| Timing models against the block, both modes | within 20 ps | 5.3 ps worst | 4.9 ps worst | the same |
-| Spare gates, greatest distance from a flop | trofa_fsync8: at most 450 µm | 320 gates, 419.1 µm, one used | 560 gates, 360.8 µm, one used | own spare check |
-| Metal-only change | layers above the change kept | masks Metal1, Via1, Metal2; 4 nets changed and 4 rerouted | the same | sign-off frozen, `scripts/mask_diff.py` (run r23) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants (run r29) |
+| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 35,459 | 39,710 (31,568 synthesized) | sign-off placement, size |
+| Size of the ECO | goals of the configuration | 3,444 cells added, 1,398 removed, 55 resized, 22 moved, 7,423 nets rerouted | new layout | sign-off goals, frozen |
+| Timing models against the block, both modes | within 20 ps | 5.5 ps worst | 4.9 ps worst | the same |
+| Spare gates, greatest distance from a flop | trofa_fsync8: at most 450 µm | 320 gates, 419.1 µm | 560 gates, 359.0 µm | own spare check |
 
 ## Status
 
-Release 1.2 of `trofa_fsync` is **signed off**, and release 2.2 of
-`trofa_fsync8` is **not**: it ends SIGNOFF OPEN on one bar, the mutants,
-and every other check of both levels passes. Release run r24, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 428af86, rebuilt the
-release-1.0 database bit for bit (final DEF SHA-256 915c332b...), applied
-the release-1.1 ECO and the release-1.2 metal-only change, built
-`trofa_fsync8` release 2.1 to GDS and applied release 2.2, built both
-levels' hand-off views and ran every own check of both levels, in
-106 minutes. It ended SIGNOFF PASS for `trofa_fsync-eco12` (30
-passed), SIGNOFF OPEN for `trofa_fsync8-eco22` (29 passed, open: mutants), and `make signoff: FAIL in fsync8-signoff` for
-that one open row. CI passed in a fresh clone of 428af86 with an empty HOME
-in 14 minutes, and again at f105c4c in 24 minutes on a busier machine. The commits after 428af86 add run records, this README and
-the patches and layout steps of releases 1.3 and 2.3, which are in
-development and run neither in `make signoff` nor in CI.
+Releases 1.3 and 2.3 are in their release run, r30 (`make signoff
+SIGNOFF_ARGS=--record` from a clean clone of the release commit). The
+figures above come from the development runs r27 to r29, in which every
+group of the sign-off command passed on each level's final layout in
+separate runs and every own check passed but one, the floorplan
+utilization of release 2.3.
 
 Closed:
-- The configuration hand-over under a register-file reset (fault F1 of
-  TROFA-FSYNC Design Review, section 7): the holding register loads only
-  outside the register file's reset, so a `presetn` in any phase of a
-  handshake leaves the core with its old set or the whole carried set, and
-  the reset values follow. The bench case `reset_handshake` fails on
-  releases 1.1 and 2.1 at 4 and 5 of its 56 reset offsets and passes on
-  1.2 and 2.2, on the RTL and both netlists, and `reset_idle` covers a
-  reset far from any handshake (run r22).
-- The change is metal-only on both levels: one spare `sg13g2_a21o_1` of the
-  register-file cluster, four nets changed and four rerouted, new wires on
-  Metal1, Via1 and Metal2 alone, every cell, the clock tree, the ports,
-  pins, outline and the layers from Via2 up kept, as the sign-off command's
-  frozen check and the masks read from the GDS show (TROFA-FSYNC
-  Specification, section 19, and run r23). TROFA-FSYNC Integration, section
-  8, gives the procedure, whose scratch routing session holds every other
-  net.
-- Equivalence of both final netlists with the patched RTL, every timing,
-  layout, DRC and LVS check, the own checks of releases 1.1 and 2.1 on the
-  new layouts, and the hand-off views (LEF, SDC and insertion tables as
-  before; Liberty within 0.04 ns).
+- Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
+  cycles between stored frames after `m_axis_tready` had been low. The
+  aligner now prepares the next release while a frame drains (TROFA-FSYNC
+  Specification, section 20). The bench test `drain_gaps` fails on any
+  idle cycle in which ready is high and a releasable frame is stored. Its
+  eight gap scenarios failed on releases 1.2 and 2.2 with largest gaps of
+  5, 5, 5, 8, 8, 6, 5 and 5 cycles (run r22), and all ten scenarios give 0
+  on the RTL and final netlists of releases 1.3 and 2.3 (run r29).
+  Latency stays at 32 cycles in the worst run, and the expected beats of
+  every case are unchanged.
+- The mutant bars: two new bench scenarios catch the surviving mutants of
+  the new cut logic, so each level catches 26 of 30 and 19 of 20, and
+  `trofa_fsync8` meets the bar that releases 2.1 and 2.2 missed (run r29).
+- Release 1.3 as an all-layer ECO on release 1.2's database, with the
+  ports, pins, outline, kept placement, clock tree, spare clusters and
+  release 1.2's spare wiring held (runs r25 and r28), and release 2.3 in
+  release 2.2's floorplan with the clock-pin slew of a wide bank mended
+  by a stronger bank buffer (run r27). Releases 1.0 and 2.1 still rebuild
+  bit for bit.
 
 Open, and known limitations:
-- Fault F2: after `m_axis_tready` has been low, the stream idles 3 to 5
-  cycles between stored frames (8 after a stall past the buffers'
-  capacity), against one beat per cycle while ready is high: about 1% of
-  the drain rate at L = 256 and 5% at L = 64 (TROFA-FSYNC Interface,
-  section 8, run r22).
-- Releases 1.3 and 2.3, which remove F2, are in development and not
-  released. The aligner prepares the next release while a frame drains. On
-  `trofa_fsync` the ECO on release 1.2's database reaches setup +0.453 ns,
-  hold +0.045 ns and 53.82% starting utilization, and the bench test
-  `drain_gaps` idles no cycle in any scenario on the RTL and both netlists,
-  but a new mutant survives in the aligner's cut compare (25 of 30 caught,
-  26 needed), and the layout, DRC, LVS and own checks have not run on it
-  (run r25). On `trofa_fsync8` a new layout in release 2.2's floorplan
-  keeps its outline, pins, macros, clock root and spares, reaches setup
-  +0.571 ns, hold +0.050 ns and 25.24 mW with no gap in `drain_gaps`, but
-  one bank's clock pins see 172 ps of slew against 150, the start
-  utilization is 54.01% against 52 to 54%, and 24 of 30 mutants are
-  caught (run r26).
-- The mutant bar of `trofa_fsync8`: the sign-off command catches 25 of 30
-  mutants against a bar of 26 in release 2.2's draw, the same five
-  survivors as release 2.1's, so the level ends SIGNOFF OPEN with the bar
-  listed in `signoff/pending` as a `tool:` row. The command replaces a
-  mutant that its own proof shows to change no output, but it proved none
-  of the five so, and the project's proofs stand in: the two
-  `lock_count` mutants by `make fsync8-lock-count-proof` (run r17), and the
-  `cfg_req` synchronizer reset, lane 0's `B_MEN` and the `next_start`
-  slice by `make fsync8-mutant-proofs` (run r21), each with a task that
-  must fail. The proofs take the minimum reset length and the
-  frame-length rule as given, and cover neither mode `shift` nor the
-  netlists. The bench and cases are locked, and no test can catch a
-  mutant that changes no port.
-- The outline of release 2.1 moved: its netlist is smaller by the hold
-  multiplexers of the gated flops, and in release 2.0's core it would
-  start at 51.95% against the 53% rule (run r18, trial 6). The die is
-  2,344.80 x 1,564.92 µm (3.669 mm²) against 2,367.36 x 1,580.04 µm, and
-  the west and east pins moved by up to 13.9 µm.
+- Release 2.3's floorplan counts 54.01% utilization with every cell, spares
+  and tie cells included, against the 54% that `scripts/check_floorplan.py`
+  allows, so `make fsync8-eco23-checks` fails on that line. The synthesized
+  netlist with scan flops gives 53.76%. The outline is release 2.2's, kept
+  while the aligner grew (run r27).
+- The mutant bar of release 2.2 stays open in `signoff/pending` as a
+  `tool:` row: 25 of 30 caught, with five survivors that change no output
+  and that the command proves none equivalent, as in release 2.1. Run
+  again in this release, it gave the same result (run r29).
+- The new scenarios leave weak spots: the compare fault of `at_cut` on the
+  lagging carrier and other `empty_cut` entries are not caught (run r29).
 - The timing models of both levels keep nominal delays, with the 5% OCV in
   their setup and hold only (TROFA-FSYNC Integration, section 7.1).
-- The limitations of release 1.1 stand for `trofa_fsync`: the ECO copies
-  whole register cones in the aligner (run r09), the trickle case has a
-  21-cycle margin in the model, four mutants of 30 and one of 20 survive,
-  and its placed count, 33,413, is about 8% above the planned 31,000.
+- The limitations of release 1.1 stand for `trofa_fsync`: the ECOs copy
+  whole register cones in the aligner (runs r09 and r25), the trickle case
+  has a 21-cycle margin in the model, and its placed count, 35,459, is
+  about 14% above the planned 31,000.
 
 Release 1.0 stays frozen: `rtl/` and `tb/` hold its RTL and bench, and the
 flow rebuilds its routed database bit for bit. `make signoff-1.0` signs
@@ -168,14 +130,14 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, checks the generated test cases, runs
-the testbench with coverage and mutants through the sign-off command for
-release 1.0, for the patched copy of release 1.2 and for `trofa_fsync8` at
-release 2.2,
-runs the release-1.0 bench from 12 random start states in the simulator,
+the patched model's tests of release 1.3, runs the testbench with coverage
+and mutants through the sign-off command for release 1.0, for the patched
+copy of release 1.3 and for `trofa_fsync8` at release 2.3, runs the
+release-1.0 bench from 12 random start states in the simulator,
 takes both levels through global placement with their floorplan and scan
 checks, proves each placed netlist equal to its RTL, proves each unit of
 `trofa_fsync8` that has clock gates equal to its ungated copy (release
-1.2's) and shows that proof failing on a wrong gate enable, runs the early sign-off on each
+1.3's) and shows that proof failing on a wrong gate enable, runs the early sign-off on each
 placed design, measures the channel density of `trofa_fsync` and shows
 that the eight-lane floorplan stops on channels narrowed past their
 budget.
@@ -194,15 +156,19 @@ the model), and `make fsync8-layout` takes it to GDS in about four minutes.
 `make eco12-layout` and `make fsync8-eco22-layout` apply the metal-only
 change of releases 1.2 and 2.2 to those databases (sources from
 [eco12/](eco12/), build/eco12 and build/fsync8/eco22), and report the
-masks that it changes.
+masks that it changes. `make eco13-layout` applies release 1.3's all-layer
+ECO to release 1.2's database (build/eco13), and `make fsync8-eco23-layout`
+lays out release 2.3 in release 2.2's floorplan (build/fsync8/eco23), from
+the patches and cases of [eco13/](eco13/) and
+[tests/cases/release13/](tests/cases/release13/) and `release23/`.
 `make fsync8-power-groups FSYNC8_POWER_SIGNOFF=build/signoff/trofa_fsync8`
 splits the sign-off command's workload power by group and register bank.
 Release 2.0 of `trofa_fsync8`, without clock gates, is built by the same
 targets from its release commit, 148c98a.
 `make signoff` does all of it, builds both levels' hand-off views, runs the
-sign-off command with `signoff/trofa_fsync_eco12.toml` and with
-`signoff/trofa_fsync8_eco22.toml`, runs every own check of both levels and
-ends PASS only if all of them pass (106 minutes in run r24). `make signoff-1.0` signs off the release-1.0
+sign-off command with `signoff/trofa_fsync_eco13.toml` and with
+`signoff/trofa_fsync8_eco23.toml`, runs every own check of both levels and
+ends PASS only if all of them pass (106 minutes in run r24, with releases 1.2 and 2.2). `make signoff-1.0` signs off the release-1.0
 database with its own configuration. `make handoff` and `make
 fsync8-handoff` write the views for chip integration (GDS, LEF, Liberty per
 mode and corner, netlists, SPEF per corner, SDC per mode and corner and the
@@ -224,7 +190,7 @@ runs, are listed in [tools/README.rst](tools/README.rst).
 | `tb/` | Self-checking testbench of release 1.0 (twelve runs) |
 | `eco/` | Patches of release 1.1 (RTL, model, bench, cases) and their make steps |
 | `eco12/` | RTL and bench patches of releases 1.2 and 2.2, their sources and own checks |
-| `eco13/` | Patches and layout steps of releases 1.3 and 2.3, in development |
+| `eco13/` | RTL, model, bench and gating patches of releases 1.3 and 2.3, their layout steps and own checks |
 | `fsync8/` | Sources, clock-gate and bench patches, flow targets, hand-off, checks and proofs of `trofa_fsync8` |
 | `model/` | Python reference model and case generator |
 | `tests/cases/` | Test inputs and expected beats written by the project; `fsync8/` holds the eight-carrier scenarios, `release13/` and `release23/` those of the drain test |
@@ -233,7 +199,7 @@ runs, are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | The project's own checks |
 | `sim/` | Divided-clock phase, four-state reset and scan shift simulations |
 | `signoff/` | Sign-off configurations of each release of both levels, and the specification's limits |
-| `handoff/` | Committed hand-off views of `trofa_fsync` 1.2, and of `trofa_fsync8` 2.2 in their own folder, generated by make |
+| `handoff/` | Committed hand-off views of `trofa_fsync` 1.3, and of `trofa_fsync8` 2.3 in their own folder, generated by make |
 | `doc/` | Specification, interface, design review, integration notes, release notes |
 | `runs/` | Run table and run records |
 | `tools/` | Tool-specific scripts and their notes |
