@@ -3607,13 +3607,13 @@ scenario (runs r22 and r29).
    * - ``drain_lead_cut``
      - L = 64, leading carriers wait at word 0 of a cut frame behind a
        lagging carrier
-     - not run
+     - 5 / 5
      - 0
      - 0
    * - ``drain_cut_first``
      - Two carriers, the first lane of a set released at a frame end
        begins with a CUT record
-     - not run
+     - 6 / 6
      - 0
      - 0
 

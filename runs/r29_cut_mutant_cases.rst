@@ -121,7 +121,23 @@ release 2.2 alone. Run again on release 2.2 with the same command
 equivalent.
 
 
-4 Weak Points
+4 On Release 1.2's RTL
+======================
+
+The two scenarios were also run on releases 1.2 and 2.2's RTL and model
+with the new bench (``eco13/tb.patch`` alone on their sources). Every beat
+and count equals the model's, and both idle between stored frames, as the
+eight earlier scenarios do:
+
+.. code-block:: text
+
+   drain_gaps: drain_lead_cut: 5 idle cycles after frame 37, before frame 38, which was due from cycle 292372 (cycle 297390)
+   FIGURE drain_lead_cut_gap_cycles 5
+   FIGURE drain_cut_first_gap_cycles 6
+   FIGURE drain_gap_cycles 8
+   BENCH FAIL backpressure,drain_gaps: 255 errors          (release 1.2; 292 on release 2.2, same figures)
+
+5 Weak Points
 =============
 
 - The compare fault on the lagging carrier (lane 5 at six carriers, lane 7
@@ -131,5 +147,3 @@ equivalent.
   of a restarted set is tested. A real count of 0 (a frame cut by the
   timeout in its first word) changes only timing: one cycle ahead of an
   empty beat, which the gap check does not judge.
-- The two cases were not run on release 1.2's RTL, since they test the new
-  cut logic, not gaps.

@@ -85,9 +85,9 @@ Closed:
   aligner now prepares the next release while a frame drains (TROFA-FSYNC
   Specification, section 20). The bench test `drain_gaps` fails on any
   idle cycle in which ready is high and a releasable frame is stored. Its
-  eight gap scenarios failed on releases 1.2 and 2.2 with largest gaps of
-  5, 5, 5, 8, 8, 6, 5 and 5 cycles (run r22), and all ten scenarios give 0
-  on the RTL and final netlists of releases 1.3 and 2.3 (run r29).
+  ten scenarios fail on releases 1.2 and 2.2 with largest gaps of 5, 5, 5,
+  8, 8, 6, 5, 5, 5 and 6 cycles (runs r22 and r29), and all give 0 on the
+  RTL and final netlists of releases 1.3 and 2.3 (run r29).
   Latency stays at 32 cycles in the worst run, and the expected beats of
   every case are unchanged.
 - The mutant bars: two new bench scenarios catch the surviving mutants of
