@@ -32,7 +32,7 @@ define checks_run
 	@grep -q " PASS$$" $(CHECKS_DIR)/$(1).log
 endef
 
-.PHONY: sim-phase sim-phase-netlist sim-xstate sim-xstate-netlist sim-scan sim-checks
+.PHONY: sim-phase sim-phase-netlist sim-xstate sim-xstate-netlist sim-scan sim-scan-selftest sim-checks
 
 # ------------------------------------------------------------------------------
 # Divided clock phase after reset and scan shift
@@ -71,6 +71,22 @@ sim-scan:
 	$(eval SCAN_CELLS := $(shell grep -c -E '^\s*sg13g2_sdfrbp' $(SCAN_NETLIST)))
 	$(call checks_run,sim_scan,scan_shift_tb,+max_length=$(SCAN_CELLS) +scan_cells=$(SCAN_CELLS) \
 	    sim/scan_shift_tb.sv $(SCAN_NETLIST) $(CELL_MODELS) $(SRAM_MODELS))
+
+# A copy of the netlist whose first scan flop takes its scan input from a
+# tie cell must fail, since that chain can no longer return the pattern.
+sim-scan-selftest:
+	@test -f "$(SCAN_NETLIST)" || { echo "sim-scan-selftest: no stitched netlist at $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed "0,/^ *\.SCD(.*),\?$$/s//    .SCD(1'b0),/" $(SCAN_NETLIST) > $(CHECKS_DIR)/selftest/broken_chain.v
+	@! cmp -s $(CHECKS_DIR)/selftest/broken_chain.v $(SCAN_NETLIST) \
+	  || { echo "sim-scan-selftest: the broken chain was not made"; exit 1; }
+	@if $(MAKE) --no-print-directory SCAN_NETLIST=$(CHECKS_DIR)/selftest/broken_chain.v \
+	      CHECKS_DIR=$(CHECKS_DIR)/selftest sim-scan > $(CHECKS_DIR)/selftest/broken_chain.txt 2>&1; then \
+	  echo "sim-scan passed a netlist with a broken chain"; exit 1; fi
+	@grep -q "SCAN SHIFT FAIL" $(CHECKS_DIR)/selftest/sim_scan.log \
+	  || { tail -n 20 $(CHECKS_DIR)/selftest/broken_chain.txt; exit 1; }
+	@grep -m 3 "FAIL" $(CHECKS_DIR)/selftest/sim_scan.log
+	@echo "sim-scan self-test passed"
 
 sim-checks: sim-phase sim-xstate
 
