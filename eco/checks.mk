@@ -12,7 +12,8 @@ ECO_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
 ECO_CHECK = $(MAKE) --no-print-directory $(HANDOFF_CLOCK_SETTINGS)
 
 .PHONY: eco-checks eco-check-clock eco-divided-clocks eco-check-tm2 eco-check-channels eco-check-utilization \
-        eco-sim-phase-netlist eco-sim-xstate eco-sim-xstate-netlist eco-sim-scan eco-bench-random eco-check-selftests
+        eco-sim-phase-netlist eco-sim-xstate eco-sim-xstate-netlist eco-sim-scan eco-sim-scan-selftest eco-bench-random \
+        eco-check-selftests
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -56,9 +57,12 @@ eco-sim-xstate: eco-sources
 eco-sim-xstate-netlist:
 	$(ECO_CHECK) CHECKS_NETLIST=$(HANDOFF_NETLIST) sim-xstate-netlist
 
-# Scan shift through every chain of the ECO netlist
+# Scan shift through every chain of the ECO netlist, and its self-test
 eco-sim-scan:
 	$(ECO_CHECK) SCAN_NETLIST=$(HANDOFF_NETLIST) sim-scan
+
+eco-sim-scan-selftest:
+	$(ECO_CHECK) SCAN_NETLIST=$(HANDOFF_NETLIST) sim-scan-selftest
 
 # Patched RTL and bench from random start states
 eco-bench-random: eco-sources
@@ -78,7 +82,7 @@ eco-check-selftests:
 
 # Every check runs, and the target fails at the end if any did.
 ECO_CHECK_STEPS = eco-check-clock eco-divided-clocks eco-check-tm2 eco-check-channels eco-check-utilization \
-                  eco-sim-xstate eco-sim-xstate-netlist eco-sim-scan check-models eco-check-selftests \
+                  eco-sim-xstate eco-sim-xstate-netlist eco-sim-scan eco-sim-scan-selftest check-models eco-check-selftests \
                   check-models-selftest
 
 eco-checks:

@@ -20,7 +20,7 @@ FSYNC8_CHECK = $(FSYNC8_HANDOFF) CHECKS_DIR=$(FSYNC8_CHECKS_DIR) LAYOUT_RESULTS=
 # targets of the globally placed design; four-state reset and scan shift on
 # the final netlist; timing models against the block in both modes
 FSYNC8_LAYOUT_CHECKS = check-clock divided-clocks check-tm2 check-channels check-utilization check-spares \
-                       check-floorplan sim-phase-netlist sim-xstate-netlist sim-scan check-models \
+                       check-floorplan sim-phase-netlist sim-xstate-netlist sim-scan sim-scan-selftest check-models \
                        check-models-selftest
 
 .PHONY: fsync8-checks fsync8-sim-xstate fsync8-check-selftests $(addprefix fsync8-,$(FSYNC8_LAYOUT_CHECKS))
@@ -44,7 +44,7 @@ fsync8-check-selftests:
 # Every check runs, and the target fails at the end if any did.
 FSYNC8_CHECK_STEPS = fsync8-check-clock fsync8-divided-clocks fsync8-check-tm2 fsync8-check-channels \
                      fsync8-check-utilization fsync8-check-spares fsync8-check-floorplan fsync8-sim-xstate \
-                     fsync8-sim-xstate-netlist fsync8-sim-scan fsync8-check-models fsync8-check-selftests \
+                     fsync8-sim-xstate-netlist fsync8-sim-scan fsync8-sim-scan-selftest fsync8-check-models fsync8-check-selftests \
                      fsync8-check-models-selftest fsync8-check-handoff-cells fsync8-check-handoff-cells-selftest \
                      fsync8-gate-proofs fsync8-gate-proofs-selftest
 
