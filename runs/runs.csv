@@ -34,3 +34,5 @@ r27,2026-12-27,a6bce10,8,release 2.3 with the bank-buffer rule (logic timing pow
 r28,2026-12-27,6cc007d,6,release 1.3 own checks hand-off views goals and layout and deck groups,0.453,0.000,0.045,0,0,654013,35459,r28_release13_checks.rst
 r29,2026-12-27,c2a8a29,6,bench cases for the aligner's cut mutants (function group),,,,,,,,r29_cut_mutant_cases.rst
 r29,2026-12-27,c2a8a29,8,bench cases for the aligner's cut mutants (function group),,,,,,,,r29_cut_mutant_cases.rst
+r30,2026-12-27,956a329,6,release 1.3 sign-off (SIGNOFF PASS),0.453,0.000,0.045,0,0,654013,35459,r30_release13_23.rst
+r30,2026-12-27,956a329,8,release 2.3 sign-off (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817224,39710,r30_release13_23.rst

@@ -50,6 +50,34 @@ trofa_fsync-eco12,synth_cells,27142
 trofa_fsync-eco12,throughput_per_carrier_mbps,240
 trofa_fsync-eco12,timed_endpoints,32826
 trofa_fsync-eco12,wire_length_um,2.5741e+06
+trofa_fsync-eco13,bench_carriers,6
+trofa_fsync-eco13,bench_drain_ahead_gap_cycles,0
+trofa_fsync-eco13,bench_drain_cut_first_gap_cycles,0
+trofa_fsync-eco13,bench_drain_gap_cycles,0
+trofa_fsync-eco13,bench_drain_join_leave_gap_cycles,0
+trofa_fsync-eco13,bench_drain_l256_gap_cycles,0
+trofa_fsync-eco13,bench_drain_l64_gap_cycles,0
+trofa_fsync-eco13,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync-eco13,bench_drain_overrun_gap_cycles,0
+trofa_fsync-eco13,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync-eco13,bench_drain_resync_gap_cycles,0
+trofa_fsync-eco13,bench_drain_skew_gap_cycles,0
+trofa_fsync-eco13,bench_latency_cycles,21
+trofa_fsync-eco13,bench_throughput_mbps,1440
+trofa_fsync-eco13,cell_area_um2,654013
+trofa_fsync-eco13,core_area_um2,2.77734e+06
+trofa_fsync-eco13,die_area_um2,2.83594e+06
+trofa_fsync-eco13,excepted_endpoints,188
+trofa_fsync-eco13,exceptions,10
+trofa_fsync-eco13,hold_slack_ns,0.045445
+trofa_fsync-eco13,max_delays_ns,12.3333
+trofa_fsync-eco13,period_ns,8.3333
+trofa_fsync-eco13,power_mw,26.207
+trofa_fsync-eco13,setup_slack_ns,0.452778
+trofa_fsync-eco13,synth_cells,28817
+trofa_fsync-eco13,throughput_per_carrier_mbps,240
+trofa_fsync-eco13,timed_endpoints,33300
+trofa_fsync-eco13,wire_length_um,2.79498e+06
 trofa_fsync8,bench_carriers,8
 trofa_fsync8,bench_latency_cycles,21
 trofa_fsync8,bench_throughput_mbps,1920
@@ -84,3 +112,31 @@ trofa_fsync8-eco22,synth_cells,29432
 trofa_fsync8-eco22,throughput_per_carrier_mbps,240
 trofa_fsync8-eco22,timed_endpoints,43734
 trofa_fsync8-eco22,wire_length_um,3.13684e+06
+trofa_fsync8-eco23,bench_carriers,8
+trofa_fsync8-eco23,bench_drain_ahead_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_cut_first_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_join_leave_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_l256_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_l64_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_overrun_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_resync_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_skew_gap_cycles,0
+trofa_fsync8-eco23,bench_latency_cycles,21
+trofa_fsync8-eco23,bench_throughput_mbps,1920
+trofa_fsync8-eco23,cell_area_um2,817224
+trofa_fsync8-eco23,core_area_um2,3.60273e+06
+trofa_fsync8-eco23,die_area_um2,3.66942e+06
+trofa_fsync8-eco23,excepted_endpoints,224
+trofa_fsync8-eco23,exceptions,10
+trofa_fsync8-eco23,hold_slack_ns,0.050994
+trofa_fsync8-eco23,max_delays_ns,12.3333
+trofa_fsync8-eco23,period_ns,8.3333
+trofa_fsync8-eco23,power_mw,25.3785
+trofa_fsync8-eco23,setup_slack_ns,0.607764
+trofa_fsync8-eco23,synth_cells,31568
+trofa_fsync8-eco23,throughput_per_carrier_mbps,240
+trofa_fsync8-eco23,timed_endpoints,44396
+trofa_fsync8-eco23,wire_length_um,3.26602e+06

@@ -35,10 +35,11 @@ Releases 1.1, 2.1 and 2.0 are built the same way from 2f8acf5, 68fd987 and
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from runs r27 (release 2.3), r28 (release
-1.3) and r29 (bench cases), made on the working tree of the commits that
-record them, unless a row names another run. [runs/](runs/) holds the run
-table and the records.
+final layout. The figures come from release run r30, `make signoff` from a
+clean clone of the release commit 956a329, which gave the figures of the
+development runs r27 (release 2.3), r28 (release 1.3) and r29 (bench cases)
+again, unless a row names another run. [runs/](runs/) holds the run table
+and the records.
 
 | Target | Limit | trofa_fsync 1.3 | trofa_fsync8 2.3 | Source |
 |---|---|---|---|---|
@@ -72,12 +73,16 @@ table and the records.
 
 ## Status
 
-Releases 1.3 and 2.3 are in their release run, r30 (`make signoff
-SIGNOFF_ARGS=--record` from a clean clone of the release commit). The
-figures above come from the development runs r27 to r29, in which every
-group of the sign-off command passed on each level's final layout in
-separate runs and every own check passed but one, the floorplan
-utilization of release 2.3.
+Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` are **signed off**:
+release run r30, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+the release commit 956a329, ended SIGNOFF PASS for `trofa_fsync-eco13`
+and for `trofa_fsync8-eco23` (30 checks passed each) in 114 minutes. It
+rebuilt every release of both levels bit for bit (release 1.0's final DEF
+SHA-256 915c332b..., release 2.1's a091a10f...). Every own check passed
+but one, the floorplan utilization of release 2.3 (below), so the run ends
+`make signoff: FAIL in fsync8-eco23-checks`. CI passed in a fresh clone of
+956a329 with an empty HOME in 16 minutes. The commits after 956a329 add the
+chain check's self-test, run records and this README.
 
 Closed:
 - Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
@@ -87,7 +92,7 @@ Closed:
   idle cycle in which ready is high and a releasable frame is stored. Its
   ten scenarios fail on releases 1.2 and 2.2 with largest gaps of 5, 5, 5,
   8, 8, 6, 5, 5, 5 and 6 cycles (runs r22 and r29), and all give 0 on the
-  RTL and final netlists of releases 1.3 and 2.3 (run r29).
+  RTL and final netlists of releases 1.3 and 2.3 (runs r29 and r30).
   Latency stays at 32 cycles in the worst run, and the expected beats of
   every case are unchanged.
 - The mutant bars: two new bench scenarios catch the surviving mutants of
@@ -99,6 +104,9 @@ Closed:
   release 2.2's floorplan with the clock-pin slew of a wide bank mended
   by a stronger bank buffer (run r27). Releases 1.0 and 2.1 still rebuild
   bit for bit.
+- Scan chains take the new flops and pass the chain check through every
+  chain, and the chain check now has a self-test, which finds a chain
+  tied off in either level's final netlist (run r30).
 
 Open, and known limitations:
 - Release 2.3's floorplan counts 54.01% utilization with every cell, spares
@@ -168,7 +176,7 @@ targets from its release commit, 148c98a.
 `make signoff` does all of it, builds both levels' hand-off views, runs the
 sign-off command with `signoff/trofa_fsync_eco13.toml` and with
 `signoff/trofa_fsync8_eco23.toml`, runs every own check of both levels and
-ends PASS only if all of them pass (106 minutes in run r24, with releases 1.2 and 2.2). `make signoff-1.0` signs off the release-1.0
+ends PASS only if all of them pass (114 minutes in run r30). `make signoff-1.0` signs off the release-1.0
 database with its own configuration. `make handoff` and `make
 fsync8-handoff` write the views for chip integration (GDS, LEF, Liberty per
 mode and corner, netlists, SPEF per corner, SDC per mode and corner and the
