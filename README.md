@@ -81,8 +81,9 @@ rebuilt every release of both levels bit for bit (release 1.0's final DEF
 SHA-256 915c332b..., release 2.1's a091a10f...). Every own check passed
 but one, the floorplan utilization of release 2.3 (below), so the run ends
 `make signoff: FAIL in fsync8-eco23-checks`. CI passed in a fresh clone of
-956a329 with an empty HOME in 16 minutes. The commits after 956a329 add the
-chain check's self-test, run records and this README.
+956a329 with an empty HOME in 16 minutes, beside the release run, and again
+at 06efd3c in 19 minutes. The commits after 956a329 add the chain check's
+self-test, run records and this README.
 
 Closed:
 - Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
