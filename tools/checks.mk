@@ -121,3 +121,45 @@ bench-random:
 	    if grep -q "BENCH PASS" $(RANDOM_DIR)/$$1_$$0.log; then echo "pass seed $$0 $$1"; else echo "FAIL seed $$0 $$1"; fi' \
 	  | sort -k3 | tee $(RANDOM_DIR)/summary.txt
 	@! grep -q FAIL $(RANDOM_DIR)/summary.txt && echo "bench-random: every run passed from $(words $(RANDOM_SEEDS)) random start states"
+
+# ------------------------------------------------------------------------------
+# Cut-word compare probe
+# ------------------------------------------------------------------------------
+# The bench's drain_gaps test (with backpressure) on copies of the level's
+# RTL in which the aligner's cut-word compare, at_cut, is forced true on one
+# lane, one copy a lane. The unaltered RTL must end BENCH PASS and every copy
+# BENCH FAIL; a copy in which the compare line is not found fails the probe,
+# and so does a run that ends with neither line.
+PROBE_LANES    ?= 0 1 2 3 4 5
+PROBE_TEST     ?= backpressure,drain_gaps
+PROBE_DIR      ?= $(CHECKS_DIR)/cut_probe$(if $(filter design.json,$(BENCH_DESIGN)),,_$(subst /,_,$(patsubst %/design.json,%,$(BENCH_DESIGN))))
+PROBE_ALIGNER   = $(filter %/fsync_aligner.sv,$(BENCH_SOURCES))
+PROBE_COMPARE   = at_cut\[c\] *= cut_here\[c\] & (rd_word_q\[c\] == head\[c\]\[9:0\]);
+
+.PHONY: cut-probe
+cut-probe:
+	@test -f $(BENCH_DESIGN) || { echo "cut-probe: no design description $(BENCH_DESIGN)"; exit 1; }
+	@test -n "$(PROBE_ALIGNER)" || { echo "cut-probe: no fsync_aligner.sv among the bench sources"; exit 1; }
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@for lane in $(PROBE_LANES); do \
+	  mkdir -p $(PROBE_DIR)/lane$$lane; \
+	  sed "s/$(PROBE_COMPARE)/at_cut[c] = cut_here[c] \& ((c == $$lane) ? 1'b1 : (rd_word_q[c] == head[c][9:0]));/" \
+	    $(PROBE_ALIGNER) > $(PROBE_DIR)/lane$$lane/fsync_aligner.sv; \
+	  if [ $$(grep -c "(c == $$lane) ? 1'b1" $(PROBE_DIR)/lane$$lane/fsync_aligner.sv) != 1 ]; then \
+	    echo "cut-probe: the compare of at_cut is not found once in $(PROBE_ALIGNER)"; exit 1; fi; \
+	done
+	@for run in base $(addprefix lane,$(PROBE_LANES)); do echo $$run; done \
+	  | xargs -P 4 -n 1 sh -c 'if [ $$0 = base ]; then aligner=$(PROBE_ALIGNER); else aligner=$(PROBE_DIR)/$$0/fsync_aligner.sv; fi; \
+	      poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) --timescale 1ns/1ps \
+	        $(filter-out $(PROBE_ALIGNER),$(BENCH_SOURCES)) $$aligner $(CELL_MODELS) $(SRAM_MODELS) \
+	        +test=$(PROBE_TEST) +period_ns=$(BENCH_PERIOD) --seed $(CHECKS_SEED) > $(PROBE_DIR)/$$0.log 2>&1; \
+	      if grep -q "BENCH PASS" $(PROBE_DIR)/$$0.log; then result=passes; \
+	      elif grep -q "BENCH FAIL" $(PROBE_DIR)/$$0.log; then result="fails from $$(grep -m1 "BENCH FAIL" $(PROBE_DIR)/$$0.log | grep -o "cycle [0-9]*)" | tr -d ")")"; \
+	      else result="ends without a result"; fi; \
+	      if [ $$0 = base ] && [ "$$result" = passes ]; then verdict=ok; \
+	      elif [ $$0 != base ] && [ "$${result%% *}" = fails ]; then verdict=ok; else verdict=FAULT; fi; \
+	      echo "$$verdict $$0: bench $$result"' \
+	  | sort -k2 | tee $(PROBE_DIR)/summary.txt
+	@test $$(grep -c '' $(PROBE_DIR)/summary.txt) = $(words base $(PROBE_LANES)) || { echo "cut-probe: FAIL, a run gave no line"; exit 1; }
+	@! grep -q FAULT $(PROBE_DIR)/summary.txt || { echo "cut-probe: FAIL"; exit 1; }
+	@echo "cut-probe: PASS, the bench passes on the RTL and fails with at_cut forced on each of lanes $(PROBE_LANES)"
