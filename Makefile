@@ -106,7 +106,7 @@ ci: model-test cases-check eco13-sources fsync8-eco23-sources eco13-model-test
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
 ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco23-gate-proofs \
-             fsync8-eco23-gate-proofs-selftest
+             fsync8-eco23-gate-proofs-selftest eco13-cut-probe fsync8-eco23-cut-probe
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -144,8 +144,9 @@ check-release21-def:
 # run lists all that is still missing, and the target fails at the end. One
 # sign-off command runs at a time.
 SIGNOFF_STEPS   = check-release10-def eco13-checks eco13-check-spares eco13-bench-random eco13-check-kept \
-                  eco13-check-kept-selftest mask-diff-selftest
-FSYNC8_STEPS    = check-release21-def fsync8-eco23-checks fsync8-floorplan-selftest fsync8-eco23-bench-random
+                  eco13-check-kept-selftest mask-diff-selftest eco13-cut-probe
+FSYNC8_STEPS    = check-release21-def fsync8-eco23-checks fsync8-floorplan-selftest fsync8-eco23-bench-random \
+                  fsync8-eco23-cut-probe
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt

@@ -3550,10 +3550,10 @@ latency of any bench run is 32 cycles, as in release 1.2.
 The bench test ``drain_gaps`` (``eco13/tb.patch``) fails on any cycle in
 which ``m_axis_tready`` is high, a releasable frame is stored and no beat
 transfers, and gives the largest gap of each scenario as a FIGURE line. It
-runs ten scenarios at each level (``tests/cases/release13`` and
+runs eleven scenarios at each level (``tests/cases/release13`` and
 ``release23``), inside the ``backpressure`` run since the command takes
 twelve runs at most. The table below gives the largest gap of each
-scenario (runs r22 and r29).
+scenario (runs r22, r29 and r31).
 
 .. list-table::
    :header-rows: 1
@@ -3616,6 +3616,12 @@ scenario (runs r22 and r29).
      - 6 / 6
      - 0
      - 0
+   * - ``drain_lead_cut_rev``
+     - ``drain_lead_cut`` with carrier 0 lagging, so that the highest
+       lane waits at word 0 of the cut frame
+     - 5 / 5
+     - 0
+     - 0
 
 The model (``eco13/model.patch``) releases the next frame in the cycle
 after the last read of a drained frame. Its expected beats were written
@@ -3624,10 +3630,13 @@ model in every case, old and new: the drain without gaps changes when
 frames leave, not which frames find room in these cases. Three model tests
 (L = 256 and 64 after a stall of 4,096 cycles, and a stall of 10,100
 cycles) require the stored frames to leave with no gap, and fail on
-release 1.2's model. The last two scenarios catch faults of the new cut
+release 1.2's model. The last three scenarios catch faults of the new cut
 logic: a lane outside the drained set that waits at word 0 of a cut frame,
 and the first lane of a set released at a frame end whose next frame
-begins with a CUT record (run r29).
+begins with a CUT record (run r29). ``drain_lead_cut`` and
+``drain_lead_cut_rev`` together have every lane wait so, so that the
+cut-word compare of ``at_cut`` forced true on any one lane fails the bench
+at both levels (run r31).
 
 20.5 Release 1.3 Layout
 ~~~~~~~~~~~~~~~~~~~~~~~

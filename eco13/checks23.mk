@@ -7,7 +7,7 @@
 FSYNC8_23_PROOF_SETTINGS = GATE_PROOF_REFERENCE=$(ECO13_SRC) GATE_PROOF_GATED=$(FSYNC8_23_SRC) \
     GATE_PROOF_DIR=$(FSYNC8_23_DIR)/gate_proofs
 
-.PHONY: fsync8-eco23-gate-proofs fsync8-eco23-gate-proofs-selftest fsync8-eco23-sim-xstate fsync8-eco23-bench-random
+.PHONY: fsync8-eco23-gate-proofs fsync8-eco23-gate-proofs-selftest fsync8-eco23-sim-xstate fsync8-eco23-bench-random fsync8-eco23-cut-probe
 
 fsync8-eco23-gate-proofs fsync8-eco23-gate-proofs-selftest: fsync8-eco23-%: eco13-sources fsync8-eco23-sources
 	$(MAKE) --no-print-directory $(FSYNC8_23_PROOF_SETTINGS) fsync8-$*
@@ -17,3 +17,7 @@ fsync8-eco23-sim-xstate: fsync8-eco23-sources
 
 fsync8-eco23-bench-random: fsync8-eco23-sources
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(FSYNC8_23_DESIGN) bench-random
+
+# The bench fails with the cut-word compare forced on any one lane
+fsync8-eco23-cut-probe: fsync8-eco23-sources
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(FSYNC8_23_DESIGN) PROBE_LANES="0 1 2 3 4 5 6 7" cut-probe
