@@ -163,3 +163,27 @@ cut-probe:
 	@test $$(grep -c '' $(PROBE_DIR)/summary.txt) = $(words base $(PROBE_LANES)) || { echo "cut-probe: FAIL, a run gave no line"; exit 1; }
 	@! grep -q FAULT $(PROBE_DIR)/summary.txt || { echo "cut-probe: FAIL"; exit 1; }
 	@echo "cut-probe: PASS, the bench passes on the RTL and fails with at_cut forced on each of lanes $(PROBE_LANES)"
+
+# ------------------------------------------------------------------------------
+# Drain probe scenarios
+# ------------------------------------------------------------------------------
+# The bench's drain_gaps test (with backpressure) on scenarios that the
+# bench's own list does not hold (tests/cases/probes), each compared with
+# the expected beats that the level's model writes for it. The bench copy
+# comes from scripts/drain_probe.py. PASS only on the bench's PASS line.
+PROBE_CASES    ?=
+DRAIN_PROBE_DIR ?= $(CHECKS_DIR)/drain_probe$(if $(filter design.json,$(BENCH_DESIGN)),,_$(subst /,_,$(patsubst %/design.json,%,$(BENCH_DESIGN))))
+
+.PHONY: drain-probe
+drain-probe:
+	@test -n "$(PROBE_CASES)" || { echo "drain-probe: no PROBE_CASES"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/drain_probe.py --design $(BENCH_DESIGN) --cases $(PROBE_CASES) --out $(DRAIN_PROBE_DIR)/src \
+	  > $(DRAIN_PROBE_DIR).files || { echo "drain-probe: FAIL, no bench copy"; exit 1; }
+	@poppy sim --threads 1 -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) --timescale 1ns/1ps \
+	  $$(cat $(DRAIN_PROBE_DIR).files) $(CELL_MODELS) $(SRAM_MODELS) \
+	  +test=$(PROBE_TEST) +period_ns=$(BENCH_PERIOD) --seed $(CHECKS_SEED) > $(DRAIN_PROBE_DIR)/bench.log 2>&1 || true
+	@grep -E "FIGURE|model case|BENCH PASS" $(DRAIN_PROBE_DIR)/bench.log | grep -v "^backpressure" || true
+	@grep "BENCH FAIL" $(DRAIN_PROBE_DIR)/bench.log | head -n 5 || true
+	@grep -q "BENCH PASS" $(DRAIN_PROBE_DIR)/bench.log && echo "drain-probe: PASS $(notdir $(PROBE_CASES))" \
+	  || { echo "drain-probe: FAIL $(notdir $(PROBE_CASES)), see $(DRAIN_PROBE_DIR)/bench.log"; exit 1; }
