@@ -5,7 +5,7 @@
 # The checks of release 1.1 run again on release 1.3's all-layer ECO layout,
 # which the hand-off views now come from, with its patched RTL, bench and
 # synthesized netlist in place of release 1.2's.
-.PHONY: eco13-checks eco13-bench-random eco13-check-spares eco13-cut-probe
+.PHONY: eco13-checks eco13-bench-random eco13-check-spares eco13-cut-probe eco13-drain-probe
 
 eco13-checks: eco13-sources
 	$(MAKE) --no-print-directory ECO_SYNTH_NETLIST=$(ECO13_BUILD)/synth/1_synth.v ECO_RTL="$(ECO13_RTL)" \
@@ -21,3 +21,9 @@ eco13-check-spares:
 # The bench fails with the cut-word compare forced on any one lane
 eco13-cut-probe: eco13-sources
 	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO13_DESIGN) PROBE_LANES="0 1 2 3 4 5" cut-probe
+
+# Probe scenarios that the release's bench and model disagree on (open,
+# run r31); not part of make signoff or CI
+eco13-drain-probe: eco13-sources
+	$(MAKE) --no-print-directory BENCH_DESIGN=$(ECO13_DESIGN) PROBE_TEST=backpressure,drain_gaps \
+	    PROBE_CASES="tests/cases/probes/drain_cut0_1321.json tests/cases/probes/drain_cut0_1322.json" drain-probe
