@@ -37,10 +37,13 @@ release commit, 428af86.
   (``eco13/model.patch``). The expected beats of every case are written
   again and equal release 1.2's.
 - The bench test ``drain_gaps`` fails on any cycle in which ready is high,
-  a releasable frame is stored and no beat transfers. It runs ten
+  a releasable frame is stored and no beat transfers. It runs eleven
   scenarios at each level in the ``backpressure`` run: eight that fail on
-  releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22) and two that
-  catch mutants of the new cut logic (run r29).
+  releases 1.2 and 2.2 with gaps of 5 to 8 cycles (run r22) and three that
+  catch faults of the new cut logic, with gaps of 5 and 6 cycles on
+  releases 1.2 and 2.2 (runs r29 and r31). ``make eco13-cut-probe`` and
+  ``make fsync8-eco23-cut-probe`` show the bench failing with the cut-word
+  compare forced true on any one lane (run r31).
 - ``trofa_fsync`` release 1.3: 3,444 cells added and 1,398 removed on
   release 1.2's layout, 7,423 nets rerouted, 35,459 placed cells. Ports,
   pins, outline, placement of the kept cells, the clock tree, the spare
@@ -66,6 +69,13 @@ release commit, 428af86.
   and tie cells included, over the 54% that the project's floorplan check
   allows, because the outline is kept while the aligner grows. The
   synthesized netlist with scan flops gives 53.76% (run r27).
+- The bench never has the cut-word compare end a frame (forced false, it
+  passes), and tests one ``empty_cut`` entry (runs r29 and r31).
+- The model judges a unique word up to three symbols before the RTL, so
+  where a fade starts in those symbols the RTL locks again one frame later
+  than the model. Two probe cases of each level show it and fail
+  (``make eco13-drain-probe``, ``make fsync8-eco23-drain-probe``); the RTL
+  is consistent and the model is unchanged (run r31).
 - The limitations of releases 1.1 and 2.1 stand but the mutant bar of
   ``trofa_fsync8``, which release 2.3 meets (run r29).
 

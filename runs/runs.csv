@@ -36,3 +36,5 @@ r29,2026-12-27,c2a8a29,6,bench cases for the aligner's cut mutants (function gro
 r29,2026-12-27,c2a8a29,8,bench cases for the aligner's cut mutants (function group),,,,,,,,r29_cut_mutant_cases.rst
 r30,2026-12-27,956a329,6,release 1.3 sign-off (SIGNOFF PASS),0.453,0.000,0.045,0,0,654013,35459,r30_release13_23.rst
 r30,2026-12-27,956a329,8,release 2.3 sign-off (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817224,39710,r30_release13_23.rst
+r31,2026-12-27,c0194cb,6,lagging-carrier cut scenario cut-word probe and zero-word cut probes (function group),,,,,,,,r31_cut_probes.rst
+r31,2026-12-27,c0194cb,8,lagging-carrier cut scenario cut-word probe and zero-word cut probes (function group),,,,,,,,r31_cut_probes.rst

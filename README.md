@@ -46,7 +46,7 @@ and the records.
 | Carriers | 6 to 8 (trofa_fsync8: 8) | 6 | 8 | bench |
 | Throughput per carrier | at least 240 Mb/s (trofa_fsync8: 1,920 Mb/s in all) | 240 Mb/s, 1,440 in all | 240 Mb/s, 1,920 in all | bench run workload |
 | Latency, last UW symbol to first beat | at most 36 cycles | 32 cycles (worst run) | 32 cycles (worst run) | bench, all runs |
-| One beat per cycle while ready is high | also between stored frames | met: 0 idle cycles in all 10 scenarios (releases 1.2 and 2.2: up to 8, run r22) | met: the same | bench test `drain_gaps` |
+| One beat per cycle while ready is high | also between stored frames | met: 0 idle cycles in all 11 scenarios (releases 1.2 and 2.2: up to 8, runs r22 and r31) | met: the same | bench test `drain_gaps` |
 | Configuration hand-over cut by `presetn` | old set or whole new set | met at 56 reset offsets | met at 56 offsets | bench case `reset_handshake` |
 | Workload power, typical corner | trofa_fsync8: at most 26.5 mW | 26.21 mW (no limit) | 25.38 mW (release 2.0: 33.08) | sign-off power |
 | clk_core setup, slow corner, 5% OCV | 8.333 ns, 250 ps uncertainty; +0.3 ns floor for these releases | +0.453 ns | +0.608 ns | sign-off slack |
@@ -65,7 +65,7 @@ and the records.
 | Channel density | below 70% | 42.8% upper, 47.4% lower | 60.1% upper, 60.3% lower | own channel check |
 | DRC and LVS | no violation | 0 and clean | 0 and clean | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants (run r29) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants (runs r29 and r31) |
 | Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 35,459 | 39,710 (31,568 synthesized) | sign-off placement, size |
 | Size of the ECO | goals of the configuration | 3,444 cells added, 1,398 removed, 55 resized, 22 moved, 7,423 nets rerouted | new layout | sign-off goals, frozen |
 | Timing models against the block, both modes | within 20 ps | 5.5 ps worst | 4.9 ps worst | the same |
@@ -73,17 +73,18 @@ and the records.
 
 ## Status
 
-Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` are **signed off**:
-release run r30, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-the release commit 956a329, ended SIGNOFF PASS for `trofa_fsync-eco13`
-and for `trofa_fsync8-eco23` (30 checks passed each) in 114 minutes. It
-rebuilt every release of both levels bit for bit (release 1.0's final DEF
-SHA-256 915c332b..., release 2.1's a091a10f...). Every own check passed
-but one, the floorplan utilization of release 2.3 (below), so the run ends
-`make signoff: FAIL in fsync8-eco23-checks`. CI passed in a fresh clone of
-956a329 with an empty HOME in 16 minutes, beside the release run, and again
-at 06efd3c in 19 minutes. The commits after 956a329 add the chain check's
-self-test, run records and this README.
+Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` were **signed off**
+in release run r30, `make signoff SIGNOFF_ARGS=--record` from a clean clone
+of commit 956a329: SIGNOFF PASS for `trofa_fsync-eco13` and for
+`trofa_fsync8-eco23` (30 checks passed each) in 114 minutes, with every
+release of both levels rebuilt bit for bit (release 1.0's final DEF SHA-256
+915c332b..., release 2.1's a091a10f...). Every own check passed but one,
+the floorplan utilization of release 2.3 (below), so that run ends
+`make signoff: FAIL in fsync8-eco23-checks`. Since then the bench of both
+releases has an eleventh drain scenario and the cut-word probe, and the
+sign-off command's function group passed on it at both levels (run r31);
+the RTL and layouts are unchanged. The release run of this commit, r32,
+follows in the run records.
 
 Closed:
 - Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
@@ -91,14 +92,20 @@ Closed:
   aligner now prepares the next release while a frame drains (TROFA-FSYNC
   Specification, section 20). The bench test `drain_gaps` fails on any
   idle cycle in which ready is high and a releasable frame is stored. Its
-  ten scenarios fail on releases 1.2 and 2.2 with largest gaps of 5, 5, 5,
-  8, 8, 6, 5, 5, 5 and 6 cycles (runs r22 and r29), and all give 0 on the
-  RTL and final netlists of releases 1.3 and 2.3 (runs r29 and r30).
+  eleven scenarios fail on releases 1.2 and 2.2 with largest gaps of 5, 5,
+  5, 8, 8, 6, 5, 5, 5, 6 and 5 cycles (runs r22, r29 and r31), and all give
+  0 on the RTL and final netlists of releases 1.3 and 2.3 (runs r29 to
+  r31).
   Latency stays at 32 cycles in the worst run, and the expected beats of
   every case are unchanged.
 - The mutant bars: two new bench scenarios catch the surviving mutants of
   the new cut logic, so each level catches 26 of 30 and 19 of 20, and
   `trofa_fsync8` meets the bar that releases 2.1 and 2.2 missed (run r29).
+- The cut-word compare on every lane: `drain_lead_cut_rev` has the highest
+  lane wait at word 0 of a cut frame, and `make eco13-cut-probe` and
+  `make fsync8-eco23-cut-probe` (in CI and `make signoff`) show the bench
+  failing with the compare forced true on any one lane; before, lane 5 and
+  lane 7 passed (run r31).
 - Release 1.3 as an all-layer ECO on release 1.2's database, with the
   ports, pins, outline, kept placement, clock tree, spare clusters and
   release 1.2's spare wiring held (runs r25 and r28), and release 2.3 in
@@ -118,9 +125,21 @@ Open, and known limitations:
 - The mutant bar of release 2.2 stays open in `signoff/pending` as a
   `tool:` row: 25 of 30 caught, with five survivors that change no output
   and that the command proves none equivalent, as in release 2.1. Run
-  again in this release, it gave the same result (run r29).
-- The new scenarios leave weak spots: the compare fault of `at_cut` on the
-  lagging carrier and other `empty_cut` entries are not caught (run r29).
+  again, it gave the same result (runs r29 and r31).
+- The bench never has `at_cut` end a frame: forced false on a lane, the
+  compare passes the bench, and no case that exercises it was found. Of
+  the `empty_cut` faults only a count of 2 read as empty in the first lane
+  of a restarted set is tested (runs r29 and r31).
+- The model judges a unique word up to three symbols before the RTL does.
+  Where a carrier's fade starts in those symbols, the RTL locks again one
+  frame later than the model, so two probe cases of each level
+  (`tests/cases/probes`, a cut of zero words) fail against the model:
+  `make eco13-drain-probe` and `make fsync8-eco23-drain-probe` fail, and
+  are outside CI and `make signoff`. The RTL's flywheel is unchanged since
+  release 1.0 and its stream stays in order; the model was not changed
+  (run r31). The same probes show releases 1.2 and 2.2 sending a frame
+  without a carrier whose cut counts zero words, where the model and
+  releases 1.3 and 2.3 send its empty beat.
 - The timing models of both levels keep nominal delays, with the 5% OCV in
   their setup and hold only (TROFA-FSYNC Integration, section 7.1).
 - The limitations of release 1.1 stand for `trofa_fsync`: the ECOs copy
@@ -146,7 +165,9 @@ release-1.0 bench from 12 random start states in the simulator,
 takes both levels through global placement with their floorplan and scan
 checks, proves each placed netlist equal to its RTL, proves each unit of
 `trofa_fsync8` that has clock gates equal to its ungated copy (release
-1.3's) and shows that proof failing on a wrong gate enable, runs the early sign-off on each
+1.3's) and shows that proof failing on a wrong gate enable, runs the
+bench of releases 1.3 and 2.3 with the cut-word compare forced on each lane
+(`make eco13-cut-probe`, `make fsync8-eco23-cut-probe`), runs the early sign-off on each
 placed design, measures the channel density of `trofa_fsync` and shows
 that the eight-lane floorplan stops on channels narrowed past their
 budget.
@@ -170,6 +191,9 @@ ECO to release 1.2's database (build/eco13), and `make fsync8-eco23-layout`
 lays out release 2.3 in release 2.2's floorplan (build/fsync8/eco23), from
 the patches and cases of [eco13/](eco13/) and
 [tests/cases/release13/](tests/cases/release13/) and `release23/`.
+`make eco13-drain-probe` and `make fsync8-eco23-drain-probe` run the probe
+scenarios of [tests/cases/probes/](tests/cases/probes/) in the drain test
+against the model; they fail today (Status, Open).
 `make fsync8-power-groups FSYNC8_POWER_SIGNOFF=build/signoff/trofa_fsync8`
 splits the sign-off command's workload power by group and register bank.
 Release 2.0 of `trofa_fsync8`, without clock gates, is built by the same
@@ -202,7 +226,7 @@ runs, are listed in [tools/README.rst](tools/README.rst).
 | `eco13/` | RTL, model, bench and gating patches of releases 1.3 and 2.3, their layout steps and own checks |
 | `fsync8/` | Sources, clock-gate and bench patches, flow targets, hand-off, checks and proofs of `trofa_fsync8` |
 | `model/` | Python reference model and case generator |
-| `tests/cases/` | Test inputs and expected beats written by the project; `fsync8/` holds the eight-carrier scenarios, `release13/` and `release23/` those of the drain test |
+| `tests/cases/` | Test inputs and expected beats written by the project; `fsync8/` holds the eight-carrier scenarios, `release13/` and `release23/` those of the drain test, `probes/` the probe scenarios outside the bench's list |
 | `constraints/` | SDC of modes `func` and `shift`, shared by both levels |
 | `flow/` | Floorplan, regions, power grid, scan, clock tree, routing, ECO stages and hand-off scripts; `flow/fsync8/` holds the settings and hooks of `trofa_fsync8` |
 | `scripts/` | The project's own checks |
