@@ -38,3 +38,5 @@ r30,2026-12-27,956a329,6,release 1.3 sign-off (SIGNOFF PASS),0.453,0.000,0.045,0
 r30,2026-12-27,956a329,8,release 2.3 sign-off (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817224,39710,r30_release13_23.rst
 r31,2026-12-27,c0194cb,6,lagging-carrier cut scenario cut-word probe and zero-word cut probes (function group),,,,,,,,r31_cut_probes.rst
 r31,2026-12-27,c0194cb,8,lagging-carrier cut scenario cut-word probe and zero-word cut probes (function group),,,,,,,,r31_cut_probes.rst
+r32,2026-12-27,5b65b17,6,release 1.3 sign-off again with drain_lead_cut_rev (SIGNOFF PASS),0.453,0.000,0.045,0,0,654013,35459,r32_release13_23.rst
+r32,2026-12-27,5b65b17,8,release 2.3 sign-off again with drain_lead_cut_rev (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817224,39710,r32_release13_23.rst

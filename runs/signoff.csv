@@ -58,6 +58,7 @@ trofa_fsync-eco13,bench_drain_join_leave_gap_cycles,0
 trofa_fsync-eco13,bench_drain_l256_gap_cycles,0
 trofa_fsync-eco13,bench_drain_l64_gap_cycles,0
 trofa_fsync-eco13,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync-eco13,bench_drain_lead_cut_rev_gap_cycles,0
 trofa_fsync-eco13,bench_drain_overrun_gap_cycles,0
 trofa_fsync-eco13,bench_drain_overrun_skew_gap_cycles,0
 trofa_fsync-eco13,bench_drain_resync_gap_cycles,0
@@ -120,6 +121,7 @@ trofa_fsync8-eco23,bench_drain_join_leave_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_l256_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_l64_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync8-eco23,bench_drain_lead_cut_rev_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_overrun_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_overrun_skew_gap_cycles,0
 trofa_fsync8-eco23,bench_drain_resync_gap_cycles,0

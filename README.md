@@ -35,10 +35,11 @@ Releases 1.1, 2.1 and 2.0 are built the same way from 2f8acf5, 68fd987 and
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from release run r30, `make signoff` from a
-clean clone of the release commit 956a329, which gave the figures of the
-development runs r27 (release 2.3), r28 (release 1.3) and r29 (bench cases)
-again, unless a row names another run. [runs/](runs/) holds the run table
+final layout. The figures come from release run r32, `make signoff` from a
+clean clone of the release commit 5b65b17, which gave again the figures of
+release run r30 (commit 956a329) and of the development runs r27 (release
+2.3), r28 (release 1.3), r29 and r31 (bench cases), unless a row names
+another run. [runs/](runs/) holds the run table
 and the records.
 
 | Target | Limit | trofa_fsync 1.3 | trofa_fsync8 2.3 | Source |
@@ -73,18 +74,20 @@ and the records.
 
 ## Status
 
-Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` were **signed off**
-in release run r30, `make signoff SIGNOFF_ARGS=--record` from a clean clone
-of commit 956a329: SIGNOFF PASS for `trofa_fsync-eco13` and for
-`trofa_fsync8-eco23` (30 checks passed each) in 114 minutes, with every
-release of both levels rebuilt bit for bit (release 1.0's final DEF SHA-256
-915c332b..., release 2.1's a091a10f...). Every own check passed but one,
-the floorplan utilization of release 2.3 (below), so that run ends
-`make signoff: FAIL in fsync8-eco23-checks`. Since then the bench of both
-releases has an eleventh drain scenario and the cut-word probe, and the
-sign-off command's function group passed on it at both levels (run r31);
-the RTL and layouts are unchanged. The release run of this commit, r32,
-follows in the run records.
+Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` are **signed off**:
+release run r32, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+the release commit 5b65b17, ended SIGNOFF PASS for `trofa_fsync-eco13`
+and for `trofa_fsync8-eco23` (30 checks passed each) in 133 minutes. It
+rebuilt every release of both levels bit for bit (release 1.0's final DEF
+SHA-256 915c332b..., release 2.1's a091a10f..., every DEF and final
+netlist as in run r30; the GDS files differ only in their date records).
+Every own check passed but one, the floorplan utilization of release 2.3
+(below), so the run ends `make signoff: FAIL in fsync8-eco23-checks`. CI
+passed in a fresh clone of 5b65b17 with an empty HOME in 29 minutes,
+beside the release run. The release commit adds to release run r30's
+(956a329) the scenario `drain_lead_cut_rev`, the cut-word probe and the
+probe cases (run r31); the RTL and layouts are unchanged. The commits
+after 5b65b17 add run records and this README.
 
 Closed:
 - Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
@@ -201,7 +204,7 @@ targets from its release commit, 148c98a.
 `make signoff` does all of it, builds both levels' hand-off views, runs the
 sign-off command with `signoff/trofa_fsync_eco13.toml` and with
 `signoff/trofa_fsync8_eco23.toml`, runs every own check of both levels and
-ends PASS only if all of them pass (114 minutes in run r30). `make signoff-1.0` signs off the release-1.0
+ends PASS only if all of them pass (133 minutes in run r32, beside CI). `make signoff-1.0` signs off the release-1.0
 database with its own configuration. `make handoff` and `make
 fsync8-handoff` write the views for chip integration (GDS, LEF, Liberty per
 mode and corner, netlists, SPEF per corner, SDC per mode and corner and the
