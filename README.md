@@ -84,7 +84,7 @@ netlist as in run r30; the GDS files differ only in their date records).
 Every own check passed but one, the floorplan utilization of release 2.3
 (below), so the run ends `make signoff: FAIL in fsync8-eco23-checks`. CI
 passed in a fresh clone of 5b65b17 with an empty HOME in 29 minutes,
-beside the release run. The release commit adds to release run r30's
+beside the release run, and again at 860ed6a in 17 minutes. The release commit adds to release run r30's
 (956a329) the scenario `drain_lead_cut_rev`, the cut-word probe and the
 probe cases (run r31); the RTL and layouts are unchanged. The commits
 after 5b65b17 add run records and this README.
