@@ -308,10 +308,10 @@ registers hold their reset values with every carrier disabled. Software
 writes FRAME_LEN and the thresholds and then ENABLE, and polls
 STATUS.UPDATING until the core has taken them.
 
-``rst_n`` alone clears the core, whose shadow registers then hold their
-defaults with every carrier disabled. The core requests a reload at once,
-the register file runs one handshake with its current values, and the
-carriers stay disabled until it lands. STATUS.UPDATING is high meanwhile.
+``rst_n`` alone clears the core, whose shadow then holds the register
+reset values (every carrier disabled, thresholds 14, L 256). The core
+requests a reload at once, the register file runs one handshake with its
+current values, and the carriers stay disabled until it lands. STATUS.UPDATING is high meanwhile.
 Register values and counters are kept. When ``rst_n`` asserts in
 mid-frame, ``m_axis_tvalid`` falls and the packet in flight ends without
 ``m_axis_tlast``, so the sink must drop it.

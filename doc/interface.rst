@@ -253,10 +253,12 @@ Specification) with the rules below, which are complete for this block.
   per cycle, within a frame and from a frame's last beat to the next
   frame's first beat. The stream idles only while no frame is releasable
   (no frame held by every active carrier, or a resynchronization flushing
-  the lanes), while the released frame's next word is not yet written, or
+  the lanes), while the released frame's next word is not yet written,
   within the latency limit after a frame becomes releasable with none in
-  drain. ``m_axis_tready`` may fall at any edge without a beat being lost
-  or repeated.
+  drain, or, at the first release after every carrier was inactive, while
+  a lane discards the frames that it stored before the released one, one
+  word per cycle. ``m_axis_tready`` may fall at any edge without a beat
+  being lost or repeated.
 - Frames follow each other in frame-number order, except across a
   resynchronization (section 3.5). A frame that no active carrier holds is
   not sent.
@@ -638,16 +640,18 @@ register at once, and an update carries ENABLE, FRAME_LEN and all thresholds
 together into the core. STATUS.UPDATING reads 1 from the cycle after the
 write until the core uses the new values. New thresholds apply from the
 correlator's next word. A new enable applies at the carrier's next frame
-start. A carrier enabled in mid-frame starts writing at its next frame, and
-a carrier disabled in mid-frame finishes the frame in progress and writes no
-more.
+start. A carrier enabled in mid-frame starts writing at its next frame. A
+carrier disabled in mid-frame finishes writing the frame in progress and
+writes no more. It leaves every frame released after the disable reaches
+the core, so its frames that are not being sent are discarded.
 
 A new L is held in the core until every carrier has stopped, the frame
 being sent has ended and every buffer is empty. Carriers are held disabled
 in the core while it waits, so the sequence of clearing ENABLE and writing
 FRAME_LEN at once is safe. The new L then applies, every carrier searches
 for lock again, and the enables in ENABLE apply. STATUS.UPDATING stays 1
-until then.
+until then. A write of the L in use is no new L. Nothing is held and lock
+is kept.
 
 --------
 5 Resets
@@ -839,8 +843,10 @@ is given below, or the order is stated to be free.
    * - A write and the core's reload request after ``rst_n``
      - The order is free. Both updates carry the registers' current values
    * - An enable change while its carrier is in mid-frame
-     - Takes effect at the carrier's next frame start. A frame already
-       being sent keeps its carrier set
+     - The write stage takes it at the carrier's next frame start. A
+       disable removes the carrier from every frame released after it
+       reaches the core, and a frame already being sent keeps its carrier
+       set
    * - Lock loss of a carrier whose frame is being sent
      - The frame is sent with that carrier. Words that are not written are
        cut and sent as null beats. Later frames leave the carrier out

@@ -262,14 +262,20 @@ at p+1. The flywheel has three states, given below.
    * - CHECK
      - At the expected end, a hit whose FN equals the expected number adds
        a hit, and the third hit moves to LOCK. Anything else returns to
-       SEARCH, and a hit in the same word may start a new search.
+       SEARCH. The first hit in symbol order whose FN lies in the deciding
+       word starts a new search.
    * - LOCK
      - Each frame's end is predicted as the previous end plus L and its
        number as the previous number plus 1. At each predicted end, a hit
        whose FN equals the prediction clears the miss count. No hit, or an
        FN that differs from the prediction, is a miss. Each miss counts one
-       slip, and the fourth miss in succession returns to SEARCH. As in
-       CHECK, a hit in the same word may start a new search.
+       slip, and the fourth miss in succession returns to SEARCH. The
+       first hit in symbol order whose FN lies in the deciding word starts
+       a new search.
+
+A hit whose UW ends at byte 3 of a word is judged with the next word, which
+holds its FN, also when a timeout or a restart comes between, and is then a
+hit in SEARCH.
 
 A carrier whose symbols stop must not hold lock. When no symbol arrives for
 L clk_div4 cycles (one frame time at 30 Msym/s) in CHECK or LOCK, the
@@ -669,7 +675,11 @@ on the divider's phase, and the table shows both.
      - +31
      - +32
 
-The latency is 31 or 32 cycles, which leaves 5 or 4 cycles of margin. The
+The latency is 31 or 32 cycles, which leaves 5 or 4 cycles of margin. At
+the first release after every carrier was inactive (after ENABLE is written
+or after a resynchronization), a lane first discards the frames that it
+stored before the released one, one word per cycle (section 4.2). The first
+frame after such a start can exceed the limit by that discard. The
 write stage loads a completed word into its port A registers at the edge
 that takes its last symbol. The testbench measured 32 cycles in every
 frame of the six-carrier build in sign-off run r07.
@@ -1040,9 +1050,10 @@ The effect of each reset alone is given below.
    * - ``rst_n``
      - Every clk_core, clk_div2 and clk_div4 flop, including the shadow and
        the stream outputs, and the divider
-     - The shadow holds defaults with every carrier disabled and raises
-       ``reload_request``. The register file runs one handshake with its
-       current values, and carriers stay disabled until it lands. The
+     - The shadow holds the register reset values (every carrier
+       disabled, thresholds 14, L 256) and raises ``reload_request``. The
+       register file runs one handshake with its current values, and
+       carriers stay disabled until it lands. The
        flywheels search for lock at once. Register values and counts are
        unchanged.
    * - ``presetn``
@@ -3539,10 +3550,12 @@ release 1.2 (section 20.4).
 With ``m_axis_tready`` high the stream idles only in cycles in which no
 frame is releasable under the rules of section 4.2 (no frame held by every
 active lane, or a resynchronization flushing the lanes), in which the
-released frame's next word has not yet been written, or within the latency
-of section 5 after a frame becomes releasable with no frame in drain. No
-other exception applies. The latency limit of 36 cycles stands. The largest
-latency of any bench run is 32 cycles, as in release 1.2.
+released frame's next word has not yet been written, within the latency
+of section 5 after a frame becomes releasable with no frame in drain, or,
+at the first release after every carrier was inactive, while a lane
+discards the frames that it stored before the released one, one word per
+cycle. No other exception applies. The latency limit of 36 cycles stands.
+The largest latency of any bench run is 32 cycles, as in release 1.2.
 
 20.4 Tests
 ~~~~~~~~~~
