@@ -187,3 +187,49 @@ drain-probe:
 	@grep "BENCH FAIL" $(DRAIN_PROBE_DIR)/bench.log | head -n 5 || true
 	@grep -q "BENCH PASS" $(DRAIN_PROBE_DIR)/bench.log && echo "drain-probe: PASS $(notdir $(PROBE_CASES))" \
 	  || { echo "drain-probe: FAIL $(notdir $(PROBE_CASES)), see $(DRAIN_PROBE_DIR)/bench.log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Reload-split probe
+# ------------------------------------------------------------------------------
+# The bench's reset_reload test on copies of the level's register file in
+# which one input of the configuration handshake reaches its synchronizer
+# RELOAD_PROBE_DELAY ns late, reload_request in one copy and cfg_ack in the
+# other. A pclk edge between the two arrivals then samples them apart, as
+# cell and wire delays can, which a simulation without delays never does.
+# The unaltered RTL and every copy must end BENCH PASS. A copy in which the
+# edit is not made exactly once fails the probe, and so does a run that ends
+# with neither line.
+RELOAD_PROBE_DELAY   ?= 0.3
+RELOAD_PROBE_SIGNALS ?= reload_request cfg_ack
+RELOAD_PROBE_TEST    ?= reset_reload
+RELOAD_PROBE_DIR     ?= $(CHECKS_DIR)/reload_probe$(if $(filter design.json,$(BENCH_DESIGN)),,_$(subst /,_,$(patsubst %/design.json,%,$(BENCH_DESIGN))))
+RELOAD_PROBE_REGS     = $(filter %/fsync_regs.sv,$(BENCH_SOURCES))
+
+.PHONY: reload-probe
+reload-probe:
+	@test -f $(BENCH_DESIGN) || { echo "reload-probe: no design description $(BENCH_DESIGN)"; exit 1; }
+	@test -n "$(RELOAD_PROBE_REGS)" || { echo "reload-probe: no fsync_regs.sv among the bench sources"; exit 1; }
+	@rm -rf $(RELOAD_PROBE_DIR) && mkdir -p $(RELOAD_PROBE_DIR)
+	@for signal in $(RELOAD_PROBE_SIGNALS); do \
+	  copy=$(RELOAD_PROBE_DIR)/late_$$signal/fsync_regs.sv; \
+	  mkdir -p $$(dirname $$copy); \
+	  sed -e "/^ *fsync_sync u_sync_$$signal (/,/);/s/\.d\( *\)($$signal)/.d\1($${signal}_late)/" \
+	      -e "s/^\( *\)\(fsync_sync u_sync_$$signal (\)/\1wire $${signal}_late;\n\1assign #$(RELOAD_PROBE_DELAY) $${signal}_late = $$signal;\n\n\1\2/" \
+	    $(RELOAD_PROBE_REGS) > $$copy; \
+	  if [ $$(grep -c "^ *assign #$(RELOAD_PROBE_DELAY) $${signal}_late = $$signal;" $$copy) != 1 ] \
+	     || [ $$(grep -c "^ *\.d *($${signal}_late)," $$copy) != 1 ]; then \
+	    echo "reload-probe: the synchronizer of $$signal is not found once in $(RELOAD_PROBE_REGS)"; exit 1; fi; \
+	done
+	@for run in base $(addprefix late_,$(RELOAD_PROBE_SIGNALS)); do echo $$run; done \
+	  | xargs -P 4 -n 1 sh -c 'if [ $$0 = base ]; then regs=$(RELOAD_PROBE_REGS); else regs=$(RELOAD_PROBE_DIR)/$$0/fsync_regs.sv; fi; \
+	      poppy sim --threads 1 --build-threads 1 -nospecify +define+FUNCTIONAL --top $(BENCH_TOP) --timescale 1ns/1ps \
+	        $(filter-out $(RELOAD_PROBE_REGS),$(BENCH_SOURCES)) $$regs $(CELL_MODELS) $(SRAM_MODELS) \
+	        +test=$(RELOAD_PROBE_TEST) +period_ns=$(BENCH_PERIOD) --seed $(CHECKS_SEED) > $(RELOAD_PROBE_DIR)/$$0.log 2>&1; \
+	      if grep -q "BENCH PASS" $(RELOAD_PROBE_DIR)/$$0.log; then result=passes; verdict=ok; \
+	      elif grep -q "BENCH FAIL" $(RELOAD_PROBE_DIR)/$$0.log; then result=fails; verdict=FAULT; \
+	      else result="ends without a result"; verdict=FAULT; fi; \
+	      echo "$$verdict $$0: bench $$result; $$(grep -m1 "rst_n pairs" $(RELOAD_PROBE_DIR)/$$0.log | sed "s/^[a-z_]*: //; s/ (cycle [0-9]*)$$//")"' \
+	  | sort -k2 | tee $(RELOAD_PROBE_DIR)/summary.txt
+	@test $$(grep -c '' $(RELOAD_PROBE_DIR)/summary.txt) = $(words base $(RELOAD_PROBE_SIGNALS)) || { echo "reload-probe: FAIL, a run gave no line"; exit 1; }
+	@! grep -q FAULT $(RELOAD_PROBE_DIR)/summary.txt || { grep -h "BENCH FAIL" $(RELOAD_PROBE_DIR)/*.log | head -n 12; echo "reload-probe: FAIL"; exit 1; }
+	@echo "reload-probe: PASS, the bench passes on the RTL and on each copy with one input $(RELOAD_PROBE_DELAY) ns late: $(RELOAD_PROBE_SIGNALS)"
