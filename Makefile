@@ -45,6 +45,8 @@ include flow/metal_eco.mk
 include eco12/checks.mk
 include eco13/checks.mk
 include eco13/checks23.mk
+include eco14/sources.mk
+include eco14/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
