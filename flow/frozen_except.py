@@ -32,10 +32,11 @@ def report_list(text, title):
     return names
 
 
-def change_groups(report, flops, swept):
+def change_groups(report, flops, swept, renamed=()):
     """Cells of the change report that placement and the clock tree see, by
     reason, and the count of added cells that neither sees."""
     text = open(report).read()
+    renamed = {signoff_name(name) for pair in renamed for name in pair}
     added = sorted(signoff_name(name) for name in report_list(text, 'Cells added'))
     removed = sorted(signoff_name(name) for name in report_list(text, 'Cells removed'))
     moved = sorted(signoff_name(name) for name in report_list(text, 'Cells moved'))
@@ -43,13 +44,17 @@ def change_groups(report, flops, swept):
     swept = {signoff_name(name) for name in swept}
     leaves = [name for name in added if name.startswith('clkbuf_eco_leaf_')]
     copied = [name for name in added if name.startswith('eco_') and name not in flops]
-    repair = len(added) - len(copied) - len(leaves) - len([name for name in added if name in flops])
+    repair = (len(added) - len(copied) - len(leaves) - len([name for name in added if name in flops])
+              - len([name for name in added if name in renamed]))
     groups = [('New registers, clock-tree sinks on clk_core leaves with room or on new leaves',
                [name for name in added if name in flops]),
+              ('Dropped registers taken over in place by new ones: old and new names',
+               sorted(name for name in added + removed if name in renamed)),
               ('New clk_core leaves, each on the parent net of the nearest leaf with room', leaves),
               ('Old drivers of the change points and gates left without loads, swept',
                [name for name in removed if name in swept]),
-              ('Cells removed by the timing repair', [name for name in removed if name not in swept]),
+              ('Cells removed by the timing repair',
+               [name for name in removed if name not in swept and name not in renamed]),
               ('Start cells moved by the legalization of the routed repair, most of them resized', moved)]
     others = (f'Added and not listed, since no kept check sees them: {len(copied)} gates copied '
               f'from the patched netlist, {repair} cells of the timing and electrical repair')
@@ -62,6 +67,7 @@ def main():
     parser.add_argument('--cones', required=True, help='register report of functional_patch.py')
     parser.add_argument('--changes', help='change report of eco_changes.py, for its removed and moved cells')
     parser.add_argument('--target', default='eco-frozen-except', help='make target named in the block')
+    parser.add_argument('--renamed', help='registers taken over by new ones, old and new name a line')
     parser.add_argument('--config', required=True)
     args = parser.parse_args()
 
@@ -74,7 +80,8 @@ def main():
 
     others = None
     if args.changes:
-        groups, others = change_groups(args.changes, flop_names, swept)
+        renamed = [line.split() for line in open(args.renamed) if line.strip()] if args.renamed else []
+        groups, others = change_groups(args.changes, flop_names, swept, renamed)
     else:
         groups = [('New registers u_aligner.far_q, clock-tree sinks on clk_core leaves with room',
                    sorted(signoff_name(name) for name in flop_names)),

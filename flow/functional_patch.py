@@ -411,6 +411,78 @@ def registers(netlist, library):
     return found
 
 
+def database_name(name):
+    return re.sub(r'([/\[\]])', r'\\\1', plain(name))
+
+
+def take_over(library, old, new, layout):
+    """Registers that the patched netlist drops, each taken over in the layout
+    by a new register of the same module, cell, clock and reset. The layout's
+    register and its output net are renamed here as the layout script will
+    rename them, so that the patch sees them under the new names."""
+    new_regs, old_regs, layout_regs = registers(new, library), registers(old, library), registers(layout, library)
+    added = [key for key in sorted(new_regs) if key not in layout_regs]
+    kept = [key for key in sorted(old_regs) if key in new_regs]
+    control = ('CLK', 'RESET_B', 'SET_B')
+
+    # Clock and reset nets are named anew by each synthesis, so they are
+    # compared through a register that both netlists hold on the same nets.
+    def same_control(old_pins, new_pins):
+        for key in kept:
+            old_kept, new_kept = old.cells[old_regs[key]][1], new.cells[new_regs[key]][1]
+            if all(old_kept.get(pin) == old_pins.get(pin) and new_kept.get(pin) == new_pins.get(pin)
+                   for pin in control):
+                return True
+        return False
+
+    taken = []
+    for key in sorted(k for k in layout_regs if k not in new_regs):
+        partner = None
+        if key in old_regs:
+            old_master, old_pins = old.cells[old_regs[key]]
+            for candidate in added:
+                master, pins = new.cells[new_regs[candidate]]
+                if candidate.rsplit('/', 1)[0] != key.rsplit('/', 1)[0] or master != old_master:
+                    continue
+                if same_control(old_pins, pins):
+                    partner = candidate
+                    break
+        if partner is None:
+            raise SystemExit(f'functional_patch: register {key} is missing from the new netlist, and no new '
+                             f'register of its module, cell, clock and reset takes it over')
+        added.remove(partner)
+        old_name = layout_regs[key]
+        new_name = database_name(new_regs[partner])
+        if new_name in layout.cells:
+            raise SystemExit(f'functional_patch: {new_name} is already in the layout')
+        layout.cells[new_name] = layout.cells.pop(old_name)
+        layout.places[new_name] = layout.places.pop(old_name)
+        old_net = layout.cells[new_name][1].get('Q', '')
+        new_net = database_name(new.cells[new_regs[partner]][1]['Q'])
+        used = {net for _, pins in layout.cells.values() for net in pins.values()}
+        used |= {net for _, net in layout.ports.values()}
+        if old_net == database_name(old.cells[old_regs[key]][1]['Q']) and new_net not in used:
+            for _, pins in layout.cells.values():
+                for pin, net in pins.items():
+                    if net == old_net:
+                        pins[pin] = new_net
+        else:
+            new_net = old_net
+        taken.append((key, partner, old_name, new_name, old_net, new_net))
+
+        # The old netlist names the register so too, so that endpoints that
+        # read it keep their baseline.
+        old_cell, old_q = old_regs[key], old.cells[old_regs[key]][1]['Q']
+        new_cell, new_q = new_regs[partner], new.cells[new_regs[partner]][1]['Q']
+        old.cells[new_cell] = old.cells.pop(old_cell)
+        if not any(new_q in pins.values() for _, pins in old.cells.values()):
+            for _, pins in old.cells.values():
+                for pin, net in pins.items():
+                    if net == old_q:
+                        pins[pin] = new_q
+    return taken
+
+
 def endpoints(netlist, library):
     """Register inputs, macro inputs and output ports, by names common to both netlists."""
     found = {}
@@ -883,7 +955,16 @@ class Patch:
                 instance = next(n for n in layout.cells if plain(n) == end[1])
                 pin = end[2]
             else:
-                raise SystemExit(f'functional_patch: output {end[1]} changed, which this patch cannot mend')
+                # An output port is driven through its port buffer, whose
+                # input takes the cone.
+                port_net = self.layout_ends[end]
+                instance, out_pin = self.layout_sim.driver.get(port_net, (None, None))
+                master = layout.cells[instance][0] if instance else None
+                inputs = self.layout_sim.inputs(instance) if instance else []
+                function = self.library[master]['pins'][out_pin][1] if instance else None
+                if len(inputs) != 1 or function != inputs[0][0]:
+                    raise SystemExit(f'functional_patch: output {end[1]} changed and is not driven by a buffer')
+                pin = inputs[0][0]
             # An endpoint that a proof found wrong behind change points reads
             # nothing that they changed.
             before = len(self.new_cells)
@@ -1063,6 +1144,8 @@ def net_word(net):
 def write_patch(patch, path):
     with open(path, 'w') as out:
         out.write('# functional_patch.py: edits for the layout, generated\n')
+        for key, partner, old_name, new_name, old_net, new_net in patch.taken:
+            out.write(f'rename {{{old_name}}} {{{new_name}}} {{{old_net}}} {{{new_net}}}\n')
         for driver, pin, net in patch.detached:
             out.write(f'detach {{{driver}}} {pin}\n')
         for key, new_name, master, connections, anchor in patch.flops:
@@ -1094,6 +1177,7 @@ def write_report(patch, path, width_note):
                 ('Endpoints given their own cone', len(patch.remaining)),
                 ('Gates copied from the patched netlist', len(patch.new_cells)),
                 ('New flops', len(patch.flops)),
+                ('Dropped registers taken over by new ones', len(patch.taken)),
                 ('Layout gates left without loads', len(patch.swept))]
         for label, count in rows:
             out.write(f'{label:44s} {count:6d}\n')
@@ -1116,6 +1200,9 @@ def write_report(patch, path, width_note):
         out.write('\nNew registers\n')
         for key in patch.added:
             out.write(f'  {key}\n')
+        out.write('\nDropped registers taken over by new ones (layout cell, new name)\n')
+        for key, partner, old_name, new_name, old_net, new_net in patch.taken:
+            out.write(f'  {plain(old_name)}  {plain(new_name)}\n')
         out.write('\nNew flop cells\n')
         for key, new_name, *_ in patch.flops:
             out.write(f'  {new_name}\n')
@@ -1325,6 +1412,7 @@ def main():
     if not (args.layout and args.patch and args.report):
         parser.error('--layout, --patch and --report are needed unless --check is given')
     layout = read_layout(args.layout)
+    taken = take_over(library, old, new, layout)
     banned_matches, forced, closed_units = set(), set(), set()
     for attempt in range(ATTEMPTS):
         patch = Patch(library, old, new, layout, args.seed, banned_matches, forced, closed_units)
@@ -1374,6 +1462,7 @@ def main():
     else:
         raise SystemExit(f'functional_patch: no patch was proved after {ATTEMPTS} attempts')
     patch.attempts = attempt + 1
+    patch.taken = taken
     patch.barred = (len(banned_matches), len(forced), sorted(closed_units))
 
     patch.places()

@@ -94,11 +94,31 @@ set new_cells    {}
 set new_flops    {}
 set created_nets {}
 set old_nets     {}
+set renamed      {}
 set detached     0
 set input [open $::env(ECO_PATCH) r]
 while {[gets $input line] >= 0} {
     if {[string match #* $line]} continue
     switch [lindex $line 0] {
+        rename {
+            # A register that the patch drops is taken over by a new one of
+            # the same cell, clock and reset. It keeps its place, clock leaf
+            # and chain position, and takes the new register's name and that
+            # of its output net.
+            lassign $line - old_name new_name old_net new_net
+            set inst [$block findInst $old_name]
+            if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
+                error "functional_place: register $old_name can't be renamed $new_name"
+            }
+            $inst rename $new_name
+            dict set start_cells $new_name [dict get $start_cells $old_name]
+            dict unset start_cells $old_name
+            set net [$block findNet $old_net]
+            if {$net ne "NULL" && [$block findNet $new_net] eq "NULL"} {
+                $net rename $new_net
+            }
+            lappend renamed [list $old_name $new_name]
+        }
         detach {
             # The old driver of a change point is parked on a net of its own,
             # which the sweep then removes with it.
@@ -426,8 +446,13 @@ place_new_cells
 
 # The spare clusters and the wiring of earlier metal-only changes stay, and
 # the route step rewires every touched net whole, so a patch that reaches a
-# net on a spare cell is refused.
+# net on a spare cell is refused, unless the level frees that net.
+set freed_nets {}
+if {[info exists ::env(ECO_FREED_NETS)]} {
+    set freed_nets $::env(ECO_FREED_NETS)
+}
 foreach name [dict keys $touched] {
+    if {$name in $freed_nets} continue
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
@@ -443,6 +468,12 @@ foreach name [dict keys $touched] {
 
 set output [open $reports/eco_swept.txt w]
 foreach entry $swept {
+    puts $output [join $entry " "]
+}
+close $output
+
+set output [open $reports/eco_renamed.txt w]
+foreach entry $renamed {
     puts $output [join $entry " "]
 }
 close $output
