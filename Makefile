@@ -8,12 +8,14 @@ CONFIG      := signoff/trofa_fsync.toml
 ECO_CONFIG  := signoff/trofa_fsync_eco.toml
 ECO12_CONFIG := signoff/trofa_fsync_eco12.toml
 ECO13_CONFIG := signoff/trofa_fsync_eco13.toml
+ECO14_CONFIG := signoff/trofa_fsync_eco14.toml
 FSYNC8_CONFIG := signoff/trofa_fsync8.toml
 FSYNC8_22_CONFIG := signoff/trofa_fsync8_eco22.toml
 FSYNC8_23_CONFIG := signoff/trofa_fsync8_eco23.toml
+FSYNC8_24_CONFIG := signoff/trofa_fsync8_eco24.toml
 PYTHON      ?= python3
 
-.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco13-model-test early signoff signoff-1.0 \
+.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco14-model-test early signoff signoff-1.0 \
         check-release10-def check-release21-def fsync8-bench-ci fsync8-early fsync8-readme-picture \
         readme-picture clean
 
@@ -46,6 +48,8 @@ include eco12/checks.mk
 include eco13/checks.mk
 include eco13/checks23.mk
 include eco14/sources.mk
+include eco14/layout.mk
+include eco14/layout24.mk
 include eco14/checks.mk
 
 # ------------------------------------------------------------------------------
@@ -74,14 +78,15 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# The same on the patched copy of release 1.3, whose bench holds release
-# 1.1's tests, the register-file reset cases and the drain test
-bench-ci-eco: eco13-sources
-	signoff run $(ECO13_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+# The same on the patched copy of release 1.4, whose bench holds release
+# 1.1's tests, the register-file reset cases, the drain test and the reload
+# after a cut handshake
+bench-ci-eco: eco14-sources
+	signoff run $(ECO14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
 
 # The patched model's tests, which hold the drain without gaps
-eco13-model-test: eco13-sources
-	cd $(ECO13_SRC) && $(PYTHON) -m pytest -q model
+eco14-model-test: eco14-sources
+	cd $(ECO14_SRC) && $(PYTHON) -m pytest -q model
 
 # Constraints and taps on the globally placed design
 early: ci-flow
@@ -91,9 +96,9 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-# The same on trofa_fsync8 at release 2.3
-fsync8-bench-ci: fsync8-eco23-sources
-	signoff run $(FSYNC8_23_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
+# The same on trofa_fsync8 at release 2.4
+fsync8-bench-ci: fsync8-eco24-sources
+	signoff run $(FSYNC8_24_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
 # trofa_fsync8 through global placement: the floorplan and scan check, the
 # equivalence of its placed netlist, its constraints and taps, and the
@@ -104,11 +109,12 @@ fsync8-early: fsync8-ci-flow
 
 # The function runs spend most of their time in one compiler process each,
 # so they run beside each other and beside the layout steps.
-ci: model-test cases-check eco13-sources fsync8-eco23-sources eco13-model-test
+ci: model-test cases-check eco14-sources fsync8-eco24-sources eco14-model-test
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco23-gate-proofs \
-             fsync8-eco23-gate-proofs-selftest eco13-cut-probe fsync8-eco23-cut-probe
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco24-gate-proofs \
+             fsync8-eco24-gate-proofs-selftest eco14-cut-probe fsync8-eco24-cut-probe eco14-reload-probe \
+             fsync8-eco24-reload-probe
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -138,17 +144,19 @@ check-release21-def:
 	  || { echo "check-release21-def: FAIL, $(RELEASE21_DEF) differs from release 2.1's"; exit 1; }
 
 # Every release of both levels is built, and the new ones are signed off:
-# trofa_fsync at release 1.3, the all-layer ECO on release 1.2's layout
-# (the metal-only change on release 1.1's, which is the ECO on release
-# 1.0's), and trofa_fsync8 at release 2.3, laid out again in release 2.2's
-# floorplan (release 2.2 being the metal-only change on release 2.1). Every
+# trofa_fsync at release 1.4, the all-layer ECO on release 1.3's layout
+# (itself the all-layer ECO on release 1.2's, the metal-only change on
+# release 1.1's, which is the ECO on release 1.0's), and trofa_fsync8 at
+# release 2.4, the all-layer ECO on release 2.3's layout (laid out again in
+# release 2.2's floorplan, release 2.2 being the metal-only change on
+# release 2.1). Every
 # step after the layouts runs even when an earlier one fails, so that one
 # run lists all that is still missing, and the target fails at the end. One
 # sign-off command runs at a time.
-SIGNOFF_STEPS   = check-release10-def eco13-checks eco13-check-spares eco13-bench-random eco13-check-kept \
-                  eco13-check-kept-selftest mask-diff-selftest eco13-cut-probe
-FSYNC8_STEPS    = check-release21-def fsync8-eco23-checks fsync8-floorplan-selftest fsync8-eco23-bench-random \
-                  fsync8-eco23-cut-probe
+SIGNOFF_STEPS   = check-release10-def eco14-checks eco14-check-spares eco14-bench-random \
+                  mask-diff-selftest eco14-cut-probe eco14-reload-probe
+FSYNC8_STEPS    = check-release21-def fsync8-eco24-checks fsync8-floorplan-selftest fsync8-eco24-bench-random \
+                  fsync8-eco24-cut-probe fsync8-eco24-reload-probe
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
@@ -158,15 +166,15 @@ FSYNC8_SIGNOFF  = $(FSYNC8_CHECKS_DIR)/signoff.log
 # them with the committed ones.
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS) $(dir $(FSYNC8_SIGNOFF)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	@for step in layout eco-layout eco12-layout eco13-layout handoff; do \
+	@for step in layout eco-layout eco12-layout eco13-layout eco14-layout handoff; do \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
-	signoff run $(ECO13_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
+	signoff run $(ECO14_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
-	@for step in fsync8-layout fsync8-eco22-layout fsync8-eco23-layout fsync8-handoff; do \
+	@for step in fsync8-layout fsync8-eco22-layout fsync8-eco23-layout fsync8-eco24-layout fsync8-handoff; do \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
-	signoff run $(FSYNC8_23_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
+	signoff run $(FSYNC8_24_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
 	@grep -q '^SIGNOFF PASS' $(FSYNC8_SIGNOFF) || echo fsync8-signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS) $(FSYNC8_STEPS); do \
 	  echo "==== $$step"; \
@@ -187,13 +195,13 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-# Release 1.3's layout, which the integration notes show, and trofa_fsync8's
-# release 2.3, which the README shows
-readme-picture: $(ECO13_BUILD)/results/eco_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO13_BUILD)/results/eco_final.def,doc/layout.png)
+# Release 1.4's layout, which the integration notes show, and trofa_fsync8's
+# release 2.4, which the README shows
+readme-picture: $(ECO14_BUILD)/results/eco_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO14_BUILD)/results/eco_final.def,doc/layout.png)
 
-fsync8-readme-picture: $(FSYNC8_23_RESULTS)/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_23_RESULTS)/6_final.def,doc/layout_fsync8.png)
+fsync8-readme-picture: $(FSYNC8_24_RESULTS)/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_24_RESULTS)/6_final.def,doc/layout_fsync8.png)
 
 clean:
 	rm -rf $(BUILD)/*

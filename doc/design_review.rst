@@ -18,7 +18,9 @@ Findings D1 to D5 come from the review of the eight-carrier level
 ``trofa_fsync8`` of release 2.0, and P1 to P3 from the review of its power
 recovery in release 2.1. Faults F1 and F2 come from a review of the
 released function of both levels, and M1 to M5 from the review of the plan
-for their fixes (releases 1.2, 2.2, 1.3 and 2.3). The table below gives each failing case,
+for their fixes (releases 1.2, 2.2, 1.3 and 2.3). Fault F3 was found in the
+reset handling of releases 1.3 and 2.3 and is fixed in releases 1.4 and
+2.4. The table below gives each failing case,
 its severity, the fix as it now stands in TROFA-FSYNC Specification (or the
 reason for no change), and the test or run that covers it.
 
@@ -635,3 +637,20 @@ reason for no change), and the test or run that covers it.
      - TROFA-FSYNC Integration, section 8, and the frozen check of release
        1.3, which keeps ports, pins, pin order, outline, placement and
        clock tree with the new and moved cells excepted (runs r25 and r28)
+   * - F3
+     - A second ``rst_n`` (100 ns) starting 5 ns after a pclk edge that
+       comes 0.04 to 0.3 ns after the load of the first reset's reload,
+       with ``reload_request`` reaching the register file 0.3 ns after
+       ``cfg_ack``: the register file clears ``cfg_req`` on the
+       acknowledge, never sees the request fall, and schedules nothing
+       after the second reset, so STATUS reads 0x00010000 and every carrier
+       stays disabled until software writes a configuration register.
+     - Major
+     - The register file takes ``reload_request`` as a level while no
+       update is pending or in flight, and its update flag counts the
+       acknowledge one pclk cycle longer, in releases 1.4 and 2.4
+       (TROFA-FSYNC Specification, sections 8 and 21). Open in releases
+       1.0 to 1.3 and 2.0 to 2.3.
+     - Bench test ``reset_reload`` on copies of the register file with
+       ``reload_request`` or ``cfg_ack`` 0.3 ns late: 6 of 20 phases fail
+       on releases 1.3 and 2.3, none on 1.4 and 2.4 (run r33)

@@ -660,8 +660,10 @@ is kept.
 ``rst_n`` resets the core (clk_core and both divided clocks). ``presetn``
 resets the register file. Each is asserted asynchronously and released on
 the block. The minimum lengths are 8 clk_core cycles (66.7 ns) for
-``rst_n`` and 3 pclk cycles (60 ns) for ``presetn``. No port accepts a
-transfer while the logic behind it is in reset. What each reset shows at the
+``rst_n`` and 3 pclk cycles (60 ns) for ``presetn``, and two pulses need
+no spacing. After each ``rst_n`` the core reloads the registers, also when
+the pulse cuts the reload of the one before. No port accepts a transfer
+while the logic behind it is in reset. What each reset shows at the
 ports is given below.
 
 .. list-table::
@@ -841,7 +843,9 @@ is given below, or the order is stated to be free.
      - Each is accepted and stored. One more update follows the current
        one, and the core ends with the newest values
    * - A write and the core's reload request after ``rst_n``
-     - The order is free. Both updates carry the registers' current values
+     - The order is free. A write whose update the core has not yet taken
+       serves the request, otherwise one more update follows. Each update
+       carries the registers' current values
    * - An enable change while its carrier is in mid-frame
      - The write stage takes it at the carrier's next frame start. A
        disable removes the carrier from every frame released after it

@@ -7,7 +7,66 @@ TROFA-FSYNC Release Notes
 =============================
 
 -----------------------
-1 Releases 1.3 and 2.3
+1 Releases 1.4 and 2.4
+-----------------------
+
+Releases 1.4 of ``trofa_fsync`` and 2.4 of ``trofa_fsync8`` fix fault F3
+of TROFA-FSYNC Design Review: a second ``rst_n`` just after the
+core had taken the reload of the first could leave the register file
+without a reload to schedule, so the core kept every carrier disabled and
+STATUS.UPDATING stayed 1 until software wrote a configuration register.
+The register file now takes the core's reload request as a level, and its
+update flag counts the synchronized acknowledge one pclk cycle longer.
+Each level takes the change as an all-layer ECO on its released routed
+database: every kept cell stays in place, and the clock tree, ports, pins
+and outline are those of releases 1.3 and 2.3. Releases 1.3 and 2.3 are
+built at this release by ``make eco13-layout`` and ``make
+fsync8-eco23-layout``, as the start of its ECOs, and from their release
+commit, 5b65b17.
+
+1.1 Changes
+~~~~~~~~~~~
+
+- ``fsync_regs`` schedules the reload while the synchronized
+  ``reload_request`` is high and no update is pending or in flight, and
+  ORs the acknowledge of the cycle before into the update flag
+  (``eco14/rtl.patch``, one patch for both levels; TROFA-FSYNC
+  Specification, sections 8, 9 and 21). The register ``reload_seen`` is
+  dropped and ``ack_seen`` added.
+- The bench test ``reset_reload`` sweeps a second ``rst_n`` across 20 pclk
+  phases around the load. ``make eco14-reload-probe`` and ``make
+  fsync8-eco24-reload-probe`` run it with ``reload_request`` or
+  ``cfg_ack`` 0.3 ns late at its synchronizer: 6 of 20 phases fail on
+  releases 1.3 and 2.3, none on 1.4 and 2.4 (run r33).
+- The ECO flow takes a dropped register over by a new one of the same
+  cell, clock and reset in place, mends a changed output port at the input
+  of its port buffer, and lets a level rewire a net of an earlier
+  metal-only change.
+- ``trofa_fsync`` release 1.4: 37 cells added and 10 removed on release
+  1.3's layout, none resized or moved, 96 nets rerouted, 35,486 placed
+  cells. Release 1.2's spare wiring on ``eco_update_ready`` is rewired.
+  Setup +0.453 ns, hold +0.045 ns, 26.21 mW on the workload (run r34).
+- ``trofa_fsync8`` release 2.4: 108 cells added and 65 removed on release
+  2.3's layout, none resized or moved, 323 nets rerouted, 39,753 placed
+  cells. Setup +0.608 ns, hold +0.051 ns, 25.38 mW on the workload (limit
+  26.5 mW; run r34).
+- Hand-off views come from releases 1.4 and 2.4. The LEFs are unchanged;
+  the Liberty views and SDC files changed by a few picoseconds, and so did
+  the pclk insertion of ``trofa_fsync8`` (TROFA-FSYNC Integration,
+  section 8.2).
+- A chip built on the base layers of release 1.3 or 2.3 cannot take these
+  releases on metal masks.
+
+1.2 Known Limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+- The one-cycle stretch of the update flag is not seen by the bench, which
+  reads STATUS about every three pclk cycles (run r33).
+- The limitations of releases 1.3 and 2.3 stand. Release 2.4 keeps release
+  2.3's floorplan, so the floorplan check still counts 54.01% utilization.
+
+-----------------------
+2 Releases 1.3 and 2.3
 -----------------------
 
 Releases 1.3 of ``trofa_fsync`` and 2.3 of ``trofa_fsync8`` fix fault F2
@@ -23,7 +82,7 @@ release 2.2's floorplan. Releases 1.2 and 2.2 are built at this release by
 ``make eco12-layout`` and ``make fsync8-eco22-layout``, and from their
 release commit, 428af86.
 
-1.1 Changes
+2.1 Changes
 ~~~~~~~~~~~
 
 - The aligner judges each lane of the drained set from the head it will
@@ -62,7 +121,7 @@ release commit, 428af86.
 - A chip built on the base layers of release 1.1 or 1.2, or 2.1 or 2.2,
   cannot take these releases on metal masks.
 
-1.2 Known Limitations
+2.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Release 2.3's floorplan counts 54.01% utilization with every cell, spares
@@ -80,7 +139,7 @@ release commit, 428af86.
   ``trofa_fsync8``, which release 2.3 meets (run r29).
 
 -----------------------
-2 Releases 1.2 and 2.2
+3 Releases 1.2 and 2.2
 -----------------------
 
 Releases 1.2 of ``trofa_fsync`` and 2.2 of ``trofa_fsync8`` fix fault F1
@@ -96,7 +155,7 @@ release commit, 2f8acf5, and release 2.1 from 68fd987, and ``make
 eco-layout`` and ``make fsync8-layout`` still build both at this release,
 as the start of its ECO.
 
-2.1 Changes
+3.1 Changes
 ~~~~~~~~~~~
 
 - ``fsync_regs`` loads its holding register on ``update_start =
@@ -123,7 +182,7 @@ as the start of its ECO.
   reached tape-out, but a chip built on the base layers of release 1.1 or
   2.1 could take release 1.2 or 2.2 on three new masks.
 
-2.2 Known Limitations
+3.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Fault F2 of the design review stays open: after a stall the stream idles
@@ -135,7 +194,7 @@ as the start of its ECO.
   ``trofa_fsync8`` among them (section 3.2).
 
 -------------
-3 Release 2.1
+4 Release 2.1
 -------------
 
 Release 2.1 lowers the power of ``trofa_fsync8`` on the workload, every
@@ -147,7 +206,7 @@ with their edges and order kept (section 3.2).
 ``trofa_fsync`` stays at release 1.1, and release 2.0 is rebuilt from its
 release commit, 148c98a.
 
-3.1 Changes
+4.1 Changes
 ~~~~~~~~~~~
 
 - 538 bank clock gates (``fsync_icg``, ``sg13g2_slgcp_1``) on 3,832 flops
@@ -192,7 +251,7 @@ release commit, 148c98a.
      - 33.08
      - 25.02
 
-3.2 Known Limitations
+4.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r20.
@@ -215,7 +274,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r20.
   hold only, as in release 2.0.
 
 -------------
-4 Release 2.0
+5 Release 2.0
 -------------
 
 Release 2.0 adds a second hard macro, ``trofa_fsync8``, for a receiver that
@@ -225,7 +284,7 @@ function of release 1.1 with eight carriers, eight
 ``trofa_fsync`` stays at release 1.1, and its release-1.0 database is
 still rebuilt bit for bit.
 
-4.1 Changes
+5.1 Changes
 ~~~~~~~~~~~
 
 - The level ``trofa_fsync8`` (TROFA-FSYNC Specification, section 17). Its
@@ -249,7 +308,7 @@ still rebuilt bit for bit.
   ``trofa_fsync8`` as the top cell of every view (TROFA-FSYNC Integration,
   section 10).
 
-4.2 Known Limitations
+5.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r14.
@@ -274,7 +333,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r14.
   hold only, as in release 1.1.
 
 -------------
-5 Release 1.1
+6 Release 1.1
 -------------
 
 Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
@@ -286,7 +345,7 @@ signoff`` from a clean clone of commit 2f8acf5, which ended SIGNOFF PASS
 with every own check of the project passing. The record of run r11 gives
 the checksums of the GDS, the netlists and the SPEF files.
 
-5.1 Changes
+6.1 Changes
 ~~~~~~~~~~~
 
 - The frame numbers stored in each buffer now stay within 127 of the frame
@@ -306,7 +365,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   release-1.0 files with the patches of ``eco/``, built by
   ``make eco-sources``.
 
-5.2 Known Limitations
+6.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - With the new rule a buffer that still has room may drop a frame while
@@ -322,7 +381,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   ``func``.
 
 -------------
-6 Release 1.0
+7 Release 1.0
 -------------
 
 Release 1.0 is the first hand-off of ``trofa_fsync`` to chip integration:
@@ -332,7 +391,7 @@ IHP SG13G2 at 120 MHz. It is signed off in modes ``func`` and ``shift`` at
 the slow, typical and fast corners by run r07 at commit 5df8127, which ended SIGNOFF PASS with every own check
 of the project passing.
 
-6.1 Contents
+7.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the items below. The large views are rebuilt by
@@ -360,7 +419,7 @@ run r07.
    * - Specification and interface
      - TROFA-FSYNC Specification, TROFA-FSYNC Interface
 
-6.2 Changes Since the Seven-Carrier Layout
+7.2 Changes Since the Seven-Carrier Layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carrier count is 6, set by the completed carrier-count trial (run
@@ -372,7 +431,7 @@ port buffers stand at their pins, and an ECO stage runs on the routed
 layout. The bench checks the clk_core edge of the first bonded beat that
 the divided clocks' phase sets, and passes from random start states.
 
-6.3 Known Limitations
+7.3 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below are not met in full or were not checked. None of them is

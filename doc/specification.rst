@@ -966,8 +966,11 @@ while the core samples it.
 ------------------------
 
 An accepted write to ENABLE, FRAME_LEN or a THRESHOLD register schedules a
-configuration update, as do the end of ``presetn`` and a
-``reload_request`` from the core. For an update the register file copies
+configuration update, as does the end of ``presetn``. The core's
+``reload_request`` is taken as a level. While it is high and no update is
+pending or in flight, the register file schedules one, so a request that a
+second ``rst_n`` raises again before its fall has reached pclk is still
+served. For an update the register file copies
 ENABLE, FRAME_LEN and all thresholds into the holding register and runs a
 four-phase handshake. The request is a pclk register, synchronized into
 clk_core, and the acknowledge is a clk_core register, synchronized back.
@@ -1005,7 +1008,10 @@ handshake is given below.
 A write during an update leaves one more update pending, which carries the
 newest values. The shadow raises ``config_busy`` within one clk_core cycle of
 its acknowledge while it holds a new L, so the register file's update flag
-stays high until the length is applied.
+stays high until the length is applied. The flag counts the synchronized
+acknowledge for one more pclk cycle after it falls, because a core reset
+clears ``cfg_ack`` as it raises ``config_busy`` and ``reload_request``,
+and their synchronizers may pass the acknowledge's fall a cycle ahead.
 
 The shadow ``u_shadow`` loads thresholds and enables as soon as a request
 arrives. A new L is held pending and applied only when the effective
@@ -1052,8 +1058,9 @@ The effect of each reset alone is given below.
        the stream outputs, and the divider
      - The shadow holds the register reset values (every carrier
        disabled, thresholds 14, L 256) and raises ``reload_request``. The
-       register file runs one handshake with its current values, and
-       carriers stay disabled until it lands. The
+       register file runs one handshake with its current values, also when
+       a second ``rst_n`` cuts the handshake of the first, and carriers
+       stay disabled until it lands. The
        flywheels search for lock at once. Register values and counts are
        unchanged.
    * - ``presetn``
@@ -1071,7 +1078,8 @@ ends (through the sixth pclk edge after ``presetn`` rises). In those cycles
 it takes the toggles' current levels as its new reference.
 
 The minimum lengths below are long enough for every clock, pipeline and
-handshake that each reset must clear.
+handshake that each reset must clear. No spacing between two pulses of one
+reset is needed.
 
 .. list-table::
    :header-rows: 1
@@ -3749,3 +3757,88 @@ with a larger aligner. The floorplan check counts the spares and tie cells
 as well (0.25 points more than the netlist), and fails by 0.01 point.
 A chip that placed release 2.2 must take release 2.3 as a new macro with
 the same outline and pins.
+
+---------------------------------------------------------------
+21 Releases 1.4 and 2.4: Reload After a Cut Reload Handshake
+---------------------------------------------------------------
+
+21.1 Change
+~~~~~~~~~~~
+
+Releases 1.4 and 2.4 take the core's reload request as a level (section 8),
+and the update flag counts the synchronized acknowledge for one more pclk
+cycle. The change is one patch for both levels (``eco14/rtl.patch``) in
+``fsync_regs``, which drops the register ``reload_seen`` and adds
+``ack_seen``. No other decision of the register file or the shadow
+combines two separately synchronized levels: the counter events are judged
+one cycle behind their synchronizers and masked across a core reset
+(section 9), and the shadow has one synchronizer.
+
+21.2 Tests
+~~~~~~~~~~
+
+The bench test ``reset_reload`` (``eco14/tb.patch``) sends the second
+``rst_n`` 5 ns after a pclk edge placed at 20 offsets from -0.375 to
++0.575 ns around the load edge, and requires UPDATING to fall within
+800 ns and every carrier to be locked and bonded again. The simulation has
+no cell delays, so the two synchronizers never split in the bench itself.
+``make eco14-reload-probe`` and ``make fsync8-eco24-reload-probe`` run the
+test on copies of ``fsync_regs.sv`` with ``reload_request`` or ``cfg_ack``
+0.3 ns late at its synchronizer. With ``reload_request`` late, 6 of the 20
+offsets fail on releases 1.3 and 2.3 and none on releases 1.4 and 2.4
+(run r33). The one-cycle stretch of the update flag is not seen by the
+bench, which reads STATUS about every three pclk cycles.
+
+21.3 Layouts
+~~~~~~~~~~~~
+
+Both releases are all-layer ECOs by the steps of release 1.1 (section 16):
+release 1.4 on release 1.3's routed database (``eco14/layout.mk``) and
+release 2.4 on release 2.3's (``eco14/layout24.mk``). The dropped register
+is taken over in place by ``ack_seen``, which keeps its cell, place, clock
+leaf and scan position, so no flop, clock leaf or chain link is added. In
+release 1.4 the patch changes the loads of ``eco_update_ready``, the net
+that release 1.2's metal-only change gave the unqualified update enable
+beside the spare gate ``spare_registers_20``. That net is rewired, and the
+wiring of release 1.2's change is not held as in release 1.3, since the
+spare gate's other held pins left the router no access to it. The setup
+aim of the routed repair is 0.35 ns, under which it leaves release 1.3's
+cells alone. In release 2.4 synthesis of the patched RTL maps 23 register
+inputs of lane 3's flywheel on other registers of equal value, so their
+cones are copied too. Each cone step is proved equal to the patched
+netlist, and so is each final netlist. The change is given below
+(run r34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.4 on 1.3
+     - 2.4 on 2.3
+   * - Changed endpoints, copied gates
+     - 3, 52
+     - 26, 133
+   * - Cells added, removed
+     - 37, 10
+     - 108, 65
+   * - Cells resized, moved
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted (sign-off frozen check)
+     - 96
+     - 323
+   * - Placed cells
+     - 35,486 (release 1.3: 35,459)
+     - 39,753 (release 2.3: 39,710)
+   * - Setup and hold slack
+     - +0.453 ns (func, slow), +0.045 ns (worst)
+     - +0.608 ns (func, slow), +0.051 ns (worst)
+   * - Workload power, typical corner
+     - 26.21 mW
+     - 25.38 mW (limit 26.5 mW)
+
+Ports, pins, outline, the placement of every kept cell and the clock tree
+are release 1.3's and 2.3's. A chip built on the base layers of release
+1.3 or 2.3 cannot take releases 1.4 or 2.4 on metal masks, since copied
+gates stand in new places.

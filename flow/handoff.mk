@@ -12,10 +12,10 @@ HANDOFF_THREADS   ?= 4
 HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     = func shift
 
-# The views of release 1.3 come from its all-layer ECO layout. Another
+# The views of release 1.4 come from its all-layer ECO layout. Another
 # routed layout, such as release 1.2's (build/eco12/results, 6_final), is
 # taken by naming its folder and file stem.
-HANDOFF_LAYOUT_DIR ?= build/eco13/results
+HANDOFF_LAYOUT_DIR ?= build/eco14/results
 HANDOFF_STEM       ?= eco_final
 HANDOFF_ODB        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).odb
 HANDOFF_DEF        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).def
@@ -23,11 +23,11 @@ HANDOFF_GDS        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).gds
 HANDOFF_NETLIST    ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).v
 
 # Clock reports of the same layout, for the insertion table
-HANDOFF_CLOCK_DIR  ?= build/eco13/checks
+HANDOFF_CLOCK_DIR  ?= build/eco14/checks
 
-# Release 1.2's views and own checks keep its metal-only layout. Its views
-# are built in a folder of their own, so that they replace neither release
-# 1.3's nor the committed ones.
+# Release 1.2's views and own checks keep its metal-only layout, and release
+# 1.3's its all-layer ECO layout. Their views are built in folders of their
+# own, so that they replace neither release 1.4's nor the committed ones.
 ECO12_HANDOFF_TARGETS = eco12-handoff eco12-checks eco12-check-spares eco12-bench-random
 
 $(ECO12_HANDOFF_TARGETS): export HANDOFF_LAYOUT_DIR = build/eco12/results
@@ -39,6 +39,19 @@ $(ECO12_HANDOFF_TARGETS): export HANDOFF_TARGET     = eco12-handoff
 
 .PHONY: eco12-handoff
 eco12-handoff:
+	$(MAKE) --no-print-directory handoff check-handoff-cells
+
+ECO13_HANDOFF_TARGETS = eco13-handoff eco13-checks eco13-check-spares eco13-bench-random
+
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_LAYOUT_DIR = build/eco13/results
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_STEM       = eco_final
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_CLOCK_DIR  = build/eco13/checks
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_DIR        = build/eco13/handoff
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_COMMITTED  = build/eco13/handoff/views
+$(ECO13_HANDOFF_TARGETS): export HANDOFF_TARGET     = eco13-handoff
+
+.PHONY: eco13-handoff
+eco13-handoff:
 	$(MAKE) --no-print-directory handoff check-handoff-cells
 
 HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)

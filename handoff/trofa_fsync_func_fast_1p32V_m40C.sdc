@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 0.653 ns, late 0.723 ns at u_aligner/capture_data[3][24]$_DFF_PN0_/CLK
-#   pclk      early 0.367 ns, late 0.407 ns at u_regs/cfg_frame_len[11]$_DFFE_PP_/CLK
+#   pclk      early 0.367 ns, late 0.408 ns at u_regs/drop_count[1][6]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -70,9 +70,9 @@ set_output_delay -clock clk_core -min -0.653 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 8.407 $apb_inputs
+set_input_delay -clock pclk -max 8.408 $apb_inputs
 set_input_delay -clock pclk -min 0.367 $apb_inputs
-set_output_delay -clock pclk -max 7.593 $apb_outputs
+set_output_delay -clock pclk -max 7.592 $apb_outputs
 set_output_delay -clock pclk -min -0.367 $apb_outputs
 
 # ------------------------------------------------------------------------------

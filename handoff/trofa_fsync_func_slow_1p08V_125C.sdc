@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 1.511 ns, late 1.674 ns at u_aligner/rd_word_q[5][4]$_DFFE_PN0P_/CLK
-#   pclk      early 0.840 ns, late 0.933 ns at u_regs/cfg_frame_len[11]$_DFFE_PP_/CLK
+#   pclk      early 0.840 ns, late 0.933 ns at u_regs/cfg_frame_len[8]$_DFFE_PP_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 0.967 ns, late 1.071 ns at u_shadow/enable[5]$_DFF_PN0_/CLK
-#   pclk      early 0.535 ns, late 0.595 ns at u_regs/cfg_threshold[10]$_DFFE_PP_/CLK
+#   pclk      early 0.535 ns, late 0.595 ns at u_regs/slip_count[0][14]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.756 ns, late 1.945 ns at u_aligner/capture_data[1][8]$_DFF_PN0_/CLK
+#   scan_clk  early 1.755 ns, late 1.945 ns at u_regs/slip_count[5][4]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -48,9 +48,9 @@ set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penabl
 set shift_outputs [all_outputs]
 
 set_input_delay -clock scan_clk -max 11.945 $shift_inputs
-set_input_delay -clock scan_clk -min 1.756 $shift_inputs
+set_input_delay -clock scan_clk -min 1.755 $shift_inputs
 set_output_delay -clock scan_clk -max 8.055 $shift_outputs
-set_output_delay -clock scan_clk -min -1.756 $shift_outputs
+set_output_delay -clock scan_clk -min -1.755 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

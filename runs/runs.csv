@@ -40,3 +40,7 @@ r31,2026-12-27,c0194cb,6,lagging-carrier cut scenario cut-word probe and zero-wo
 r31,2026-12-27,c0194cb,8,lagging-carrier cut scenario cut-word probe and zero-word cut probes (function group),,,,,,,,r31_cut_probes.rst
 r32,2026-12-27,5b65b17,6,release 1.3 sign-off again with drain_lead_cut_rev (SIGNOFF PASS),0.453,0.000,0.045,0,0,654013,35459,r32_release13_23.rst
 r32,2026-12-27,5b65b17,8,release 2.3 sign-off again with drain_lead_cut_rev (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817224,39710,r32_release13_23.rst
+r33,2026-12-27,34753e4,6,reload test before and after the mend (reload probe),,,,,,,,r33_reload_split.rst
+r33,2026-12-27,34753e4,8,reload test before and after the mend (reload probe),,,,,,,,r33_reload_split.rst
+r34,2026-12-27,725cfe0,6,release 1.4 ECO on release 1.3 and sign-off groups,0.453,0.000,0.045,0,,654200,35486,r34_release14_24.rst
+r34,2026-12-27,725cfe0,8,release 2.4 ECO on release 2.3 and sign-off groups (own floorplan utilization check fails),0.608,0.000,0.051,0,,817550,39753,r34_release14_24.rst

@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 0.730 ns, late 0.809 ns at u_aligner/rec_entries_q[0][72]$_DFF_PN0_/CLK
-#   pclk      early 0.408 ns, late 0.452 ns at u_regs/threshold[26]$_DFF_PN1_/CLK
+#   pclk      early 0.408 ns, late 0.452 ns at u_regs/frame_len[9]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

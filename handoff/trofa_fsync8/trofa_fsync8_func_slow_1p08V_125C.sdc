@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 1.720 ns, late 1.903 ns at u_aligner/buffer_q[0][18]$_DFF_PN0_/CLK
-#   pclk      early 0.921 ns, late 1.022 ns at u_regs/drop_count[0][8]$_DFF_PN0_/CLK
+#   pclk      early 0.921 ns, late 1.022 ns at u_regs/pwdata_low_q[5]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -6,7 +6,7 @@
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
 #   clk_core  early 1.090 ns, late 1.208 ns at u_aligner/buffer_q[1][14]$_DFF_PN0_/CLK
-#   pclk      early 0.591 ns, late 0.656 ns at u_regs/slip_count[4][2]$_DFF_PN0_/CLK
+#   pclk      early 0.592 ns, late 0.656 ns at u_regs/slip_count[4][0]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -71,9 +71,9 @@ set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
 set_input_delay -clock pclk -max 8.656 $apb_inputs
-set_input_delay -clock pclk -min 0.591 $apb_inputs
+set_input_delay -clock pclk -min 0.592 $apb_inputs
 set_output_delay -clock pclk -max 7.344 $apb_outputs
-set_output_delay -clock pclk -min -0.591 $apb_outputs
+set_output_delay -clock pclk -min -0.592 $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Scan ports (clk_core)

@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 2.022 ns, late 2.237 ns at g_lane[3].u_packer/car_valid_q$_DFF_PN0_/CLK
+#   scan_clk  early 2.022 ns, late 2.237 ns at g_lane[5].u_writer/partial[13]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

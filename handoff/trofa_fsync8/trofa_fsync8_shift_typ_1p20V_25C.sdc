@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.257 ns, late 1.392 ns at g_lane[6].u_writer/rec_entries[11]$_DFF_PN0_/CLK
+#   scan_clk  early 1.257 ns, late 1.392 ns at g_lane[5].u_writer/rec_entries[64]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks

@@ -10,24 +10,26 @@ SystemVerilog RTL to GDS in IHP SG13G2 at 120 MHz as two levels, each built
 flat and signed off in modes `func` and `shift` at the slow, typical and
 fast corners:
 
-- `trofa_fsync`, six carriers (1,440 Mb/s), six SRAM macros and 35,459
-  placed cells, at release 1.3: an all-layer ECO on the routed database of
-  release 1.2, which is a metal-only change on release 1.1, itself an ECO
-  on release 1.0, with 320 spare gates for such changes.
-- `trofa_fsync8`, at release 2.3: the function of `trofa_fsync` with eight
+- `trofa_fsync`, six carriers (1,440 Mb/s), six SRAM macros and 35,486
+  placed cells, at release 1.4: an all-layer ECO on the routed database of
+  release 1.3, itself an all-layer ECO on release 1.2, which is a
+  metal-only change on release 1.1, an ECO on release 1.0, with 320 spare
+  gates for such changes.
+- `trofa_fsync8`, at release 2.4: the function of `trofa_fsync` with eight
   carriers (1,920 Mb/s) and eight SRAM macros on its own outline, for the
   full-rate receiver, with 554 clock gates on the register banks that
   seldom load, 25.38 mW on the workload (33.08 mW in release 2.0) and 560
-  spare gates. Release 2.3 is a new layout in release 2.2's floorplan.
+  spare gates. Release 2.4 is an all-layer ECO on the routed database of
+  release 2.3, a new layout in release 2.2's floorplan.
 
-This is release 1.3 and 2.3 ([doc/release_notes.rst](doc/release_notes.rst)).
-Both drain stored frames back to back: after `m_axis_tready` has been low,
-the next frame's first beat follows the last beat of the frame before it,
-where releases 1.2 and 2.2 idled 3 to 8 cycles. Releases 1.2 and 2.2 are
-built at this commit by `make eco12-layout` and `make fsync8-eco22-layout`,
-and from their release commit by `git checkout 428af86 && make signoff`.
-Releases 1.1, 2.1 and 2.0 are built the same way from 2f8acf5, 68fd987 and
-148c98a.
+This is release 1.4 and 2.4 ([doc/release_notes.rst](doc/release_notes.rst)).
+After every `rst_n` the core reloads the registers, also when a second
+reset cuts the reload of the first, where releases 1.0 to 1.3 and 2.0 to
+2.3 could keep every carrier disabled until software wrote a register.
+Releases 1.3 and 2.3 are built at this commit by `make eco13-layout` and
+`make fsync8-eco23-layout`, and from their release commit by `git checkout
+5b65b17 && make signoff`. Releases 1.2 and 2.2 are built the same way from
+428af86, and releases 1.1, 2.1 and 2.0 from 2f8acf5, 68fd987 and 148c98a.
 
 ![Routed layout of trofa_fsync8](doc/layout_fsync8.png)
 
@@ -35,100 +37,92 @@ Releases 1.1, 2.1 and 2.0 are built the same way from 2f8acf5, 68fd987 and
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from release run r32, `make signoff` from a
-clean clone of the release commit 5b65b17, which gave again the figures of
-release run r30 (commit 956a329) and of the development runs r27 (release
-2.3), r28 (release 1.3), r29 and r31 (bench cases), unless a row names
-another run. [runs/](runs/) holds the run table
-and the records.
+final layout. The figures come from runs r33 (the reload test) and r34
+(the ECO layouts, the sign-off command's groups and every own check on
+releases 1.4 and 2.4), unless a row names another run. [runs/](runs/) holds
+the run table and the records.
 
-| Target | Limit | trofa_fsync 1.3 | trofa_fsync8 2.3 | Source |
+| Target | Limit | trofa_fsync 1.4 | trofa_fsync8 2.4 | Source |
 |---|---|---|---|---|
 | Carriers | 6 to 8 (trofa_fsync8: 8) | 6 | 8 | bench |
 | Throughput per carrier | at least 240 Mb/s (trofa_fsync8: 1,920 Mb/s in all) | 240 Mb/s, 1,440 in all | 240 Mb/s, 1,920 in all | bench run workload |
 | Latency, last UW symbol to first beat | at most 36 cycles | 32 cycles (worst run) | 32 cycles (worst run) | bench, all runs |
 | One beat per cycle while ready is high | also between stored frames | met: 0 idle cycles in all 11 scenarios (releases 1.2 and 2.2: up to 8, runs r22 and r31) | met: the same | bench test `drain_gaps` |
+| Reload after `rst_n`, a second `rst_n` cutting it | every carrier reloaded, UPDATING falls | met at 20 pclk phases, also with either handshake input 0.3 ns late (release 1.3: 6 of 20 fail) | met, the same (release 2.3: 6 of 20 fail) | bench test `reset_reload`, `make eco14-reload-probe`, `make fsync8-eco24-reload-probe` |
 | Configuration hand-over cut by `presetn` | old set or whole new set | met at 56 reset offsets | met at 56 offsets | bench case `reset_handshake` |
 | Workload power, typical corner | trofa_fsync8: at most 26.5 mW | 26.21 mW (no limit) | 25.38 mW (release 2.0: 33.08) | sign-off power |
-| clk_core setup, slow corner, 5% OCV | 8.333 ns, 250 ps uncertainty; +0.3 ns floor for these releases | +0.453 ns | +0.608 ns | sign-off slack |
+| clk_core setup, slow corner, 5% OCV | 8.333 ns, 250 ps uncertainty; +0.3 ns floor since releases 1.3 and 2.3 | +0.453 ns | +0.608 ns | sign-off slack |
 | Hold, slow, typical and fast, both modes | 50 ps uncertainty | +0.045 ns | +0.051 ns (func, fast) | sign-off slack |
-| Insertion delay from the clk_core pin | at most 2.7 ns | 1.455 to 1.811 ns (func, slow), 2.108 ns in shift | 1.749 to 2.003 ns (func, slow), 2.424 ns in shift | `make eco13-checks`, `make fsync8-eco23-checks` |
+| Insertion delay from the clk_core pin | at most 2.7 ns | 1.455 to 1.811 ns (func, slow), 2.108 ns in shift | 1.749 to 2.003 ns (func, slow), 2.424 ns in shift | `make eco14-checks`, `make fsync8-eco24-checks` |
 | Skew within a domain | at most 0.6 ns | 0.356 ns (clk_core, slow) | 0.253 ns (clk_core, slow) | the same |
 | Skew clk_core to divided clocks at crossings | at most 0.6 ns | 0.155 / 0.100 / 0.069 ns (slow / typical / fast) | 0.263 ns (slow) | the same |
 | Divided clocks in fixed phase | after reset and scan shift | 46 of 46 trials, final netlist | 46 of 46 trials, final netlist | the same |
-| Clock-pin slew, typical | at most 150 ps | within | 100.45 ps (172.4 before the bank-buffer rule, run r26) | sign-off clocks |
+| Clock-pin slew, typical | at most 150 ps | 78.4 ps | 100.45 ps | sign-off clocks |
 | Input and output delays | 3.75 ns in, 4.2 ns out, 8 ns APB | in the SDC, met | in the SDC, met | sign-off sdc, slack |
 | Static IR drop per rail | at most 3% | 0.05% | 0.047% | sign-off ir |
-| Starting utilization | 53% | 53.82% of release 1.0's core | 53.76% (netlist); **54.01%** counting spares and ties, over the own check's 54% | `make eco13-checks`, `make fsync8-eco23-checks` |
+| Starting utilization | 53% | 53.87% of release 1.0's core | 53.74% (netlist); **54.01%** counting spares and ties, over the own check's 54% | `make eco14-checks`, `make fsync8-eco24-checks` |
 | Outline, 3:2 | die 2.74 to 3.00 mm² (trofa_fsync8: 3.60 to 3.90) | die 2,061.12 x 1,375.92 µm (2.836 mm²) | die 2,344.80 x 1,564.92 µm (3.669 mm²), release 2.2's | sign-off goals |
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | sign-off routing, own TopMetal2 check |
 | Pin sides | carriers west, stream east, APB north | as release 1.0 | as release 2.2 | sign-off, `scripts/floorplan_match.py` |
 | Channel density | below 70% | 42.8% upper, 47.4% lower | 60.1% upper, 60.3% lower | own channel check |
-| DRC and LVS | no violation | 0 and clean | 0 and clean | sign-off drc, lvs |
+| DRC and LVS | no violation | in the release run | in the release run | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants (runs r29 and r31) |
-| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 35,459 | 39,710 (31,568 synthesized) | sign-off placement, size |
-| Size of the ECO | goals of the configuration | 3,444 cells added, 1,398 removed, 55 resized, 22 moved, 7,423 nets rerouted | new layout | sign-off goals, frozen |
-| Timing models against the block, both modes | within 20 ps | 5.5 ps worst | 4.9 ps worst | the same |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
+| Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 35,486 | 39,753 (31,431 synthesized) | sign-off placement, size |
+| Size of the ECO | goals of the configuration | 37 cells added, 10 removed, 0 resized, 0 moved, 96 nets rerouted | 108 cells added, 65 removed, 0 resized, 0 moved, 323 nets rerouted | sign-off goals, frozen |
+| Timing models against the block, both modes | within 20 ps | 5.1 ps worst | 4.7 ps worst | the same |
 | Spare gates, greatest distance from a flop | trofa_fsync8: at most 450 µm | 320 gates, 419.1 µm | 560 gates, 359.0 µm | own spare check |
 
 ## Status
 
-Releases 1.3 of `trofa_fsync` and 2.3 of `trofa_fsync8` are **signed off**:
-release run r32, `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-the release commit 5b65b17, ended SIGNOFF PASS for `trofa_fsync-eco13`
-and for `trofa_fsync8-eco23` (30 checks passed each) in 133 minutes. It
-rebuilt every release of both levels bit for bit (release 1.0's final DEF
-SHA-256 915c332b..., release 2.1's a091a10f..., every DEF and final
-netlist as in run r30; the GDS files differ only in their date records).
-Every own check passed but one, the floorplan utilization of release 2.3
-(below), so the run ends `make signoff: FAIL in fsync8-eco23-checks`. CI
-passed in a fresh clone of 5b65b17 with an empty HOME in 29 minutes,
-beside the release run, and again at 860ed6a in 17 minutes. The release commit adds to release run r30's
-(956a329) the scenario `drain_lead_cut_rev`, the cut-word probe and the
-probe cases (run r31); the RTL and layouts are unchanged. The commits
-after 5b65b17 add run records and this README.
+Releases 1.4 of `trofa_fsync` and 2.4 of `trofa_fsync8` are built and
+checked in development runs r33 and r34, and their release run (`make
+signoff SIGNOFF_ARGS=--record` from a clean clone of the release commit)
+follows. In run r34 every group of the sign-off command passed on both
+levels but the record of the new configurations, which a release run
+writes, and every own check passed but the floorplan utilization of
+release 2.4, which keeps release 2.3's floorplan (below).
 
 Closed:
-- Fault F2 of TROFA-FSYNC Design Review, section 7: the stream idled 3 to 8
-  cycles between stored frames after `m_axis_tready` had been low. The
-  aligner now prepares the next release while a frame drains (TROFA-FSYNC
-  Specification, section 20). The bench test `drain_gaps` fails on any
-  idle cycle in which ready is high and a releasable frame is stored. Its
-  eleven scenarios fail on releases 1.2 and 2.2 with largest gaps of 5, 5,
-  5, 8, 8, 6, 5, 5, 5, 6 and 5 cycles (runs r22, r29 and r31), and all give
-  0 on the RTL and final netlists of releases 1.3 and 2.3 (runs r29 to
-  r31).
-  Latency stays at 32 cycles in the worst run, and the expected beats of
-  every case are unchanged.
-- The mutant bars: two new bench scenarios catch the surviving mutants of
-  the new cut logic, so each level catches 26 of 30 and 19 of 20, and
-  `trofa_fsync8` meets the bar that releases 2.1 and 2.2 missed (run r29).
-- The cut-word compare on every lane: `drain_lead_cut_rev` has the highest
-  lane wait at word 0 of a cut frame, and `make eco13-cut-probe` and
-  `make fsync8-eco23-cut-probe` (in CI and `make signoff`) show the bench
-  failing with the compare forced true on any one lane; before, lane 5 and
-  lane 7 passed (run r31).
-- Release 1.3 as an all-layer ECO on release 1.2's database, with the
-  ports, pins, outline, kept placement, clock tree, spare clusters and
-  release 1.2's spare wiring held (runs r25 and r28), and release 2.3 in
-  release 2.2's floorplan with the clock-pin slew of a wide bank mended
-  by a stronger bank buffer (run r27). Releases 1.0 and 2.1 still rebuild
-  bit for bit.
-- Scan chains take the new flops and pass the chain check through every
-  chain, and the chain check now has a self-test, which finds a chain
-  tied off in either level's final netlist (run r30).
+- Fault F3 of TROFA-FSYNC Design Review: a second `rst_n` just after the
+  core had taken the reload of the first could leave the register file
+  with nothing to schedule, so STATUS read 0x00010000 and every carrier
+  stayed disabled until software wrote a configuration register. The
+  register file now takes the core's reload request as a level, and its
+  update flag counts the synchronized acknowledge one pclk cycle longer
+  (TROFA-FSYNC Specification, section 21). The bench test `reset_reload`
+  sweeps the second reset across 20 pclk phases around the load; with
+  `reload_request` 0.3 ns late at its synchronizer, 6 of them fail on
+  releases 1.3 and 2.3 and none on releases 1.4 and 2.4, and with
+  `cfg_ack` late none fails on any release (run r33).
+- Releases 1.4 and 2.4 as all-layer ECOs on the routed databases of
+  releases 1.3 and 2.3: the dropped register is taken over in place by the
+  new one, every kept cell keeps its place, and the clock tree, ports,
+  pins and outline are unchanged; each final netlist is proved equal to
+  its patched netlist (run r34). Every target of releases 1.3 and 2.3
+  holds: latency, the drain without gaps, the setup floor, insertion,
+  skew, power, coverage and the mutant bars.
+- The mutant row of release 2.2 was tried again (run r34): the same five
+  survivors, none proved equivalent, so its `tool:` row stays.
 
 Open, and known limitations:
-- Release 2.3's floorplan counts 54.01% utilization with every cell, spares
-  and tie cells included, against the 54% that `scripts/check_floorplan.py`
-  allows, so `make fsync8-eco23-checks` fails on that line. The synthesized
-  netlist with scan flops gives 53.76%. The outline is release 2.2's, kept
-  while the aligner grew (run r27).
+- Release 2.4 keeps release 2.3's floorplan, which counts 54.01%
+  utilization with every cell, spares and tie cells included, against the
+  54% that `scripts/check_floorplan.py` allows, so `make
+  fsync8-eco24-checks` fails on that line. The synthesized netlist with
+  scan flops gives 53.74% (run r34).
+- The one-cycle stretch of the update flag is not seen by the bench, which
+  reads STATUS about every three pclk cycles, and the reload sweep assumes
+  the load at the fifth clk_core edge after the release (run r33).
+- In release 1.4 the net `eco_update_ready` of release 1.2's metal-only
+  change is rewired and the wiring of that change is no longer held. In
+  release 2.4 the patched synthesis maps 23 register inputs of lane 3's
+  flywheel on other registers of equal value, so 65 gates are copied there
+  though its RTL is unchanged (run r34).
 - The mutant bar of release 2.2 stays open in `signoff/pending` as a
   `tool:` row: 25 of 30 caught, with five survivors that change no output
-  and that the command proves none equivalent, as in release 2.1. Run
-  again, it gave the same result (runs r29 and r31).
+  and that the command proves none equivalent, as in release 2.1 (runs
+  r29, r31 and r34).
 - The bench never has `at_cut` end a frame: forced false on a lane, the
   compare passes the bench, and no case that exercises it was found. Of
   the `empty_cut` faults only a count of 2 read as empty in the first lane
@@ -137,18 +131,16 @@ Open, and known limitations:
   Where a carrier's fade starts in those symbols, the RTL locks again one
   frame later than the model, so two probe cases of each level
   (`tests/cases/probes`, a cut of zero words) fail against the model:
-  `make eco13-drain-probe` and `make fsync8-eco23-drain-probe` fail, and
+  `make eco14-drain-probe` and `make fsync8-eco24-drain-probe` fail, and
   are outside CI and `make signoff`. The RTL's flywheel is unchanged since
   release 1.0 and its stream stays in order; the model was not changed
-  (run r31). The same probes show releases 1.2 and 2.2 sending a frame
-  without a carrier whose cut counts zero words, where the model and
-  releases 1.3 and 2.3 send its empty beat.
+  (run r31).
 - The timing models of both levels keep nominal delays, with the 5% OCV in
   their setup and hold only (TROFA-FSYNC Integration, section 7.1).
 - The limitations of release 1.1 stand for `trofa_fsync`: the ECOs copy
-  whole register cones in the aligner (runs r09 and r25), the trickle case
-  has a 21-cycle margin in the model, and its placed count, 35,459, is
-  about 14% above the planned 31,000.
+  whole register cones (runs r09, r25 and r34), the trickle case has a
+  21-cycle margin in the model, and its placed count, 35,486, is about 14%
+  above the planned 31,000.
 
 Release 1.0 stays frozen: `rtl/` and `tb/` hold its RTL and bench, and the
 flow rebuilds its routed database bit for bit. `make signoff-1.0` signs
@@ -161,16 +153,18 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the reference model's tests, checks the generated test cases, runs
-the patched model's tests of release 1.3, runs the testbench with coverage
+the patched model's tests of release 1.4, runs the testbench with coverage
 and mutants through the sign-off command for release 1.0, for the patched
-copy of release 1.3 and for `trofa_fsync8` at release 2.3, runs the
+copy of release 1.4 and for `trofa_fsync8` at release 2.4, runs the
 release-1.0 bench from 12 random start states in the simulator,
 takes both levels through global placement with their floorplan and scan
 checks, proves each placed netlist equal to its RTL, proves each unit of
 `trofa_fsync8` that has clock gates equal to its ungated copy (release
-1.3's) and shows that proof failing on a wrong gate enable, runs the
-bench of releases 1.3 and 2.3 with the cut-word compare forced on each lane
-(`make eco13-cut-probe`, `make fsync8-eco23-cut-probe`), runs the early sign-off on each
+1.4's) and shows that proof failing on a wrong gate enable, runs the
+bench of releases 1.4 and 2.4 with the cut-word compare forced on each lane
+(`make eco14-cut-probe`, `make fsync8-eco24-cut-probe`) and the reload test
+with either input of the handshake 0.3 ns late at its synchronizer (`make
+eco14-reload-probe`, `make fsync8-eco24-reload-probe`), runs the early sign-off on each
 placed design, measures the channel density of `trofa_fsync` and shows
 that the eight-lane floorplan stops on channels narrowed past their
 budget.
@@ -193,8 +187,11 @@ masks that it changes. `make eco13-layout` applies release 1.3's all-layer
 ECO to release 1.2's database (build/eco13), and `make fsync8-eco23-layout`
 lays out release 2.3 in release 2.2's floorplan (build/fsync8/eco23), from
 the patches and cases of [eco13/](eco13/) and
-[tests/cases/release13/](tests/cases/release13/) and `release23/`.
-`make eco13-drain-probe` and `make fsync8-eco23-drain-probe` run the probe
+[tests/cases/release13/](tests/cases/release13/) and `release23/`. `make
+eco14-layout` and `make fsync8-eco24-layout` apply the all-layer ECO of
+releases 1.4 and 2.4 to the databases of releases 1.3 and 2.3 (build/eco14
+and build/fsync8/eco24, from the patches of [eco14/](eco14/)).
+`make eco14-drain-probe` and `make fsync8-eco24-drain-probe` run the probe
 scenarios of [tests/cases/probes/](tests/cases/probes/) in the drain test
 against the model; they fail today (Status, Open).
 `make fsync8-power-groups FSYNC8_POWER_SIGNOFF=build/signoff/trofa_fsync8`
@@ -202,9 +199,9 @@ splits the sign-off command's workload power by group and register bank.
 Release 2.0 of `trofa_fsync8`, without clock gates, is built by the same
 targets from its release commit, 148c98a.
 `make signoff` does all of it, builds both levels' hand-off views, runs the
-sign-off command with `signoff/trofa_fsync_eco13.toml` and with
-`signoff/trofa_fsync8_eco23.toml`, runs every own check of both levels and
-ends PASS only if all of them pass (133 minutes in run r32, beside CI). `make signoff-1.0` signs off the release-1.0
+sign-off command with `signoff/trofa_fsync_eco14.toml` and with
+`signoff/trofa_fsync8_eco24.toml`, runs every own check of both levels and
+ends PASS only if all of them pass. `make signoff-1.0` signs off the release-1.0
 database with its own configuration. `make handoff` and `make
 fsync8-handoff` write the views for chip integration (GDS, LEF, Liberty per
 mode and corner, netlists, SPEF per corner, SDC per mode and corner and the
@@ -227,6 +224,7 @@ runs, are listed in [tools/README.rst](tools/README.rst).
 | `eco/` | Patches of release 1.1 (RTL, model, bench, cases) and their make steps |
 | `eco12/` | RTL and bench patches of releases 1.2 and 2.2, their sources and own checks |
 | `eco13/` | RTL, model, bench and gating patches of releases 1.3 and 2.3, their layout steps and own checks |
+| `eco14/` | RTL and bench patches of releases 1.4 and 2.4, their sources, ECO steps and own checks |
 | `fsync8/` | Sources, clock-gate and bench patches, flow targets, hand-off, checks and proofs of `trofa_fsync8` |
 | `model/` | Python reference model and case generator |
 | `tests/cases/` | Test inputs and expected beats written by the project; `fsync8/` holds the eight-carrier scenarios, `release13/` and `release23/` those of the drain test, `probes/` the probe scenarios outside the bench's list |
@@ -235,7 +233,7 @@ runs, are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | The project's own checks |
 | `sim/` | Divided-clock phase, four-state reset and scan shift simulations |
 | `signoff/` | Sign-off configurations of each release of both levels, and the specification's limits |
-| `handoff/` | Committed hand-off views of `trofa_fsync` 1.3, and of `trofa_fsync8` 2.3 in their own folder, generated by make |
+| `handoff/` | Committed hand-off views of `trofa_fsync` 1.4, and of `trofa_fsync8` 2.4 in their own folder, generated by make |
 | `doc/` | Specification, interface, design review, integration notes, release notes |
 | `runs/` | Run table and run records |
 | `tools/` | Tool-specific scripts and their notes |
