@@ -44,3 +44,5 @@ r33,2026-12-27,34753e4,6,reload test before and after the mend (reload probe),,,
 r33,2026-12-27,34753e4,8,reload test before and after the mend (reload probe),,,,,,,,r33_reload_split.rst
 r34,2026-12-27,725cfe0,6,release 1.4 ECO on release 1.3 and sign-off groups,0.453,0.000,0.045,0,,654200,35486,r34_release14_24.rst
 r34,2026-12-27,725cfe0,8,release 2.4 ECO on release 2.3 and sign-off groups (own floorplan utilization check fails),0.608,0.000,0.051,0,,817550,39753,r34_release14_24.rst
+r35,2026-12-27,ed5ea34,6,release 1.4 sign-off (SIGNOFF PASS),0.453,0.000,0.045,0,0,654200,35486,r35_release14_24.rst
+r35,2026-12-27,ed5ea34,8,release 2.4 sign-off (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817550,39753,r35_release14_24.rst

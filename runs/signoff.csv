@@ -79,6 +79,35 @@ trofa_fsync-eco13,synth_cells,28817
 trofa_fsync-eco13,throughput_per_carrier_mbps,240
 trofa_fsync-eco13,timed_endpoints,33300
 trofa_fsync-eco13,wire_length_um,2.79498e+06
+trofa_fsync-eco14,bench_carriers,6
+trofa_fsync-eco14,bench_drain_ahead_gap_cycles,0
+trofa_fsync-eco14,bench_drain_cut_first_gap_cycles,0
+trofa_fsync-eco14,bench_drain_gap_cycles,0
+trofa_fsync-eco14,bench_drain_join_leave_gap_cycles,0
+trofa_fsync-eco14,bench_drain_l256_gap_cycles,0
+trofa_fsync-eco14,bench_drain_l64_gap_cycles,0
+trofa_fsync-eco14,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync-eco14,bench_drain_lead_cut_rev_gap_cycles,0
+trofa_fsync-eco14,bench_drain_overrun_gap_cycles,0
+trofa_fsync-eco14,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync-eco14,bench_drain_resync_gap_cycles,0
+trofa_fsync-eco14,bench_drain_skew_gap_cycles,0
+trofa_fsync-eco14,bench_latency_cycles,21
+trofa_fsync-eco14,bench_throughput_mbps,1440
+trofa_fsync-eco14,cell_area_um2,654200
+trofa_fsync-eco14,core_area_um2,2.77734e+06
+trofa_fsync-eco14,die_area_um2,2.83594e+06
+trofa_fsync-eco14,excepted_endpoints,188
+trofa_fsync-eco14,exceptions,10
+trofa_fsync-eco14,hold_slack_ns,0.045445
+trofa_fsync-eco14,max_delays_ns,12.3333
+trofa_fsync-eco14,period_ns,8.3333
+trofa_fsync-eco14,power_mw,26.2073
+trofa_fsync-eco14,setup_slack_ns,0.452778
+trofa_fsync-eco14,synth_cells,29020
+trofa_fsync-eco14,throughput_per_carrier_mbps,240
+trofa_fsync-eco14,timed_endpoints,33300
+trofa_fsync-eco14,wire_length_um,2.79638e+06
 trofa_fsync8,bench_carriers,8
 trofa_fsync8,bench_latency_cycles,21
 trofa_fsync8,bench_throughput_mbps,1920
@@ -142,3 +171,32 @@ trofa_fsync8-eco23,synth_cells,31568
 trofa_fsync8-eco23,throughput_per_carrier_mbps,240
 trofa_fsync8-eco23,timed_endpoints,44396
 trofa_fsync8-eco23,wire_length_um,3.26602e+06
+trofa_fsync8-eco24,bench_carriers,8
+trofa_fsync8-eco24,bench_drain_ahead_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_cut_first_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_join_leave_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_l256_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_l64_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_lead_cut_rev_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_overrun_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_resync_gap_cycles,0
+trofa_fsync8-eco24,bench_drain_skew_gap_cycles,0
+trofa_fsync8-eco24,bench_latency_cycles,21
+trofa_fsync8-eco24,bench_throughput_mbps,1920
+trofa_fsync8-eco24,cell_area_um2,817550
+trofa_fsync8-eco24,core_area_um2,3.60273e+06
+trofa_fsync8-eco24,die_area_um2,3.66942e+06
+trofa_fsync8-eco24,excepted_endpoints,224
+trofa_fsync8-eco24,exceptions,10
+trofa_fsync8-eco24,hold_slack_ns,0.050993
+trofa_fsync8-eco24,max_delays_ns,12.3333
+trofa_fsync8-eco24,period_ns,8.3333
+trofa_fsync8-eco24,power_mw,25.3805
+trofa_fsync8-eco24,setup_slack_ns,0.607764
+trofa_fsync8-eco24,synth_cells,31431
+trofa_fsync8-eco24,throughput_per_carrier_mbps,240
+trofa_fsync8-eco24,timed_endpoints,44396
+trofa_fsync8-eco24,wire_length_um,3.27148e+06

@@ -37,9 +37,11 @@ Releases 1.3 and 2.3 are built at this commit by `make eco13-layout` and
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from runs r33 (the reload test) and r34
-(the ECO layouts, the sign-off command's groups and every own check on
-releases 1.4 and 2.4), unless a row names another run. [runs/](runs/) holds
+final layout. The figures come from release run r35, `make signoff` from a
+clean clone of the release commit ed5ea34, which gave again the figures of
+the development runs r33 (the reload test) and r34 (the ECO layouts, the
+sign-off command's groups and every own check), unless a row names another
+run. [runs/](runs/) holds
 the run table and the records.
 
 | Target | Limit | trofa_fsync 1.4 | trofa_fsync8 2.4 | Source |
@@ -65,7 +67,7 @@ the run table and the records.
 | Layers | Metal1 to TopMetal1, no TopMetal2 | no TopMetal2 shape | no TopMetal2 shape | sign-off routing, own TopMetal2 check |
 | Pin sides | carriers west, stream east, APB north | as release 1.0 | as release 2.2 | sign-off, `scripts/floorplan_match.py` |
 | Channel density | below 70% | 42.8% upper, 47.4% lower | 60.1% upper, 60.3% lower | own channel check |
-| DRC and LVS | no violation | in the release run | in the release run | sign-off drc, lvs |
+| DRC and LVS | no violation | 0 and clean | 0 and clean | sign-off drc, lvs |
 | Lines and branches covered | at least 90% | 100% and 100% | 100% and 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off mutants |
 | Placed cells | about 31,000 (trofa_fsync8: 72,000 planned, synthesized cells at most 1.5 times that) | 35,486 | 39,753 (31,431 synthesized) | sign-off placement, size |
@@ -75,13 +77,18 @@ the run table and the records.
 
 ## Status
 
-Releases 1.4 of `trofa_fsync` and 2.4 of `trofa_fsync8` are built and
-checked in development runs r33 and r34, and their release run (`make
-signoff SIGNOFF_ARGS=--record` from a clean clone of the release commit)
-follows. In run r34 every group of the sign-off command passed on both
-levels but the record of the new configurations, which a release run
-writes, and every own check passed but the floorplan utilization of
-release 2.4, which keeps release 2.3's floorplan (below).
+Releases 1.4 of `trofa_fsync` and 2.4 of `trofa_fsync8` are **signed
+off**: release run r35, `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of the release commit ed5ea34, ended SIGNOFF PASS for
+`trofa_fsync-eco14` and for `trofa_fsync8-eco24` (30 checks passed each)
+in 153 minutes. It rebuilt every release of both levels bit for bit
+(release 1.0's final DEF SHA-256 915c332b..., release 2.1's a091a10f...,
+every earlier DEF as in run r32, and releases 1.4 and 2.4 as in run r34).
+Every own check passed but one, the floorplan utilization of release 2.4,
+which keeps release 2.3's floorplan (below), so the run ends `make
+signoff: FAIL in fsync8-eco24-checks`. CI passed in a fresh clone of
+ed5ea34 with an empty HOME in 19 minutes, beside the release run. The
+commits after ed5ea34 add run records and this README.
 
 Closed:
 - Fault F3 of TROFA-FSYNC Design Review: a second `rst_n` just after the
