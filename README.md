@@ -87,8 +87,9 @@ every earlier DEF as in run r32, and releases 1.4 and 2.4 as in run r34).
 Every own check passed but one, the floorplan utilization of release 2.4,
 which keeps release 2.3's floorplan (below), so the run ends `make
 signoff: FAIL in fsync8-eco24-checks`. CI passed in a fresh clone of
-ed5ea34 with an empty HOME in 19 minutes, beside the release run. The
-commits after ed5ea34 add run records and this README.
+ed5ea34 with an empty HOME in 19 minutes, beside the release run, and
+again at 191208c in 21 minutes. The commits after ed5ea34 add run records
+and this README.
 
 Closed:
 - Fault F3 of TROFA-FSYNC Design Review: a second `rst_n` just after the
