@@ -9,10 +9,12 @@ ECO_CONFIG  := signoff/trofa_fsync_eco.toml
 ECO12_CONFIG := signoff/trofa_fsync_eco12.toml
 ECO13_CONFIG := signoff/trofa_fsync_eco13.toml
 ECO14_CONFIG := signoff/trofa_fsync_eco14.toml
+ECO15_CONFIG := signoff/trofa_fsync_eco15.toml
 FSYNC8_CONFIG := signoff/trofa_fsync8.toml
 FSYNC8_22_CONFIG := signoff/trofa_fsync8_eco22.toml
 FSYNC8_23_CONFIG := signoff/trofa_fsync8_eco23.toml
 FSYNC8_24_CONFIG := signoff/trofa_fsync8_eco24.toml
+FSYNC8_25_CONFIG := signoff/trofa_fsync8_eco25.toml
 PYTHON      ?= python3
 
 .PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco14-model-test early signoff signoff-1.0 \
@@ -51,6 +53,7 @@ include eco14/sources.mk
 include eco14/layout.mk
 include eco14/layout24.mk
 include eco14/checks.mk
+include eco15/sources.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -87,6 +90,18 @@ bench-ci-eco: eco14-sources
 # The patched model's tests, which hold the drain without gaps
 eco14-model-test: eco14-sources
 	cd $(ECO14_SRC) && $(PYTHON) -m pytest -q model
+
+# The bench and model tests of carriers that lock a frame apart, on the
+# patched copies of releases 1.5 and 2.5
+.PHONY: eco15-bench eco15-model-test fsync8-eco25-bench
+eco15-bench: eco15-sources
+	signoff run $(ECO15_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/bench-eco15
+
+fsync8-eco25-bench: fsync8-eco25-sources
+	signoff run $(FSYNC8_25_CONFIG) --only lock,design,bench -j 8 --out $(FSYNC8_DIR)/signoff/bench-eco25
+
+eco15-model-test: eco15-sources
+	cd $(ECO15_SRC) && $(PYTHON) -m pytest -q model
 
 # Constraints and taps on the globally placed design
 early: ci-flow
