@@ -242,8 +242,11 @@ place_new_cells
 # chain predecessor is a clk_core register too, so no chain changes branch or
 # end, and is clocked from a clk_core leaf within 60 um (nine in ten of the
 # tree's own leaves reach no farther) with room under the fanout limit of 8.
-# The registers of the aligner are all on clk_core. The flops are hooked up
-# ahead of the repair, so that their paths are timed there.
+# In trofa_fsync8 many aligner registers sit behind bank clock gates, whose
+# branches a new register must not take, so a leaf counts only where no
+# more clock gates stand above it than above any other leaf of the aligner
+# (the core clock gate alone). The flops are hooked up ahead of the repair,
+# so that their paths are timed there.
 proc distance {a b} {
     lassign [$a getOrigin] ax ay
     lassign [$b getOrigin] bx by
@@ -258,12 +261,43 @@ foreach inst [$block getInsts] {
     lappend aligner_flops $inst
 }
 
+# Clock gates above a clock net, through buffers, inverters and gates
+proc gates_above {net} {
+    set gates 0
+    while {[set driver [net_driver $net]] ne ""} {
+        set master [[$driver getMaster] getName]
+        if {[regexp {lgcp} $master]} {
+            incr gates
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {_(inv|buf)_[0-9]+$} $master]} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            break
+        }
+    }
+    return $gates
+}
+
 # Leaves of the aligner's registers, by net, with their drivers
-set leaf_drivers {}
+set leaf_gates {}
 foreach inst $aligner_flops {
     set net [[$inst findITerm CLK] getNet]
-    dict set leaf_drivers [$net getName] [net_driver $net]
+    if {![dict exists $leaf_gates [$net getName]]} {
+        dict set leaf_gates [$net getName] [gates_above $net]
+    }
 }
+set fewest_gates [tcl::mathfunc::min {*}[dict values $leaf_gates]]
+set leaf_drivers {}
+dict for {name gates} $leaf_gates {
+    if {$gates == $fewest_gates} {
+        dict set leaf_drivers $name [net_driver [$block findNet $name]]
+    }
+}
+puts "functional_place: [dict size $leaf_drivers] of [dict size $leaf_gates] aligner leaves behind $fewest_gates clock gate(s)"
 set leaf_reach [ord::microns_to_dbu 60]
 set unclocked  {}
 
@@ -305,6 +339,7 @@ dict for {key flop} $new_flops {
         }
     }
     foreach name $ordered {
+        if {![dict exists $leaf_drivers $name]} continue
         set net [$block findNet $name]
         if {[distance [dict get $leaf_drivers $name] $flop] <= $leaf_reach && [net_loads $net] < 8} {
             set clock_net $net
