@@ -17,7 +17,8 @@ FSYNC8_24_CONFIG := signoff/trofa_fsync8_eco24.toml
 FSYNC8_25_CONFIG := signoff/trofa_fsync8_eco25.toml
 PYTHON      ?= python3
 
-.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco14-model-test early signoff signoff-1.0 \
+.PHONY: all ci ci-parallel ci-channels model-test cases cases-check bench bench-ci bench-ci-eco eco15-model-test \
+        eco15-cases-check fsync8-eco25-cases-check early signoff signoff-1.0 \
         check-release10-def check-release21-def fsync8-bench-ci fsync8-early fsync8-readme-picture \
         readme-picture clean
 
@@ -54,6 +55,9 @@ include eco14/layout.mk
 include eco14/layout24.mk
 include eco14/checks.mk
 include eco15/sources.mk
+include eco15/layout.mk
+include eco15/layout25.mk
+include eco15/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and test cases
@@ -81,27 +85,31 @@ bench:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
-# The same on the patched copy of release 1.4, whose bench holds release
-# 1.1's tests, the register-file reset cases, the drain test and the reload
-# after a cut handshake
-bench-ci-eco: eco14-sources
-	signoff run $(ECO14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
+# The same on the patched copy of release 1.5, whose bench holds release
+# 1.1's tests, the register-file reset cases, the drain test, the reload
+# after a cut handshake and the carriers that lock a frame apart
+bench-ci-eco: eco15-sources
+	signoff run $(ECO15_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci-eco
 
-# The patched model's tests, which hold the drain without gaps
-eco14-model-test: eco14-sources
-	cd $(ECO14_SRC) && $(PYTHON) -m pytest -q model
+# The patched model's tests, which hold the drain without gaps and the
+# carriers that lock a frame apart
+eco15-model-test: eco15-sources
+	cd $(ECO15_SRC) && $(PYTHON) -m pytest -q model
 
-# The bench and model tests of carriers that lock a frame apart, on the
-# patched copies of releases 1.5 and 2.5
-.PHONY: eco15-bench eco15-model-test fsync8-eco25-bench
+# The bench alone on the patched copies of releases 1.5 and 2.5
+.PHONY: eco15-bench fsync8-eco25-bench
 eco15-bench: eco15-sources
 	signoff run $(ECO15_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/bench-eco15
 
 fsync8-eco25-bench: fsync8-eco25-sources
 	signoff run $(FSYNC8_25_CONFIG) --only lock,design,bench -j 8 --out $(FSYNC8_DIR)/signoff/bench-eco25
 
-eco15-model-test: eco15-sources
-	cd $(ECO15_SRC) && $(PYTHON) -m pytest -q model
+# The patched model writes again the expected beats of every scenario
+eco15-cases-check: eco15-sources
+	cd $(ECO15_SRC) && $(PYTHON) model/make_cases.py --check
+
+fsync8-eco25-cases-check: fsync8-eco25-sources
+	cd $(FSYNC8_25_SRC) && $(PYTHON) model/make_cases.py --check
 
 # Constraints and taps on the globally placed design
 early: ci-flow
@@ -111,9 +119,9 @@ early: ci-flow
 ci-channels: ci-flow
 	$(MAKE) --no-print-directory check-channels CHANNEL_DEF=$(FLOW_RESULTS)/3_3_place_gp.def
 
-# The same on trofa_fsync8 at release 2.4
-fsync8-bench-ci: fsync8-eco24-sources
-	signoff run $(FSYNC8_24_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
+# The same on trofa_fsync8 at release 2.5
+fsync8-bench-ci: fsync8-eco25-sources
+	signoff run $(FSYNC8_25_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(FSYNC8_DIR)/signoff/ci
 
 # trofa_fsync8 through global placement: the floorplan and scan check, the
 # equivalence of its placed netlist, its constraints and taps, and the
@@ -124,12 +132,12 @@ fsync8-early: fsync8-ci-flow
 
 # The function runs spend most of their time in one compiler process each,
 # so they run beside each other and beside the layout steps.
-ci: model-test cases-check eco14-sources fsync8-eco24-sources eco14-model-test
+ci: model-test cases-check eco15-sources fsync8-eco25-sources eco15-model-test
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci-parallel
 
-ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco24-gate-proofs \
-             fsync8-eco24-gate-proofs-selftest eco14-cut-probe fsync8-eco24-cut-probe eco14-reload-probe \
-             fsync8-eco24-reload-probe
+ci-parallel: bench-ci bench-ci-eco bench-random early ci-channels fsync8-bench-ci fsync8-early fsync8-eco25-gate-proofs \
+             fsync8-eco25-gate-proofs-selftest eco15-cut-probe fsync8-eco25-cut-probe eco15-reload-probe \
+             fsync8-eco25-reload-probe eco15-cases-check fsync8-eco25-cases-check
 
 # ------------------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -159,19 +167,19 @@ check-release21-def:
 	  || { echo "check-release21-def: FAIL, $(RELEASE21_DEF) differs from release 2.1's"; exit 1; }
 
 # Every release of both levels is built, and the new ones are signed off:
-# trofa_fsync at release 1.4, the all-layer ECO on release 1.3's layout
-# (itself the all-layer ECO on release 1.2's, the metal-only change on
-# release 1.1's, which is the ECO on release 1.0's), and trofa_fsync8 at
-# release 2.4, the all-layer ECO on release 2.3's layout (laid out again in
-# release 2.2's floorplan, release 2.2 being the metal-only change on
-# release 2.1). Every
+# trofa_fsync at release 1.5, the all-layer ECO on release 1.4's layout
+# (itself the all-layer ECO on release 1.3's, and that on release 1.2's, the
+# metal-only change on release 1.1's, which is the ECO on release 1.0's),
+# and trofa_fsync8 at release 2.5, the all-layer ECO on release 2.4's layout
+# (the all-layer ECO on release 2.3's, laid out again in release 2.2's
+# floorplan, release 2.2 being the metal-only change on release 2.1). Every
 # step after the layouts runs even when an earlier one fails, so that one
 # run lists all that is still missing, and the target fails at the end. One
 # sign-off command runs at a time.
-SIGNOFF_STEPS   = check-release10-def eco14-checks eco14-check-spares eco14-bench-random \
-                  mask-diff-selftest eco14-cut-probe eco14-reload-probe
-FSYNC8_STEPS    = check-release21-def fsync8-eco24-checks fsync8-floorplan-selftest fsync8-eco24-bench-random \
-                  fsync8-eco24-cut-probe fsync8-eco24-reload-probe
+SIGNOFF_STEPS   = check-release10-def eco15-checks eco15-check-spares eco15-bench-random \
+                  mask-diff-selftest eco15-cut-probe eco15-reload-probe
+FSYNC8_STEPS    = check-release21-def fsync8-eco25-checks fsync8-floorplan-selftest fsync8-eco25-bench-random \
+                  fsync8-eco25-cut-probe fsync8-eco25-reload-probe
 
 SIGNOFF_CHECKS  = $(HANDOFF_CLOCK_DIR)
 SIGNOFF_FAILED  = $(BUILD)/signoff_failed.txt
@@ -181,15 +189,16 @@ FSYNC8_SIGNOFF  = $(FSYNC8_CHECKS_DIR)/signoff.log
 # them with the committed ones.
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS) $(dir $(FSYNC8_SIGNOFF)) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	@for step in layout eco-layout eco12-layout eco13-layout eco14-layout handoff; do \
+	@for step in layout eco-layout eco12-layout eco13-layout eco14-layout eco15-layout handoff; do \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
-	signoff run $(ECO14_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
+	signoff run $(ECO15_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(SIGNOFF_CHECKS)/signoff.log || true
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_CHECKS)/signoff.log || echo signoff >> $(SIGNOFF_FAILED)
-	@for step in fsync8-layout fsync8-eco22-layout fsync8-eco23-layout fsync8-eco24-layout fsync8-handoff; do \
+	@for step in fsync8-layout fsync8-eco22-layout fsync8-eco23-layout fsync8-eco24-layout fsync8-eco25-layout \
+	            fsync8-handoff; do \
 	  $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
-	signoff run $(FSYNC8_24_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
+	signoff run $(FSYNC8_25_CONFIG) -j 8 $(SIGNOFF_ARGS) | tee $(FSYNC8_SIGNOFF) || true
 	@grep -q '^SIGNOFF PASS' $(FSYNC8_SIGNOFF) || echo fsync8-signoff >> $(SIGNOFF_FAILED)
 	@for step in $(SIGNOFF_STEPS) $(FSYNC8_STEPS); do \
 	  echo "==== $$step"; \
@@ -210,13 +219,13 @@ signoff-1.0:
 # Layout picture of the README
 # ------------------------------------------------------------------------------
 
-# Release 1.4's layout, which the integration notes show, and trofa_fsync8's
-# release 2.4, which the README shows
-readme-picture: $(ECO14_BUILD)/results/eco_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO14_BUILD)/results/eco_final.def,doc/layout.png)
+# Release 1.5's layout, which the integration notes show, and trofa_fsync8's
+# release 2.5, which the README shows
+readme-picture: $(ECO15_BUILD)/results/eco_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(ECO15_BUILD)/results/eco_final.def,doc/layout.png)
 
-fsync8-readme-picture: $(FSYNC8_24_RESULTS)/6_final.def flow/layout_picture.tcl
-	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_24_RESULTS)/6_final.def,doc/layout_fsync8.png)
+fsync8-readme-picture: $(FSYNC8_25_RESULTS)/6_final.def flow/layout_picture.tcl
+	LAYOUT_WIDTH=800 $(call LAYOUT_PICTURE,$(FSYNC8_25_RESULTS)/6_final.def,doc/layout_fsync8.png)
 
 clean:
 	rm -rf $(BUILD)/*

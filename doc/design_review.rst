@@ -20,7 +20,9 @@ recovery in release 2.1. Faults F1 and F2 come from a review of the
 released function of both levels, and M1 to M5 from the review of the plan
 for their fixes (releases 1.2, 2.2, 1.3 and 2.3). Fault F3 was found in the
 reset handling of releases 1.3 and 2.3 and is fixed in releases 1.4 and
-2.4. The table below gives each failing case,
+2.4. Fault F4 was found in the start of long frames in releases 1.4 and
+2.4 and is fixed in releases 1.5 and 2.5. The table below gives each
+failing case,
 its severity, the fix as it now stands in TROFA-FSYNC Specification (or the
 reason for no change), and the test or run that covers it.
 
@@ -654,3 +656,23 @@ reason for no change), and the test or run that covers it.
      - Bench test ``reset_reload`` on copies of the register file with
        ``reload_request`` or ``cfg_ack`` 0.3 ns late: 6 of 20 phases fail
        on releases 1.3 and 2.3, none on 1.4 and 2.4 (run r33)
+   * - F4
+     - L = 4,094, carriers 3 and 5 sending one frame time before the
+       others and in step with them (carrier 5 a few symbols behind),
+       after a power-up or a new L: they lock one frame earlier and cut
+       frame n at 512 words. At the start of frame n+1 carrier 3 drops it
+       whole, since its SRAM still holds n, and the candidate moves to
+       n+1, which waits a frame for carrier 3 while the others fill and
+       cut it and then drop n+2. The two groups swap every frame and no
+       frame is sent until the 64th drop in succession resynchronizes the
+       block. A carrier joining a running stream ahead of the others does
+       the same.
+     - Major
+     - A lane whose head frame has nothing stored while its write stage is
+       idle past that frame's start has dropped it and holds no release
+       of it, in releases 1.5 and 2.5 (TROFA-FSYNC Specification, section
+       4.2). Open in releases 1.0 to 1.4 and 2.0 to 2.4.
+     - Bench test ``staggered_lock`` (eight starts at L from 2,066 to 4,095
+       and a join after a release) and its model test: frames from the
+       second after the last lock fail in 7 and 8 of the 9 cases on
+       releases 1.4 and 2.4, and none on 1.5 and 2.5 (run r36)

@@ -10,19 +10,20 @@ The block is delivered as the hard macro ``trofa_fsync``, built flat with
 six carriers (``NUM_CARRIERS`` = 6) in IHP SG13G2. It uses Metal1 to
 TopMetal1 and leaves TopMetal2 to the chip. clk_core runs at 120 MHz and
 pclk at 50 MHz, and scan_clk drives every flop in scan shift. This is
-release 1.4, an all-layer ECO on the routed layout of release 1.3, itself
-an all-layer ECO on release 1.2, which is a metal-only change on release
-1.1, an ECO on release 1.0 (TROFA-FSYNC Specification, sections 16, 19, 20
-and 21). Its pins and outline are those of release 1.0. The figures are
-those of the release-1.1 layout in run r11, whose sign-off run ended with
-SIGNOFF PASS in both modes at every corner, and releases 1.2 to 1.4 keep
-them unless section 8 says otherwise. The eight-carrier macro
-``trofa_fsync8``, at release 2.4, is described in section 10.
+release 1.5, an all-layer ECO on the routed layout of release 1.4, itself
+an all-layer ECO on release 1.3 and that on release 1.2, which is a
+metal-only change on release 1.1, an ECO on release 1.0 (TROFA-FSYNC
+Specification, sections 16, 19, 20, 21 and 22). Its pins and outline are
+those of release 1.0. The figures are those of the release-1.1 layout in
+run r11, whose sign-off run ended with SIGNOFF PASS in both modes at every
+corner, and releases 1.2 to 1.5 keep them unless section 8 says otherwise.
+The eight-carrier macro ``trofa_fsync8``, at release 2.5, is described in
+section 10.
 
 .. figure:: layout.png
    :width: 100%
 
-   Final layout of release 1.4, north up. The ECOs of releases 1.1 to 1.4
+   Final layout of release 1.5, north up. The ECOs of releases 1.1 to 1.5
    keep every cell of release 1.0 in place but the few that they resize or
    move and the gates that they remove. The carrier pins (west) and the
    stream pins (east) are green, and the APB pins (north) and the clock,
@@ -37,8 +38,8 @@ them unless section 8 says otherwise. The eight-carrier macro
 ~~~~~~~~~
 
 ``make handoff`` writes every view into ``build/handoff/`` from the
-release-1.4 layout (``build/eco14/results/eco_final.*``, written by
-``make eco14-layout``). It reads the layout as it
+release-1.5 layout (``build/eco15/results/eco_final.*``, written by
+``make eco15-layout``). It reads the layout as it
 stands and fails when a file of it is missing, so it never starts a layout
 run. ``make handoff-views`` copies the small views into ``handoff/``, where
 they are committed. The sign-off command compares the committed views with
@@ -651,7 +652,7 @@ the spares, and it is the first use of the procedure below. Release 1.3
 adds flops to the aligner, which no spare can supply, so a chip built on
 the base layers of release 1.1 or 1.2 cannot take it on metal masks, and
 it needs a full mask set (section 8.1), as do releases 1.4 and 2.4
-(section 8.2). The router rips up neighbouring wires on
+(section 8.2) and 1.5 and 2.5 (section 8.3). The router rips up neighbouring wires on
 any layer and moves clock trunks, whatever their wire type, so the changed
 nets are routed in a session of their own. The procedure, scripted in
 ``flow/metal_eco.mk`` and run by ``make eco12-layout`` and ``make
@@ -794,11 +795,58 @@ Figures in parentheses are those of releases 1.3 and 2.3. The Liberty
 views and SDC files differ from those of releases 1.3 and 2.3 by a few
 picoseconds, and the netlists, parasitics and GDS follow the new layouts.
 
+8.3 Releases 1.5 and 2.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.5 and 2.5 send every frame with every carrier from the second
+frame after a start at which carriers locked one frame apart, at frame
+lengths above 2,065 symbols (TROFA-FSYNC Specification, section 4.2). They
+copy gates and add flops to the layouts of releases 1.4 and 2.4, so a chip
+built on the base layers of those releases cannot take them on metal
+masks. Ports, pins and outline are unchanged, the clock tree gains only
+leaves for the new flops, and at the ports only the frames after such a
+start behave differently. What
+changed for the chip is given below (run r37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``trofa_fsync`` 1.5
+     - ``trofa_fsync8`` 2.5
+   * - Layout
+     - ECO on release 1.4: 244 cells added (18 flops, 6 clock leaves), 6
+       removed, 20 resized, 8 moved
+     - ECO on release 2.4: 462 cells added (24 flops, 4 clock leaves), 78
+       removed, 9 resized, 1 moved
+   * - LEF
+     - Unchanged
+     - Unchanged
+   * - Placed cells
+     - 35,724 (35,486)
+     - 40,137 (39,753)
+   * - Insertion, slow
+     - clk_core 1.455 to 1.820 ns (1.455 to 1.811) in func, scan_clk 1.752
+       to 2.117 ns (1.752 to 2.108) in shift
+     - clk_core 1.753 to 2.005 ns (1.749 to 2.003) in func, scan_clk
+       2.059 to 2.428 ns (2.054 to 2.424) in shift
+   * - Workload power, typical corner
+     - 26.38 mW (26.21)
+     - 25.61 mW (25.38)
+   * - Setup and hold slack, sign-off
+     - +0.316 ns, +0.045 ns
+     - +0.608 ns, +0.051 ns
+
+Figures in parentheses are those of releases 1.4 and 2.4. The Liberty
+views, SDC files and insertion tables are new at both levels, and the
+netlists, parasitics and GDS follow the new layouts.
+
 -------------
 9 Open Items
 -------------
 
-The items below stay open for the hand-off of releases 1.4 and 2.4.
+The items below stay open for the hand-off of releases 1.5 and 2.5.
 
 - The timing models keep nominal delays, with the 5% OCV in their setup and
   hold only (section 7.1).
@@ -822,11 +870,12 @@ lowers its power on the workload from 33.08 to 25.02 mW (section 10.5). Its
 outline follows the smaller netlist, and the west and east pins moved by up
 to 13.9 µm with their edges and order kept (section 10.2). Release 2.2 is
 the metal-only change of section 8 on release 2.1's layout, release 2.3
-a new layout in release 2.2's floorplan (section 8.1), and release 2.4 an
-all-layer ECO on release 2.3's layout (section 8.2). Both macros can be
+a new layout in release 2.2's floorplan (section 8.1), release 2.4 an
+all-layer ECO on release 2.3's layout (section 8.2), and release 2.5 one on
+release 2.4's (section 8.3). Both macros can be
 used in one chip. The figures of this section are those of the
 release-2.1 layout, measured in run r20, ``make signoff`` from a clean clone
-of the release commit, and releases 2.2 to 2.4 keep them unless section 8
+of the release commit, and releases 2.2 to 2.5 keep them unless section 8
 says otherwise. The differences are given below.
 
 .. list-table::

@@ -630,7 +630,12 @@ At frame lengths above about 2,065 symbols a frame has more than 512 words
 and does not fit in a carrier's SRAM, so it can only be stored while it is
 being sent. A carrier that locks one frame ahead of the others at start-up
 fills its SRAM with that frame before the frame can be released, cuts it
-and counts one drop. This is a drop as defined above, not a fault.
+and counts one drop. Where its SRAM still holds that frame at the next
+frame start, it drops the next frame whole and counts a second drop, and
+that frame is sent without it, with ``m_axis_tuser[1]`` high. Every later
+frame carries every carrier. A carrier that joins a running stream ahead
+of the others can make them cut the frame that they hold, and drop the
+next one in the same way. These are drops as defined above, not faults.
 
 4.5 Configuration Updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,73 @@ TROFA-FSYNC Release Notes
 =============================
 
 -----------------------
-1 Releases 1.4 and 2.4
+1 Releases 1.5 and 2.5
+-----------------------
+
+Releases 1.5 of ``trofa_fsync`` and 2.5 of ``trofa_fsync8`` fix fault F4
+of TROFA-FSYNC Design Review: at frame lengths above 2,065 symbols,
+carriers that locked one frame apart at a start could leave every carrier
+dropping one frame in each frame time, with no frame sent until the 64th
+drop in succession resynchronized the block. A lane whose head frame has
+nothing stored, while its write stage is idle past that frame's start, has
+dropped the frame and no longer holds its release (TROFA-FSYNC
+Specification, section 4.2). Each level takes the change as an all-layer
+ECO on its released routed database: every kept cell stays in place but a
+few that the routed repair moved, and the clock tree, ports, pins and
+outline are those of releases 1.4 and 2.4. Releases 1.4 and 2.4 are built
+at this release by ``make eco14-layout`` and ``make fsync8-eco24-layout``,
+as the start of its ECOs, and from their release commit, ed5ea34.
+
+1.1 Changes
+~~~~~~~~~~~
+
+- ``fsync_writer`` has a new output ``past_head``: no frame is being
+  written and the next frame number leads the aligner's ``rd_fn`` by 1 to
+  127. ``fsync_aligner`` registers it (``past_head_q``), registers each
+  lane's move of ``rd_fn`` (``moving_q``), and lets a lane with nothing
+  stored at that head pass the release in a register of its own
+  (``dropped_q``) beside ``qualify_q`` (``eco15/rtl.patch``, and
+  ``eco15/top.patch`` or ``eco15/top8.patch`` for each level's top). The
+  model takes the same rule (``eco15/model.patch``).
+- The bench test ``staggered_lock`` (``eco15/tb.patch``) starts two
+  carriers one frame time before the others at L from 2,066 to 4,095, each
+  carrier once the one that drops a frame, and lets carrier 3 join a
+  running stream ahead of the others. From the second frame after the last
+  lock every frame must carry every carrier and no drop may be counted. On
+  releases 1.4 and 2.4, 7 and 8 of the 9 cases fail, and none on releases
+  1.5 and 2.5 (run r36).
+- The ECO flow clocks a new register only from a leaf with no clock gate
+  above it but the core clock gate, so that no new register of
+  ``trofa_fsync8`` hangs on a bank gate's branch.
+- ``trofa_fsync`` release 1.5: 244 cells added (154 copied gates, 18
+  flops, 6 clock leaves and 66 repair cells) and 6 removed on release
+  1.4's layout, 20 resized and 8 moved by the routed repair, 1,721 nets
+  rerouted, 35,724 placed cells. Setup +0.316 ns, hold +0.045 ns, 26.38 mW
+  on the workload (run r37).
+- ``trofa_fsync8`` release 2.5: 462 cells added (323 copied gates, 24
+  flops, 4 clock leaves and 111 repair cells) and 78 removed on release
+  2.4's layout, 9 resized and 1 moved by the routed repair, 1,158 nets
+  rerouted, 40,137 placed cells. Setup +0.608 ns, hold +0.051 ns,
+  25.61 mW on the workload (limit 26.5 mW; run r37).
+- Hand-off views come from releases 1.5 and 2.5. The LEFs are unchanged;
+  the Liberty views, SDC files and insertion tables changed (TROFA-FSYNC
+  Integration, section 8.3).
+- A chip built on the base layers of release 1.4 or 2.4 cannot take these
+  releases on metal masks.
+
+1.2 Known Limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+- The carrier that drops the frame after its cut one at a start, or the
+  carriers that a joining one makes cut and drop, count one or two drops,
+  and the frame that they dropped is sent flagged degraded (TROFA-FSYNC
+  Interface, section 4.4).
+- The limitations of releases 1.4 and 2.4 stand. Release 2.5 keeps release
+  2.3's floorplan, so the floorplan check still counts its utilization
+  against the 54% bound.
+
+-----------------------
+2 Releases 1.4 and 2.4
 -----------------------
 
 Releases 1.4 of ``trofa_fsync`` and 2.4 of ``trofa_fsync8`` fix fault F3
@@ -24,7 +90,7 @@ built at this release by ``make eco13-layout`` and ``make
 fsync8-eco23-layout``, as the start of its ECOs, and from their release
 commit, 5b65b17.
 
-1.1 Changes
+2.1 Changes
 ~~~~~~~~~~~
 
 - ``fsync_regs`` schedules the reload while the synchronized
@@ -57,7 +123,7 @@ commit, 5b65b17.
 - A chip built on the base layers of release 1.3 or 2.3 cannot take these
   releases on metal masks.
 
-1.2 Known Limitations
+2.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The one-cycle stretch of the update flag is not seen by the bench, which
@@ -66,7 +132,7 @@ commit, 5b65b17.
   2.3's floorplan, so the floorplan check still counts 54.01% utilization.
 
 -----------------------
-2 Releases 1.3 and 2.3
+3 Releases 1.3 and 2.3
 -----------------------
 
 Releases 1.3 of ``trofa_fsync`` and 2.3 of ``trofa_fsync8`` fix fault F2
@@ -82,7 +148,7 @@ release 2.2's floorplan. Releases 1.2 and 2.2 are built at this release by
 ``make eco12-layout`` and ``make fsync8-eco22-layout``, and from their
 release commit, 428af86.
 
-2.1 Changes
+3.1 Changes
 ~~~~~~~~~~~
 
 - The aligner judges each lane of the drained set from the head it will
@@ -121,7 +187,7 @@ release commit, 428af86.
 - A chip built on the base layers of release 1.1 or 1.2, or 2.1 or 2.2,
   cannot take these releases on metal masks.
 
-2.2 Known Limitations
+3.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Release 2.3's floorplan counts 54.01% utilization with every cell, spares
@@ -139,7 +205,7 @@ release commit, 428af86.
   ``trofa_fsync8``, which release 2.3 meets (run r29).
 
 -----------------------
-3 Releases 1.2 and 2.2
+4 Releases 1.2 and 2.2
 -----------------------
 
 Releases 1.2 of ``trofa_fsync`` and 2.2 of ``trofa_fsync8`` fix fault F1
@@ -155,7 +221,7 @@ release commit, 2f8acf5, and release 2.1 from 68fd987, and ``make
 eco-layout`` and ``make fsync8-layout`` still build both at this release,
 as the start of its ECO.
 
-3.1 Changes
+4.1 Changes
 ~~~~~~~~~~~
 
 - ``fsync_regs`` loads its holding register on ``update_start =
@@ -182,7 +248,7 @@ as the start of its ECO.
   reached tape-out, but a chip built on the base layers of release 1.1 or
   2.1 could take release 1.2 or 2.2 on three new masks.
 
-3.2 Known Limitations
+4.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - Fault F2 of the design review stays open: after a stall the stream idles
@@ -191,10 +257,10 @@ as the start of its ECO.
   past the buffers' capacity (TROFA-FSYNC Interface, section 8, run r22).
   Releases 1.3 and 2.3 are to remove it.
 - The limitations of releases 1.1 and 2.1 stand, the mutant bar of
-  ``trofa_fsync8`` among them (section 3.2).
+  ``trofa_fsync8`` among them (section 4.2).
 
 -------------
-4 Release 2.1
+5 Release 2.1
 -------------
 
 Release 2.1 lowers the power of ``trofa_fsync8`` on the workload, every
@@ -202,11 +268,11 @@ carrier at full rate, from 33.08 mW to 25.02 mW at the typical corner, by
 gating the clocks of the register banks that seldom load. The function, the
 ports and every target of release 2.0 stay. The outline follows the smaller
 netlist, and the pins of the west and east edges moved by up to 13.9 µm
-with their edges and order kept (section 3.2).
+with their edges and order kept (section 4.2).
 ``trofa_fsync`` stays at release 1.1, and release 2.0 is rebuilt from its
 release commit, 148c98a.
 
-4.1 Changes
+5.1 Changes
 ~~~~~~~~~~~
 
 - 538 bank clock gates (``fsync_icg``, ``sg13g2_slgcp_1``) on 3,832 flops
@@ -251,7 +317,7 @@ release commit, 148c98a.
      - 33.08
      - 25.02
 
-4.2 Known Limitations
+5.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r20.
@@ -274,7 +340,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r20.
   hold only, as in release 2.0.
 
 -------------
-5 Release 2.0
+6 Release 2.0
 -------------
 
 Release 2.0 adds a second hard macro, ``trofa_fsync8``, for a receiver that
@@ -284,7 +350,7 @@ function of release 1.1 with eight carriers, eight
 ``trofa_fsync`` stays at release 1.1, and its release-1.0 database is
 still rebuilt bit for bit.
 
-5.1 Changes
+6.1 Changes
 ~~~~~~~~~~~
 
 - The level ``trofa_fsync8`` (TROFA-FSYNC Specification, section 17). Its
@@ -308,7 +374,7 @@ still rebuilt bit for bit.
   ``trofa_fsync8`` as the top cell of every view (TROFA-FSYNC Integration,
   section 10).
 
-5.2 Known Limitations
+6.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below hold for ``trofa_fsync8`` on its final layout in run r14.
@@ -333,7 +399,7 @@ The items below hold for ``trofa_fsync8`` on its final layout in run r14.
   hold only, as in release 1.1.
 
 -------------
-6 Release 1.1
+7 Release 1.1
 -------------
 
 Release 1.1 is a functional change of ``trofa_fsync`` made as an ECO on the
@@ -345,7 +411,7 @@ signoff`` from a clean clone of commit 2f8acf5, which ended SIGNOFF PASS
 with every own check of the project passing. The record of run r11 gives
 the checksums of the GDS, the netlists and the SPEF files.
 
-6.1 Changes
+7.1 Changes
 ~~~~~~~~~~~
 
 - The frame numbers stored in each buffer now stay within 127 of the frame
@@ -365,7 +431,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   release-1.0 files with the patches of ``eco/``, built by
   ``make eco-sources``.
 
-6.2 Known Limitations
+7.2 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 - With the new rule a buffer that still has room may drop a frame while
@@ -381,7 +447,7 @@ the checksums of the GDS, the netlists and the SPEF files.
   ``func``.
 
 -------------
-7 Release 1.0
+8 Release 1.0
 -------------
 
 Release 1.0 is the first hand-off of ``trofa_fsync`` to chip integration:
@@ -391,7 +457,7 @@ IHP SG13G2 at 120 MHz. It is signed off in modes ``func`` and ``shift`` at
 the slow, typical and fast corners by run r07 at commit 5df8127, which ended SIGNOFF PASS with every own check
 of the project passing.
 
-7.1 Contents
+8.1 Contents
 ~~~~~~~~~~~~
 
 The release holds the items below. The large views are rebuilt by
@@ -419,7 +485,7 @@ run r07.
    * - Specification and interface
      - TROFA-FSYNC Specification, TROFA-FSYNC Interface
 
-7.2 Changes Since the Seven-Carrier Layout
+8.2 Changes Since the Seven-Carrier Layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The carrier count is 6, set by the completed carrier-count trial (run
@@ -431,7 +497,7 @@ port buffers stand at their pins, and an ECO stage runs on the routed
 layout. The bench checks the clk_core edge of the first bonded beat that
 the divided clocks' phase sets, and passes from random start states.
 
-7.3 Known Limitations
+8.3 Known Limitations
 ~~~~~~~~~~~~~~~~~~~~~
 
 The items below are not met in full or were not checked. None of them is

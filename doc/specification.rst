@@ -349,6 +349,12 @@ takes the lane's first frame) no frame is dropped by this rule, because
 ``rd_fn`` is stale then. The rule keeps every stored frame within 63 frames
 of the lane's head (section 4.6) and was added in release 1.1.
 
+The write stage also forms ``past_head`` from the same ``rd_fn``, without a
+register: it is high while no frame is being written and the next frame
+number leads ``rd_fn`` by 1 to 127, so that the frame start of ``rd_fn`` has
+passed. The aligner uses it to tell a frame dropped whole from one not yet
+started (section 4.2).
+
 The write stage builds words from single symbols, beginning at the
 predicted first payload symbol, so payload words are frame-aligned whatever
 the packer's word boundary. It writes each completed word if a word is
@@ -384,12 +390,12 @@ when ``resync`` rose is finished as usual.
 ~~~~~~~~~~~~~~
 
 The aligner runs on clk_core. It registers each lane's ``wr_ptr``,
-``wr_fn``, ``busy``, ``rec_wr_ptr``, record entries, ``locked`` and
-``overrun`` at its own edge before any use. Per lane it keeps ``rd_ptr``,
-``rec_rd_ptr``, the frame number ``rd_fn`` at the read pointer, the word
-index ``rd_word`` within that frame, a flag ``rd_known`` and the frame's
-word count (the value of a CUT record for ``rd_fn`` at the head of the
-queue, else W).
+``wr_fn``, ``busy``, ``rec_wr_ptr``, record entries, ``locked``,
+``overrun`` and ``past_head`` at its own edge before any use. Per lane it
+keeps ``rd_ptr``, ``rec_rd_ptr``, the frame number ``rd_fn`` at the read
+pointer, the word index ``rd_word`` within that frame, a flag ``rd_known``
+and the frame's word count (the value of a CUT record for ``rd_fn`` at the
+head of the queue, else W).
 
 A START record at the head of the queue is taken when ``rd_known`` is low,
 or when ``rd_word`` is 0 and the record's address equals ``rd_ptr``. It sets
@@ -441,15 +447,27 @@ carrier still holds are removed this way.
 F is released when every active lane has ``rd_known`` high and either holds
 F at its read pointer with ``wr_fn`` at or past F (F is published) or has
 passed F (F was dropped, cut before its start, or the lane started later).
-At least one active lane must hold F, and no release is made while a frame
-is being drained or during a resynchronization. The carrier set S of the
-frame is the set of active lanes whose ``rd_fn`` equals F at the release. S
-is fixed until the frame ends, even if a member loses lock or is disabled. A
-lane that becomes active holds the release until its write stage publishes
-its first frame, which takes up to one frame. At L above about 2,050
-symbols, or less when the lanes are skewed, the other lanes' buffers can
-fill during that wait, so a carrier joining the stream can make the others
-cut or drop frames.
+A lane whose head is F counts as having passed it when nothing is stored
+for F (``rd_word`` is 0, no word is written past ``rd_ptr`` and no record
+is queued) while its write stage is idle past F's start (``past_head``,
+registered, with ``rd_fn`` unchanged since), since its write stage then
+dropped F whole. At least one active lane must hold F, and no
+release is made while a frame is being drained or during a
+resynchronization. The carrier set S of the frame is the set of active
+lanes that hold F at the release. S is fixed until the frame ends, even if
+a member loses lock or is disabled.
+
+A lane that becomes active holds the release until its write stage
+publishes its first frame, which takes up to one frame. At L above about
+2,050 symbols, or less when the lanes are skewed, the other lanes' buffers
+can fill during that wait, so a carrier joining the stream can make the
+others cut the frame that they hold. A lane whose SRAM still holds the cut
+frame at the next frame start drops that frame whole, and it is released
+without the lane by the rule above. Every later frame carries every
+carrier. The same holds at a start of the numbering, where F follows the
+newest head: carriers that lock one frame before the others cut that frame
+and discard it when the others publish the next one, and a carrier that
+drops the next one whole leaves it without that carrier.
 
 4.3 Rounds and Beats
 ~~~~~~~~~~~~~~~~~~~~
@@ -3842,3 +3860,96 @@ Ports, pins, outline, the placement of every kept cell and the clock tree
 are release 1.3's and 2.3's. A chip built on the base layers of release
 1.3 or 2.3 cannot take releases 1.4 or 2.4 on metal masks, since copied
 gates stand in new places.
+
+22 Releases 1.5 and 2.5: Carriers That Lock a Frame Apart
+----------------------------------------------------------
+
+22.1 Change
+~~~~~~~~~~~
+
+Releases 1.5 and 2.5 release a frame without a lane that dropped it whole
+(section 4.2). The write stage gains the output ``past_head`` (section
+3.4), and the aligner the registers ``past_head_q``, ``moving_q`` (the lane
+moved its ``rd_fn`` at the last edge) and ``dropped_q`` in each lane. The
+release takes ``dropped_q`` beside ``qualify_q``, so the release rule's
+existing logic is unchanged. The patch of the two units serves both levels
+(``eco15/rtl.patch``), and each top level has its own (``eco15/top.patch``,
+``eco15/top8.patch``). The model takes the same rule
+(``eco15/model.patch``), and its expected beats of every committed
+scenario are unchanged at both levels.
+
+The bounds of section 4.6 stand. A lane that counts as having passed F by
+the new rule has h = F, so step 2 is unchanged, and the release still
+steps F by one.
+
+22.2 Tests
+~~~~~~~~~~
+
+The bench test ``staggered_lock`` (``eco15/tb.patch``) starts two carriers
+one frame time before the others at L = 4,094, 4,093, 2,066, 3,001, 4,095,
+2,067, 2,500 and 3,500, after a power-up and after a new L. In each start
+one early carrier is in step with the others or one symbol ahead, and the
+other two to eight symbols behind, and every carrier is once the first.
+The test also lets carrier 3 join a running stream 12 symbols ahead of the
+others at L = 4,094. From the second frame after the one at whose UW the
+last carriers lock, every frame must carry every carrier without
+``m_axis_tuser[1]`` and no DROPS count may grow. On releases 1.4 and 2.4, 7
+and 8 of the 9 cases fail, and none on releases 1.5 and 2.5; the join
+case passes on every release (run r36).
+
+22.3 Layouts
+~~~~~~~~~~~~
+
+Both releases are all-layer ECOs by the steps of release 1.1 (section 16):
+release 1.5 on release 1.4's routed database (``eco15/layout.mk``) and
+release 2.5 on release 2.4's (``eco15/layout25.mk``). The cone step finds
+the changed endpoints of the release decision behind a few change points
+and copies their cones, and a proof shows the result equal to the patched
+netlist. The new flops are stitched into the scan chains beside nearby
+aligner registers and clocked from clk_core leaves with room, or from new
+leaves, and in release 2.5 only from leaves with no bank clock gate above
+them. In release 2.5 the patched synthesis again maps 23 register inputs of
+lane 3's flywheel on other registers of equal value, so their cones are
+copied too. Each final netlist is proved equal to its patched netlist. The
+change is given below (run r37).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 1.5 on 1.4
+     - 2.5 on 2.4
+   * - Changed endpoints, change points, copied gates
+     - 296, 2, 158
+     - 361, 7, 334
+   * - New flops, new clock leaves
+     - 18, 6
+     - 24, 4
+   * - Cells added, removed
+     - 244, 6
+     - 462, 78
+   * - Cells resized, moved
+     - 20, 8
+     - 9, 1
+   * - Nets rerouted (sign-off frozen check)
+     - 1,721
+     - 1,158
+   * - Placed cells
+     - 35,724 (release 1.4: 35,486)
+     - 40,137 (release 2.4: 39,753)
+   * - Setup and hold slack
+     - +0.316 ns (func, slow), +0.045 ns (worst)
+     - +0.608 ns (func, slow), +0.051 ns (worst)
+   * - Workload power, typical corner
+     - 26.38 mW
+     - 25.61 mW (limit 26.5 mW)
+
+The setup slack of release 1.5 leaves 16 ps above the floor of +0.3 ns.
+Its worst paths end at the qualify and join registers of the aligner,
+whose cones release 1.3 copied, and run through the frame-length compare. The new term of the release rule has a register of its own, so
+those cones are not copied again. Ports, pins, outline, the placement of
+every kept cell but those moved by the routed repair, and the clock tree
+apart from the new leaves are release 1.4's and 2.4's. A chip built on the
+base layers of release 1.4 or 2.4 cannot take releases 1.5 or 2.5 on metal
+masks.

@@ -12,10 +12,10 @@ HANDOFF_THREADS   ?= 4
 HANDOFF_CORNERS   = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES     = func shift
 
-# The views of release 1.4 come from its all-layer ECO layout. Another
+# The views of release 1.5 come from its all-layer ECO layout. Another
 # routed layout, such as release 1.2's (build/eco12/results, 6_final), is
 # taken by naming its folder and file stem.
-HANDOFF_LAYOUT_DIR ?= build/eco14/results
+HANDOFF_LAYOUT_DIR ?= build/eco15/results
 HANDOFF_STEM       ?= eco_final
 HANDOFF_ODB        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).odb
 HANDOFF_DEF        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).def
@@ -23,11 +23,12 @@ HANDOFF_GDS        ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).gds
 HANDOFF_NETLIST    ?= $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STEM).v
 
 # Clock reports of the same layout, for the insertion table
-HANDOFF_CLOCK_DIR  ?= build/eco14/checks
+HANDOFF_CLOCK_DIR  ?= build/eco15/checks
 
-# Release 1.2's views and own checks keep its metal-only layout, and release
-# 1.3's its all-layer ECO layout. Their views are built in folders of their
-# own, so that they replace neither release 1.4's nor the committed ones.
+# Release 1.2's views and own checks keep its metal-only layout, and those
+# of releases 1.3 and 1.4 their all-layer ECO layouts. Their views are built
+# in folders of their own, so that they replace neither release 1.5's nor
+# the committed ones.
 ECO12_HANDOFF_TARGETS = eco12-handoff eco12-checks eco12-check-spares eco12-bench-random
 
 $(ECO12_HANDOFF_TARGETS): export HANDOFF_LAYOUT_DIR = build/eco12/results
@@ -52,6 +53,19 @@ $(ECO13_HANDOFF_TARGETS): export HANDOFF_TARGET     = eco13-handoff
 
 .PHONY: eco13-handoff
 eco13-handoff:
+	$(MAKE) --no-print-directory handoff check-handoff-cells
+
+ECO14_HANDOFF_TARGETS = eco14-handoff eco14-checks eco14-check-spares eco14-bench-random
+
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_LAYOUT_DIR = build/eco14/results
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_STEM       = eco_final
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_CLOCK_DIR  = build/eco14/checks
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_DIR        = build/eco14/handoff
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_COMMITTED  = build/eco14/handoff/views
+$(ECO14_HANDOFF_TARGETS): export HANDOFF_TARGET     = eco14-handoff
+
+.PHONY: eco14-handoff
+eco14-handoff:
 	$(MAKE) --no-print-directory handoff check-handoff-cells
 
 HANDOFF_SPEFS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_$(corner).spef)

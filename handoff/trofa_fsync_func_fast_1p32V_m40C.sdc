@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.653 ns, late 0.723 ns at u_aligner/capture_data[3][24]$_DFF_PN0_/CLK
+#   clk_core  early 0.655 ns, late 0.726 ns at u_aligner/buffer_q[6][12]$_DFFE_PN0P_/CLK
 #   pclk      early 0.367 ns, late 0.408 ns at u_regs/drop_count[1][6]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.473 $carrier_inputs
-set_input_delay -clock clk_core -min 0.653 $carrier_inputs
-set_output_delay -clock clk_core -max 3.477 $stream_outputs
-set_output_delay -clock clk_core -min -0.653 $stream_outputs
+set_input_delay -clock clk_core -max 4.476 $carrier_inputs
+set_input_delay -clock clk_core -min 0.655 $carrier_inputs
+set_output_delay -clock clk_core -max 3.474 $stream_outputs
+set_output_delay -clock clk_core -min -0.655 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.367 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 4.723 $scan_inputs
-set_input_delay -clock clk_core -min 0.653 $scan_inputs
-set_output_delay -clock clk_core -max 3.277 $scan_outputs
-set_output_delay -clock clk_core -min -0.653 $scan_outputs
+set_input_delay -clock clk_core -max 4.726 $scan_inputs
+set_input_delay -clock clk_core -min 0.655 $scan_inputs
+set_output_delay -clock clk_core -max 3.274 $scan_outputs
+set_output_delay -clock clk_core -min -0.655 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

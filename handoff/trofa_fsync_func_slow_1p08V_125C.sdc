@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 1.511 ns, late 1.674 ns at u_aligner/rd_word_q[5][4]$_DFFE_PN0P_/CLK
+#   clk_core  early 1.516 ns, late 1.680 ns at u_aligner/rec_entries_q[4][73]$_DFF_PN0_/CLK
 #   pclk      early 0.840 ns, late 0.933 ns at u_regs/cfg_frame_len[8]$_DFFE_PP_/CLK
 
 # ------------------------------------------------------------------------------
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 5.424 $carrier_inputs
-set_input_delay -clock clk_core -min 1.511 $carrier_inputs
-set_output_delay -clock clk_core -max 2.526 $stream_outputs
-set_output_delay -clock clk_core -min -1.511 $stream_outputs
+set_input_delay -clock clk_core -max 5.430 $carrier_inputs
+set_input_delay -clock clk_core -min 1.516 $carrier_inputs
+set_output_delay -clock clk_core -max 2.520 $stream_outputs
+set_output_delay -clock clk_core -min -1.516 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.840 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.674 $scan_inputs
-set_input_delay -clock clk_core -min 1.511 $scan_inputs
-set_output_delay -clock clk_core -max 2.326 $scan_outputs
-set_output_delay -clock clk_core -min -1.511 $scan_outputs
+set_input_delay -clock clk_core -max 5.680 $scan_inputs
+set_input_delay -clock clk_core -min 1.516 $scan_inputs
+set_output_delay -clock clk_core -max 2.320 $scan_outputs
+set_output_delay -clock clk_core -min -1.516 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

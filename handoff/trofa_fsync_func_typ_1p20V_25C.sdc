@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.967 ns, late 1.071 ns at u_shadow/enable[5]$_DFF_PN0_/CLK
+#   clk_core  early 0.971 ns, late 1.076 ns at g_lane[1].u_packer/word_data[24]$_DFFE_PN0P_/CLK
 #   pclk      early 0.535 ns, late 0.595 ns at u_regs/slip_count[0][14]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.821 $carrier_inputs
-set_input_delay -clock clk_core -min 0.967 $carrier_inputs
-set_output_delay -clock clk_core -max 3.129 $stream_outputs
-set_output_delay -clock clk_core -min -0.967 $stream_outputs
+set_input_delay -clock clk_core -max 4.826 $carrier_inputs
+set_input_delay -clock clk_core -min 0.971 $carrier_inputs
+set_output_delay -clock clk_core -max 3.124 $stream_outputs
+set_output_delay -clock clk_core -min -0.971 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.535 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.071 $scan_inputs
-set_input_delay -clock clk_core -min 0.967 $scan_inputs
-set_output_delay -clock clk_core -max 2.929 $scan_outputs
-set_output_delay -clock clk_core -min -0.967 $scan_outputs
+set_input_delay -clock clk_core -max 5.076 $scan_inputs
+set_input_delay -clock clk_core -min 0.971 $scan_inputs
+set_output_delay -clock clk_core -max 2.924 $scan_outputs
+set_output_delay -clock clk_core -min -0.971 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

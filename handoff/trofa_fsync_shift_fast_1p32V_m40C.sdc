@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 0.729 ns, late 0.807 ns at g_lane[0].u_packer/sym_data[6]$_DFFE_PN0P_/CLK
+#   scan_clk  early 0.730 ns, late 0.809 ns at g_lane[3].u_writer/drop_run[3]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 10.807 $shift_inputs
-set_input_delay -clock scan_clk -min 0.729 $shift_inputs
-set_output_delay -clock scan_clk -max 9.193 $shift_outputs
-set_output_delay -clock scan_clk -min -0.729 $shift_outputs
+set_input_delay -clock scan_clk -max 10.809 $shift_inputs
+set_input_delay -clock scan_clk -min 0.730 $shift_inputs
+set_output_delay -clock scan_clk -max 9.191 $shift_outputs
+set_output_delay -clock scan_clk -min -0.730 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.755 ns, late 1.945 ns at u_regs/slip_count[5][4]$_DFFE_PN0P_/CLK
+#   scan_clk  early 1.759 ns, late 1.950 ns at u_regs/drop_count[3][8]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 11.945 $shift_inputs
-set_input_delay -clock scan_clk -min 1.755 $shift_inputs
-set_output_delay -clock scan_clk -max 8.055 $shift_outputs
-set_output_delay -clock scan_clk -min -1.755 $shift_outputs
+set_input_delay -clock scan_clk -max 11.950 $shift_inputs
+set_input_delay -clock scan_clk -min 1.759 $shift_inputs
+set_output_delay -clock scan_clk -max 8.050 $shift_outputs
+set_output_delay -clock scan_clk -min -1.759 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

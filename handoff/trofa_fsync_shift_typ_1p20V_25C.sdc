@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.096 ns, late 1.214 ns at u_aligner/rec_entries_q[0][71]$_DFF_PN0_/CLK
+#   scan_clk  early 1.099 ns, late 1.217 ns at g_lane[2].u_packer/byte_hold[7]$_DFFE_PN0P_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 11.214 $shift_inputs
-set_input_delay -clock scan_clk -min 1.096 $shift_inputs
-set_output_delay -clock scan_clk -max 8.786 $shift_outputs
-set_output_delay -clock scan_clk -min -1.096 $shift_outputs
+set_input_delay -clock scan_clk -max 11.217 $shift_inputs
+set_input_delay -clock scan_clk -min 1.099 $shift_inputs
+set_output_delay -clock scan_clk -max 8.783 $shift_outputs
+set_output_delay -clock scan_clk -min -1.099 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

@@ -46,3 +46,7 @@ r34,2026-12-27,725cfe0,6,release 1.4 ECO on release 1.3 and sign-off groups,0.45
 r34,2026-12-27,725cfe0,8,release 2.4 ECO on release 2.3 and sign-off groups (own floorplan utilization check fails),0.608,0.000,0.051,0,,817550,39753,r34_release14_24.rst
 r35,2026-12-27,ed5ea34,6,release 1.4 sign-off (SIGNOFF PASS),0.453,0.000,0.045,0,0,654200,35486,r35_release14_24.rst
 r35,2026-12-27,ed5ea34,8,release 2.4 sign-off (SIGNOFF PASS; own floorplan utilization check fails),0.608,0.000,0.051,0,0,817550,39753,r35_release14_24.rst
+r36,2026-12-28,f5ba31e,6,staggered_lock before and after the mend (release 1.4 RTL: 7 of 9 cases fail),,,,,,,,r36_staggered_lock.rst
+r36,2026-12-28,f5ba31e,8,staggered_lock before and after the mend (release 2.4 RTL: 8 of 9 cases fail),,,,,,,,r36_staggered_lock.rst
+r37,2026-12-28,794e33b,6,release 1.5 ECO on release 1.4 and sign-off groups,0.316,0.000,0.045,0,0,657609,35724,r37_release15_25.rst
+r37,2026-12-28,794e33b,8,release 2.5 ECO on release 2.4 and sign-off groups (own floorplan utilization check fails),0.608,0.000,0.051,0,0,822477,40137,r37_release15_25.rst

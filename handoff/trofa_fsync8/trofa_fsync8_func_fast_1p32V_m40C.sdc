@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 0.730 ns, late 0.809 ns at u_aligner/rec_entries_q[0][72]$_DFF_PN0_/CLK
+#   clk_core  early 0.733 ns, late 0.811 ns at u_aligner/rec_entries_q[6][22]$_DFF_PN0_/CLK
 #   pclk      early 0.408 ns, late 0.452 ns at u_regs/frame_len[9]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.559 $carrier_inputs
-set_input_delay -clock clk_core -min 0.730 $carrier_inputs
-set_output_delay -clock clk_core -max 3.391 $stream_outputs
-set_output_delay -clock clk_core -min -0.730 $stream_outputs
+set_input_delay -clock clk_core -max 4.561 $carrier_inputs
+set_input_delay -clock clk_core -min 0.733 $carrier_inputs
+set_output_delay -clock clk_core -max 3.389 $stream_outputs
+set_output_delay -clock clk_core -min -0.733 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.408 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 4.809 $scan_inputs
-set_input_delay -clock clk_core -min 0.730 $scan_inputs
-set_output_delay -clock clk_core -max 3.191 $scan_outputs
-set_output_delay -clock clk_core -min -0.730 $scan_outputs
+set_input_delay -clock clk_core -max 4.811 $scan_inputs
+set_input_delay -clock clk_core -min 0.733 $scan_inputs
+set_output_delay -clock clk_core -max 3.189 $scan_outputs
+set_output_delay -clock clk_core -min -0.733 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

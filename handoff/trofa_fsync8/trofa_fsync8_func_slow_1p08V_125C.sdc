@@ -5,8 +5,8 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 1.720 ns, late 1.903 ns at u_aligner/buffer_q[0][18]$_DFF_PN0_/CLK
-#   pclk      early 0.921 ns, late 1.022 ns at u_regs/pwdata_low_q[5]$_DFF_PN0_/CLK
+#   clk_core  early 1.725 ns, late 1.909 ns at u_aligner/next_lane_q[5][5]$_DFF_PN0_/CLK
+#   pclk      early 0.921 ns, late 1.023 ns at u_regs/pwdata_low_q[5]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 5.653 $carrier_inputs
-set_input_delay -clock clk_core -min 1.720 $carrier_inputs
-set_output_delay -clock clk_core -max 2.297 $stream_outputs
-set_output_delay -clock clk_core -min -1.720 $stream_outputs
+set_input_delay -clock clk_core -max 5.659 $carrier_inputs
+set_input_delay -clock clk_core -min 1.725 $carrier_inputs
+set_output_delay -clock clk_core -max 2.291 $stream_outputs
+set_output_delay -clock clk_core -min -1.725 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -70,9 +70,9 @@ set_output_delay -clock clk_core -min -1.720 $stream_outputs
 set apb_inputs  [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 
-set_input_delay -clock pclk -max 9.022 $apb_inputs
+set_input_delay -clock pclk -max 9.023 $apb_inputs
 set_input_delay -clock pclk -min 0.921 $apb_inputs
-set_output_delay -clock pclk -max 6.978 $apb_outputs
+set_output_delay -clock pclk -max 6.977 $apb_outputs
 set_output_delay -clock pclk -min -0.921 $apb_outputs
 
 # ------------------------------------------------------------------------------
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.921 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.903 $scan_inputs
-set_input_delay -clock clk_core -min 1.720 $scan_inputs
-set_output_delay -clock clk_core -max 2.097 $scan_outputs
-set_output_delay -clock clk_core -min -1.720 $scan_outputs
+set_input_delay -clock clk_core -max 5.909 $scan_inputs
+set_input_delay -clock clk_core -min 1.725 $scan_inputs
+set_output_delay -clock clk_core -max 2.091 $scan_outputs
+set_output_delay -clock clk_core -min -1.725 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

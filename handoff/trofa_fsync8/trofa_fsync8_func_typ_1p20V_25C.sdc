@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   clk_core  early 1.090 ns, late 1.208 ns at u_aligner/buffer_q[1][14]$_DFF_PN0_/CLK
+#   clk_core  early 1.094 ns, late 1.211 ns at g_lane[4].u_packer/word_data[29]$_DFFE_PN0P_/CLK
 #   pclk      early 0.592 ns, late 0.656 ns at u_regs/slip_count[4][0]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
@@ -58,10 +58,10 @@ set_load 0.020 [all_outputs]
 set carrier_inputs [get_ports {car_data[*] car_valid[*] m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid}]
 
-set_input_delay -clock clk_core -max 4.958 $carrier_inputs
-set_input_delay -clock clk_core -min 1.090 $carrier_inputs
-set_output_delay -clock clk_core -max 2.992 $stream_outputs
-set_output_delay -clock clk_core -min -1.090 $stream_outputs
+set_input_delay -clock clk_core -max 4.961 $carrier_inputs
+set_input_delay -clock clk_core -min 1.094 $carrier_inputs
+set_output_delay -clock clk_core -max 2.989 $stream_outputs
+set_output_delay -clock clk_core -min -1.094 $stream_outputs
 
 # ------------------------------------------------------------------------------
 # APB interface (pclk)
@@ -84,10 +84,10 @@ set_output_delay -clock pclk -min -0.592 $apb_outputs
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay -clock clk_core -max 5.208 $scan_inputs
-set_input_delay -clock clk_core -min 1.090 $scan_inputs
-set_output_delay -clock clk_core -max 2.792 $scan_outputs
-set_output_delay -clock clk_core -min -1.090 $scan_outputs
+set_input_delay -clock clk_core -max 5.211 $scan_inputs
+set_input_delay -clock clk_core -min 1.094 $scan_inputs
+set_output_delay -clock clk_core -max 2.789 $scan_outputs
+set_output_delay -clock clk_core -min -1.094 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between pclk and the core clocks

@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 0.833 ns, late 0.922 ns at g_lane[3].u_writer/next_start[9]$_DFF_PN0_/CLK
+#   scan_clk  early 0.834 ns, late 0.923 ns at g_lane[3].u_writer/next_start[12]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 10.922 $shift_inputs
-set_input_delay -clock scan_clk -min 0.833 $shift_inputs
-set_output_delay -clock scan_clk -max 9.078 $shift_outputs
-set_output_delay -clock scan_clk -min -0.833 $shift_outputs
+set_input_delay -clock scan_clk -max 10.923 $shift_inputs
+set_input_delay -clock scan_clk -min 0.834 $shift_inputs
+set_output_delay -clock scan_clk -max 9.077 $shift_outputs
+set_output_delay -clock scan_clk -min -0.834 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

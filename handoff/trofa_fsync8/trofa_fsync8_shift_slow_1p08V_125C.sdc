@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 2.022 ns, late 2.237 ns at g_lane[5].u_writer/partial[13]$_DFFE_PN0P_/CLK
+#   scan_clk  early 2.026 ns, late 2.241 ns at u_aligner/rec_entries_q[5][75]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 12.237 $shift_inputs
-set_input_delay -clock scan_clk -min 2.022 $shift_inputs
-set_output_delay -clock scan_clk -max 7.763 $shift_outputs
-set_output_delay -clock scan_clk -min -2.022 $shift_outputs
+set_input_delay -clock scan_clk -max 12.241 $shift_inputs
+set_input_delay -clock scan_clk -min 2.026 $shift_inputs
+set_output_delay -clock scan_clk -max 7.759 $shift_outputs
+set_output_delay -clock scan_clk -min -2.026 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation

@@ -5,7 +5,7 @@
 # the final layout with its extracted parasitics. Do not edit. Port delays
 # count from the mean clock arrival at the port registers, taken at this
 # corner from the register nearest the mean, with the 5% OCV:
-#   scan_clk  early 1.257 ns, late 1.392 ns at g_lane[5].u_writer/rec_entries[64]$_DFF_PN0_/CLK
+#   scan_clk  early 1.259 ns, late 1.395 ns at g_lane[5].u_writer/payload_count[9]$_DFF_PN0_/CLK
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -47,10 +47,10 @@ set_load 0.020 [all_outputs]
 set shift_inputs  [get_ports {car_data[*] car_valid[*] m_axis_tready psel penable pwrite paddr[*] pwdata[*] rst_n presetn scan_in[*]}]
 set shift_outputs [all_outputs]
 
-set_input_delay -clock scan_clk -max 11.392 $shift_inputs
-set_input_delay -clock scan_clk -min 1.257 $shift_inputs
-set_output_delay -clock scan_clk -max 8.608 $shift_outputs
-set_output_delay -clock scan_clk -min -1.257 $shift_outputs
+set_input_delay -clock scan_clk -max 11.395 $shift_inputs
+set_input_delay -clock scan_clk -min 1.259 $shift_inputs
+set_output_delay -clock scan_clk -max 8.605 $shift_outputs
+set_output_delay -clock scan_clk -min -1.259 $shift_outputs
 
 # ------------------------------------------------------------------------------
 # Clock propagation
