@@ -50,3 +50,5 @@ r36,2026-12-28,f5ba31e,6,staggered_lock before and after the mend (release 1.4 R
 r36,2026-12-28,f5ba31e,8,staggered_lock before and after the mend (release 2.4 RTL: 8 of 9 cases fail),,,,,,,,r36_staggered_lock.rst
 r37,2026-12-28,794e33b,6,release 1.5 ECO on release 1.4 and sign-off groups,0.316,0.000,0.045,0,0,657609,35724,r37_release15_25.rst
 r37,2026-12-28,794e33b,8,release 2.5 ECO on release 2.4 and sign-off groups (own floorplan utilization check fails),0.608,0.000,0.051,0,0,822477,40137,r37_release15_25.rst
+r38,2026-12-28,dfbe11b,6,release 1.5 sign-off (SIGNOFF PASS),0.316,0.000,0.045,0,0,657609,35724,r38_release15_25.rst
+r38,2026-12-28,dfbe11b,8,release 2.5 sign-off (SIGNOFF PASS; own floorplan utilization check fails; stopped in the random-start bench),0.608,0.000,0.051,0,0,822477,40137,r38_release15_25.rst

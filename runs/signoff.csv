@@ -108,6 +108,35 @@ trofa_fsync-eco14,synth_cells,29020
 trofa_fsync-eco14,throughput_per_carrier_mbps,240
 trofa_fsync-eco14,timed_endpoints,33300
 trofa_fsync-eco14,wire_length_um,2.79638e+06
+trofa_fsync-eco15,bench_carriers,6
+trofa_fsync-eco15,bench_drain_ahead_gap_cycles,0
+trofa_fsync-eco15,bench_drain_cut_first_gap_cycles,0
+trofa_fsync-eco15,bench_drain_gap_cycles,0
+trofa_fsync-eco15,bench_drain_join_leave_gap_cycles,0
+trofa_fsync-eco15,bench_drain_l256_gap_cycles,0
+trofa_fsync-eco15,bench_drain_l64_gap_cycles,0
+trofa_fsync-eco15,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync-eco15,bench_drain_lead_cut_rev_gap_cycles,0
+trofa_fsync-eco15,bench_drain_overrun_gap_cycles,0
+trofa_fsync-eco15,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync-eco15,bench_drain_resync_gap_cycles,0
+trofa_fsync-eco15,bench_drain_skew_gap_cycles,0
+trofa_fsync-eco15,bench_latency_cycles,21
+trofa_fsync-eco15,bench_throughput_mbps,1440
+trofa_fsync-eco15,cell_area_um2,657609
+trofa_fsync-eco15,core_area_um2,2.77734e+06
+trofa_fsync-eco15,die_area_um2,2.83594e+06
+trofa_fsync-eco15,excepted_endpoints,188
+trofa_fsync-eco15,exceptions,10
+trofa_fsync-eco15,hold_slack_ns,0.045446
+trofa_fsync-eco15,max_delays_ns,12.3333
+trofa_fsync-eco15,period_ns,8.3333
+trofa_fsync-eco15,power_mw,26.381
+trofa_fsync-eco15,setup_slack_ns,0.315779
+trofa_fsync-eco15,synth_cells,29004
+trofa_fsync-eco15,throughput_per_carrier_mbps,240
+trofa_fsync-eco15,timed_endpoints,33408
+trofa_fsync-eco15,wire_length_um,2.83172e+06
 trofa_fsync8,bench_carriers,8
 trofa_fsync8,bench_latency_cycles,21
 trofa_fsync8,bench_throughput_mbps,1920
@@ -200,3 +229,32 @@ trofa_fsync8-eco24,synth_cells,31431
 trofa_fsync8-eco24,throughput_per_carrier_mbps,240
 trofa_fsync8-eco24,timed_endpoints,44396
 trofa_fsync8-eco24,wire_length_um,3.27148e+06
+trofa_fsync8-eco25,bench_carriers,8
+trofa_fsync8-eco25,bench_drain_ahead_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_cut_first_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_join_leave_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_l256_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_l64_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_lead_cut_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_lead_cut_rev_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_overrun_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_overrun_skew_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_resync_gap_cycles,0
+trofa_fsync8-eco25,bench_drain_skew_gap_cycles,0
+trofa_fsync8-eco25,bench_latency_cycles,21
+trofa_fsync8-eco25,bench_throughput_mbps,1920
+trofa_fsync8-eco25,cell_area_um2,822477
+trofa_fsync8-eco25,core_area_um2,3.60273e+06
+trofa_fsync8-eco25,die_area_um2,3.66942e+06
+trofa_fsync8-eco25,excepted_endpoints,224
+trofa_fsync8-eco25,exceptions,10
+trofa_fsync8-eco25,hold_slack_ns,0.051157
+trofa_fsync8-eco25,max_delays_ns,12.3333
+trofa_fsync8-eco25,period_ns,8.3333
+trofa_fsync8-eco25,power_mw,25.6099
+trofa_fsync8-eco25,setup_slack_ns,0.607765
+trofa_fsync8-eco25,synth_cells,31667
+trofa_fsync8-eco25,throughput_per_carrier_mbps,240
+trofa_fsync8-eco25,timed_endpoints,44540
+trofa_fsync8-eco25,wire_length_um,3.35546e+06

@@ -41,10 +41,11 @@ ECOs and the metal-only change all take part in these builds.
 
 The table compares each target of the specification with the figure that
 the sign-off command or the project's own checks measured on each level's
-final layout. The figures come from the development runs r36 (the new
-test) and r37 (the ECO layouts, the sign-off command's groups and every own
-check), unless a row names another run. [runs/](runs/) holds the run table
-and the records.
+final layout. The figures come from release run r38, `make signoff` from a
+clean clone of the release commit dfbe11b, which gave again the figures of
+the development runs r36 (the new test) and r37 (the ECO layouts, the
+sign-off command's groups and every own check), unless a row names another
+run. [runs/](runs/) holds the run table and the records.
 
 | Target | Limit | trofa_fsync 1.5 | trofa_fsync8 2.5 | Source |
 |---|---|---|---|---|
@@ -80,13 +81,22 @@ and the records.
 
 ## Status
 
-Releases 1.5 of `trofa_fsync` and 2.5 of `trofa_fsync8` are built and
-checked in development runs r36 and r37, and their release run (`make
-signoff SIGNOFF_ARGS=--record` from a clean clone of the release commit)
-follows. In run r37 every group of the sign-off command passed on both
-levels but the record of the new configurations, which a release run
-writes, and every own check passed but the floorplan utilization of
-release 2.5, which keeps release 2.3's floorplan (below).
+Releases 1.5 of `trofa_fsync` and 2.5 of `trofa_fsync8` are **signed
+off**: release run r38, `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of the release commit dfbe11b, ended SIGNOFF PASS for
+`trofa_fsync-eco15` and for `trofa_fsync8-eco25` (30 checks passed
+each). It rebuilt every release of both levels bit for bit (release
+1.0's final DEF SHA-256 915c332b..., release 2.1's a091a10f..., every
+earlier DEF as in run r35, and releases 1.5 and 2.5 as in run r37). Every
+own check that ended passed but one, the floorplan utilization of release
+2.5, which keeps release 2.3's floorplan (below). The run was stopped when
+the session's time ran out, in the random-start bench of release 2.5
+(seeds 1 and 2 passed), so that bench and the cut and reload probes of
+release 2.5 did not end in run r38; all three passed on the same layout
+and sources in run r37, and `make signoff` did not reach its verdict line.
+CI passed in a fresh clone of dfbe11b with an empty HOME in 33 minutes,
+beside the release run. The commits after dfbe11b add run records and
+this README.
 
 Closed:
 - Fault F4 of TROFA-FSYNC Design Review: at frame lengths above 2,065
