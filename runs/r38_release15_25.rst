@@ -4,9 +4,9 @@ r38 Releases 1.5 and 2.5, Release Run
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of the release
 commit dfbe11b, on an empty build folder, beside CI in another clone of
-the same commit, started at 04:21 UTC. The session's time ran out at 07:20,
-during the random-start bench of release 2.5, so the run was stopped there
-and its last three steps did not end (section 4).
+the same commit, started at 04:21 UTC. The session was closed, to land
+within its time, during the random-start bench of release 2.5, so the run
+stopped there and its last three steps did not end (section 4).
 
 1 Verdicts
 ==========
@@ -72,8 +72,9 @@ keeps, and fails as in runs r30, r32 and r35:
 
    FAULT utilization 54.01% at the floorplan, target 53.0% +-1.0
 
-The run was stopped in ``fsync8-eco25-bench-random``, with the runs of
-seeds 1 and 2 done and passed and seeds 3 and 4 running; with the long
+The run was stopped in ``fsync8-eco25-bench-random``; when this record was
+written, the runs of seeds 1 and 2 had passed and seeds 3 and 4 were
+running; with the long
 ``staggered_lock`` test in the error run, the random-start bench at eight
 carriers now takes over half an hour. ``fsync8-eco25-cut-probe`` and
 ``fsync8-eco25-reload-probe`` did not run in this run. All three passed on

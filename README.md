@@ -89,9 +89,9 @@ each). It rebuilt every release of both levels bit for bit (release
 1.0's final DEF SHA-256 915c332b..., release 2.1's a091a10f..., every
 earlier DEF as in run r35, and releases 1.5 and 2.5 as in run r37). Every
 own check that ended passed but one, the floorplan utilization of release
-2.5, which keeps release 2.3's floorplan (below). The run was stopped when
-the session's time ran out, in the random-start bench of release 2.5
-(seeds 1 and 2 passed), so that bench and the cut and reload probes of
+2.5, which keeps release 2.3's floorplan (below). The run was stopped by
+the close of the session, in the random-start bench of release 2.5 (seeds
+1 and 2 had passed), so that bench and the cut and reload probes of
 release 2.5 did not end in run r38; all three passed on the same layout
 and sources in run r37, and `make signoff` did not reach its verdict line.
 CI passed in a fresh clone of dfbe11b with an empty HOME in 33 minutes,
